@@ -1,0 +1,156 @@
+Aldebaran-DIVEQ reference model
+===============================
+
+The reference model (``model/diveq_model.py``) computes what ``diveq`` puts out for a stream of sample pairs, one
+symbol at a time and bit for bit. It implements the sections *Datapath arithmetic* and *Acquisition* of the
+*Aldebaran-DIVEQ specification*, and the RTL must match it on every symbol, on ``sym_lock``, on the final taps and on
+the status words. The test cases in ``tests/cases`` are made from it, and the bench compares the RTL against them.
+
+Model
+-----
+
+Each call of ``Diveq.symbol`` handles symbol n in the order of the hardware. A verdict due at n is applied first, so
+``GAIN``, ``ERROR_MEAN``, ``WINDOWS``, the status bits and ``sym_lock`` change with symbol E\ :sub:`w` + V. Then the
+taps W(n) of each branch are formed, either by the update of symbol n - D\ :sub:`u` or by a restore, and a snapshot of
+W(n) is stored where one is due. The FIR, the rotators, the combiner and slicer, the radius-directed error, the phase
+trackers and the update lanes follow, and the symbol is counted in the histograms and window sums last. Updates wait in
+a queue for D\ :sub:`u` symbols, so the tap timing of the specification holds at every ``LANES``.
+
+Whether a branch is restored at symbol m is decided while symbol m - 1 is handled, before that symbol's snapshot,
+because the hardware reads the tap banks in slot m - 1. That branch then stores no snapshot at m - 1, and the restore
+takes the slot before the branch's pointer. Each branch has its own pointer, and a snapshot asked for by a verdict
+and by ``CONTROL.snap_force`` at the same symbol is stored once. ``CONTROL.track_force`` runs the trackers but never
+sets ``released``.
+
+The model applies the configuration from symbol 0 and has no register port. It does not cover a cadence restart,
+``CONTROL.pause``, BIST, or a register read that moves a snapshot by one symbol, so the cases avoid all four.
+``final_taps`` gives W(N) after the last symbol and ``status_words`` the register values in force for it.
+
+The self-test ``tests/test_model.py`` checks the arithmetic against hand-computed values, the two-symbol phase loop
+delay, the update delay, the register fields and the verdict rules (lock at the releasing verdict, ``track_force``,
+slot pointers per branch, ``snap_force`` with a restore, a restore with no valid slot). It also makes the cases again
+in a scratch folder and compares them with ``tests/cases`` byte for byte. It runs with
+``python3 tests/test_model.py``. Setting ``DIVEQ_MODEL`` to another copy of ``model/`` runs the checks against that
+copy, so they can be seen to fail on a broken one.
+
+Channel and cases
+-----------------
+
+``model/channel.py`` draws random 1024-QAM symbols and sends them through one channel per branch. A branch has a few
+complex taps at T/2 offsets around a main tap of 1.0, a point spacing (16 for balanced branches, so the outer level is
+248 and the gain of 2.0 at the reset taps brings the sum to the slicer's spacing of 64), a carrier phase and white
+noise. A common carrier offset, a phase step and a fade of branch b can be added. The signal-to-noise ratio of a
+branch is its symbol energy at the main tap over the noise power per sample, and the samples are rounded and clipped to
+10 bits. No case clips a sample.
+
+``model/make_cases.py`` runs every case through the model, checks that the case shows what it is for, and writes it.
+``python3 model/make_cases.py --out tests/cases`` makes all of them in about 3 s, and ``--dry-run`` checks them
+without writing. The same command writes *Test cases*, the table of every verdict, lock run and final status
+word of the cases.
+
+With the default ``WINDOW.k`` of 10, verdicts fall at symbols 1152 + 1024 w. Every case ends at least 100 symbols after
+its last verdict and before its next window closes. The phase-blind radius-directed error leaves the carrier phase of
+the channel in place until the trackers are released, so the branch phases are chosen to leave the common phase at
+about -1 degree at symbol 1152 (see *Known limitations*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 56 22
+
+   * - case
+     - symbols
+     - channel and purpose
+     - release and lock
+   * - ``workload``
+     - 4,900
+     - balanced branches, echoes of up to 0.8% one symbol before and after the main tap, a carrier offset of
+       5 x 10\ :sup:`-6` cycles per symbol, register defaults. Shows that ``sym_lock`` waits for the slicer error.
+     - released at 1152 with an error mean of 32, which keeps ``sym_lock`` low, and locked from 2176 to the end
+   * - ``weak``
+     - 4,100
+     - branch b 10 dB weaker in amplitude than branch a (spacings 24.3 and 7.7), both over the same noise, so
+       branch b is 45 dB and branch a 55 dB above it. Branch b's gain clamps at 4095, so ``b_settled`` stays low.
+     - released at 1152, locked from 2176
+   * - ``phase_step``
+     - 4,100
+     - as the workload with echoes of up to 0.2%, and a carrier phase step of 2 degrees at symbol 2300, which the
+       trackers take back within 32 symbols
+     - released at 1152, locked from 2176 across the step to the end
+   * - ``fade``
+     - 3,700
+     - branch b falls by 20 dB over 64 symbols from symbol 2300. The verdict at 3200 finds it faded and restores it
+       from slot 1, stored at 2176.
+     - released at 1152, locked from 2176 to 3199
+   * - ``fade_nosnap``
+     - 2,600
+     - the same fade from symbol 1150 with ``snap_en`` clear, so the verdict at 2176 finds branch b faded and has
+       nothing to restore
+     - released at 1152, never locked
+   * - ``complement``
+     - 1,600
+     - channels 1 + 0.5 z\ :sup:`-1` and 1 - 0.5 z\ :sup:`-1`, so the sum settles and neither branch does, and
+       the sum alone gates the snapshots
+     - released and locked at 1152, the verdict that releases
+   * - ``virus``
+     - 1,500
+     - toggling full-scale samples with ``mu_shift`` 8, ``track_force`` and ``snap_force``, for power
+     - never released, 3,000 snapshots
+
+The cases hold 22,500 symbols, 270,000 clk_dsp cycles at C = 12.
+
+Known limitations
+-----------------
+
+The figures below come from one run of ``python3 model/limits.py`` on the model and cases of this revision, unless a
+case is named. The script runs six measurements on the workload's channel with seeds 11 to 14, in about 16 s with four
+processes, and ``python3 model/limits.py NAME`` runs one of them. They describe the algorithm on an ideal channel
+(random symbols, white noise, fixed taps), not a radio.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - limit
+     - measurement
+     - result
+   * - scale capture of the radius-directed error
+     - ``scale``
+     - A scale error of up to 1% in both branches locks at the first verdict. At +1.5% lock comes at 4224, at
+       -1.5% never, and at 2% in either direction never. 1% of scale error is still 0.5% after 4,300 symbols.
+   * - phase pull-in after release
+     - ``phase``
+     - Within 2 degrees the trackers pull in within 64 symbols and lock comes at the next verdict. From 3 to 10
+       degrees, and at -5, they take from 320 to more than 3,600 symbols, and at 3, 5 and 10 degrees one
+       seed of three did not lock within 6,000 symbols. From 20 to 40 degrees they take 192 to 384 symbols.
+   * - phase step after lock
+     - ``step``
+     - Steps of up to 2 degrees are taken back within 32 symbols with ``sym_lock`` held (4 of 4 seeds). At
+       2.5 degrees 2 of 4 seeds hold lock, from 3 to 10 degrees at most 2 of 4, and at 20 degrees 3 of 4.
+   * - echo level
+     - ``echo``
+     - With the workload's echoes scaled to up to 1.0%, lock comes at the second verdict (4 of 4). At 1.2% one
+       seed locks a window late, and at 1.4% one seed never locks. The branch monitors settle at every verdict up
+       to 0.4% and at few above 0.6%, because the radius-directed error equalizes the sum and not each branch.
+   * - ring monitor and noise
+     - ``snr``
+     - At the default ``ring_bins`` of 16 and ``ring_thr`` of 192, the sum settles at the first verdict down to a branch
+       SNR of 40 dB (42.7 dB at the slicer). At 38 dB one seed of two settles, and at 36 dB (39 dB at the slicer)
+       none does, although the slicer-error rule would pass (error mean 10). Only about 50 symbols of a window fall
+       below bin 16.
+   * - complementary channels
+     - ``complement``
+     - With echoes of +-0.5 the trackers drift apart by 4 to 23 degrees after release, the error mean rises to
+       about 30 and ``sym_lock`` falls at the next verdict. With +-0.25 they drift by up to 11 degrees and lock
+       comes and goes.
+
+Because the radius-directed error does not see the carrier phase, the phase left at release must already lie within
+about 2 degrees for a prompt lock. A larger error or step is pulled in late or not at all, depending on the data. The
+cases therefore set the branch phases and limit the phase step to 2 degrees.
+
+``sym_lock`` follows the window before each verdict, so it can stay high for up to 2\ :sup:`k` + V symbols after the
+symbols have gone bad. The ``complement`` case shows this. Its lock rises at 1152, while the error mean of its symbols
+after release is about 30.
+
+A branch's gain saturates at 4095 (16.0) when it carries less than a quarter of the sum's amplitude. In the ``weak``
+case branch b would need about 4,430, so its histogram is binned about 8% low and ``b_settled`` stays low. This
+affects only the branch status.

@@ -1,0 +1,455 @@
+Aldebaran-DIVEQ specification
+=============================
+
+Aldebaran-DIVEQ is the equalizer of a space-diversity microwave modem. Two antennas give two branches of T/2-spaced
+10-bit I/Q samples. Each branch is equalized by a 24-tap complex FIR whose taps adapt blindly by radius-directed error
+(RDE), so the equalizer converges before the carrier phase is known. Once the radius histograms show settled rings, a
+decision-directed phase tracker per branch derotates its branch, and the two derotated branches are summed into one
+1024-QAM symbol stream for the demapper. The block is one flat level, top module ``diveq``, in IHP SG13G2 at 137.5 MHz,
+with ten RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs.
+
+What is seen at the ports and registers is in *Aldebaran-DIVEQ interface*. This document gives the arithmetic, the
+timing of every state change in symbols, and the physical plan. The reference model (``model/diveq_model.py``)
+implements the sections *Datapath arithmetic* and *Acquisition* exactly, and the RTL must match it bit for bit.
+
+Sizing and rates
+----------------
+
+``LANES`` is the number of complex multiply-accumulate lanes per branch, and a symbol takes C = 24 / LANES cycles of
+clk_dsp. The block is built at ``LANES`` = 2, so C = 12 and the symbol rate is 137.5 / 12 = 11.46 MBd. The RTL also
+elaborates at 3 and 4 (C = 8 and 6) with one more tap-bank SRAM per branch for each lane, but only ``LANES`` = 2 is
+placed and verified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - ``LANES`` = 2
+   * - cycles per symbol C
+     - 24 / LANES
+     - 12
+   * - cycles between samples
+     - C / 2
+     - 6
+   * - update delay D\ :sub:`u` (symbols)
+     - 3 for LANES = 2, 4 for LANES = 3 or 4
+     - 3
+   * - delay-line depth
+     - 24 + 2 D\ :sub:`u`
+     - 30
+   * - latency L (cycles)
+     - C + 10
+     - 22
+   * - verdict delay V (symbols)
+     - 64
+     - 64
+   * - first window start S\ :sub:`0` (symbols)
+     - 64
+     - 64
+
+Datapath arithmetic
+-------------------
+
+All values are two's complement integers. ``>>`` is an arithmetic shift (rounding toward minus infinity).
+rnd(v, s) = (v + 2\ :sup:`s-1`) >> s. satN(v) clamps v to [-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1]. A complex product
+a ⊗ b is (a\ :sub:`i` b\ :sub:`i` - a\ :sub:`q` b\ :sub:`q`) + j (a\ :sub:`i` b\ :sub:`q` + a\ :sub:`q` b\ :sub:`i`),
+computed without loss.
+
+Symbols and samples
+~~~~~~~~~~~~~~~~~~~
+
+Accepted samples of branch b (a or b) are numbered x\ :sub:`b`\ (m), m = 0, 1, 2, ... from the reset. Symbol n is
+made from the window of samples 2n and 2n + 1, and x\ :sub:`b`\ (m) = 0 for m < 0. Symbol numbering starts again at 0
+after a reset. Sample numbering continues across a cadence restart (see *Cadence*).
+
+FIR
+~~~
+
+Each branch holds 24 complex taps w\ :sub:`k`, k = 0 to 23, with 24-bit real and imaginary parts. The coefficient
+c\ :sub:`k` is the upper 16 bits of each part (c = w >> 8), read as Q3.13, so 8192 is 1.0. The lower 8 bits are guard
+bits for the update. For symbol n,
+
+    acc\ :sub:`b`\ (n) = Σ\ :sub:`k=0..23` c\ :sub:`k`\ (n) ⊗ x\ :sub:`b`\ (2n + 1 - k)
+
+    y\ :sub:`b`\ (n) = sat14(rnd(acc\ :sub:`b`\ (n), 13))    (each part)
+
+where c\ :sub:`k`\ (n) are the coefficients that the FIR uses for symbol n (section *Tap timing*). Lane l holds taps
+l C to l C + C - 1. The sum over 24 taps is exact, so the split into lanes does not change the result. After reset
+every tap is zero except the real part of tap 11 in both branches, which is 16384 << 8 (a coefficient of 2.0). With
+balanced branches the front end therefore delivers the constellation at a spacing of 16 (outer level 248), so a corner
+point stays within 10 bits at any carrier phase, and the two branches add up to the spacing of 64 at the slicer.
+
+Sine table and rotator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The quarter-wave table has 257 entries S[i] = floor(16383 sin(π i / 512) + 0.5), i = 0 to 256 (so S[0] = 0 and
+S[256] = 16383). For a 10-bit phase address a with quadrant q = a[9:8] and index i = a[7:0],
+
+    sin(a) = S[i], S[256 - i], -S[i], -S[256 - i]   for q = 0, 1, 2, 3
+
+    cos(a) = sin((a + 256) mod 1024)
+
+Branch b is derotated with the address a\ :sub:`b`\ (n) = θ\ :sub:`b`\ (n)[23:14] of its 24-bit NCO phase:
+
+    r\ :sub:`i` = sat14(rnd(y\ :sub:`i` cos + y\ :sub:`q` sin, 14))
+
+    r\ :sub:`q` = sat14(rnd(y\ :sub:`q` cos - y\ :sub:`i` sin, 14))
+
+Combiner and slicer
+~~~~~~~~~~~~~~~~~~~
+
+    z(n) = sat12(r\ :sub:`a`\ (n) + r\ :sub:`b`\ (n))    (each part)
+
+z(n) is the symbol at ``sym_i`` and ``sym_q``. The 1024-QAM points lie at odd multiples of 32 from -992 to 992 in each
+part, and the slicer gives the nearest one:
+
+    d = min(992, max(-992, ((z >> 6) << 6) + 32))    (each part)
+
+Phase trackers
+~~~~~~~~~~~~~~
+
+Each branch compares its own derotated output with the combined decision:
+
+    p\ :sub:`b`\ (n) = sat16(rnd(r\ :sub:`b,q` d\ :sub:`i` - r\ :sub:`b,i` d\ :sub:`q`, 10))
+
+The loop filter is proportional and integral, with the shifts kp and ki from the ``LOOP`` register. Both the frequency
+word f and the phase θ are 24 bits and wrap. When the tracker of branch b is running for symbol n,
+
+    f\ :sub:`b`\ (n + 1) = f\ :sub:`b`\ (n) + (p\ :sub:`b`\ (n) << ki)
+
+    θ\ :sub:`b`\ (n + 2) = θ\ :sub:`b`\ (n + 1) + f\ :sub:`b`\ (n + 1) + (p\ :sub:`b`\ (n) << kp)
+
+and when it is held, f\ :sub:`b`\ (n + 1) = f\ :sub:`b`\ (n) and θ\ :sub:`b`\ (n + 2) = θ\ :sub:`b`\ (n + 1). So a
+decision on symbol n corrects the rotation of symbol n + 2 and later, at every ``LANES``. After reset
+θ(0) = θ(1) = f(0) = 0. A tracker runs for symbol n when the trackers are released at symbol n (section *Acquisition*)
+or ``CONTROL.track_force`` is set.
+
+Radius-directed error
+~~~~~~~~~~~~~~~~~~~~~
+
+The rings of 1024-QAM have squared radii 1024 u, where u = a\ :sup:`2` + b\ :sup:`2` for odd a and b from 1 to 31.
+There are 109 distinct values of u, from 2 to 1922. For each symbol,
+
+    ρ(n) = z\ :sub:`i`\ :sup:`2` + z\ :sub:`q`\ :sup:`2`
+
+    R(n) = 1024 u*, where u* is the ring value that minimises |ρ - 1024 u| (on a tie, the smaller u)
+
+    e(n) = sat16(rnd(z(n) (R(n) - ρ(n)), 10))    (each part)
+
+The error is turned back into the frame of branch b with the same table values that derotated that branch's symbol n:
+
+    e\ :sub:`b,i` = sat16(rnd(e\ :sub:`i` cos - e\ :sub:`q` sin, 14))
+
+    e\ :sub:`b,q` = sat16(rnd(e\ :sub:`q` cos + e\ :sub:`i` sin, 14))
+
+Tap update
+~~~~~~~~~~
+
+The update lane of each branch updates the C taps of lane g = n mod LANES with the error of symbol n, so every tap is
+updated once every ``LANES`` symbols. With mu = max(8, ``LOOP.mu_shift``),
+
+    Δ\ :sub:`k` = rnd(e\ :sub:`b`\ (n) ⊗ conj(x\ :sub:`b`\ (2n + 1 - k)), mu)    (each part)
+
+    w\ :sub:`k` ← sat24(w\ :sub:`k` + Δ\ :sub:`k`)    for k = g C to g C + C - 1
+
+No update is made while ``CONTROL.adapt_en`` is clear.
+
+Tap timing
+~~~~~~~~~~
+
+The update made with the error of symbol n is first used by the FIR for symbol n + D\ :sub:`u`. Written as taps per
+symbol, W(m) = W(m - 1) plus the update of symbol m - D\ :sub:`u`, and W(m) = W(0) for m < D\ :sub:`u`. In hardware the
+update lane writes tap j of the lane in the cycle in which the FIR lane reads it for symbol m - 1, and the FIR reads the
+old value in that cycle. The delay line therefore needs 24 + 2 D\ :sub:`u` entries, because the last update for symbol n
+still reads x(2n - 22) while samples up to 2n + 2 D\ :sub:`u` + 1 have arrived.
+
+A restore of branch b at symbol m replaces W\ :sub:`b`\ (m) with the stored coefficients (guard bits zero) and drops
+the update that would have been made on the way into m. Updates of symbol m - D\ :sub:`u` + 1 and later are made as
+usual. A snapshot of branch b at symbol m stores the coefficients of W\ :sub:`b`\ (m), one tap a cycle while the FIR
+reads it.
+
+Cadence
+~~~~~~~
+
+The front end presents one sample pair every C/2 cycles. The first ``smp_valid`` after reset starts the cadence. A
+valid that arrives earlier or later than C/2 cycles after the previous one sets ``STATUS.cadence_error`` (sticky) and
+becomes the first sample of a new symbol window. The incomplete window is dropped, and so is every symbol whose MAC had
+not finished, together with its updates, so the latency of the following symbols stays L. The reference model does not
+cover a restart. The bench checks the status bit, the continued output rate and the latency after it.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol n appears on ``sym_i`` and ``sym_q`` with ``sym_valid`` high exactly L = C + 10 cycles after the rising edge at
+which sample 2n + 1 was presented. The stages are the input register (1), the MAC (C + 3, with the operand register
+after the tap and sample select and a two-stage multiplier), the lane sum (1), the rotator (3), the combiner with the
+slicer (1) and the output register (1). The requirement allows C + 12. At full rate one symbol leaves every C cycles.
+
+Acquisition
+-----------
+
+Histograms
+~~~~~~~~~~
+
+Three histograms of 256 bins count squared radii, one for each branch and one for the sum, each in a ping-pong pair of
+SRAMs. The sum histogram bins ρ(n) as h\ :sub:`s` = min(255, ρ >> 12). Bin j then holds u from 4j to 4j + 4, so each
+ring u = 8m + 2 falls in the middle of an even bin 2m, and the odd bins lie between rings. A branch's output has its own
+scale, so its squared radius ρ\ :sub:`b` = r\ :sub:`b,i`\ :sup:`2` + r\ :sub:`b,q`\ :sup:`2` is scaled by the branch
+gain g\ :sub:`b` (Q4.8) before binning:
+
+    h\ :sub:`b` = min(255, (ρ\ :sub:`b` g\ :sub:`b`) >> 20)
+
+Windows
+~~~~~~~
+
+A window is 2\ :sup:`k` consecutive symbols, k = ``WINDOW.k`` (10 to 16). After a reset or a BIST run, the clear pass
+writes zero to all six histogram banks (256 cycles), and window 0 starts with symbol S\ :sub:`0` = 64 counted from the
+end of the reset or the run (symbol 64 after a reset). Window w then covers symbols S\ :sub:`0` + w 2\ :sup:`k` to
+S\ :sub:`0` + (w + 1) 2\ :sup:`k` - 1. Each symbol of a window adds one to its bin in the active bank of each histogram
+(32-bit counts that saturate). At the end of the window the banks swap. The frozen bank is read once by its ring monitor
+and then cleared in a pass of 256 writes.
+
+Over the same symbols the block sums ρ (Σ\ :sub:`s`), ρ\ :sub:`a` (Σ\ :sub:`a`), ρ\ :sub:`b` (Σ\ :sub:`b`) and the
+slicer error |z\ :sub:`i` - d\ :sub:`i`| + |z\ :sub:`q` - d\ :sub:`q`| (Σ\ :sub:`e`).
+
+Verdicts
+~~~~~~~~
+
+Let E\ :sub:`w` = S\ :sub:`0` + (w + 1) 2\ :sup:`k` be the first symbol after window w. Everything decided from window
+w takes effect at symbol E\ :sub:`w` + V, V = 64, and holds until the next verdict. V covers the ring monitor's 256
+reads with room for register accesses, at every ``LANES``.
+
+- Ring monitor of histogram h: with N = ``WINDOW.ring_bins`` (0 means 256), on = the sum of the even bins below N and
+  total = the sum of all bins below N. The histogram is settled when total > 0 and 256 on ≥ ``WINDOW.ring_thr`` total.
+- Gains: g\ :sub:`b` = min(4095, floor(256 Σ\ :sub:`s` / Σ\ :sub:`b`)), and 4095 when Σ\ :sub:`b` = 0. From symbol
+  E\ :sub:`w` + V on, branch bins use the new gains. Before the first verdict g\ :sub:`b` = 1024 (4.0, the gain of a
+  branch that carries half the amplitude).
+- Release: at the first verdict whose sum histogram is settled, both trackers are released together, from symbol
+  E\ :sub:`w` + V. They stay released until the next reset or BIST run. A weak branch must not hold back lock, and a
+  tracker released alone would turn its branch against the other.
+- Slicer error: the window passes when Σ\ :sub:`e` >> k is below ``LOCK.err_thr``.
+- Lock: ``sym_lock`` is high for symbols from E\ :sub:`w` + V to the next verdict when the trackers are released, the
+  sum histogram of window w is settled and window w passes on slicer error. Radius alone ignores phase, so the slicer
+  error keeps ``sym_lock`` low while a carrier still rotates.
+- Fade: branch b has faded in window w (w ≥ 1) when Σ\ :sub:`b`\ (w) << ``LOCK.fade_shift`` < Σ\ :sub:`b`\ (w - 1),
+  a fall of more than 3 dB for each step of the shift.
+- Restore: when branch b has faded and ``CONTROL.restore_en`` is set, its taps are restored from its most recently
+  stored valid slot at symbol E\ :sub:`w` + V. With no valid slot nothing is restored.
+- Snapshot: when ``CONTROL.snap_en`` is set, the sum histogram of window w is settled and branch b has not faded, the
+  taps of branch b are stored at symbol E\ :sub:`w` + V in the branch's next slot (slots 0 to 15 in turn), and the
+  slot's valid bit is set. The sum histogram gates snapshots, because with complementary channels a branch alone can
+  show no rings while the sum is perfect.
+- Branch status: the branch ring monitors give ``STATUS.a_settled`` and ``STATUS.b_settled`` only.
+
+The fade, restore and snapshot rules apply to each branch separately. Trackers released by a verdict count as
+released for that same verdict, so ``sym_lock`` can rise at the verdict that releases them. ``GAIN``, ``ERROR_MEAN``,
+``WINDOWS`` and the status bits change at symbol E\ :sub:`w` + V, and ``WINDOWS`` counts the verdicts made. A verdict
+takes effect with a symbol, so while no samples arrive no verdict is made. The window sums are exact: Σ\ :sub:`s` needs
+24 + k bits, Σ\ :sub:`a` and Σ\ :sub:`b` 28 + k bits and Σ\ :sub:`e` 12 + k bits, because ρ reaches 2\ :sup:`23`,
+ρ\ :sub:`b` 2\ :sup:`27` and the slicer error of one symbol 2,112.
+
+Each branch has its own slot pointer, zero after reset and after a BIST run, advanced by one with every snapshot of that
+branch (from 15 back to 0). Its most recently stored valid slot is the one before the pointer.
+
+``CONTROL.snap_force`` stores W(n) of both branches at every symbol n, whether or not ``snap_en`` is set, and a snapshot
+that a verdict makes at the same symbol is the same one. It serves the power virus. A branch restored at symbol m stores
+no snapshot at symbol m - 1, because the restore reads its tap banks in that slot, and the restore takes the slot stored
+last before it. ``CONTROL.track_force`` makes both trackers run but does not release them, so it sets neither
+``STATUS.released`` nor ``sym_lock``.
+
+Pause
+~~~~~
+
+``CONTROL.pause`` takes effect at the next swap. The bank frozen by that swap is read by its monitor, and then its
+clear is held and ``STATUS.frozen`` is set, so software can read one complete window. When the active bank completes its
+window while the clear is still held, its counts stop at 2\ :sup:`k` symbols, no symbol is counted, and the swap and the
+verdict wait. When pause falls, the held bank is cleared first, and the waiting swap is made at the next symbol
+boundary after that clear, which starts the next window. The reference model does not cover pause.
+
+Memories
+--------
+
+Each SRAM has one port and one collar. Its users and their order of priority are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - users, highest priority first
+   * - tap bank (u_tapbank_a0 to u_tapbank_b1)
+     - BIST; restore reads; register reads; snapshot writes
+   * - active histogram bank
+     - BIST; the updater (read, capture, add, write: five cycles, fewer than C)
+   * - frozen histogram bank
+     - BIST; register reads; the ring monitor's reads; the clear pass
+
+A tap-bank word is one coefficient pair {Q[15:0], I[15:0]} at address {slot[3:0], tap[3:0]}, where tap is the index
+within the lane (0 to C - 1). A snapshot takes C cycles. A register read of a tap bank is served only between
+snapshots. If a read is waiting at a symbol boundary where a snapshot would start, the read is served and the snapshot
+starts at the next symbol boundary, so a read waits at most about C + 4 cycles. A restore is never delayed, and a
+read waits for it. A register read of a frozen histogram bank is served before the next step of the monitor or the
+clear pass. Histogram reads of the register map always address the frozen bank. Slot valid bits are flops, cleared by
+reset and by a BIST run, and an invalid slot is never restored.
+
+The SRAMs power up, leave BIST and leave scan with arbitrary contents, so the clear pass runs after every reset and
+every BIST run, and the trackers stay held until window 0 has been judged.
+
+A request is registered in the collar, the SRAM performs it on the next edge, and the collar captures A_DOUT on the
+edge after that, so A_DOUT goes straight into a flop at the SRAM. Memory BIST is in *Aldebaran-DIVEQ interface*,
+section *JTAG and memory BIST*.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - clk_dsp
+     - 7.2727 ns (137.5 MHz)
+     - datapath, SRAMs and collars, register bank, BIST controller
+   * - clk_reg
+     - 20 ns (50 MHz)
+     - register bridge, port side
+   * - tck
+     - 50 ns (20 MHz)
+     - JTAG TAP and its data registers
+
+The three clocks are asynchronous. Each domain has its own reset (``rst_dsp_n``, ``rst_reg_n``, ``rst_tap_n``),
+asserted asynchronously and released through ``reset_sync`` after two edges of its own clock. In test mode the reset
+synchronizers are bypassed. A synchronizer's flops are reset only by their own domain's reset. Each reset clears its own
+request, acknowledge, start or done flop, and that fall reaches the other domain through ``sync_2ff``. A far-domain
+reset never clears a running domain's flops, because a clear inside a setup window would reach the logic behind the
+synchronizer unsynchronized.
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one clk_dsp period with
+``set_false_path -hold``. The crossings are the register request and acknowledge, the BIST start and done, the
+held data behind them (address, write enable, write data, read data, BIST settings and results) and the DSP reset state
+seen by the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - purpose
+   * - func
+     - 7.2727, 20 and 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     - normal operation, BIST logic timed at speed too
+   * - shift
+     - every clock 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan shift
+   * - mbist
+     - as func
+     - as func, SRAM A_BIST_EN 1
+     - memory BIST at 137.5 MHz
+
+Full scan uses eight chains, each within one clock domain, so that no lockup latch is needed: chains 0 to 5 hold the
+clk_dsp flops, chain 6 the clk_reg flops and chain 7 the tck flops. Every register group with a load enable has a
+``clock_gate`` (sg13g2_slgcp_1), which is open while ``scan_en`` is high.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+We count utilization as standard cells plus macros over the core area. The ten SRAMs take 10 x 49,489 = 494,900 um2.
+The logic was estimated at about 8,600 flops (64 um2 each once they are scan flops) and 26,000 other cells (about
+11 um2), about 0.84 mm2, and the clock tree and repair add about 15%, so 0.97 mm2. At 52% the core is
+(0.495 + 0.97) / 0.52 = 2.8 mm2, and at 2.2:1 that is about 2,490 by 1,130 um. The outline is fixed from the placed
+design at RTL freeze.
+
+SRAM rows and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Five SRAMs stand along the north edge of the core and five along the south edge, flush with the core edge, with their
+pins facing the middle: the north row in R0 and the south row in MX. A row of five SRAMs 416.64 um wide takes 2,083 um,
+which leaves four channels of about 60 um and two ends for the rest of the width. The tap banks are at the west of each
+row, next to their lanes, and the histogram banks at the east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east
+   * - north (R0)
+     - u_tapbank_a0, u_tapbank_a1, u_hist_a0, u_hist_a1, u_hist_s0
+   * - south (MX)
+     - u_tapbank_b0, u_tapbank_b1, u_hist_b0, u_hist_b1, u_hist_s1
+
+The middle band, the core height less two 118.78 um rows, holds the logic. Branch a fills its upper half and branch b
+its lower half, each laid out west to east as sample inputs, delay line, FIR lanes with their tap registers and update
+lane, and rotator. The combiner, slicer, radius error and sum histogram logic sit at the east end on the centre line,
+next to the east output pins. The register bridge, register bank, TAP and BIST controller sit under the north row,
+behind the channels that carry the north ports. Each collar sits against its SRAM's pin edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west, middle band
+     - ``smp_*``
+     - 41
+   * - east, middle band
+     - ``sym_*``
+     - 26
+   * - north, in the channels between SRAMs
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``tap_*``, ``tck``, ``rst_tap_n``
+     - 87
+   * - south, in the channels between SRAMs
+     - ``clk_dsp``, ``rst_dsp_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20
+
+The 87 north pins share four channels of about 60 um, about 22 a channel. The ``clk_dsp`` pin sits in the south
+channel between u_tapbank_b1 and u_hist_b0, because the middle of the south edge lies over u_hist_b0.
+
+Clock tree
+~~~~~~~~~~
+
+The clk_dsp tree starts at its pin and has its root at the centre of the logic band. The longest path from the pin to
+a far corner is about 2.4 mm. The budget is 1.4 ns for the trunk (large buffers every 300 to 400 um on Metal5), 0.6 ns
+for the leaves (clusters of at most 8, the IHP fanout limit) and 0.4 ns for the clock gate, which leaves 0.6 ns of the
+3.0 ns insertion limit. Skew must stay under 0.6 ns over the registers and the SRAM clock pins.
+
+Power grid and IR budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rail enters at five TopMetal1 pins that land on the chip's TopMetal2 ring: three on the north edge at 1/6, 1/2 and
+5/6 of the width and two on the south edge at 1/3 and 2/3. The grid is Metal1 followpins, Metal5 horizontal straps and
+TopMetal1 vertical straps, with a TopMetal1 and Metal5 ring. Over the SRAMs, whose supply pins are vertical Metal4
+stripes, Metal5 straps cross the stripes. The limit is 22 mV at 1.25 times the virus power, so 17.6 mV (1.46% of
+1.2 V) at the virus power itself, at the typical corner.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - SRAM read
+     - 7.27 - 0.22 uncertainty - 5.45 clock to output (5.19 with 5% derate) leaves about 1.4 ns, so A_DOUT goes
+       straight into a collar flop
+   * - SRAM inputs
+     - setup up to about 1 ns and hold up to about 0.85 ns, so the inputs come from collar flops
+   * - multiplier
+     - the operand register after the 12:1 select leaves a 10 x 16 product in two stages
+   * - phase loop
+     - from symbol n entering the rotator to symbol n + 2 entering it is 2C cycles: rotator 3, combiner and slicer 1,
+       phase detector 2, loop filter 2, NCO with the table addressed from its next phase 1, coefficient register 1,
+       so 10 of 24 at C = 12 and 10 of 12 at C = 6
+   * - BIST broadcast
+     - about 2.4 mm, so one stage in the controller and one in each collar
