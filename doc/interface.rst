@@ -151,9 +151,10 @@ Sample and symbol ports
 
 The front end presents both branches' samples together with ``smp_valid``, one pair every C/2 = 6 cycles. Samples
 presented at the first two rising edges of ``clk_dsp`` after ``rst_dsp_n`` rises are ignored, because the reset is
-released through a two-stage synchronizer; the first one accepted is presented at the third edge or later. Symbol n
-leaves on ``sym_i`` and ``sym_q`` with ``sym_valid`` high for one cycle, exactly L = C + 10 = 22 cycles after the edge
-at which its second sample was presented. ``sym_lock`` changes only with ``sym_valid`` and gives the lock state of that
+released through a two-stage synchronizer; the first one accepted is presented at the third edge or later. Symbol n leaves on ``sym_i`` and ``sym_q`` with ``sym_valid`` high for one cycle. The
+path from the sample pins to the symbol pins passes L = C + 10 = 22 registers: ``sym_valid`` is launched by the 21st
+rising edge after the edge that takes sample 2n + 1, and the next stage takes it at the 22nd. Counted from the edge that
+takes the sample to the edge that takes the symbol, the latency is exactly 22 cycles. ``sym_lock`` changes only with ``sym_valid`` and gives the lock state of that
 symbol. While ``rst_dsp_n`` is low, ``sym_valid`` and ``sym_lock`` are low and ``sym_i`` and ``sym_q`` are zero.
 
 Register port

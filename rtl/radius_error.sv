@@ -1,0 +1,163 @@
+// Radius-directed error of the combined symbol
+//
+// The squared radius of z is registered first, then the nearest ring is looked up from (rho + 2047) >> 12, which
+// decides it exactly, and the distance D = R - rho is formed. The error z D / 1024 is multiplied in two stages
+// (partial products on three four-bit slices of z, then their weighted sum, rounding and saturation to 16 bits).
+module radius_error (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        z_valid,
+  input  logic [11:0] z_i,
+  input  logic [11:0] z_q,
+
+  output logic        m_valid,
+  output logic [23:0] rho,
+
+  output logic [15:0] e_i,
+  output logic [15:0] e_q
+);
+
+  // Square of a 12-bit two's complement value
+  // We add only the upper half of the partial-product array, doubled, to the diagonal terms, which halves the
+  // array. With u = z[10:0] and s = z[11], z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24.
+  function automatic logic [23:0] square(input logic [11:0] z);
+    logic [23:0] total;
+    logic [23:0] row;
+    total = '0;
+    for (int i = 0; i < 11; i++) begin
+      row = '0;
+      row[2*i] = 1'b1;
+      for (int j = i + 1; j < 11; j++) begin
+        row[i+j+1] = z[j];
+      end
+      total = total + (z[i] ? row : 24'd0);
+    end
+    return total + (z[11] ? {12'd1024 - {1'b0, z[10:0]}, 12'd0} : 24'd0);
+  endfunction
+
+  // Squared radius
+  logic rho_clk;
+
+  // Every gate is also open during reset, so that each gated flop sees a clock edge while its reset is low.
+  clock_gate u_rho_gate (.clk(clk), .enable(z_valid | ~rst_n), .scan_en(scan_en), .gclk(rho_clk));
+
+  always_ff @(posedge rho_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rho <= '0;
+    end else begin
+      rho <= square(z_i) + square(z_q);
+    end
+  end
+
+  // Nearest ring and distance
+  logic [11:0] ring_address;
+  logic [8:0]  ring_index;
+  logic [7:0]  ring;
+  logic        distance_clk;
+  logic        distance_valid;
+  logic signed [23:0] distance;
+
+  assign ring_address = rho[23:12] + {11'd0, rho[11] & (rho[10:0] != 11'd0)};
+  assign ring_index   = (ring_address > 12'd511) ? 9'd511 : ring_address[8:0];
+
+  ring_table u_ring (.index(ring_index), .value(ring));
+
+  clock_gate u_distance_gate (.clk(clk), .enable(m_valid | ~rst_n), .scan_en(scan_en), .gclk(distance_clk));
+
+  always_ff @(posedge distance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance <= '0;
+    end else begin
+      distance <= 24'($signed({4'b0000, ring, 3'b010, 10'd0}) - $signed({1'b0, rho}));
+    end
+  end
+
+  // Error stage 1
+  logic signed [4:0]  z_i_high;
+  logic signed [4:0]  z_q_high;
+  logic signed [4:0]  z_i_mid;
+  logic signed [4:0]  z_q_mid;
+  logic signed [4:0]  z_i_low;
+  logic signed [4:0]  z_q_low;
+  logic               partial_clk;
+  logic               partial_valid;
+  logic signed [27:0] i_high;
+  logic signed [27:0] i_mid;
+  logic signed [27:0] i_low;
+  logic signed [27:0] q_high;
+  logic signed [27:0] q_mid;
+  logic signed [27:0] q_low;
+
+  assign z_i_high = {z_i[11], z_i[11:8]};
+  assign z_q_high = {z_q[11], z_q[11:8]};
+  assign z_i_mid  = {1'b0, z_i[7:4]};
+  assign z_q_mid  = {1'b0, z_q[7:4]};
+  assign z_i_low  = {1'b0, z_i[3:0]};
+  assign z_q_low  = {1'b0, z_q[3:0]};
+
+  clock_gate u_partial_gate (.clk(clk), .enable(distance_valid | ~rst_n), .scan_en(scan_en), .gclk(partial_clk));
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i_high <= '0;
+      i_mid  <= '0;
+      i_low  <= '0;
+      q_high <= '0;
+      q_mid  <= '0;
+      q_low  <= '0;
+    end else begin
+      i_high <= z_i_high * distance;
+      i_mid  <= z_i_mid * distance;
+      i_low  <= z_i_low * distance;
+      q_high <= z_q_high * distance;
+      q_mid  <= z_q_mid * distance;
+      q_low  <= z_q_low * distance;
+    end
+  end
+
+  // Error stage 2
+  function automatic logic [15:0] saturate16(input logic signed [26:0] value);
+    if (value > 27'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -27'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  logic signed [36:0] product_i;
+  logic signed [36:0] product_q;
+  logic               error_clk;
+
+  assign product_i = (37'(i_high) <<< 8) + (37'(i_mid) <<< 4) + 37'(i_low) + 37'sd512;
+  assign product_q = (37'(q_high) <<< 8) + (37'(q_mid) <<< 4) + 37'(q_low) + 37'sd512;
+
+  clock_gate u_error_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(error_clk));
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_i <= '0;
+      e_q <= '0;
+    end else begin
+      e_i <= saturate16(27'(product_i >>> 10));
+      e_q <= saturate16(27'(product_q >>> 10));
+    end
+  end
+
+  // Stage valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid        <= 1'b0;
+      distance_valid <= 1'b0;
+      partial_valid  <= 1'b0;
+    end else begin
+      m_valid        <= z_valid;
+      distance_valid <= m_valid;
+      partial_valid  <= distance_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,2277 @@
+// Top-level testbench of diveq, one run per +test=NAME
+`timescale 1ns/1ps
+
+module diveq_tb;
+
+  // Register map
+  localparam logic [11:0] AddrId = 12'h000;
+  localparam logic [11:0] AddrControl = 12'h001;
+  localparam logic [11:0] AddrLoop = 12'h002;
+  localparam logic [11:0] AddrWindow = 12'h003;
+  localparam logic [11:0] AddrLock = 12'h004;
+  localparam logic [11:0] AddrStatus = 12'h008;
+  localparam logic [11:0] AddrGain = 12'h00A;
+  localparam logic [11:0] AddrSlotValid = 12'h00B;
+  localparam logic [11:0] AddrErrorMean = 12'h00C;
+  localparam logic [11:0] AddrWindows = 12'h00D;
+  localparam logic [11:0] AddrTap = 12'h100;
+  localparam logic [11:0] AddrHist = 12'h400;
+  localparam logic [11:0] AddrTapBank = 12'h800;
+
+  localparam logic [31:0] ControlReset = 32'h0000_0031;
+  localparam logic [31:0] LoopReset = 32'h0004_0A10;
+  localparam logic [31:0] WindowReset = 32'h00C0_100A;
+  localparam logic [31:0] LockReset = 32'h0000_020C;
+  localparam logic [31:0] GainReset = 32'h0400_0400;
+  localparam logic [31:0] BistDeniedWord = 32'hB157_B157;
+  localparam logic [31:0] ControlSnapForce = 32'h04;
+  localparam logic [31:0] ControlPause = 32'h08;
+
+  localparam int StatusCadence = 0;
+  localparam int StatusFrozen = 6;
+  localparam int StatusBistHold = 7;
+  localparam int StatusClearBusy = 8;
+  localparam int StatusBistDenied = 9;
+  localparam logic [31:0] StatusModelMask = 32'h0000_1C3E;
+
+  // TAP instructions
+  localparam logic [3:0] IrIdcode = 4'b0001;
+  localparam logic [3:0] IrBistConfig = 4'b0100;
+  localparam logic [3:0] IrBistRun = 4'b0101;
+  localparam logic [3:0] IrBistStatus = 4'b0110;
+  localparam logic [3:0] IrBistResult = 4'b0111;
+  localparam logic [3:0] IrBypass = 4'b1111;
+  localparam logic [31:0] IdcodeValue = 32'h0D1E_0001;
+
+  // Sizes
+  localparam int MaxSamples = 1 << 14;
+  localparam int MaxSymbols = 1 << 13;
+  localparam int FirstWindowStart = 64;
+  localparam int VerdictDelay = 64;
+
+  // Clocks
+  real period_ns = 7.2727;
+  logic clk_dsp = 1'b0;
+  logic clk_reg = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #1.3;
+    forever #(period_ns / 2.0) clk_dsp = ~clk_dsp;
+  end
+
+  initial begin
+    #4.7;
+    forever #10.0 clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    #17.9;
+    forever #25.0 tck = ~tck;
+  end
+
+  // Ports
+  logic rst_dsp_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic rst_tap_n = 1'b1;
+  logic [9:0] smp_a_i = '0;
+  logic [9:0] smp_a_q = '0;
+  logic [9:0] smp_b_i = '0;
+  logic [9:0] smp_b_q = '0;
+  logic smp_valid = 1'b0;
+  logic [11:0] sym_i;
+  logic [11:0] sym_q;
+  logic sym_valid;
+  logic sym_lock;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  logic tap_tdo;
+  logic tap_tdo_en;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  diveq dut (
+    .clk_dsp    (clk_dsp),
+    .rst_dsp_n  (rst_dsp_n),
+    .smp_a_i    (smp_a_i),
+    .smp_a_q    (smp_a_q),
+    .smp_b_i    (smp_b_i),
+    .smp_b_q    (smp_b_q),
+    .smp_valid  (smp_valid),
+    .sym_i      (sym_i),
+    .sym_q      (sym_q),
+    .sym_valid  (sym_valid),
+    .sym_lock   (sym_lock),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .tck        (tck),
+    .rst_tap_n  (rst_tap_n),
+    .tap_tms    (tap_tms),
+    .tap_tdi    (tap_tdi),
+    .tap_tdo    (tap_tdo),
+    .tap_tdo_en (tap_tdo_en),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Results
+  string test_name = "";
+  int error_count = 0;
+  int check_count = 0;
+  real deadline_ns = 1.0e5;
+
+  int printed_count = 0;
+  int symbol_error_count = 0;
+
+  function automatic void fail(input string text);
+    error_count++;
+    if (printed_count < 80) begin
+      $display("ERROR %s at %0.3f ns: %s", test_name, $realtime, text);
+    end
+    printed_count++;
+    if (printed_count == 80) begin
+      $display("ERROR %s: further errors are only counted", test_name);
+    end
+  endfunction
+
+  // Symbol mismatches are many once one is wrong, so only the first are shown
+  function automatic void fail_symbol(input string text);
+    symbol_error_count++;
+    if (symbol_error_count <= 12) begin
+      fail(text);
+    end else begin
+      error_count++;
+    end
+  endfunction
+
+  function automatic void expect_word(input string what, input logic [31:0] got, input logic [31:0] expected);
+    check_count++;
+    if (got !== expected) begin
+      fail($sformatf("%s: expected %08h, got %08h", what, expected, got));
+    end
+  endfunction
+
+  function automatic void say(input string text);
+    $display("%s: %s", test_name, text);
+  endfunction
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > deadline_ns) begin
+        fail($sformatf("watchdog: still running at %0.0f ns", $realtime));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Sizing from ID
+  int lanes = 2;
+  int cycles_per_symbol = 12;
+  int half_symbol = 6;
+  int window_k = 10;
+
+  // DSP edges, and edges since rst_dsp_n rose
+  longint dsp_edge = 0;
+  int dsp_edges_released = 0;
+
+  always @(posedge clk_dsp) begin
+    dsp_edge <= dsp_edge + 1;
+  end
+
+  always @(posedge clk_dsp or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      dsp_edges_released <= 0;
+    end else if (dsp_edges_released < 1000) begin
+      dsp_edges_released <= dsp_edges_released + 1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Test cases from the reference model
+
+  logic [63:0] case_meta [8];
+  logic [63:0] case_config [32];
+  logic [63:0] case_samples [MaxSamples];
+  logic [63:0] case_expected [MaxSymbols];
+  logic [63:0] case_taps [64];
+  logic [63:0] case_status [8];
+  int case_sample_count = 0;
+  int case_symbol_count = 0;
+  int case_config_count = 0;
+  int case_flags = 0;
+
+  // ------------------------------------------------------------------
+  // Sample stream
+
+  typedef enum int {StreamCase, StreamGrid} stream_kind_t;
+
+  typedef struct {
+    longint closing_edge;
+    int index;
+    bit check_value;
+    logic [11:0] zi;
+    logic [11:0] zq;
+    bit check_lock;
+    logic lock;
+    bit droppable;
+  } symbol_expect_t;
+
+  stream_kind_t stream_kind = StreamGrid;
+  int stream_samples = 0;
+  int stream_symbols = 0;
+  bit window_half = 1'b0;
+  bit restart_next = 1'b0;
+  logic [39:0] sample_history [64];
+  bit idle_junk = 1'b1;
+  bit stream_stop = 1'b0;
+  bit stream_running = 1'b0;
+  longint next_due = 0;
+  longint last_accepted_edge = 0;
+  bit grid_lock_check = 1'b0;
+  int grid_lock_symbol = 1152;
+  symbol_expect_t expected_symbols [$];
+
+  function automatic logic [11:0] widen(input logic [9:0] part);
+    return {{2{part[9]}}, part};
+  endfunction
+
+  // Points of the 1024-QAM grid split equally over both branches. The slicer,
+  // the radius error and both phase detectors then see zero error, so the taps
+  // and phases keep their reset values and every symbol is known here.
+  function automatic logic [39:0] grid_sample();
+    logic [9:0] part_i;
+    logic [9:0] part_q;
+    part_i = 10'((2 * int'($urandom_range(0, 31)) - 31) * 8);
+    part_q = 10'((2 * int'($urandom_range(0, 31)) - 31) * 8);
+    return {part_i, part_q, part_i, part_q};
+  endfunction
+
+  function automatic logic [39:0] random_sample();
+    return 40'({$urandom, $urandom});
+  endfunction
+
+  function automatic logic [39:0] next_sample();
+    if (stream_kind == StreamCase) return case_samples[stream_samples][39:0];
+    return grid_sample();
+  endfunction
+
+  function automatic void expect_symbol(input longint closing_edge, input int sample_index);
+    symbol_expect_t entry;
+    logic [39:0] source;
+    entry.closing_edge = closing_edge;
+    entry.index = stream_symbols;
+    entry.droppable = 1'b0;
+    entry.check_value = 1'b0;
+    entry.check_lock = 1'b0;
+    entry.zi = '0;
+    entry.zq = '0;
+    entry.lock = 1'b0;
+    case (stream_kind)
+      StreamCase: begin
+        if (stream_symbols >= case_symbol_count) begin
+          fail("bench: more symbols than the case holds");
+        end else begin
+          entry.check_value = 1'b1;
+          entry.check_lock = 1'b1;
+          entry.lock = case_expected[stream_symbols][24];
+          entry.zi = case_expected[stream_symbols][23:12];
+          entry.zq = case_expected[stream_symbols][11:0];
+        end
+      end
+      default: begin
+        // only tap 11 is set (2.0), so y(n) = 2 x(2n + 1 - 11) and the rotator keeps it
+        source = sample_index >= 11 ? sample_history[(sample_index - 11) % 64] : '0;
+        entry.check_value = 1'b1;
+        entry.zi = 2 * (widen(source[39:30]) + widen(source[19:10]));
+        entry.zq = 2 * (widen(source[29:20]) + widen(source[9:0]));
+        entry.check_lock = grid_lock_check;
+        entry.lock = stream_symbols >= grid_lock_symbol;
+      end
+    endcase
+    expected_symbols.push_back(entry);
+  endfunction
+
+  // A valid off the cadence starts a new window; symbols whose MAC may not have
+  // finished by then may be dropped.
+  function automatic void mark_droppable(input longint restart_edge);
+    foreach (expected_symbols[i]) begin
+      if (expected_symbols[i].closing_edge >= restart_edge - (cycles_per_symbol + 6)) begin
+        expected_symbols[i].droppable = 1'b1;
+      end
+    end
+  endfunction
+
+  // Called at a falling edge: the sample is presented at the next rising edge
+  // only, because smp_valid falls again a quarter period after every edge.
+  task automatic present_sample(input logic [39:0] word);
+    longint edge_number;
+    bit accepted;
+    edge_number = dsp_edge + 1;
+    accepted = rst_dsp_n && (dsp_edges_released + 1 >= 3);
+    {smp_a_i, smp_a_q, smp_b_i, smp_b_q} <= word;
+    smp_valid <= 1'b1;
+    if (accepted) begin
+      sample_history[stream_samples % 64] = word;
+      if (stream_samples > 0 && edge_number - last_accepted_edge != half_symbol) begin
+        restart_next = 1'b1;
+        mark_droppable(edge_number);
+      end
+      if (restart_next) begin
+        window_half = 1'b0;
+        restart_next = 1'b0;
+      end
+      if (window_half) begin
+        expect_symbol(edge_number, stream_samples);
+        stream_symbols++;
+        window_half = 1'b0;
+      end else begin
+        window_half = 1'b1;
+      end
+      stream_samples++;
+      last_accepted_edge = edge_number;
+    end
+  endtask
+
+  always @(posedge clk_dsp) begin
+    #(period_ns / 4.0);
+    smp_valid <= 1'b0;
+    if (idle_junk) begin
+      {smp_a_i, smp_a_q, smp_b_i, smp_b_q} <= random_sample();
+    end
+  end
+
+  // One process presents the stream at full rate; a count below 0 runs until
+  // stream_stop is set.
+  int stream_count = 0;
+  bit stream_posted = 1'b0;
+
+  initial begin
+    int sent;
+    forever begin
+      wait (stream_posted);
+      sent = 0;
+      stream_running = 1'b1;
+      while ((stream_count < 0 || sent < stream_count) && !stream_stop) begin
+        @(negedge clk_dsp);
+        if (dsp_edge + 1 >= next_due) begin
+          present_sample(next_sample());
+          next_due = dsp_edge + 1 + half_symbol;
+          sent++;
+        end
+      end
+      stream_running = 1'b0;
+      stream_posted = 1'b0;
+    end
+  end
+
+  task automatic run_stream(input int count);
+    stream_count = count;
+    stream_posted = 1'b1;
+    wait (!stream_posted);
+  endtask
+
+  task automatic start_stream();
+    stream_count = -1;
+    stream_posted = 1'b1;
+    stream_running = 1'b1;
+    #0.01;
+  endtask
+
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    while (stream_running) begin
+      @(negedge clk_dsp);
+    end
+    stream_stop = 1'b0;
+  endtask
+
+  task automatic wait_symbols_out();
+    int waited;
+    waited = 0;
+    while (expected_symbols.size() > 0 && waited < 4 * cycles_per_symbol + 64) begin
+      @(negedge clk_dsp);
+      waited++;
+    end
+    if (expected_symbols.size() > 0) begin
+      fail($sformatf("%0d symbols never appeared", expected_symbols.size()));
+      expected_symbols.delete();
+    end
+    repeat (4) @(negedge clk_dsp);
+  endtask
+
+  always @(negedge rst_dsp_n) begin
+    stream_samples = 0;
+    stream_symbols = 0;
+    window_half = 1'b0;
+    restart_next = 1'b0;
+    foreach (sample_history[i]) begin
+      sample_history[i] = '0;
+    end
+    expected_symbols.delete();
+  end
+
+  // ------------------------------------------------------------------
+  // Symbol monitor
+
+  bit monitor_on = 1'b0;
+  int latency_measured = -1;
+  longint last_valid_edge = -1;
+  bit gap_tracking = 1'b0;
+  int gap_min = 1 << 30;
+  int gap_max = 0;
+  int symbols_seen = 0;
+  int value_errors = 0;
+  logic [11:0] held_i = '0;
+  logic [11:0] held_q = '0;
+  logic held_lock = 1'b0;
+  bit reset_output_error = 1'b0;
+  real symbol_time [MaxSymbols];
+  logic [11:0] seen_i [MaxSymbols];
+  logic [11:0] seen_q [MaxSymbols];
+
+  function automatic int latency_limit();
+    return latency_measured >= 0 ? latency_measured : cycles_per_symbol + 40;
+  endfunction
+
+  function automatic void check_outputs();
+    symbol_expect_t entry;
+    longint output_edge;
+    int latency;
+    if (!rst_dsp_n) begin
+      if ((sym_valid !== 1'b0 || sym_lock !== 1'b0 || sym_i !== '0 || sym_q !== '0) && !reset_output_error) begin
+        fail($sformatf("outputs not cleared in reset: valid %b lock %b i %03h q %03h", sym_valid, sym_lock, sym_i,
+                       sym_q));
+        reset_output_error = 1'b1;
+      end
+      held_i = '0;
+      held_q = '0;
+      held_lock = 1'b0;
+      last_valid_edge = -1;
+      return;
+    end
+    reset_output_error = 1'b0;
+
+    // Outputs launched at edge dsp_edge are presented to the next stage at the
+    // following edge, as samples driven before edge k are presented at k.
+    output_edge = dsp_edge + 1;
+    while (expected_symbols.size() > 0 && output_edge - expected_symbols[0].closing_edge > latency_limit()) begin
+      if (!expected_symbols[0].droppable) begin
+        fail_symbol($sformatf("symbol %0d (window closed at edge %0d) did not appear", expected_symbols[0].index,
+                       expected_symbols[0].closing_edge));
+      end
+      void'(expected_symbols.pop_front());
+    end
+
+    if (sym_valid === 1'b1) begin
+      while (expected_symbols.size() > 0 && expected_symbols[0].droppable && latency_measured >= 0
+             && output_edge - expected_symbols[0].closing_edge != latency_measured) begin
+        void'(expected_symbols.pop_front());
+      end
+      if (expected_symbols.size() == 0) begin
+        fail_symbol($sformatf("sym_valid with no symbol due (i %0d q %0d)", $signed(sym_i), $signed(sym_q)));
+      end else begin
+        entry = expected_symbols.pop_front();
+        latency = int'(output_edge - entry.closing_edge);
+        if (latency_measured < 0) begin
+          latency_measured = latency;
+          if (latency != cycles_per_symbol + 10) begin
+            fail($sformatf("latency %0d cycles, the interface gives C + 10 = %0d", latency, cycles_per_symbol + 10));
+          end
+        end else if (latency != latency_measured) begin
+          fail_symbol($sformatf("symbol %0d: latency %0d cycles, earlier symbols %0d", entry.index, latency,
+                         latency_measured));
+        end
+        if (entry.check_value && (sym_i !== entry.zi || sym_q !== entry.zq)) begin
+          value_errors++;
+          fail_symbol($sformatf("symbol %0d: expected i %0d q %0d, got i %0d q %0d", entry.index,
+                         $signed(entry.zi), $signed(entry.zq), $signed(sym_i), $signed(sym_q)));
+        end
+        if (entry.check_lock && sym_lock !== entry.lock) begin
+          value_errors++;
+          fail_symbol($sformatf("symbol %0d: expected sym_lock %b, got %b", entry.index, entry.lock, sym_lock));
+        end
+        if (gap_tracking && last_valid_edge >= 0) begin
+          if (dsp_edge - last_valid_edge < gap_min) gap_min = int'(dsp_edge - last_valid_edge);
+          if (dsp_edge - last_valid_edge > gap_max) gap_max = int'(dsp_edge - last_valid_edge);
+        end
+        if (entry.index >= 0 && entry.index < MaxSymbols) begin
+          symbol_time[entry.index] = $realtime;
+          seen_i[entry.index] = sym_i;
+          seen_q[entry.index] = sym_q;
+        end
+        last_valid_edge = dsp_edge;
+        symbols_seen++;
+        check_count++;
+      end
+      held_i = sym_i;
+      held_q = sym_q;
+      held_lock = sym_lock;
+    end else begin
+      if (sym_i !== held_i || sym_q !== held_q) begin
+        fail_symbol("sym_i or sym_q changed without sym_valid");
+        held_i = sym_i;
+        held_q = sym_q;
+      end
+      if (sym_lock !== held_lock) begin
+        fail_symbol("sym_lock changed without sym_valid");
+        held_lock = sym_lock;
+      end
+    end
+  endfunction
+
+  always @(negedge clk_dsp) begin
+    if (monitor_on) begin
+      check_outputs();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register port
+
+  int reg_timeout = 600;
+  int reg_fast_min = 1 << 30;
+  int reg_fast_max = 0;
+  bit reg_abandon = 1'b0;
+  bit reg_monitor_on = 1'b0;
+  int dsp_reset_reg_cycles = 0;
+  int dsp_reset_age = 1000;
+  int reg_reset_age = 1000;
+  logic ack_before = 1'b0;
+  logic req_at_edge = 1'b0;
+
+  // The master drives at falling edges, so the request is stable at rising
+  // edges and the acknowledge at falling ones.
+  always @(posedge clk_reg) begin
+    req_at_edge <= reg_req;
+  end
+
+  always @(negedge clk_reg) begin
+    if (!rst_dsp_n) begin
+      dsp_reset_reg_cycles++;
+      dsp_reset_age = 0;
+    end else begin
+      dsp_reset_reg_cycles = 0;
+      if (dsp_reset_age < 1000) dsp_reset_age++;
+    end
+    if (!rst_reg_n) begin
+      reg_reset_age = 0;
+    end else if (reg_reset_age < 1000) begin
+      reg_reset_age++;
+    end
+    if (reg_monitor_on) begin
+      if (!rst_reg_n && reg_ack !== 1'b0) begin
+        fail("reg_ack high while rst_reg_n is low");
+      end
+      if (reg_ack === 1'b1 && ack_before !== 1'b1) begin
+        if (req_at_edge !== 1'b1) begin
+          fail("reg_ack rose with no request");
+        end
+        // an acknowledge already in the synchronizer may still arrive
+        if (dsp_reset_reg_cycles > 3) begin
+          fail($sformatf("reg_ack rose while rst_dsp_n had been low for %0d clk_reg cycles", dsp_reset_reg_cycles));
+        end
+      end
+      if (reg_ack === 1'b0 && ack_before === 1'b1 && req_at_edge === 1'b1 && reg_reset_age > 3 && dsp_reset_age > 3)
+      begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+    end
+    ack_before = reg_ack;
+  end
+
+  // One process performs every register access, so that the many calls below
+  // stay small. done is 0 when the access was abandoned by a port reset.
+  bit reg_posted = 1'b0;
+  bit posted_write = 1'b0;
+  logic [11:0] posted_address = '0;
+  logic [31:0] posted_data = '0;
+  logic [31:0] result_data = '0;
+  int result_cycles = 0;
+  bit result_done = 1'b0;
+
+  initial begin
+    forever begin
+      wait (reg_posted);
+      perform_access(posted_write, posted_address, posted_data, result_data, result_cycles, result_done);
+      reg_posted = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output int cycles, output bit done);
+    if (reg_posted) begin
+      fail("bench: overlapping register accesses");
+    end
+    posted_write = write;
+    posted_address = address;
+    posted_data = data;
+    reg_posted = 1'b1;
+    wait (!reg_posted);
+    read_data = result_data;
+    cycles = result_cycles;
+    done = result_done;
+  endtask
+
+  task automatic perform_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output int cycles, output bit done);
+    int waited;
+    read_data = '0;
+    done = 1'b0;
+    cycles = 0;
+    @(negedge clk_reg);
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < reg_timeout && !reg_abandon) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_abandon) begin
+      return;
+    end
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    while (!reg_abandon && cycles < reg_timeout) begin
+      @(negedge clk_reg);
+      cycles++;
+      if (reg_ack === 1'b1) break;
+    end
+    if (reg_abandon) begin
+      return;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register %s of %03h not acknowledged in %0d clk_reg cycles", write ? "write" : "read", address,
+                     reg_timeout));
+      reg_req <= 1'b0;
+      return;
+    end
+    read_data = reg_rdata;
+    done = 1'b1;
+    reg_req <= 1'b0;
+    reg_we <= 1'($urandom);
+    reg_addr <= 12'($urandom);
+    reg_wdata <= $urandom;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack === 1'b1 && waited < reg_timeout && !reg_abandon);
+    if (reg_ack === 1'b1 && !reg_abandon) begin
+      fail($sformatf("reg_ack stayed high after reg_req fell (address %03h)", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    int cycles;
+    bit done;
+    reg_access(1'b1, address, data, ignored, cycles, done);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    int cycles;
+    bit done;
+    reg_access(1'b0, address, '0, data, cycles, done);
+  endtask
+
+  task automatic reg_read_timed(input logic [11:0] address, output logic [31:0] data, output int cycles);
+    bit done;
+    reg_access(1'b0, address, '0, data, cycles, done);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    expect_word(what, data & mask, expected & mask);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(AddrStatus, status);
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input bit value, input real limit_ns, input string what,
+                                 output bit seen);
+    logic [31:0] status;
+    real started;
+    started = $realtime;
+    seen = 1'b0;
+    while ($realtime - started < limit_ns) begin
+      read_status(status);
+      if (status[bit_index] == value) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS bit %0d not %b within %0.0f ns", what, bit_index, value, limit_ns));
+  endtask
+
+  task automatic measure_register_port();
+    logic [31:0] data;
+    int cycles;
+    repeat (8) begin
+      reg_read_timed(AddrId, data, cycles);
+      if (cycles < reg_fast_min) reg_fast_min = cycles;
+      if (cycles > reg_fast_max) reg_fast_max = cycles;
+    end
+    say($sformatf("free register access %0d to %0d clk_reg cycles from request to acknowledge", reg_fast_min,
+                  reg_fast_max));
+  endtask
+
+  // clk_reg cycles that a read of an SRAM may take beyond a free access
+  function automatic int sram_read_allowance();
+    return int'($ceil((cycles_per_symbol + 4) * period_ns / 20.0)) + 2;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // TAP
+
+  typedef enum logic [3:0] {
+    TapReset, TapIdle, TapSelectDr, TapCaptureDr, TapShiftDr, TapExit1Dr, TapPauseDr, TapExit2Dr, TapUpdateDr,
+    TapSelectIr, TapCaptureIr, TapShiftIr, TapExit1Ir, TapPauseIr, TapExit2Ir, TapUpdateIr
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TapReset: return tms ? TapReset : TapIdle;
+      TapIdle: return tms ? TapSelectDr : TapIdle;
+      TapSelectDr: return tms ? TapSelectIr : TapCaptureDr;
+      TapCaptureDr: return tms ? TapExit1Dr : TapShiftDr;
+      TapShiftDr: return tms ? TapExit1Dr : TapShiftDr;
+      TapExit1Dr: return tms ? TapUpdateDr : TapPauseDr;
+      TapPauseDr: return tms ? TapExit2Dr : TapPauseDr;
+      TapExit2Dr: return tms ? TapUpdateDr : TapShiftDr;
+      TapUpdateDr: return tms ? TapSelectDr : TapIdle;
+      TapSelectIr: return tms ? TapReset : TapCaptureIr;
+      TapCaptureIr: return tms ? TapExit1Ir : TapShiftIr;
+      TapShiftIr: return tms ? TapExit1Ir : TapShiftIr;
+      TapExit1Ir: return tms ? TapUpdateIr : TapPauseIr;
+      TapPauseIr: return tms ? TapExit2Ir : TapPauseIr;
+      TapExit2Ir: return tms ? TapUpdateIr : TapShiftIr;
+      default: return tms ? TapSelectDr : TapIdle;
+    endcase
+  endfunction
+
+  tap_state_t tap_state = TapReset;
+  int tap_edges_released = 0;
+  bit tap_monitor_on = 1'b0;
+  bit tap_abort = 1'b0;
+
+  // The TAP ignores the first two edges after rst_tap_n rises (reset synchronizer)
+  always @(posedge tck or negedge rst_tap_n) begin
+    if (!rst_tap_n) begin
+      tap_state <= TapReset;
+      tap_edges_released <= 0;
+    end else if (tap_edges_released < 2) begin
+      tap_edges_released <= tap_edges_released + 1;
+      tap_state <= TapReset;
+    end else begin
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    if (tap_monitor_on) begin
+      if (tap_tdo_en !== (rst_tap_n && (tap_state == TapShiftDr || tap_state == TapShiftIr))) begin
+        fail($sformatf("tap_tdo_en %b in TAP state %s", tap_tdo_en, tap_state.name()));
+      end
+      if ((!rst_tap_n || (tap_state != TapShiftDr && tap_state != TapShiftIr)) && tap_tdo !== 1'b0) begin
+        fail($sformatf("tap_tdo high in TAP state %s%s", tap_state.name(), rst_tap_n ? "" : " with rst_tap_n low"));
+      end
+    end
+  end
+
+  task automatic tck_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tck);
+    tdo = tap_tdo;
+    if (tap_abort) begin
+      tap_tms <= 1'b1;
+      tap_tdi <= 1'b0;
+    end else begin
+      tap_tms <= tms;
+      tap_tdi <= tdi;
+    end
+  endtask
+
+  task automatic tap_settle();
+    @(posedge tck);
+    #1.0;
+  endtask
+
+  // Five TMS-high cycles, then Run-Test/Idle
+  task automatic jtag_reset_by_tms();
+    logic tdo;
+    repeat (5) tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tap_settle();
+  endtask
+
+  // One process performs every scan, from Run-Test/Idle back to it; bit i of
+  // data_out is the i-th bit out.
+  bit scan_posted = 1'b0;
+  bit posted_instruction = 1'b0;
+  logic [63:0] posted_scan_in = '0;
+  int posted_length = 0;
+  int posted_pause_at = -1;
+  logic [63:0] scan_result = '0;
+
+  initial begin
+    forever begin
+      wait (scan_posted);
+      perform_scan(posted_instruction, posted_scan_in, posted_length, posted_pause_at, scan_result);
+      scan_posted = 1'b0;
+    end
+  end
+
+  // pause_at >= 0 leaves the shift after that bit through Exit1, Pause and Exit2
+  task automatic jtag_scan_pausing(input bit instruction, input logic [63:0] data_in, input int length,
+                                   input int pause_at, output logic [63:0] data_out);
+    posted_instruction = instruction;
+    posted_scan_in = data_in;
+    posted_length = length;
+    posted_pause_at = pause_at;
+    scan_posted = 1'b1;
+    wait (!scan_posted);
+    data_out = scan_result;
+  endtask
+
+  task automatic jtag_scan(input bit instruction, input logic [63:0] data_in, input int length,
+                           output logic [63:0] data_out);
+    jtag_scan_pausing(instruction, data_in, length, -1, data_out);
+  endtask
+
+  task automatic perform_scan(input bit instruction, input logic [63:0] data_in, input int length,
+                              input int pause_at, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    if (tap_state == TapReset && !tap_abort) begin
+      tck_step(1'b0, 1'b0, tdo);
+      tap_settle();
+    end
+    if (tap_state != TapIdle && !tap_abort) begin
+      fail($sformatf("bench: scan started in TAP state %s", tap_state.name()));
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    if (instruction) tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tck_step(i == length - 1 || i == pause_at, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_at && i < length - 1) begin
+        tck_step(1'b0, 1'b0, tdo);
+        tck_step(1'b0, 1'b0, tdo);
+        tck_step(1'b1, 1'b0, tdo);
+        tck_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tap_settle();
+  endtask
+
+  task automatic jtag_ir(input logic [3:0] instruction);
+    logic [63:0] captured;
+    jtag_scan(1'b1, 64'(instruction), 4, captured);
+    if (!tap_abort && captured[3:0] !== 4'b0001) begin
+      fail($sformatf("Capture-IR gave %04b, expected 0001", captured[3:0]));
+    end
+  endtask
+
+  task automatic jtag_dr(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
+    jtag_scan(1'b0, data_in, length, data_out);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Memory BIST through the TAP
+
+  function automatic logic [45:0] bist_settings(input logic [9:0] mask, input bit reverse, input logic [6:0] stride,
+                                                input logic [1:0] pattern, input logic [7:0] seed, input bit inject,
+                                                input logic [3:0] inject_bank, input logic [4:0] inject_bit,
+                                                input logic [7:0] inject_addr);
+    return {inject_addr, inject_bit, inject_bank, inject, seed, pattern, stride, reverse, mask};
+  endfunction
+
+  function automatic logic [31:0] lfsr_word(input logic [7:0] address, input logic [7:0] seed);
+    logic [31:0] r;
+    r = {address ^ seed, 24'h0};
+    for (int i = 0; i < 8; i++) begin
+      r = r[31] ? ((r << 1) ^ 32'h04C1_1DB7) : (r << 1);
+    end
+    return r;
+  endfunction
+
+  function automatic logic [31:0] background(input logic [7:0] address, input logic [45:0] settings);
+    case (settings[19:18])
+      2'd0: return 32'h0000_0000;
+      2'd1: return address[0] ? 32'h5555_5555 : 32'hAAAA_AAAA;
+      2'd2: return address[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
+      default: return lfsr_word(address, settings[27:20]);
+    endcase
+  endfunction
+
+  // BIST bank number of tap bank register t
+  function automatic int tapbank_bist_bank(input int t);
+    case (t)
+      0: return 0;
+      1: return 1;
+      2: return 5;
+      default: return 6;
+    endcase
+  endfunction
+
+  logic [45:0] bist_loaded = '0;
+  bit bist_loaded_known = 1'b0;
+  real bist_start_ns = 0.0;
+  real bist_done_ns = 0.0;
+
+  task automatic bist_load(input logic [45:0] settings);
+    logic [63:0] captured;
+    jtag_ir(IrBistConfig);
+    jtag_dr(64'(settings), 46, captured);
+    if (bist_loaded_known && captured[45:0] !== bist_loaded) begin
+      fail($sformatf("BIST_CONFIG captured %012h, loaded before %012h", captured[45:0], bist_loaded));
+    end
+    bist_loaded = settings;
+    bist_loaded_known = 1'b1;
+  endtask
+
+  task automatic bist_start_bit(input bit value, output bit captured_start);
+    logic [63:0] captured;
+    jtag_ir(IrBistRun);
+    jtag_dr(64'(value), 1, captured);
+    captured_start = captured[0];
+  endtask
+
+  task automatic bist_status(output logic [11:0] status);
+    logic [63:0] captured;
+    jtag_dr('0, 12, captured);
+    status = captured[11:0];
+  endtask
+
+  // Starts a run with the loaded settings and waits for done; leaves start high
+  task automatic bist_start_and_wait(output logic [9:0] bank_fail);
+    logic [11:0] status;
+    bit captured_start;
+    real limit;
+    bank_fail = '1;
+    bist_start_bit(1'b1, captured_start);
+    if (captured_start !== 1'b0) begin
+      fail("BIST_RUN captured start high before the run");
+    end
+    bist_start_ns = $realtime;
+    jtag_ir(IrBistStatus);
+    limit = $realtime + 200.0 * 1000.0;
+    status = '0;
+    while ($realtime < limit) begin
+      bist_status(status);
+      if (status[0]) break;
+      if (status[1] !== 1'b1) begin
+        fail($sformatf("BIST_STATUS %03h: busy low before done", status));
+      end
+      if (status[11:2] !== '0) begin
+        fail($sformatf("BIST_STATUS %03h: bank_fail not zero before done", status));
+      end
+    end
+    if (!status[0]) begin
+      fail("BIST done never rose");
+      return;
+    end
+    bist_done_ns = $realtime;
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("BIST_STATUS %03h: busy high with done", status));
+    end
+    bank_fail = status[11:2];
+  endtask
+
+  // Lowers start and waits for done to fall
+  task automatic bist_release();
+    logic [11:0] status;
+    bit captured_start;
+    real limit;
+    bist_start_bit(1'b0, captured_start);
+    if (captured_start !== 1'b1) begin
+      fail("BIST_RUN captured start low at the end of a run");
+    end
+    jtag_ir(IrBistStatus);
+    limit = $realtime + 20.0 * 1000.0;
+    status = '1;
+    while ($realtime < limit) begin
+      bist_status(status);
+      if (status[1:0] == 2'b00) break;
+    end
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("BIST done or busy did not fall after start fell (status %03h)", status));
+    end
+  endtask
+
+  // Shifts select in and returns the result captured for the previous select
+  task automatic bist_result_shift(input logic [3:0] select, output logic [44:0] result);
+    logic [63:0] captured;
+    jtag_dr(64'(select), 45, captured);
+    result = captured[44:0];
+  endtask
+
+  task automatic bist_read_result(input logic [3:0] bank, output logic [44:0] result);
+    logic [44:0] ignored;
+    jtag_ir(IrBistResult);
+    bist_result_shift(bank, ignored);
+    bist_result_shift(bank, result);
+    if (result[3:0] !== bank) begin
+      fail($sformatf("BIST_RESULT select field %0d, selected %0d", result[3:0], bank));
+    end
+  endtask
+
+  task automatic check_tap_bank_contents(input logic [45:0] settings, input string when);
+    logic [31:0] data;
+    logic [31:0] expected;
+    int address;
+    for (int t = 0; t < 4; t++) begin
+      if (!settings[tapbank_bist_bank(t)]) continue;
+      for (int i = 0; i < 6; i++) begin
+        address = i == 0 ? 0 : (i == 1 ? 255 : $urandom_range(0, 255));
+        if (settings[28] && int'(settings[32:29]) == tapbank_bist_bank(t) && i == 2) begin
+          address = int'(settings[45:38]);
+        end
+        reg_read(AddrTapBank + 12'(256 * t + address), data);
+        expected = background(8'(address), settings);
+        if (settings[28] && int'(settings[32:29]) == tapbank_bist_bank(t) && address == int'(settings[45:38])) begin
+          expected[settings[37:33]] = ~expected[settings[37:33]];
+        end
+        expect_word($sformatf("%s: TAPBANK %0d word %02h after the run", when, t, address), data, expected);
+      end
+    end
+  endtask
+
+  task automatic bist_full_run(input logic [45:0] settings, input string when, input logic [9:0] expected_fail);
+    logic [9:0] bank_fail;
+    logic [44:0] result;
+    logic [3:0] other;
+    bist_load(settings);
+    bist_start_and_wait(bank_fail);
+    if (bank_fail !== expected_fail) begin
+      fail($sformatf("%s: bank_fail %03h, expected %03h", when, bank_fail, expected_fail));
+    end
+    if (settings[28]) begin
+      bist_read_result(4'(settings[32:29]), result);
+      if (settings[settings[32:29]]) begin
+        expect_word({when, ": fail_bits of the injected bank"}, result[35:4], 32'h1 << settings[37:33]);
+        expect_word({when, ": first_addr of the injected bank"}, 32'(result[43:36]), 32'(settings[45:38]));
+        expect_word({when, ": failed of the injected bank"}, 32'(result[44]), 32'h1);
+      end else begin
+        expect_word({when, ": result of an injected bank outside the mask"}, 32'(result[44:4]), 32'h0);
+      end
+    end
+    other = 4'((int'(settings[32:29]) + $urandom_range(1, 9)) % 10);
+    bist_read_result(other, result);
+    expect_word($sformatf("%s: result of passing bank %0d", when, other), 32'(result[44:4]), 32'h0);
+    expect_word($sformatf("%s: fail_bits of passing bank %0d", when, other), result[35:4], 32'h0);
+    bist_release();
+    say($sformatf("%s: %0.1f us from start to done seen", when, (bist_done_ns - bist_start_ns) / 1000.0));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // The clocks run before the resets fall, so that every reset synchronizer
+  // output sees a falling edge in a two-state simulation too.
+  task automatic power_on_reset();
+    #150.0;
+    rst_dsp_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_tap_n = 1'b0;
+    #300.0;
+    @(negedge tck);
+    rst_tap_n = 1'b1;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    monitor_on = 1'b1;
+    reg_monitor_on = 1'b1;
+    tap_monitor_on = 1'b1;
+  endtask
+
+  // Releases rst_dsp_n at a falling edge of clk_dsp and presents junk at the
+  // first two rising edges, which the interface says are ignored, so a stream
+  // started next has its first sample at the third edge.
+  task automatic release_dsp_reset_with_junk();
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    present_sample(random_sample());
+    @(negedge clk_dsp);
+    present_sample(random_sample());
+    next_due = 0;
+  endtask
+
+  // Asserts rst_dsp_n at a random point of a clk_dsp period, keeps it low for
+  // the given cycles and restarts a grid stream with junk at the first edges.
+  task automatic dsp_reset_pulse(input int low_cycles, input bit restart);
+    #(period_ns * $urandom_range(5, 95) / 100.0);
+    rst_dsp_n = 1'b0;
+    if (stream_running) stop_stream();
+    repeat (low_cycles) @(negedge clk_dsp);
+    release_dsp_reset_with_junk();
+    if (restart) begin
+      stream_kind = StreamGrid;
+      start_stream();
+    end
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    reg_read(AddrId, id);
+    if (id[31:8] !== 24'hD1E001 || !(id[7:0] inside {8'd2, 8'd3, 8'd4})) begin
+      fail($sformatf("ID %08h, expected D1E001 and LANES 2 to 4", id));
+      return;
+    end
+    lanes = int'(id[7:0]);
+    cycles_per_symbol = 24 / lanes;
+    half_symbol = cycles_per_symbol / 2;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Model cases
+
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("missing vector file %s", path));
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, output bit loaded);
+    string directory;
+    loaded = 1'b0;
+    directory = {"tests/cases/", name, "/"};
+    foreach (case_meta[i]) case_meta[i] = '1;
+    foreach (case_config[i]) case_config[i] = '1;
+    foreach (case_samples[i]) case_samples[i] = '1;
+    foreach (case_expected[i]) case_expected[i] = '1;
+    foreach (case_taps[i]) case_taps[i] = '1;
+    foreach (case_status[i]) case_status[i] = '1;
+    if (!file_present({directory, "meta.mem"}) || !file_present({directory, "config.mem"})
+        || !file_present({directory, "samples.mem"}) || !file_present({directory, "expected.mem"})
+        || !file_present({directory, "taps.mem"}) || !file_present({directory, "status.mem"})) begin
+      return;
+    end
+    $readmemh({directory, "meta.mem"}, case_meta);
+    if (case_meta[3][63:32] != 0) begin
+      fail({directory, "meta.mem: fewer than four words"});
+      return;
+    end
+    case_sample_count = int'(case_meta[0][31:0]);
+    case_symbol_count = int'(case_meta[1][31:0]);
+    case_config_count = int'(case_meta[2][31:0]);
+    case_flags = int'(case_meta[3][31:0]);
+    if (case_sample_count != 2 * case_symbol_count || case_sample_count > MaxSamples || case_symbol_count == 0
+        || case_config_count > 32) begin
+      fail($sformatf("%smeta.mem: %0d samples, %0d symbols, %0d config writes do not fit", directory,
+                     case_sample_count, case_symbol_count, case_config_count));
+      return;
+    end
+    $readmemh({directory, "config.mem"}, case_config);
+    $readmemh({directory, "samples.mem"}, case_samples);
+    $readmemh({directory, "expected.mem"}, case_expected);
+    $readmemh({directory, "taps.mem"}, case_taps);
+    $readmemh({directory, "status.mem"}, case_status);
+    if (case_config_count > 0 && case_config[case_config_count - 1][63:44] != 0) begin
+      fail({directory, "config.mem: fewer words than meta.mem gives"});
+      return;
+    end
+    if (case_samples[case_sample_count - 1][63:40] != 0 || case_expected[case_symbol_count - 1][63:25] != 0) begin
+      fail({directory, "samples.mem or expected.mem: fewer words than meta.mem gives"});
+      return;
+    end
+    if ((case_sample_count < MaxSamples && case_samples[case_sample_count][63:40] == 0)
+        || (case_symbol_count < MaxSymbols && case_expected[case_symbol_count][63:25] == 0)) begin
+      fail({directory, "samples.mem or expected.mem: more words than meta.mem gives"});
+      return;
+    end
+    if (case_flags[0] && case_taps[47][63:32] != 0) begin
+      fail({directory, "taps.mem: fewer than 48 words"});
+      return;
+    end
+    if (case_flags[1] && case_status[3][63:32] != 0) begin
+      fail({directory, "status.mem: fewer than 4 words"});
+      return;
+    end
+    loaded = 1'b1;
+    say($sformatf("case %s: %0d symbols, %0d config writes, flags %0d", name, case_symbol_count, case_config_count,
+                  case_flags));
+  endtask
+
+  task automatic write_case_config();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    for (int i = 0; i < case_config_count; i++) begin
+      reg_write(case_config[i][43:32], case_config[i][31:0]);
+    end
+    for (int i = 0; i < case_config_count; i++) begin
+      address = case_config[i][43:32];
+      data = case_config[i][31:0];
+      case (address)
+        AddrControl: mask = 32'h0000_003F;
+        AddrLoop: mask = 32'h000F_0F1F;
+        AddrWindow: mask = 32'h00FF_FF1F;
+        AddrLock: mask = 32'h0000_0FFF;
+        default: mask = '0;
+      endcase
+      if (mask != 0) begin
+        reg_expect(address, mask, data, $sformatf("config register %03h read back", address));
+      end
+      if (address == AddrWindow) begin
+        window_k = int'(data[4:0]);
+      end
+    end
+  endtask
+
+  task automatic compare_case_taps(input string name);
+    logic [31:0] data;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 24; k++) begin
+        reg_read(AddrTap + 12'(32 * b + k), data);
+        expect_word($sformatf("%s: final tap %0d of branch %s (TAP %03h)", name, k, b == 0 ? "a" : "b",
+                              AddrTap + 12'(32 * b + k)), data, case_taps[24 * b + k][31:0]);
+      end
+    end
+  endtask
+
+  function automatic int slicer_error(input logic [11:0] part);
+    int z;
+    int d;
+    z = int'($signed(part));
+    d = ((z >>> 6) <<< 6) + 32;
+    if (d > 992) d = 992;
+    if (d < -992) d = -992;
+    return z > d ? z - d : d - z;
+  endfunction
+
+  // ERROR_MEAN of the last judged window, from the symbols seen at the port
+  function automatic logic [31:0] error_mean_of(input int window);
+    longint total;
+    int first;
+    first = FirstWindowStart + window * (1 << window_k);
+    total = 0;
+    for (int n = first; n < first + (1 << window_k) && n < MaxSymbols; n++) begin
+      total += slicer_error(seen_i[n]) + slicer_error(seen_q[n]);
+    end
+    total = total >> window_k;
+    return total > 65535 ? 32'hFFFF : 32'(total);
+  endfunction
+
+  task automatic compare_case_status(input string name);
+    logic [31:0] data;
+    reg_read(AddrStatus, data);
+    expect_word({name, ": STATUS & 0x1C3E after the last symbol"}, data & StatusModelMask, case_status[0][31:0]);
+    if (data[StatusCadence]) begin
+      fail({name, ": STATUS.cadence_error set by a full-rate stream"});
+    end
+    reg_read(AddrGain, data);
+    expect_word({name, ": GAIN after the last symbol"}, data, case_status[1][31:0]);
+    reg_read(AddrSlotValid, data);
+    expect_word({name, ": SLOT_VALID after the last symbol"}, data, case_status[2][31:0]);
+    reg_read(AddrWindows, data);
+    expect_word({name, ": WINDOWS after the last symbol"}, data, case_status[3][31:0]);
+    if (case_status[3][31:0] > 0) begin
+      reg_read(AddrErrorMean, data);
+      expect_word({name, ": ERROR_MEAN of the last window, from its symbols"}, data,
+                  error_mean_of(int'(case_status[3][31:0]) - 1));
+    end
+  endtask
+
+  // Runs one model case; the block is fresh from rst_dsp_n on entry
+  bit case_ended = 1'b0;
+
+  task automatic run_case(input string name, output bit ran);
+    bit loaded;
+    int errors_before;
+    ran = 1'b0;
+    case_ended = 1'b0;
+    load_case(name, loaded);
+    if (!loaded) begin
+      case_ended = 1'b1;
+      return;
+    end
+    window_k = 10;
+    write_case_config();
+    stream_kind = StreamCase;
+    errors_before = value_errors;
+    run_stream(case_sample_count);
+    wait_symbols_out();
+    case_ended = 1'b1;
+    if (stream_symbols != case_symbol_count) begin
+      fail($sformatf("%s: %0d symbols presented, the case holds %0d", name, stream_symbols, case_symbol_count));
+    end
+    if (case_flags[0]) compare_case_taps(name);
+    if (case_flags[1]) compare_case_status(name);
+    say($sformatf("case %s: %0d symbols compared, %0d mismatches", name, case_symbol_count,
+                  value_errors - errors_before));
+    ran = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload, virus and the other model cases
+
+  task automatic test_workload();
+    bit ran;
+    deadline_ns = 1.2e6;
+    gap_tracking = 1'b1;
+    run_case("workload", ran);
+    if (!ran) return;
+    if (gap_min != gap_max || gap_max != cycles_per_symbol) begin
+      fail($sformatf("symbols %0d to %0d cycles apart at full rate, C is %0d", gap_min, gap_max, cycles_per_symbol));
+    end
+    if (latency_measured < 0) begin
+      fail("no latency measured");
+      return;
+    end
+    $display("FIGURE cycles_per_symbol %0d", gap_max);
+    $display("FIGURE latency_cycles %0d", latency_measured);
+  endtask
+
+  // The steady window starts once the first histogram window runs and every
+  // symbol stores a snapshot, and ends with the last symbol.
+  task automatic test_virus();
+    bit ran;
+    int first;
+    int last;
+    deadline_ns = 1.0e6;
+    idle_junk = 1'b0;
+    run_case("virus", ran);
+    if (!ran) return;
+    first = FirstWindowStart + 8;
+    last = case_symbol_count - 1;
+    if (last <= first) begin
+      fail("virus case too short for a steady window");
+      return;
+    end
+    $display("FIGURE virus_start_ns %0.1f", symbol_time[first]);
+    $display("FIGURE virus_end_ns %0.1f", symbol_time[last]);
+  endtask
+
+  task automatic test_model_case(input string name, input real limit_ns);
+    bit ran;
+    deadline_ns = limit_ns;
+    run_case(name, ran);
+  endtask
+
+  // A fade restored from a snapshot, then a fade with no snapshot stored,
+  // which restores nothing
+  // Tap-bank reads of branch b around the verdict at symbol 3200 (verdicts fall
+  // at 1152 + 1024 w), where the fade case restores branch b. A read there can
+  // only move a snapshot of branch a, which no compared output depends on.
+  task automatic reads_across_restore();
+    logic [31:0] data;
+    int cycles;
+    int reads;
+    wait (stream_symbols >= 3190 || case_ended);
+    reads = 0;
+    while (stream_symbols < 3215 && !case_ended) begin
+      reg_read_timed(AddrTapBank + 12'(256 * $urandom_range(2, 3) + $urandom_range(0, 255)), data, cycles);
+      reads++;
+      if (cycles > reg_fast_max + sram_read_allowance()) begin
+        fail($sformatf("TAPBANK read near the restore at symbol 3200 took %0d clk_reg cycles, bound %0d", cycles,
+                       reg_fast_max + sram_read_allowance()));
+      end
+    end
+    check_count++;
+    say($sformatf("%0d tap-bank reads of branch b across its restore", reads));
+  endtask
+
+  task automatic test_fade();
+    bit ran;
+    deadline_ns = 1.5e6;
+    fork
+      run_case("fade", ran);
+      reads_across_restore();
+    join
+    if (!ran) return;
+    dsp_reset_pulse(20, 1'b0);
+    repeat (4) @(negedge clk_dsp);
+    run_case("fade_nosnap", ran);
+  endtask
+
+  // ------------------------------------------------------------------
+  // cadence
+
+  // One sample gap cycles after the last accepted one
+  task automatic off_cadence_sample(input int gap);
+    longint restart_edge;
+    restart_edge = last_accepted_edge + gap;
+    do begin
+      @(negedge clk_dsp);
+    end while (dsp_edge + 1 < restart_edge);
+    present_sample(next_sample());
+    next_due = dsp_edge + 1 + half_symbol;
+  endtask
+
+  task automatic test_cadence();
+    logic [31:0] status;
+    int gaps [8];
+    deadline_ns = 2.0e5;
+    gaps = '{2, 9, 3, 5, 7, 1, 4, 13};
+    stream_kind = StreamGrid;
+    grid_lock_check = 1'b1;
+    grid_lock_symbol = 1 << 30;
+    dsp_reset_pulse(10, 1'b0);
+    run_stream(80);
+    reg_expect(AddrStatus, 32'h1, 32'h0, "STATUS.cadence_error after a regular stream");
+    for (int i = 0; i < 8; i++) begin
+      // alternately in the middle of a window and at its end
+      if (i % 2 == 1) run_stream(1);
+      off_cadence_sample(gaps[i]);
+      run_stream(6);
+      gap_min = 1 << 30;
+      gap_max = 0;
+      gap_tracking = 1'b1;
+      run_stream(40);
+      gap_tracking = 1'b0;
+      if (gap_min != cycles_per_symbol || gap_max != cycles_per_symbol) begin
+        fail($sformatf("after a valid %0d cycles after the last, symbols %0d to %0d cycles apart", gaps[i], gap_min,
+                       gap_max));
+      end
+      read_status(status);
+      if (!status[StatusCadence]) begin
+        fail($sformatf("STATUS.cadence_error not set by a valid %0d cycles after the last", gaps[i]));
+      end
+      reg_write(AddrStatus, 32'hFFFF_FDFE);
+      reg_expect(AddrStatus, 32'h1, 32'h1, "STATUS.cadence_error after writing 0 to it");
+      reg_write(AddrStatus, 32'h0000_0001);
+      reg_expect(AddrStatus, 32'h1, 32'h0, "STATUS.cadence_error after writing 1 to it");
+    end
+    wait_symbols_out();
+    reg_expect(AddrStatus, 32'h1, 32'h0, "STATUS.cadence_error after the last stream");
+  endtask
+
+  // ------------------------------------------------------------------
+  // registers
+
+  task automatic check_reset_values(input string when);
+    reg_expect(AddrControl, '1, ControlReset, {"CONTROL reset value ", when});
+    reg_expect(AddrLoop, '1, LoopReset, {"LOOP reset value ", when});
+    reg_expect(AddrWindow, '1, WindowReset, {"WINDOW reset value ", when});
+    reg_expect(AddrLock, '1, LockReset, {"LOCK reset value ", when});
+    reg_expect(AddrGain, '1, GainReset, {"GAIN reset value ", when});
+    reg_expect(AddrSlotValid, '1, 32'h0, {"SLOT_VALID reset value ", when});
+    reg_expect(AddrErrorMean, '1, 32'h0, {"ERROR_MEAN reset value ", when});
+    reg_expect(AddrWindows, '1, 32'h0, {"WINDOWS reset value ", when});
+  endtask
+
+  task automatic check_reset_taps();
+    logic [31:0] data;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 24; k++) begin
+        reg_read(AddrTap + 12'(32 * b + k), data);
+        expect_word($sformatf("tap %0d of branch %0d after reset", k, b), data, k == 11 ? 32'h0000_4000 : 32'h0);
+      end
+    end
+  endtask
+
+  task automatic check_read_write_fields();
+    logic [31:0] value;
+    logic [31:0] expected;
+    for (int i = 0; i < 6; i++) begin
+      value = $urandom;
+      reg_write(AddrLoop, value);
+      reg_expect(AddrLoop, 32'h000F_0F1F, value, "LOOP fields read back");
+      value = $urandom;
+      reg_write(AddrLock, value);
+      reg_expect(AddrLock, 32'h0000_0FFF, value, "LOCK fields read back");
+      value = $urandom;
+      value[4:0] = 5'(i * 5);
+      reg_write(AddrWindow, value);
+      expected = value;
+      expected[4:0] = value[4:0] < 10 ? 5'd10 : (value[4:0] > 16 ? 5'd16 : value[4:0]);
+      reg_expect(AddrWindow, 32'h00FF_FF1F, expected, $sformatf("WINDOW read back after writing k = %0d", value[4:0]));
+      value = $urandom & 32'hFFFF_FFF7;
+      reg_write(AddrControl, value);
+      reg_expect(AddrControl, 32'h0000_003F, value, "CONTROL fields read back");
+    end
+    for (int mu = 0; mu < 32; mu++) begin
+      reg_write(AddrLoop, 32'(mu) | 32'h0003_0500);
+      reg_expect(AddrLoop, 32'h000F_0F1F, 32'(mu) | 32'h0003_0500, $sformatf("LOOP with mu_shift %0d", mu));
+    end
+    reg_write(AddrControl, ControlReset);
+    reg_write(AddrLoop, LoopReset);
+    reg_write(AddrWindow, WindowReset);
+    reg_write(AddrLock, LockReset);
+  endtask
+
+  task automatic check_unused_and_read_only();
+    logic [11:0] unused [12];
+    logic [31:0] previous;
+    unused = '{12'h005, 12'h006, 12'h007, 12'h009, 12'h00E, 12'h0FF, 12'h118, 12'h13F, 12'h140, 12'h3FF, 12'h700,
+               12'h7FF};
+    foreach (unused[i]) begin
+      reg_write(unused[i], $urandom);
+      reg_expect(unused[i], '1, 32'h0, $sformatf("unused address %03h", unused[i]));
+    end
+    if (lanes == 2) begin
+      reg_expect(12'hC00, '1, 32'h0, "unused address C00");
+      reg_expect(12'hFFF, '1, 32'h0, "unused address FFF");
+    end
+    reg_write(AddrId, 32'h1234_5678);
+    reg_expect(AddrId, '1, 32'hD1E0_0100 + 32'(lanes), "ID after a write to it");
+    reg_write(AddrGain, 32'h1234_5678);
+    reg_expect(AddrGain, '1, GainReset, "GAIN after a write to it");
+    reg_write(AddrSlotValid, 32'hFFFF_FFFF);
+    reg_expect(AddrSlotValid, '1, 32'h0, "SLOT_VALID after a write to it");
+    reg_write(AddrWindows, 32'hFFFF_FFFF);
+    reg_expect(AddrWindows, '1, 32'h0, "WINDOWS after a write to it");
+    reg_write(AddrErrorMean, 32'hFFFF_FFFF);
+    reg_expect(AddrErrorMean, '1, 32'h0, "ERROR_MEAN after a write to it");
+    reg_write(AddrTap + 12'd11, 32'h7FFF_7FFF);
+    reg_expect(AddrTap + 12'd11, '1, 32'h0000_4000, "TAP 11 after a write to it");
+    reg_read(AddrTapBank + 12'h123, previous);
+    reg_write(AddrTapBank + 12'h123, ~previous);
+    reg_expect(AddrTapBank + 12'h123, '1, previous, "TAPBANK word after a write to it");
+    reg_read(AddrHist + 12'h205, previous);
+    reg_write(AddrHist + 12'h205, ~previous);
+    reg_expect(AddrHist + 12'h205, '1, previous, "HIST word after a write to it");
+  endtask
+
+  function automatic logic [31:0] identity_word(input int t, input int tap);
+    // lane 0 of each branch holds taps 0 to C - 1, and tap 11 is 2.0
+    if ((t == 0 || t == 2) && tap == 11 && cycles_per_symbol == 12) return 32'h0000_4000;
+    return 32'h0;
+  endfunction
+
+  // Tap-bank reads during forced snapshots. A BIST run first leaves a known
+  // background in every tap bank, so a slot that a snapshot left incomplete or
+  // shifted shows background words where coefficients belong.
+  // A full check reads every tap word of every slot; a short one reads the
+  // first, a middle and the last tap and the word after it.
+  task automatic check_snapshot_reads(input bit full, input logic [7:0] seed);
+    logic [45:0] settings;
+    logic [9:0] bank_fail;
+    logic [31:0] data;
+    logic [31:0] slot_valid;
+    logic [31:0] expected_background;
+    int cycles;
+    int t;
+    int slot;
+    int tap;
+    int reads;
+
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd3, seed, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_load(settings);
+    bist_start_and_wait(bank_fail);
+    if (bank_fail !== '0) fail($sformatf("BIST run before the snapshot check failed banks %03h", bank_fail));
+    bist_release();
+    reg_expect(AddrSlotValid, '1, 32'h0, "SLOT_VALID after a BIST run");
+
+    // reads while every symbol stores a snapshot
+    reg_write(AddrControl, ControlReset | ControlSnapForce);
+    stream_kind = StreamGrid;
+    grid_lock_check = 1'b0;
+    stream_count = 2 * 22;
+    stream_posted = 1'b1;
+    stream_running = 1'b1;
+    #0.01;
+    reads = 0;
+    while (stream_running) begin
+      t = $urandom_range(0, 3);
+      slot = $urandom_range(0, 15);
+      tap = $urandom_range(0, 15);
+      reg_read_timed(AddrTapBank + 12'(256 * t + 16 * slot + tap), data, cycles);
+      reads++;
+      say($sformatf("TAPBANK %0d slot %0d word %0d read %08h in %0d clk_reg cycles, %0d symbols presented", t, slot,
+                    tap, data, cycles, stream_symbols));
+      expected_background = background(8'(16 * slot + tap), settings);
+      if (cycles > reg_fast_max + sram_read_allowance()) begin
+        fail($sformatf("TAPBANK read took %0d clk_reg cycles during snapshots, bound %0d", cycles,
+                       reg_fast_max + sram_read_allowance()));
+      end
+      if (tap >= cycles_per_symbol) begin
+        expect_word($sformatf("TAPBANK %0d slot %0d word %0d (no tap)", t, slot, tap), data, expected_background);
+      end else if (data !== expected_background && data !== identity_word(t, tap)) begin
+        fail($sformatf("TAPBANK %0d slot %0d tap %0d read %08h during snapshots, neither background %08h nor tap %08h",
+                       t, slot, tap, data, expected_background, identity_word(t, tap)));
+      end
+    end
+    wait_symbols_out();
+    reg_write(AddrControl, ControlReset);
+    say($sformatf("%0d tap-bank reads during forced snapshots", reads));
+
+    // every valid slot complete, background everywhere else
+    reg_read(AddrSlotValid, slot_valid);
+    say($sformatf("SLOT_VALID %08h after forced snapshots", slot_valid));
+    if (slot_valid == 0) fail("no slot valid after forced snapshots");
+    for (t = 0; t < 4; t++) begin
+      for (slot = 0; slot < 16; slot++) begin
+        for (tap = 0; tap <= cycles_per_symbol && tap < 16; tap++) begin
+          if (!full && tap != 0 && tap != cycles_per_symbol / 2 + slot % 4 && tap < cycles_per_symbol - 1) continue;
+          reg_read(AddrTapBank + 12'(256 * t + 16 * slot + tap), data);
+          expected_background = background(8'(16 * slot + tap), settings);
+          if (tap < cycles_per_symbol && slot_valid[16 * (t / 2) + slot]) begin
+            expect_word($sformatf("TAPBANK %0d slot %0d tap %0d of a valid slot", t, slot, tap), data,
+                        identity_word(t, tap));
+          end else begin
+            expect_word($sformatf("TAPBANK %0d slot %0d word %0d outside any snapshot", t, slot, tap), data,
+                        expected_background);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int cycles;
+    int reads;
+    bit seen;
+    deadline_ns = 1.0e6;
+
+    // reads of the frozen banks during the clear pass that follows a reset
+    dsp_reset_pulse(10, 1'b0);
+    reg_read(AddrStatus, data);
+    if (!data[StatusClearBusy]) fail("STATUS.clear_busy not set right after rst_dsp_n");
+    reads = 0;
+    while (data[StatusClearBusy] && reads < 40) begin
+      reg_read_timed(AddrHist + 12'($urandom_range(0, 767)), data, cycles);
+      if (cycles > reg_fast_max + sram_read_allowance()) begin
+        fail($sformatf("HIST read during the clear pass took %0d clk_reg cycles", cycles));
+      end
+      reads++;
+      reg_read(AddrStatus, data);
+    end
+    expect_word("STATUS after the clear pass", data, 32'h0);
+    for (int i = 0; i < 16; i++) begin
+      reg_expect(AddrHist + 12'($urandom_range(0, 767)), '1, 32'h0, "HIST bin after the clear pass");
+    end
+
+    check_reset_values("after rst_dsp_n");
+    check_reset_taps();
+    check_unused_and_read_only();
+    check_read_write_fields();
+
+    // cadence_error is sticky and cleared by writing 1
+    @(negedge clk_dsp);
+    present_sample(grid_sample());
+    repeat (2) @(negedge clk_dsp);
+    present_sample(grid_sample());
+    wait_status_bit(StatusCadence, 1'b1, 2000.0, "off-cadence valid", seen);
+    reg_write(AddrStatus, 32'h0);
+    reg_expect(AddrStatus, 32'h1, 32'h1, "cadence_error after writing 0");
+    reg_write(AddrStatus, 32'hFFFF_FFFE);
+    reg_expect(AddrStatus, 32'h1, 32'h1, "cadence_error after writing 1 to every other bit");
+    reg_write(AddrStatus, 32'h1);
+    reg_expect(AddrStatus, '1, 32'h0, "STATUS after writing 1 to cadence_error");
+
+    check_snapshot_reads(1'b1, 8'h5C);
+    check_snapshot_reads(1'b0, 8'hE3);
+  endtask
+
+  // ------------------------------------------------------------------
+  // pause
+
+  task automatic read_histogram(input int h, output longint total, output int odd_counted, output int counts [256]);
+    logic [31:0] data;
+    total = 0;
+    odd_counted = 0;
+    for (int j = 0; j < 256; j++) begin
+      reg_read(AddrHist + 12'(256 * h + j), data);
+      counts[j] = int'(data);
+      total += longint'(data);
+      if (j % 2 == 1 && j != 255 && data != 0) odd_counted++;
+    end
+  endtask
+
+  // Each frozen histogram must hold exactly one window. Window 0 of a grid
+  // stream from reset is known bin by bin.
+  task automatic check_frozen_window(input string when, input bit exact);
+    longint total;
+    longint rho;
+    int odd_counted;
+    int counts [256];
+    int expected [256];
+    int bin;
+    logic [31:0] status;
+    foreach (expected[j]) expected[j] = 0;
+    if (exact) begin
+      for (int n = FirstWindowStart; n < FirstWindowStart + (1 << window_k); n++) begin
+        rho = longint'($signed(seen_i[n])) * longint'($signed(seen_i[n]))
+              + longint'($signed(seen_q[n])) * longint'($signed(seen_q[n]));
+        bin = int'(rho >> 12);
+        expected[bin > 255 ? 255 : bin]++;
+      end
+    end
+    for (int h = 0; h < 3; h++) begin
+      read_histogram(h, total, odd_counted, counts);
+      check_count++;
+      if (total != (longint'(1) << window_k)) begin
+        fail($sformatf("%s: histogram %0d sums to %0d, the window is %0d symbols", when, h, total, 1 << window_k));
+      end
+      if (odd_counted != 0) begin
+        fail($sformatf("%s: histogram %0d counts in %0d odd bins, which the grid stream never reaches", when, h,
+                       odd_counted));
+      end
+      if (exact) begin
+        for (int j = 0; j < 256; j++) begin
+          if (counts[j] != expected[j]) begin
+            fail($sformatf("%s: histogram %0d bin %0d holds %0d, expected %0d", when, h, j, counts[j], expected[j]));
+          end
+        end
+      end
+    end
+    read_status(status);
+    if (!status[StatusFrozen]) fail({when, ": STATUS.frozen fell while pause was set"});
+  endtask
+
+  task automatic set_pause(input bit value);
+    reg_write(AddrControl, value ? (ControlReset | ControlPause) : ControlReset);
+  endtask
+
+  // Pause is set; waits for the frozen window, checks it, and releases pause
+  task automatic pause_cycle(input string when, input bit exact);
+    logic [31:0] windows_before;
+    logic [31:0] windows_after;
+    bit seen;
+    wait_status_bit(StatusFrozen, 1'b1, 3.0 * (1 << window_k) * cycles_per_symbol * period_ns, when, seen);
+    if (!seen) return;
+    reg_read(AddrWindows, windows_before);
+    check_frozen_window(when, exact);
+
+    // the reads took longer than a window, and the swap waits meanwhile
+    reg_read(AddrWindows, windows_after);
+    if (windows_after > windows_before + 1) begin
+      fail($sformatf("%s: WINDOWS went from %0d to %0d while paused", when, windows_before, windows_after));
+    end
+    set_pause(1'b0);
+    wait_status_bit(StatusFrozen, 1'b0, 4000.0, {when, ": frozen after pause fell"}, seen);
+    reg_read(AddrWindows, windows_before);
+    seen = 1'b0;
+    for (int i = 0; i < 400 && !seen; i++) begin
+      reg_read(AddrWindows, windows_after);
+      if (windows_after > windows_before) seen = 1'b1;
+    end
+    if (!seen) fail({when, ": no window judged after pause fell"});
+  endtask
+
+  task automatic test_pause();
+    logic [31:0] data;
+    int cycles;
+    bit seen;
+    deadline_ns = 3.0e6;
+    grid_lock_check = 1'b1;
+    grid_lock_symbol = FirstWindowStart + (1 << window_k) + VerdictDelay;
+    dsp_reset_pulse(10, 1'b1);
+
+    // in the clear pass that follows the reset
+    read_status(data);
+    if (!data[StatusClearBusy]) fail("STATUS.clear_busy not set after the reset");
+    set_pause(1'b1);
+    read_status(data);
+    if (data[StatusFrozen]) fail("STATUS.frozen set before the first window ended");
+    pause_cycle("pause set in the clear pass after reset", 1'b1);
+
+    // again as soon as it fell: the waiting swap freezes a window that stopped at 2^k
+    set_pause(1'b1);
+    pause_cycle("pause set again as soon as it fell", 1'b0);
+
+    // in the clear pass after a swap
+    wait_status_bit(StatusClearBusy, 1'b1, 3.0 * (1 << window_k) * cycles_per_symbol * period_ns,
+                    "clear pass after a swap", seen);
+    set_pause(1'b1);
+    for (int i = 0; i < 6; i++) begin
+      reg_read_timed(AddrHist + 12'($urandom_range(0, 767)), data, cycles);
+      if (cycles > reg_fast_max + sram_read_allowance()) begin
+        fail($sformatf("HIST read during a clear pass took %0d clk_reg cycles", cycles));
+      end
+    end
+    pause_cycle("pause set during a clear pass", 1'b0);
+
+    // at a random point of a window
+    #(period_ns * cycles_per_symbol * $urandom_range(0, (1 << window_k) - 1));
+    set_pause(1'b1);
+    pause_cycle("pause set at a random point", 1'b0);
+
+    reg_expect(AddrGain, '1, 32'h0400_0400, "GAIN with the grid stream");
+    reg_expect(AddrErrorMean, '1, 32'h0, "ERROR_MEAN with the grid stream");
+    reg_expect(AddrStatus, StatusModelMask, 32'h0000_103E, "STATUS with the grid stream");
+    stop_stream();
+    wait_symbols_out();
+  endtask
+
+  // ------------------------------------------------------------------
+  // bist
+
+  task automatic test_bist();
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    logic [45:0] settings;
+    logic [9:0] bank_fail;
+    logic [44:0] result;
+    logic [31:0] data;
+    logic [11:0] status;
+    logic [3:0] codes [5];
+    bit seen;
+    bit captured_start;
+    deadline_ns = 3.0e6;
+
+    // IDCODE selected by Test-Logic-Reset, then by its code
+    jtag_reset_by_tms();
+    jtag_dr('0, 32, captured);
+    expect_word("IDCODE after Test-Logic-Reset", captured[31:0], IdcodeValue);
+    jtag_ir(IrIdcode);
+    jtag_dr(64'hFFFF_FFFF, 32, captured);
+    expect_word("IDCODE", captured[31:0], IdcodeValue);
+
+    // shifts left through Pause and taken up again
+    jtag_scan_pausing(1'b1, 64'(IrBypass), 4, 1, captured);
+    expect_word("Capture-IR through Pause-IR", 32'(captured[3:0]), 32'h1);
+    pattern = {$urandom, $urandom};
+    jtag_scan_pausing(1'b0, pattern, 40, 17, captured);
+    expect_word("BYPASS through Pause-DR", captured[32:1], pattern[31:0]);
+    jtag_ir(IrIdcode);
+    jtag_scan_pausing(1'b0, '0, 32, 9, captured);
+    expect_word("IDCODE through Pause-DR", captured[31:0], IdcodeValue);
+
+    // BYPASS on its code and on unused codes
+    codes = '{IrBypass, 4'b0000, 4'b0010, 4'b1000, 4'b1110};
+    foreach (codes[i]) begin
+      jtag_ir(codes[i]);
+      pattern = {$urandom, $urandom};
+      jtag_dr(pattern, 33, captured);
+      expect_word($sformatf("BYPASS (IR %04b) first bit", codes[i]), 32'(captured[0]), 32'h0);
+      expect_word($sformatf("BYPASS (IR %04b) delayed data", codes[i]), captured[32:1], pattern[31:0]);
+    end
+
+    // every bank, each pattern and address order, runs back to back
+    stream_kind = StreamGrid;
+    grid_lock_check = 1'b0;
+    start_stream();
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd0, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_full_run(settings, "solid, linear up", '0);
+    check_tap_bank_contents(settings, "solid, linear up");
+    settings = bist_settings(10'h3FF, 1'b1, 7'd0, 2'd1, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_full_run(settings, "checkerboard, linear down", '0);
+    check_tap_bank_contents(settings, "checkerboard, linear down");
+    settings = bist_settings(10'h3FF, 1'b0, 7'd37, 2'd2, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_full_run(settings, "inverse checkerboard, stride 37 up", '0);
+    check_tap_bank_contents(settings, "inverse checkerboard, stride 37 up");
+    settings = bist_settings(10'h3FF, 1'b1, 7'd127, 2'd3, 8'hA7, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_full_run(settings, "LFSR, stride 127 down", '0);
+    check_tap_bank_contents(settings, "LFSR, stride 127 down");
+
+    // fault injection: per-bit capture and first failing address
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd1, 8'h00, 1'b1, 4'd3, 5'd17, 8'h5A);
+    bist_full_run(settings, "injection in bank 3, bit 17 at 5A", 10'h008);
+    settings = bist_settings(10'h3FF, 1'b1, 7'd5, 2'd3, 8'h3C, 1'b1, 4'd6, 5'd31, 8'hC3);
+    bist_full_run(settings, "injection in bank 6, bit 31 at C3", 10'h040);
+    check_tap_bank_contents(settings, "injection in bank 6, bit 31 at C3");
+    settings = bist_settings(10'h3DF, 1'b0, 7'd0, 2'd0, 8'h00, 1'b1, 4'd5, 5'd0, 8'h00);
+    bist_full_run(settings, "injection in bank 5 left out of the mask", '0);
+
+    // a select above 9 reads no result
+    jtag_ir(IrBistResult);
+    bist_result_shift(4'd12, result);
+    bist_result_shift(4'd12, result);
+    expect_word("BIST_RESULT with select 12", 32'(result[44:4]), 32'h0);
+
+    // start lowered in mid-run and raised again at once: the new run ends with done
+    settings = bist_settings(10'h3FF, 1'b0, 7'd11, 2'd2, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_load(settings);
+    bist_start_bit(1'b1, captured_start);
+    #4000.0;
+    bist_start_bit(1'b0, captured_start);
+    expect_word("BIST_RUN start in mid-run", 32'(captured_start), 32'h1);
+    bist_start_and_wait(bank_fail);
+    if (bank_fail !== '0) fail($sformatf("run started right after an abort: bank_fail %03h", bank_fail));
+    bist_release();
+    check_tap_bank_contents(settings, "run started right after an abort");
+
+    // slots valid before the next run
+    reg_write(AddrControl, ControlReset | ControlSnapForce);
+    repeat (40 * cycles_per_symbol) @(negedge clk_dsp);
+    reg_write(AddrControl, ControlReset);
+    reg_read(AddrSlotValid, data);
+    if (data == 0) fail("no slot valid after forced snapshots");
+
+    // during a run: SRAM reads answered at once, configuration writable, settings held
+    settings = bist_settings(10'h3FF, 1'b0, 7'd3, 2'd1, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_load(settings);
+    reg_write(AddrStatus, 32'h200);
+    fork
+      begin
+        bist_start_and_wait(bank_fail);
+      end
+      begin
+        wait_status_bit(StatusBistHold, 1'b1, 20000.0, "bist_hold during a run", seen);
+        if (seen) begin
+          reg_read(AddrTapBank + 12'h0A5, data);
+          expect_word("TAPBANK read while BIST holds the banks", data, BistDeniedWord);
+          reg_read(AddrHist + 12'h1F0, data);
+          expect_word("HIST read while BIST holds the banks", data, BistDeniedWord);
+          reg_read(AddrStatus, data);
+          if (data[StatusBistHold] && !data[StatusBistDenied]) fail("STATUS.bist_denied not set by a denied read");
+          reg_write(AddrLock, 32'h0000_0307);
+          reg_expect(AddrLock, '1, 32'h0000_0307, "LOCK written during a BIST run");
+          reg_write(AddrLock, LockReset);
+          reg_write(AddrControl, ControlReset | ControlPause);
+        end
+      end
+    join
+    jtag_ir(IrBistConfig);
+    jtag_dr(64'(bist_settings(10'h001, 1'b1, 7'd9, 2'd3, 8'h11, 1'b1, 4'd0, 5'd1, 8'h01)), 46, captured);
+    jtag_dr(64'(settings), 46, captured);
+    expect_word("BIST_CONFIG after an update while start was high", captured[31:0], settings[31:0]);
+    expect_word("BIST_CONFIG high bits after an update while start was high", 32'(captured[45:32]),
+                32'(settings[45:32]));
+    if (bank_fail !== '0) fail($sformatf("run with register reads during it: bank_fail %03h", bank_fail));
+    bist_release();
+
+    // bist_denied is sticky and cleared by writing 1
+    read_status(data);
+    if (!data[StatusBistDenied]) fail("STATUS.bist_denied not sticky after the run");
+    reg_write(AddrStatus, 32'hFFFF_FDFF);
+    reg_expect(AddrStatus, 32'h200, 32'h200, "bist_denied after writing 0 to it");
+    reg_write(AddrStatus, 32'h200);
+    reg_expect(AddrStatus, 32'h200, 32'h0, "bist_denied after writing 1 to it");
+
+    // after the run: slots invalid, histograms cleared, the first window complete
+    reg_expect(AddrSlotValid, '1, 32'h0, "SLOT_VALID after a BIST run");
+    reg_expect(AddrWindows, '1, 32'h0, "WINDOWS after a BIST run");
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(AddrHist + 12'($urandom_range(0, 767)), '1, 32'h0, "HIST bin after the clear that follows BIST");
+    end
+    pause_cycle("first window after a BIST run", 1'b0);
+
+    // rst_tap_n as soon as start rises aborts the run in its entry sequence
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd1, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_load(settings);
+    bist_start_bit(1'b1, captured_start);
+    #20.0;
+    rst_tap_n = 1'b0;
+    #100.0;
+    @(negedge tck);
+    rst_tap_n = 1'b1;
+    wait_status_bit(StatusBistHold, 1'b0, 20000.0, "abort in the entry sequence", seen);
+    bist_full_run(settings, "clean run after an abort in the entry sequence", '0);
+
+    // rst_tap_n in mid-run, then a clean run passes on every bank
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd3, 8'h42, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_load(settings);
+    bist_start_bit(1'b1, captured_start);
+    #5000.0;
+    @(posedge tck);
+    #10.0;
+    rst_tap_n = 1'b0;
+    #120.0;
+    @(negedge tck);
+    rst_tap_n = 1'b1;
+    jtag_reset_by_tms();
+    jtag_dr('0, 32, captured);
+    expect_word("IDCODE after rst_tap_n in mid-run", captured[31:0], IdcodeValue);
+    jtag_ir(IrBistStatus);
+    bist_status(status);
+    expect_word("BIST_STATUS after rst_tap_n in mid-run", 32'(status), 32'h0);
+    wait_status_bit(StatusBistHold, 1'b0, 40000.0, "abort by rst_tap_n", seen);
+    jtag_ir(IrBistRun);
+    jtag_dr('0, 1, captured);
+    expect_word("BIST_RUN start after rst_tap_n", 32'(captured[0]), 32'h0);
+    bist_full_run(settings, "clean run after rst_tap_n", '0);
+
+    // five TMS-high cycles in mid-run, then a clean run
+    settings = bist_settings(10'h3FF, 1'b1, 7'd64, 2'd1, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    bist_load(settings);
+    bist_start_bit(1'b1, captured_start);
+    #9000.0;
+    jtag_reset_by_tms();
+    jtag_ir(IrBistStatus);
+    bist_status(status);
+    if (status[1:0] != 2'b00) fail($sformatf("BIST_STATUS %03h after five TMS-high cycles in mid-run", status));
+    wait_status_bit(StatusBistHold, 1'b0, 40000.0, "abort by five TMS-high cycles", seen);
+    bist_full_run(settings, "clean run after five TMS-high cycles", '0);
+    check_tap_bank_contents(settings, "clean run after five TMS-high cycles");
+
+    stop_stream();
+    wait_symbols_out();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // rst_reg_n pulse a given number of clk_reg cycles into an access (held
+  // tap-bank read or write), then a write in the first cycle after release
+  int reset_completed = 0;
+  int reset_abandoned = 0;
+
+  task automatic reg_reset_during_access(input int offset, input bit slow_read, input logic [31:0] in_flight,
+                                         input logic [31:0] after);
+    logic [31:0] data;
+    int cycles;
+    bit done;
+    bit in_flight_done;
+    fork
+      begin
+        if (slow_read) begin
+          reg_access(1'b0, AddrTapBank + 12'($urandom_range(0, 1023)), '0, data, cycles, in_flight_done);
+        end else begin
+          reg_access(1'b1, AddrLock, in_flight, data, cycles, in_flight_done);
+        end
+      end
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(posedge clk_reg);
+        // asynchronous, but clear of the falling edge at which the monitors sample
+        #(20.0 * $urandom_range(5, 40) / 100.0);
+        rst_reg_n = 1'b0;
+        reg_abandon = 1'b1;
+        reg_req <= 1'b0;
+        repeat ($urandom_range(1, 3)) @(negedge clk_reg);
+        // released just after a rising edge, so the request is up for the next one
+        @(posedge clk_reg);
+        #5.0;
+        rst_reg_n = 1'b1;
+        reg_abandon = 1'b0;
+      end
+    join
+    if (in_flight_done) reset_completed++;
+    else reset_abandoned++;
+    reg_access(1'b1, AddrLock, after, data, cycles, done);
+    if (done && cycles < reg_fast_min - 1) begin
+      fail($sformatf("write after rst_reg_n acknowledged in %0d clk_reg cycles, a free access takes %0d", cycles,
+                     reg_fast_min));
+    end
+    reg_read(AddrLock, data);
+    expect_word($sformatf("LOCK after rst_reg_n %0d cycles into a %s and a write in the first cycle after", offset,
+                          slow_read ? "held tap-bank read" : "write"), data & 32'hFFF, after & 32'hFFF);
+    repeat (20) @(negedge clk_reg);
+    reg_read(AddrLock, data);
+    expect_word($sformatf("LOCK a while after rst_reg_n %0d cycles into a %s", offset,
+                          slow_read ? "held tap-bank read" : "write"), data & 32'hFFF, after & 32'hFFF);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] captured;
+    logic [45:0] settings;
+    logic [9:0] bank_fail;
+    logic [11:0] status;
+    int cycles;
+    int landed;
+    int lost;
+    bit done;
+    bit seen;
+    bit captured_start;
+    deadline_ns = 2.0e6;
+    landed = 0;
+    lost = 0;
+    stream_kind = StreamGrid;
+    grid_lock_check = 1'b1;
+    grid_lock_symbol = FirstWindowStart + (1 << window_k) + VerdictDelay;
+
+    // rst_dsp_n alone with samples flowing and the port idle, then a write in
+    // the first clk_reg cycle after release
+    dsp_reset_pulse(10, 1'b1);
+    repeat (60 * cycles_per_symbol) @(negedge clk_dsp);
+    for (int i = 0; i < 3; i++) begin
+      value = 32'h0000_0100 | 32'(i + 1);
+      fork
+        dsp_reset_pulse($urandom_range(4, 40), 1'b1);
+        begin
+          @(posedge rst_dsp_n);
+          reg_access(1'b1, AddrLock, value, data, cycles, done);
+        end
+      join
+      reg_expect(AddrLock, 32'hFFF, value, "LOCK written in the first clk_reg cycle after rst_dsp_n");
+      reg_expect(AddrControl, '1, ControlReset, "CONTROL after rst_dsp_n");
+      repeat (30 * cycles_per_symbol) @(negedge clk_dsp);
+      reg_expect(AddrStatus, 32'h1, 32'h0, "cadence_error after junk at the first two edges after rst_dsp_n");
+    end
+
+    // rst_dsp_n in mid-access: the write is done once or not at all
+    for (int i = 0; i < 8; i++) begin
+      value = 32'h0000_0200 | 32'(i + 1);
+      reg_write(AddrLock, LockReset);
+      fork
+        begin
+          reg_access(1'b1, AddrLock, value, data, cycles, done);
+          if (!done) fail("write across rst_dsp_n never acknowledged");
+        end
+        begin
+          @(posedge reg_req);
+          repeat (i) @(posedge clk_reg);
+          dsp_reset_pulse($urandom_range(4, 60), 1'b1);
+        end
+      join
+      reg_read(AddrLock, data);
+      check_count++;
+      if ((data & 32'hFFF) == (value & 32'hFFF)) begin
+        landed++;
+      end else if (data == LockReset) begin
+        lost++;
+      end else begin
+        fail($sformatf("LOCK %08h after rst_dsp_n in mid-write of %08h", data, value));
+      end
+      reg_read(AddrId, data);
+      expect_word("ID read right after a write across rst_dsp_n", data, 32'hD1E0_0100 + 32'(lanes));
+    end
+    say($sformatf("rst_dsp_n during 8 writes: %0d done after it, %0d cleared by it", landed, lost));
+
+    // an access while the DSP domain is held in reset is done once it leaves
+    for (int i = 0; i < 2; i++) begin
+      value = 32'h0000_0300 | 32'(i + 1);
+      fork
+        begin
+          #(period_ns * $urandom_range(5, 95) / 100.0);
+          rst_dsp_n = 1'b0;
+          stop_stream();
+          repeat (60) @(negedge clk_reg);
+          release_dsp_reset_with_junk();
+          start_stream();
+        end
+        begin
+          repeat (4) @(negedge clk_reg);
+          reg_access(i == 0, i == 0 ? AddrLock : AddrId, value, data, cycles, done);
+          if (i == 1) expect_word("ID read across a long rst_dsp_n", data, 32'hD1E0_0100 + 32'(lanes));
+        end
+      join
+      if (i == 0) reg_expect(AddrLock, 32'hFFF, value, "LOCK written while rst_dsp_n was low");
+    end
+
+    // rst_dsp_n in mid-run of BIST: the run starts again and passes
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd1, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    jtag_reset_by_tms();
+    bist_load(settings);
+    bist_start_bit(1'b1, captured_start);
+    #6000.0;
+    dsp_reset_pulse(30, 1'b1);
+    jtag_ir(IrBistStatus);
+    bist_start_ns = $realtime;
+    status = '0;
+    while (!status[0] && $realtime - bist_start_ns < 100000.0) begin
+      bist_status(status);
+    end
+    if (!status[0]) fail("BIST run never finished after rst_dsp_n in mid-run");
+    else if (status[11:2] != 0) fail($sformatf("BIST run after rst_dsp_n in mid-run failed banks %03h", status[11:2]));
+    bist_release();
+    check_tap_bank_contents(settings, "BIST run across rst_dsp_n");
+
+    // fresh start for the lock count of the grid stream
+    dsp_reset_pulse(12, 1'b1);
+
+    // rst_reg_n alone at every point of held reads and writes
+    reg_write(AddrControl, ControlReset | ControlSnapForce);
+    for (int offset = 0; offset < 16; offset++) begin
+      reg_reset_during_access(offset, offset % 2 == 0, 32'h0000_0400 | 32'(offset), 32'h0000_0500 | 32'(offset));
+    end
+    say($sformatf("rst_reg_n during 16 accesses: %0d acknowledged before it, %0d abandoned", reset_completed,
+                  reset_abandoned));
+    reg_expect(AddrControl, '1, ControlReset | ControlSnapForce, "CONTROL after rst_reg_n pulses");
+    reg_write(AddrControl, ControlReset);
+
+    // rst_tap_n alone in the middle of a scan, then a scan in the first cycle after
+    for (int i = 0; i < 3; i++) begin
+      fork
+        begin
+          jtag_ir(IrBypass);
+          jtag_dr({$urandom, $urandom}, 40, captured);
+        end
+        begin
+          repeat ($urandom_range(2, 40)) @(posedge tck);
+          #(50.0 * $urandom_range(5, 40) / 100.0);
+          rst_tap_n = 1'b0;
+          tap_abort = 1'b1;
+        end
+        begin
+          repeat (20) begin
+            reg_read(AddrId, data);
+            expect_word("ID read while the TAP is reset", data, 32'hD1E0_0100 + 32'(lanes));
+          end
+        end
+      join
+      @(negedge tck);
+      rst_tap_n = 1'b1;
+      tap_abort = 1'b0;
+      tap_tms <= 1'b0;
+      // TMS low from the first edge: the TAP leaves Test-Logic-Reset at the third
+      repeat (3) begin
+        logic tdo;
+        tck_step(1'b0, 1'b0, tdo);
+      end
+      tap_settle();
+      jtag_dr('0, 32, captured);
+      expect_word("IDCODE read right after rst_tap_n", captured[31:0], IdcodeValue);
+    end
+
+    stop_stream();
+    wait_symbols_out();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    string name;
+    bit known;
+    foreach (sample_history[i]) sample_history[i] = '0;
+    foreach (symbol_time[i]) symbol_time[i] = 0.0;
+    foreach (seen_i[i]) seen_i[i] = '0;
+    foreach (seen_q[i]) seen_q[i] = '0;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "none";
+    end
+    test_name = name;
+    #0.1;
+    power_on_reset();
+    measure_register_port();
+    read_id();
+    known = 1'b1;
+    case (name)
+      "workload": test_workload();
+      "virus": test_virus();
+      "weak": test_model_case("weak", 1.2e6);
+      "phase_step": test_model_case("phase_step", 1.2e6);
+      "fade": test_fade();
+      "complement": test_model_case("complement", 1.0e6);
+      "cadence": test_cadence();
+      "registers": test_registers();
+      "pause": test_pause();
+      "bist": test_bist();
+      "resets": test_resets();
+      default: begin
+        fail($sformatf("unknown test '%s'", name));
+        known = 1'b0;
+      end
+    endcase
+    say($sformatf("%0d checks, %0d symbols seen, %0d errors (%0d on symbols), %0.1f us simulated", check_count,
+                  symbols_seen, error_count, symbol_error_count, $realtime / 1000.0));
+    if (known && check_count == 0) fail("no check was made");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
