@@ -1381,8 +1381,6 @@ module diveq_tb;
     run_case(name, ran);
   endtask
 
-  // A fade restored from a snapshot, then a fade with no snapshot stored,
-  // which restores nothing
   // Tap-bank reads of branch b around the verdict at symbol 3200 (verdicts fall
   // at 1152 + 1024 w), where the fade case restores branch b. A read there can
   // only move a snapshot of branch a, which no compared output depends on.
@@ -1404,6 +1402,8 @@ module diveq_tb;
     say($sformatf("%0d tap-bank reads of branch b across its restore", reads));
   endtask
 
+  // A fade restored from a snapshot, then a fade with no snapshot stored,
+  // which restores nothing
   task automatic test_fade();
     bit ran;
     deadline_ns = 1.5e6;
@@ -1564,9 +1564,9 @@ module diveq_tb;
 
   // Tap-bank reads during forced snapshots. A BIST run first leaves a known
   // background in every tap bank, so a slot that a snapshot left incomplete or
-  // shifted shows background words where coefficients belong.
-  // A full check reads every tap word of every slot; a short one reads the
-  // first, a middle and the last tap and the word after it.
+  // shifted shows background words where coefficients belong. A full check
+  // reads every tap word of every slot, a short one the first, a middle and the
+  // last tap and the word after it.
   task automatic check_snapshot_reads(input bit full, input logic [7:0] seed);
     logic [45:0] settings;
     logic [9:0] bank_fail;

@@ -1,0 +1,112 @@
+# Aldebaran-DIVEQ build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place check-flow check-floorplan check-floorplan-fails early clean-flow FORCE
+
+all: place
+
+# Design sources: design.json's list, else every rtl/*.sv
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+SIGNOFF_CONFIG ?= signoff/diveq.toml
+
+# Flow through placement; FLOW_SETTINGS names files that override flow/setup.tcl and flow/settings.tcl
+FLOW ?= build/flow
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+export FLOW_DIR := flow
+export BUILD_DIR := $(FLOW)
+export RTL_FILES
+export TMPDIR := /tmp
+STAMP := flow/stamp.sh
+RUN := flow/run.sh
+OPENROAD := openroad -no_init -exit
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/common.tcl $(CONSTRAINTS)
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+scan: $(FLOW)/scan.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/place.odb
+
+$(FLOW):
+	mkdir -p $@
+
+# Each stage is redone when its stamp changes, and a stamp changes only with the content of its inputs. A stage
+# removes its old result first, so that a failed stage leaves nothing for a later one to read.
+$(FLOW)/synth.stamp: FORCE | $(FLOW)
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script flow/setup.tcl $(FLOW_SETTINGS) $(RTL_FILES)
+$(FLOW)/synth.v: $(FLOW)/synth.stamp
+	rm -f $@
+	$(RUN) synth yosys -c flow/synth.tcl
+	@cat $(FLOW)/synth_cells.txt
+
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.v FORCE
+	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth.stamp
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
+	rm -f $@
+	$(RUN) floorplan $(OPENROAD) flow/floorplan.tcl
+
+$(FLOW)/scan.stamp: $(FLOW)/floorplan.odb FORCE
+	@$(STAMP) $@ flow/scan.tcl $(FLOW_COMMON) $(FLOW)/floorplan.stamp
+$(FLOW)/scan.odb: $(FLOW)/scan.stamp
+	rm -f $@
+	$(RUN) scan $(OPENROAD) flow/scan.tcl
+
+$(FLOW)/pdn.stamp: $(FLOW)/scan.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/scan.stamp
+$(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
+	rm -f $@
+	$(RUN) pdn $(OPENROAD) flow/pdn.tcl
+
+$(FLOW)/place.stamp: $(FLOW)/pdn.odb FORCE
+	@$(STAMP) $@ flow/place.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
+$(FLOW)/place.odb: $(FLOW)/place.stamp
+	rm -f $@
+	$(RUN) place $(OPENROAD) flow/place.tcl
+	MODE=shift $(RUN) place_shift $(OPENROAD) flow/modes.tcl
+	MODE=mbist $(RUN) place_mbist $(OPENROAD) flow/modes.tcl
+	@cat $(FLOW)/place_figures.txt
+
+# Checks on the placed design
+check-floorplan: place
+	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a settings file that turns the south SRAMs to R0
+check-floorplan-fails: place
+	@if CHECK_DB=$(FLOW)/place.odb FLOW_SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_south_r0.tcl" $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a wrong orientation"; exit 1; \
+	elif grep "FAIL settings/orientation/south" $(FLOW)/check_floorplan_bad.log; then \
+	  echo "check_floorplan rejects the bad case, as it must"; \
+	else \
+	  tail -5 $(FLOW)/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
+
+check-flow: place check-floorplan check-floorplan-fails early
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
+
+# Model, cases and own simulations
+.PHONY: cases model-test bench xcheck ci
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+model-test:
+	python3 tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+xcheck:
+	scripts/reset_xcheck.sh
+
+# What .ci/run calls
+ci:
+	scripts/ci.sh
