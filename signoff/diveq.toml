@@ -22,6 +22,51 @@ sdc = ["constraints/mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# In scan shift every port keeps the functional budget of its edge, so the shift mode is no easier than func
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# scan ports, half of their chain's clock period each way
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# clocks, resets and test controls
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,58 @@
+# Physical flow settings for diveq, by stage
+
+# floorplan: outline from the synthesized cell area; scan flops, repair buffers and the clock tree added 32% on
+# the first placement of the full RTL (runs/)
+set logic_growth 0.30
+set target_utilization 0.52
+set aspect_ratio 2.2
+set site CoreSite
+set channel_width 60
+
+# floorplan: room for the ring between core and die
+set core_margin 20.16
+
+# floorplan: SRAM rows, west to east
+set sram_row(north) {u_tapbank_a0 u_tapbank_a1 u_hist_a0 u_hist_a1 u_hist_s0}
+set sram_row(south) {u_tapbank_b0 u_tapbank_b1 u_hist_b0 u_hist_b1 u_hist_s1}
+set sram_orientation(north) R0
+set sram_orientation(south) MX
+set sram_halo 4.8
+
+# floorplan: pins
+set pin_layer(vertical) Metal2
+set pin_layer(horizontal) Metal3
+set pins(west) {smp_*}
+set pins(east) {sym_*}
+set pins(north) {tck rst_tap_n tap_* clk_reg rst_reg_n reg_req reg_we reg_ack reg_addr* reg_wdata* reg_rdata*}
+set pins(south) {rst_dsp_n test_mode scan_en scan_in* scan_out*}
+set clock_pin(clk_dsp) {south u_tapbank_b1 u_hist_b0}
+
+# floorplan: routing
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set track_pitch {0.48 0.42}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# scan
+set scan_chains 8
+
+# power grid: widths, pitches and spacings in um
+set supply(power) VDD
+set supply(ground) VSS
+set ring_width 5.0
+set ring_spacing 2.0
+set followpin_width 0.44
+set metal5_strap {2.0 37.8}
+set top_strap {5.0 4.0}
+set top_straps_per_width 24
+set sram_strap {1.8 12.0}
+set supply_pins(north) {1/6 1/2 5/6}
+set supply_pins(south) {1/3 2/3}
+set supply_pin_layer TopMetal1
+
+# placement
+set place_density 0.60
+set repair_moves unbuffer,sizeup,swap,clone,split
+set channel_mouth 20
+set utilization_ceiling 0.65
+set wns_target -0.36

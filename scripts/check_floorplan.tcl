@@ -1,0 +1,308 @@
+# Holds the placed design and the flow's settings to the floorplan and scan targets of the specification
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/place.odb"}]
+source flow/setup.tcl
+source flow/settings.tcl
+foreach extra [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : {}}] {
+  source $extra
+}
+
+# targets
+set target(utilization) 0.52
+set target(aspect) 2.2
+set target(channel) 60.0
+set target(row,north) {u_tapbank_a0 u_tapbank_a1 u_hist_a0 u_hist_a1 u_hist_s0}
+set target(row,south) {u_tapbank_b0 u_tapbank_b1 u_hist_b0 u_hist_b1 u_hist_s1}
+set target(orientation,north) R0
+set target(orientation,south) MX
+set target(sides) {
+  smp_* west
+  sym_* east
+  reg_* north clk_reg north rst_reg_n north tap_* north tck north rst_tap_n north
+  clk_dsp south rst_dsp_n south test_mode south scan_en south scan_in* south scan_out* south
+}
+set target(clock,clk_dsp) {u_tapbank_b1 u_hist_b0}
+set target(chains) 8
+set target(top_layer) TopMetal1
+set target(supply_pins) {north {1/6 1/2 5/6} south {1/3 2/3}}
+
+set failures 0
+proc verdict {item ok detail} {
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failures
+  }
+}
+proc close_to {a b tolerance} {
+  return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# Settings against the targets
+verdict settings/utilization [close_to $target_utilization $target(utilization) 1e-6] "target $target_utilization"
+verdict settings/aspect [close_to $aspect_ratio $target(aspect) 1e-6] "aspect ratio $aspect_ratio"
+verdict settings/channel [close_to $channel_width $target(channel) 5.0] "channels of $channel_width um"
+foreach side {north south} {
+  verdict settings/row/$side [expr {$sram_row($side) eq $target(row,$side)}] "$sram_row($side)"
+  verdict settings/orientation/$side [expr {$sram_orientation($side) eq $target(orientation,$side)}] \
+    "$side row in $sram_orientation($side), the specification has $target(orientation,$side)"
+}
+verdict settings/chains [expr {$scan_chains == $target(chains)}] "$scan_chains chains"
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set top_index [lsearch $layer_order $target(top_layer)]
+foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
+  set index [lsearch $layer_order [lindex $layers end]]
+  verdict settings/layers/$kind [expr {$index >= 0 && $index <= $top_index}] "$kind routing on [join $layers -]"
+}
+verdict settings/supply_layer [expr {$supply_pin_layer eq $target(top_layer)}] "supply pins on $supply_pin_layer"
+set wanted_pins [list [lsort [dict get $target(supply_pins) north]] [lsort [dict get $target(supply_pins) south]]]
+verdict settings/supply_pins [expr {[list [lsort $supply_pins(north)] [lsort $supply_pins(south)]] eq $wanted_pins}] \
+  "north $supply_pins(north), south $supply_pins(south)"
+verdict settings/utilization_ceiling [expr {$utilization_ceiling <= 0.65}] "ceiling $utilization_ceiling"
+
+# Placed design
+if {![file exists $database]} {
+  error "$database does not exist"
+}
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict outline/aspect [close_to $aspect $target(aspect) 0.02] [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+
+# Utilization: standard cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+verdict utilization [expr {$utilization <= $utilization_ceiling}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% at RTL freeze, ceiling %.0f%%)" \
+  [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target(utilization)}] [expr {100 * $utilization_ceiling}]]
+
+# SRAM rows: orientation, flush with the core edge, order west to east, channels between them
+proc macro_named {name} {
+  foreach inst $::macros {
+    if {[string match "$name.*" [$inst getName]] || [$inst getName] eq $name} {
+      return $inst
+    }
+  }
+  return ""
+}
+verdict macros/count [expr {[llength $macros] == 10}] "[llength $macros] SRAMs"
+foreach side {north south} {
+  set previous ""
+  foreach name $target(row,$side) {
+    set inst [macro_named $name]
+    if {$inst eq ""} {
+      verdict macros/$name 0 "no SRAM instance"
+      continue
+    }
+    set box [$inst getBBox]
+    set orientation [$inst getOrient]
+    verdict macros/$name/orientation [expr {$orientation eq $target(orientation,$side)}] "$orientation on the $side row"
+    set flush [expr {$side eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    verdict macros/$name/flush $flush [format "%s edge at y = %.2f um, core edge at %.2f um" $side \
+      [um [expr {$side eq "north" ? [$box yMax] : [$box yMin]}]] [um [expr {$side eq "north" ? [$core yMax] : [$core yMin]}]]]
+    if {$previous ne ""} {
+      set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      verdict macros/$name/channel [expr {$gap > 0 && [close_to $gap $target(channel) 5.0]}] [format "%.2f um west of it" $gap]
+    }
+    set previous $inst
+  }
+}
+
+# Keep-outs: no cell within the halo of an SRAM, and a soft blockage in each channel
+set halo [expr {round($sram_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set fence [$macro getBBox]
+    if {[$box xMin] < [$fence xMax] + $halo && [$box xMax] > [$fence xMin] - $halo && \
+        [$box yMin] < [$fence yMax] + $halo && [$box yMax] > [$fence yMin] - $halo} {
+      incr intruders
+    }
+  }
+}
+verdict keepout/halo [expr {$intruders == 0 && $sram_halo > 0}] "$intruders cells within $sram_halo um of an SRAM"
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+verdict keepout/channels [expr {$soft >= 8}] "$soft soft blockages over the 8 channels"
+
+# Pins: sides, middle band, channels
+set band_bottom [[[macro_named [lindex $target(row,south) 0]] getBBox] yMax]
+set band_top [[[macro_named [lindex $target(row,north) 0]] getBBox] yMin]
+proc channel_of {side x} {
+  set spans {}
+  set previous ""
+  foreach name $::target(row,$side) {
+    set box [[macro_named $name] getBBox]
+    if {$previous ne "" && $x > [lindex $previous 1] && $x < [$box xMin]} {
+      return [list [lindex $previous 0] $name]
+    }
+    set previous [list $name [$box xMax]]
+  }
+  return ""
+}
+set misplaced {}
+set ports 0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set want ""
+  foreach {pattern side} $target(sides) {
+    if {[string match $pattern $name]} {
+      set want $side
+      break
+    }
+  }
+  incr ports
+  set term_pins [$term getBPins]
+  if {$want eq "" || [llength $term_pins] != 1} {
+    lappend misplaced "$name (no side or [llength $term_pins] pins)"
+    continue
+  }
+  set box [lindex [[lindex $term_pins 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch $want {
+    west {set ok [expr {[$box xMin] == [$die xMin] && $y > $band_bottom && $y < $band_top}]}
+    east {set ok [expr {[$box xMax] == [$die xMax] && $y > $band_bottom && $y < $band_top}]}
+    north {set ok [expr {[$box yMax] == [$die yMax] && [llength [channel_of north $x]]}]}
+    south {set ok [expr {[$box yMin] == [$die yMin] && [llength [channel_of south $x]]}]}
+  }
+  if {[info exists target(clock,$name)]} {
+    set ok [expr {$ok && [channel_of $want $x] eq $target(clock,$name)}]
+  }
+  if {!$ok} {
+    lappend misplaced [format "%s at (%.2f, %.2f)" $name [um $x] [um $y]]
+  }
+}
+verdict pins/sides [expr {$ports > 0 && [llength $misplaced] == 0}] \
+  "[expr {$ports - [llength $misplaced]}] of $ports signal pins where the specification puts them[expr {[llength $misplaced] ? ", not [lrange $misplaced 0 5]" : ""}]"
+
+# Scan: chain ports and scan flops only
+set chain_ports 0
+for {set chain 0} {$chain < $target(chains)} {incr chain} {
+  foreach port {scan_in scan_out} {
+    if {[$block findBTerm "$port\[$chain\]"] ne "NULL"} {
+      incr chain_ports
+    }
+  }
+}
+verdict scan/ports [expr {$chain_ports == 2 * $target(chains)}] "$chain_ports of [expr {2 * $target(chains)}] chain ports"
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan
+  } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+    incr plain
+  }
+}
+verdict scan/flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops or latches without scan"
+
+# Layers: nothing above the top layer, supply pins on it at their places
+set above {}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      if {[lsearch $layer_order [[$box getTechLayer] getName]] > $top_index} {
+        lappend above [$net getName]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        if {[lsearch $layer_order [[odb::dbWirePathShape_layer_get $shape] getName]] > $top_index} {
+          lappend above [$net getName]
+        }
+      }
+    }
+  }
+}
+set max_level [[[ord::get_db_tech] findLayer $target(top_layer)] getRoutingLevel]
+verdict layers/routing [expr {[$block getMaxRoutingLayer] <= $max_level}] "routing up to level [$block getMaxRoutingLayer], $target(top_layer) is level $max_level"
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[lsearch $layer_order [[$box getTechLayer] getName]] > $top_index} {
+        lappend above [$term getName]
+      }
+    }
+  }
+}
+verdict layers/top [expr {[llength $above] == 0}] "[llength [lsort -unique $above]] nets or pins above $target(top_layer)"
+foreach rail [list $supply(power) $supply(ground)] {
+  set term [$block findBTerm $rail]
+  set found {north {} south {}}
+  set wrong 0
+  if {$term ne "NULL"} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $target(top_layer)} {
+          incr wrong
+        }
+        set fraction [expr {double(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / [$die dx]}]
+        if {[$box yMax] == [$die yMax]} {
+          dict lappend found north $fraction
+        } elseif {[$box yMin] == [$die yMin]} {
+          dict lappend found south $fraction
+        } else {
+          incr wrong
+        }
+      }
+    }
+  }
+  set ok [expr {$term ne "NULL" && $wrong == 0}]
+  foreach side {north south} {
+    set places [lsort -real [dict get $found $side]]
+    set wanted [lsort -real [lmap fraction [dict get $target(supply_pins) $side] {expr "1.0 * $fraction"}]]
+    if {[llength $places] != [llength $wanted]} {
+      set ok 0
+      continue
+    }
+    foreach place $places fraction $wanted {
+      set ok [expr {$ok && [close_to $place $fraction 0.01]}]
+    }
+  }
+  verdict supply/$rail $ok "north at [lmap f [dict get $found north] {format %.3f $f}], south at [lmap f [dict get $found south] {format %.3f $f}] of the width, $wrong pins off $target(top_layer) or off the edge"
+}
+
+puts "check_floorplan: $failures failed"
+if {$failures} {
+  exit 1
+}
