@@ -83,7 +83,7 @@
    "+test=cadence",
    "+test=registers",
    "+test=pause",
-   "+test=bist",
+   "+test=bist +stuck_cell=u_hist_b1:6b:31:0",
    "+test=resets"
   ]
  },

@@ -283,7 +283,8 @@ Where requests meet on one address or resource, the outcome is fixed as follows.
    * - pause and swap
      - pause takes effect at the next swap; further swaps wait until pause falls and the held bank is cleared
    * - any register read of an SRAM while BIST holds the banks
-     - answered at once with 0xB157_B157, and ``STATUS.bist_denied`` is set
+     - answered at once with 0xB157_B157, and ``STATUS.bist_denied`` is set; a read that its bank has not answered
+       when BIST takes the banks is answered the same way at that moment
    * - register write and BIST
      - configuration registers are written as usual; BIST does not hold them
    * - updater increment and a saturated count

@@ -26,7 +26,7 @@ DEFAULTS = {CONTROL: 0x0000_0031, LOOP: 0x0004_0A10, WINDOW: 0x00C0_100A, LOCK: 
 
 class Case:
     def __init__(self, name, purpose, symbols, seed, branches=None, offset=0.0, step=(0.0, None),
-                 fade=(0.0, None, 1), registers=None, virus=False):
+                 fade=(0.0, None, 1), faded_branch=1, registers=None, virus=False):
         self.name = name
         self.purpose = purpose
         self.symbols = symbols
@@ -35,6 +35,7 @@ class Case:
         self.offset = offset
         self.step = step
         self.fade = fade
+        self.faded_branch = faded_branch
         self.registers = dict(DEFAULTS)
         self.registers.update(registers or {})
         self.virus = virus
@@ -47,7 +48,7 @@ class Case:
         carrier = channel.carrier_phase(self.offset, *self.step)
         per_branch, clipped = [], []
         for index, branch in enumerate(self.branches):
-            gain = channel.power_profile(*self.fade) if index == 1 else channel.power_profile()
+            gain = channel.power_profile(*self.fade) if index == self.faded_branch else channel.power_profile()
             samples, count = channel.branch_samples(branch, symbols, carrier, gain, rng)
             per_branch.append(samples)
             clipped.append(count)
@@ -87,12 +88,17 @@ CASES = [
                    channel.Branch(mild_isi(0.002, *ISI_B), 16, -1, 55)),
          offset=5e-6, step=(2.0, 2300)),
     Case("fade", "branch b fades by 20 dB after lock and is restored from its latest snapshot",
-         symbols=3700, seed=1004,
+         symbols=3400, seed=1004,
          branches=(channel.Branch(mild_isi(0.002, *ISI_A), 16, -5, 55),
                    channel.Branch(mild_isi(0.002, *ISI_B), 16, -1, 55)),
          offset=5e-6, fade=(20.0, 2300, 64)),
+    Case("fade_a", "branch a fades by 20 dB after the first snapshot and is restored from it",
+         symbols=2300, seed=1008,
+         branches=(channel.Branch(mild_isi(0.002, *ISI_A), 16, -5, 55),
+                   channel.Branch(mild_isi(0.002, *ISI_B), 16, -1, 55)),
+         offset=5e-6, fade=(20.0, 1200, 64), faded_branch=0),
     Case("fade_nosnap", "branch b fades by 20 dB with snap_en clear, so nothing is stored or restored",
-         symbols=2600, seed=1005,
+         symbols=2300, seed=1005,
          branches=(channel.Branch(mild_isi(0.002, *ISI_A), 16, -5, 55),
                    channel.Branch(mild_isi(0.002, *ISI_B), 16, -1, 55)),
          offset=5e-6, fade=(20.0, 1150, 64), registers={CONTROL: 0x0000_0021}),
@@ -222,6 +228,11 @@ def check(case, diveq, outputs, trace):
         expect(status["SLOT_VALID"] >> 16, "no snapshot of branch b")
         restore_symbol = next(n for n, branch, _ in diveq.restores if branch == "b") if diveq.restores else 0
         expect(any(lock for lock, _ in outputs[:restore_symbol]), "no lock before the fade")
+    if case.name == "fade_a":
+        expect([(branch, slot) for _, branch, slot in diveq.restores] == [("a", 0)],
+               "branch a not restored from slot 0, or another restore")
+        expect(diveq.restores and any(branch == "a" and n < diveq.restores[0][0] for n, branch, _ in diveq.snapshots),
+               "no snapshot of branch a before its restore")
     if case.name == "fade_nosnap":
         expect(any(verdict.faded[1] for _, verdict, _ in history), "branch b fade not detected")
         expect(not diveq.restores and status["SLOT_VALID"] == 0, "something was stored or restored")

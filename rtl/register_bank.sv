@@ -139,10 +139,12 @@ module register_bank #(
     logic denied;
     logic sram_ack;
     logic tap_ready;
+    logic late_denied;
 
     assign execute = (state == EXEC) && acc_valid;
     assign write_cycle = execute && write;
-    assign denied = execute && !write && sram_target && bist_hold;
+    assign late_denied = (state == SRAM_WAIT) && !sram_ack && bist_hold && acc_valid && !abandoned;
+    assign denied = (execute && !write && sram_target && bist_hold) || late_denied;
     assign sram_ack = |(hist_rd_ack & hist_rd_req) || |(tb_rd_ack & tb_rd_req);
     assign tap_ready = (state == TAP_WAIT) && (wait_count == TAP_WAIT_CYCLES);
 
@@ -195,8 +197,10 @@ module register_bank #(
                     end
                 end
                 SRAM_WAIT: begin
-                    // the unit's request is kept until its acknowledge even when the access is abandoned
-                    if (sram_ack) begin
+                    // The unit's request is kept until its acknowledge even when the access is abandoned. A read
+                    // that BIST caught before its unit served it is answered as denied and withdrawn, because the
+                    // unit serves no read while the banks are held.
+                    if (sram_ack || bist_hold) begin
                         state <= IDLE;
                         hist_rd_req <= '0;
                         tb_rd_req <= '0;
@@ -397,6 +401,9 @@ module register_bank #(
         end else if ((state == SRAM_WAIT) && sram_ack && acc_valid && !abandoned) begin
             acc_done = 1'b1;
             acc_rdata = sram_data;
+        end else if (late_denied) begin
+            acc_done = 1'b1;
+            acc_rdata = DENIED_VALUE;
         end
     end
 

@@ -21,6 +21,8 @@ sdc = ["constraints/mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# the kit's behaviour, with a stuck-at cell that the memory BIST run asks for
+model = ["tb/sram_macro_model.sv"]
 
 # In scan shift every port keeps the functional budget of its edge, so the shift mode is no easier than func
 [[timing.port]]

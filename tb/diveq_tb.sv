@@ -249,21 +249,24 @@ module diveq_tb;
   longint last_accepted_edge = 0;
   bit grid_lock_check = 1'b0;
   int grid_lock_symbol = 1152;
+  int grid_share_a = 8;
   symbol_expect_t expected_symbols [$];
 
   function automatic logic [11:0] widen(input logic [9:0] part);
     return {{2{part[9]}}, part};
   endfunction
 
-  // Points of the 1024-QAM grid split equally over both branches. The slicer,
-  // the radius error and both phase detectors then see zero error, so the taps
-  // and phases keep their reset values and every symbol is known here.
+  // Points of the 1024-QAM grid split over both branches, grid_share_a
+  // sixteenths to branch a and the rest to branch b. The slicer, the radius
+  // error and both phase detectors then see zero error, so the taps and phases
+  // keep their reset values and every symbol is known here.
   function automatic logic [39:0] grid_sample();
-    logic [9:0] part_i;
-    logic [9:0] part_q;
-    part_i = 10'((2 * int'($urandom_range(0, 31)) - 31) * 8);
-    part_q = 10'((2 * int'($urandom_range(0, 31)) - 31) * 8);
-    return {part_i, part_q, part_i, part_q};
+    int level_i;
+    int level_q;
+    level_i = 2 * int'($urandom_range(0, 31)) - 31;
+    level_q = 2 * int'($urandom_range(0, 31)) - 31;
+    return {10'(level_i * grid_share_a), 10'(level_q * grid_share_a), 10'(level_i * (16 - grid_share_a)),
+            10'(level_q * (16 - grid_share_a))};
   endfunction
 
   function automatic logic [39:0] random_sample();
@@ -940,6 +943,52 @@ module diveq_tb;
     endcase
   endfunction
 
+  // Stuck-at cell that the SRAM model puts in one bank for +stuck_cell=NAME:ADDRESS:BIT:VALUE. March C- must
+  // find it in every run that tests the bank, while the fault injection is only in the write data.
+  int stuck_bank = -1;
+  logic [7:0] stuck_address = '0;
+  int stuck_bit = 0;
+  bit stuck_value = 1'b0;
+
+  function automatic int bank_number(input string name);
+    string names [10];
+    names = '{"u_tapbank_a0", "u_tapbank_a1", "u_hist_a0", "u_hist_a1", "u_hist_s0", "u_tapbank_b0", "u_tapbank_b1",
+              "u_hist_b0", "u_hist_b1", "u_hist_s1"};
+    foreach (names[k]) begin
+      if (names[k] == name) return k;
+    end
+    return -1;
+  endfunction
+
+  task automatic read_stuck_cell();
+    string text;
+    string spaced;
+    string name;
+    int address;
+    int value;
+    if (!$value$plusargs("stuck_cell=%s", text)) return;
+    spaced = "";
+    for (int i = 0; i < text.len(); i++) begin
+      spaced = {spaced, text.substr(i, i) == ":" ? " " : text.substr(i, i)};
+    end
+    if ($sscanf(spaced, "%s %h %d %d", name, address, stuck_bit, value) != 4 || bank_number(name) < 0
+        || stuck_bit < 0 || stuck_bit > 31) begin
+      fail($sformatf("+stuck_cell=%s does not name a bank, word, bit and value as NAME:ADDRESS:BIT:VALUE", text));
+      return;
+    end
+    stuck_bank = bank_number(name);
+    stuck_address = 8'(address);
+    stuck_value = value != 0;
+    say($sformatf("bank %0d (%s) has word %02h bit %0d stuck at %0d", stuck_bank, name, stuck_address, stuck_bit,
+                  stuck_value));
+  endtask
+
+  // Banks that a run with these settings must report as failed because of the stuck cell
+  function automatic logic [9:0] stuck_fail(input logic [45:0] settings);
+    if (stuck_bank < 0 || !settings[stuck_bank]) return '0;
+    return 10'(1 << stuck_bank);
+  endfunction
+
   logic [45:0] bist_loaded = '0;
   bit bist_loaded_known = 1'b0;
   real bist_start_ns = 0.0;
@@ -1058,20 +1107,39 @@ module diveq_tb;
         if (settings[28] && int'(settings[32:29]) == tapbank_bist_bank(t) && address == int'(settings[45:38])) begin
           expected[settings[37:33]] = ~expected[settings[37:33]];
         end
+        if (stuck_bank == tapbank_bist_bank(t) && address == int'(stuck_address)) begin
+          expected[stuck_bit] = stuck_value;
+        end
         expect_word($sformatf("%s: TAPBANK %0d word %02h after the run", when, t, address), data, expected);
       end
     end
   endtask
 
-  task automatic bist_full_run(input logic [45:0] settings, input string when, input logic [9:0] expected_fail);
+  // The stuck cell's result is exactly its bit and its address, because no other read of its bank fails
+  task automatic check_stuck_result(input logic [45:0] settings, input string when);
+    logic [44:0] result;
+    if (stuck_fail(settings) == '0) return;
+    bist_read_result(4'(stuck_bank), result);
+    expect_word({when, ": fail_bits of the bank with the stuck cell"}, result[35:4], 32'h1 << stuck_bit);
+    expect_word({when, ": first_addr of the bank with the stuck cell"}, 32'(result[43:36]), 32'(stuck_address));
+    expect_word({when, ": failed of the bank with the stuck cell"}, 32'(result[44]), 32'h1);
+  endtask
+
+  task automatic bist_full_run(input logic [45:0] settings, input string when, input logic [9:0] injected_fail);
     logic [9:0] bank_fail;
+    logic [9:0] expected_fail;
     logic [44:0] result;
     logic [3:0] other;
+    if (settings[28] && int'(settings[32:29]) == stuck_bank) begin
+      fail({when, ": bench: injection into the bank with the stuck cell"});
+    end
+    expected_fail = injected_fail | stuck_fail(settings);
     bist_load(settings);
     bist_start_and_wait(bank_fail);
     if (bank_fail !== expected_fail) begin
       fail($sformatf("%s: bank_fail %03h, expected %03h", when, bank_fail, expected_fail));
     end
+    check_stuck_result(settings, when);
     if (settings[28]) begin
       bist_read_result(4'(settings[32:29]), result);
       if (settings[settings[32:29]]) begin
@@ -1082,7 +1150,9 @@ module diveq_tb;
         expect_word({when, ": result of an injected bank outside the mask"}, 32'(result[44:4]), 32'h0);
       end
     end
-    other = 4'((int'(settings[32:29]) + $urandom_range(1, 9)) % 10);
+    do begin
+      other = 4'((int'(settings[32:29]) + $urandom_range(1, 9)) % 10);
+    end while (int'(other) == stuck_bank);
     bist_read_result(other, result);
     expect_word($sformatf("%s: result of passing bank %0d", when, other), 32'(result[44:4]), 32'h0);
     expect_word($sformatf("%s: fail_bits of passing bank %0d", when, other), result[35:4], 32'h0);
@@ -1381,35 +1451,44 @@ module diveq_tb;
     run_case(name, ran);
   endtask
 
-  // Tap-bank reads of branch b around the verdict at symbol 3200 (verdicts fall
-  // at 1152 + 1024 w), where the fade case restores branch b. A read there can
-  // only move a snapshot of branch a, which no compared output depends on.
-  task automatic reads_across_restore();
+  // Tap-bank reads of the restored branch around its restore (verdicts fall
+  // at 1152 + 1024 w). The fade case restores branch b at 3200, where a read
+  // can only move a snapshot of branch a, which no compared output depends on,
+  // and the fade_a case restores branch a at 2176, where no snapshot is due.
+  task automatic reads_across_restore(input int restore_symbol, input int branch);
     logic [31:0] data;
     int cycles;
     int reads;
-    wait (stream_symbols >= 3190 || case_ended);
+    wait (stream_symbols >= restore_symbol - 10 || case_ended);
     reads = 0;
-    while (stream_symbols < 3215 && !case_ended) begin
-      reg_read_timed(AddrTapBank + 12'(256 * $urandom_range(2, 3) + $urandom_range(0, 255)), data, cycles);
+    while (stream_symbols < restore_symbol + 15 && !case_ended) begin
+      reg_read_timed(AddrTapBank + 12'(256 * (2 * branch + $urandom_range(0, 1)) + $urandom_range(0, 255)), data,
+                     cycles);
       reads++;
       if (cycles > reg_fast_max + sram_read_allowance()) begin
-        fail($sformatf("TAPBANK read near the restore at symbol 3200 took %0d clk_reg cycles, bound %0d", cycles,
-                       reg_fast_max + sram_read_allowance()));
+        fail($sformatf("TAPBANK read near the restore at symbol %0d took %0d clk_reg cycles, bound %0d",
+                       restore_symbol, cycles, reg_fast_max + sram_read_allowance()));
       end
     end
     check_count++;
-    say($sformatf("%0d tap-bank reads of branch b across its restore", reads));
+    say($sformatf("%0d tap-bank reads of branch %s across its restore", reads, branch == 0 ? "a" : "b"));
   endtask
 
-  // A fade restored from a snapshot, then a fade with no snapshot stored,
-  // which restores nothing
+  // A fade of each branch restored from a snapshot, then a fade with no
+  // snapshot stored, which restores nothing
   task automatic test_fade();
     bit ran;
     deadline_ns = 1.5e6;
     fork
       run_case("fade", ran);
-      reads_across_restore();
+      reads_across_restore(3200, 1);
+    join
+    if (!ran) return;
+    dsp_reset_pulse(20, 1'b0);
+    repeat (4) @(negedge clk_dsp);
+    fork
+      run_case("fade_a", ran);
+      reads_across_restore(2176, 0);
     join
     if (!ran) return;
     dsp_reset_pulse(20, 1'b0);
@@ -1582,7 +1661,9 @@ module diveq_tb;
     settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd3, seed, 1'b0, 4'd0, 5'd0, 8'd0);
     bist_load(settings);
     bist_start_and_wait(bank_fail);
-    if (bank_fail !== '0) fail($sformatf("BIST run before the snapshot check failed banks %03h", bank_fail));
+    if (bank_fail !== stuck_fail(settings)) begin
+      fail($sformatf("BIST run before the snapshot check failed banks %03h", bank_fail));
+    end
     bist_release();
     reg_expect(AddrSlotValid, '1, 32'h0, "SLOT_VALID after a BIST run");
 
@@ -1822,6 +1903,54 @@ module diveq_tb;
   // ------------------------------------------------------------------
   // bist
 
+  // GAIN changes at verdicts and at a BIST run only, and the first verdict
+  // after a run judges window 0, which has no earlier window to find a fade
+  // in. Branch a carries a quarter of the grid amplitude up to the run and
+  // seven eighths after it. The gains before the run are then far from the
+  // reset value, and the part of a window summed before the run holds more
+  // than four times the branch b power of the first window after it.
+  task automatic check_verdicts_across_bist();
+    logic [45:0] settings;
+    logic [31:0] gain_held;
+    logic [31:0] windows;
+    real verdict_due;
+    bit seen;
+    grid_share_a = 4;
+    grid_lock_check = 1'b0;
+    dsp_reset_pulse(10, 1'b1);
+    wait (stream_symbols >= FirstWindowStart + (1 << window_k) + VerdictDelay + 16);
+    reg_expect(AddrGain, '1, 32'h01C7_0FFF, "GAIN after the first verdict, branch a at a quarter of the grid");
+
+    // half a window summed, then the run
+    wait (stream_symbols >= FirstWindowStart + (3 << (window_k - 1)) + 64);
+    grid_share_a = 14;
+    settings = bist_settings(10'h3FF, 1'b0, 7'd0, 2'd1, 8'h00, 1'b0, 4'd0, 5'd0, 8'd0);
+    gain_held = '1;
+    fork
+      bist_full_run(settings, "run in the middle of a window", '0);
+      begin
+        wait_status_bit(StatusBistHold, 1'b1, 20000.0, "bist_hold of a run in the middle of a window", seen);
+        if (seen) reg_read(AddrGain, gain_held);
+      end
+    join
+    reg_expect(AddrGain, '1, gain_held, "GAIN after a BIST run with symbols flowing, against GAIN during it");
+
+    // the first verdict after the run
+    verdict_due = bist_done_ns + real'(FirstWindowStart + (1 << window_k) + VerdictDelay - 48) * cycles_per_symbol
+                  * period_ns;
+    #(verdict_due - $realtime);
+    reg_expect(AddrGain, '1, gain_held, "GAIN just before the first verdict after a BIST run");
+    windows = '0;
+    for (int i = 0; i < 200 && windows == 0; i++) begin
+      reg_read(AddrWindows, windows);
+    end
+    expect_word("WINDOWS at the first verdict after a BIST run", windows, 32'h1);
+    reg_expect(AddrStatus, 32'h0000_0C02, 32'h0000_0002, "STATUS released and no fade at the first verdict after BIST");
+    reg_expect(AddrGain, '1, 32'h0FFF_014E, "GAIN at the first verdict after BIST, branch a at seven eighths");
+    reg_expect(AddrSlotValid, '1, 32'h0001_0001, "SLOT_VALID after the first verdict after BIST");
+    grid_share_a = 8;
+  endtask
+
   task automatic test_bist();
     logic [63:0] captured;
     logic [63:0] pattern;
@@ -1903,7 +2032,10 @@ module diveq_tb;
     bist_start_bit(1'b0, captured_start);
     expect_word("BIST_RUN start in mid-run", 32'(captured_start), 32'h1);
     bist_start_and_wait(bank_fail);
-    if (bank_fail !== '0) fail($sformatf("run started right after an abort: bank_fail %03h", bank_fail));
+    if (bank_fail !== stuck_fail(settings)) begin
+      fail($sformatf("run started right after an abort: bank_fail %03h", bank_fail));
+    end
+    check_stuck_result(settings, "run started right after an abort");
     bist_release();
     check_tap_bank_contents(settings, "run started right after an abort");
 
@@ -1944,7 +2076,10 @@ module diveq_tb;
     expect_word("BIST_CONFIG after an update while start was high", captured[31:0], settings[31:0]);
     expect_word("BIST_CONFIG high bits after an update while start was high", 32'(captured[45:32]),
                 32'(settings[45:32]));
-    if (bank_fail !== '0) fail($sformatf("run with register reads during it: bank_fail %03h", bank_fail));
+    if (bank_fail !== stuck_fail(settings)) begin
+      fail($sformatf("run with register reads during it: bank_fail %03h", bank_fail));
+    end
+    check_stuck_result(settings, "run with register reads during it");
     bist_release();
 
     // bist_denied is sticky and cleared by writing 1
@@ -2011,6 +2146,7 @@ module diveq_tb;
     bist_full_run(settings, "clean run after five TMS-high cycles", '0);
     check_tap_bank_contents(settings, "clean run after five TMS-high cycles");
 
+    check_verdicts_across_bist();
     stop_stream();
     wait_symbols_out();
   endtask
@@ -2172,7 +2308,9 @@ module diveq_tb;
       bist_status(status);
     end
     if (!status[0]) fail("BIST run never finished after rst_dsp_n in mid-run");
-    else if (status[11:2] != 0) fail($sformatf("BIST run after rst_dsp_n in mid-run failed banks %03h", status[11:2]));
+    else if (status[11:2] != stuck_fail(settings)) begin
+      fail($sformatf("BIST run after rst_dsp_n in mid-run failed banks %03h", status[11:2]));
+    end
     bist_release();
     check_tap_bank_contents(settings, "BIST run across rst_dsp_n");
 
@@ -2245,6 +2383,7 @@ module diveq_tb;
     power_on_reset();
     measure_register_port();
     read_id();
+    read_stuck_cell();
     known = 1'b1;
     case (name)
       "workload": test_workload();

@@ -253,12 +253,17 @@ def test_cases_up_to_date():
     with tempfile.TemporaryDirectory() as scratch:
         subprocess.run([sys.executable, os.path.join(MODEL_DIRECTORY, "make_cases.py"), "--out", scratch],
                        check=True, stdout=subprocess.DEVNULL)
-        assert sorted(os.listdir(scratch)) == sorted(os.listdir(cases))
+        # tests/cases also holds inputs of other tests, as files beside the case directories
+        generated = [name for name in os.listdir(scratch) if os.path.isdir(os.path.join(scratch, name))]
+        stored = [name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name))]
+        assert sorted(generated) == sorted(stored), "case directories differ from the generator's"
         differing = []
         for directory, _, files in os.walk(scratch):
             relative = os.path.relpath(directory, scratch)
             committed = os.path.join(cases, relative)
             present = [name for name in os.listdir(committed) if os.path.isfile(os.path.join(committed, name))]
+            if relative == ".":
+                present = [name for name in present if name in files]
             assert sorted(files) == sorted(present), relative
             _, mismatch, errors = filecmp.cmpfiles(directory, committed, files, shallow=False)
             differing += [os.path.normpath(os.path.join(relative, name)) for name in mismatch + errors]
