@@ -160,12 +160,14 @@ Tap timing
 
 The update made with the error of symbol n is first used by the FIR for symbol n + D\ :sub:`u`. Written as taps per
 symbol, W(m) = W(m - 1) plus the update of symbol m - D\ :sub:`u`, and W(m) = W(0) for m < D\ :sub:`u`. In hardware the
-update lane writes tap j of the lane in the cycle in which the FIR lane reads it for symbol m - 1, and the FIR reads the
-old value in that cycle. The delay line therefore needs 24 + 2 D\ :sub:`u` entries, because the last update for symbol n
+update lane writes tap j of the lane in cycle j + 5 of slot m - 1, after the FIR lane has read it for symbol m - 1 and
+before it reads it for symbol m (slot n is the C cycles in which the MAC of symbol n runs, while the samples of the next
+window arrive). The delay line therefore needs 24 + 2 D\ :sub:`u` entries, because the last update for symbol n
 still reads x(2n - 22) while samples up to 2n + 2 D\ :sub:`u` + 1 have arrived.
 
 A restore of branch b at symbol m replaces W\ :sub:`b`\ (m) with the stored coefficients (guard bits zero) and drops
-the update that would have been made on the way into m. Updates of symbol m - D\ :sub:`u` + 1 and later are made as
+the update that would have been made on the way into m. The tap banks are read in slot m - 1 and each tap is loaded in
+the cycle in which the update would have written it. Updates of symbol m - D\ :sub:`u` + 1 and later are made as
 usual. A snapshot of branch b at symbol m stores the coefficients of W\ :sub:`b`\ (m), one tap a cycle while the FIR
 reads it.
 
@@ -174,8 +176,9 @@ Cadence
 
 The front end presents one sample pair every C/2 cycles. The first ``smp_valid`` after reset starts the cadence. A
 valid that arrives earlier or later than C/2 cycles after the previous one sets ``STATUS.cadence_error`` (sticky) and
-becomes the first sample of a new symbol window. The incomplete window is dropped, and so is every symbol whose MAC had
-not finished, together with its updates, so the latency of the following symbols stays L. The reference model does not
+becomes the first sample of a new symbol window. The incomplete window is dropped, and so is every symbol whose slot started within the
+last C + 3 cycles, together with the updates of every symbol in flight, so the latency of the following symbols stays
+L. Symbol numbers keep counting across the dropped symbols. The reference model does not
 cover a restart. The bench checks the status bit, the continued output rate and the latency after it.
 
 Latency and throughput
@@ -205,7 +208,10 @@ Windows
 
 A window is 2\ :sup:`k` consecutive symbols, k = ``WINDOW.k`` (10 to 16). After a reset or a BIST run, the clear pass
 writes zero to all six histogram banks (256 cycles), and window 0 starts with symbol S\ :sub:`0` = 64 counted from the
-end of the reset or the run (symbol 64 after a reset). Window w then covers symbols S\ :sub:`0` + w 2\ :sup:`k` to
+end of the reset or the run: symbol 64 after a reset, and after a BIST run the 65th symbol that reaches acquisition
+after the run. When a BIST run takes the banks, acquisition returns to its reset state (trackers held, ``sym_lock``
+low, gains 1024, the verdict status bits, ``ERROR_MEAN``, ``WINDOWS`` and the slot pointers and valid bits cleared),
+and no symbol is counted until the run has ended. Symbols reach the histograms at least C/2 = 6 cycles apart. Window w then covers symbols S\ :sub:`0` + w 2\ :sup:`k` to
 S\ :sub:`0` + (w + 1) 2\ :sup:`k` - 1. Each symbol of a window adds one to its bin in the active bank of each histogram
 (32-bit counts that saturate). At the end of the window the banks swap. The frozen bank is read once by its ring monitor
 and then cleared in a pass of 256 writes.
@@ -261,7 +267,8 @@ last before it. ``CONTROL.track_force`` makes both trackers run but does not rel
 Pause
 ~~~~~
 
-``CONTROL.pause`` takes effect at the next swap. The bank frozen by that swap is read by its monitor, and then its
+``CONTROL.pause`` is sampled at each swap, so a pause set and cleared between two swaps has no effect. It takes
+effect at the next swap. The bank frozen by that swap is read by its monitor, and then its
 clear is held and ``STATUS.frozen`` is set, so software can read one complete window. When the active bank completes its
 window while the clear is still held, its counts stop at 2\ :sup:`k` symbols, no symbol is counted, and the swap and the
 verdict wait. When pause falls, the held bank is cleared first, and the waiting swap is made at the next symbol
@@ -287,7 +294,9 @@ Each SRAM has one port and one collar. Its users and their order of priority are
 A tap-bank word is one coefficient pair {Q[15:0], I[15:0]} at address {slot[3:0], tap[3:0]}, where tap is the index
 within the lane (0 to C - 1). A snapshot takes C cycles. A register read of a tap bank is served only between
 snapshots. If a read is waiting at a symbol boundary where a snapshot would start, the read is served and the snapshot
-starts at the next symbol boundary, so a read waits at most about C + 4 cycles. A restore is never delayed, and a
+starts at the next symbol boundary, so a read waits at most about C + 4 cycles. A read waiting on either bank of a
+branch moves the snapshot of the whole branch, so both lanes always store the taps of one symbol. At such a boundary
+a snapshot of ``CONTROL.snap_force`` is skipped, and a snapshot of a verdict moves to the next boundary. A restore is never delayed, and a
 read waits for it. A register read of a frozen histogram bank is served before the next step of the monitor or the
 clear pass. Histogram reads of the register map always address the frozen bank. Slot valid bits are flops, cleared by
 reset and by a BIST run, and an invalid slot is never restored.
