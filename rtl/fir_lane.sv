@@ -1,9 +1,10 @@
 // Time-shared complex multiply-accumulate of one FIR lane
 //
 // In cycle j of a slot the lane selects its tap j and the sample that goes with it, and registers both as operands.
-// The 16 x 10 products are split on three slices of the sample (bits 9:6, 5:3 and 2:0), the slices are weighted and
-// summed in the second multiplier stage, and the accumulator adds one complex product per cycle, restarting on the
-// first tap. The sample index moves up by one once the delay line has shifted during the slot.
+// The 16 x 10 products are split on the five two-bit slices of the sample, each a sum of two copies of the
+// coefficient, the slices are weighted and summed in the second multiplier stage, and the accumulator adds one
+// complex product per cycle, restarting on the first tap. The sample index moves up by one once the delay line has
+// shifted during the slot.
 module fir_lane #(
   parameter  int LANES = 2,
   localparam int C = 24 / LANES,
@@ -23,6 +24,8 @@ module fir_lane #(
   output logic [ACC_W-1:0]       acc_i,
   output logic [ACC_W-1:0]       acc_q
 );
+
+  localparam int SLICES = 5;
 
   // Tap and sample select
   logic [4:0]  sample_select;
@@ -52,61 +55,67 @@ module fir_lane #(
     end
   end
 
-  // Multiplier stage 1
+  // Multiplier stage 1: each two-bit slice of the sample times the coefficient, the top slice signed
+  function automatic logic signed [18:0] slice_times(input logic [1:0] slice, input logic signed [15:0] value,
+                                                     input logic top);
+    logic signed [18:0] low;
+    logic signed [18:0] high;
+    low  = slice[0] ? 19'(value) : 19'sd0;
+    high = slice[1] ? 19'(value) <<< 1 : 19'sd0;
+    return top ? low - high : low + high;
+  endfunction
+
   logic signed [15:0] c_i;
   logic signed [15:0] c_q;
-  logic signed [3:0]  x_i_high;
-  logic signed [3:0]  x_q_high;
-  logic signed [3:0]  x_i_mid;
-  logic signed [3:0]  x_q_mid;
-  logic signed [3:0]  x_i_low;
-  logic signed [3:0]  x_q_low;
+  logic [9:0]         x_i;
+  logic [9:0]         x_q;
 
-  assign c_i      = operand_coeff[15:0];
-  assign c_q      = operand_coeff[31:16];
-  assign x_i_high = operand_sample[9:6];
-  assign x_q_high = operand_sample[19:16];
-  assign x_i_mid  = {1'b0, operand_sample[5:3]};
-  assign x_q_mid  = {1'b0, operand_sample[15:13]};
-  assign x_i_low  = {1'b0, operand_sample[2:0]};
-  assign x_q_low  = {1'b0, operand_sample[12:10]};
+  assign c_i = operand_coeff[15:0];
+  assign c_q = operand_coeff[31:16];
+  assign x_i = operand_sample[9:0];
+  assign x_q = operand_sample[19:10];
 
   logic               partial_clk;
   logic               partial_valid;
   logic               partial_first;
-  logic signed [20:0] re_high;
-  logic signed [20:0] re_mid;
-  logic signed [20:0] re_low;
-  logic signed [20:0] im_high;
-  logic signed [20:0] im_mid;
-  logic signed [20:0] im_low;
+  logic signed [18:0] re_part [SLICES];
+  logic signed [18:0] im_part [SLICES];
 
   clock_gate u_partial_gate (.clk(clk), .enable(operand_valid | ~rst_n), .scan_en(scan_en), .gclk(partial_clk));
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_high <= '0;
-      re_mid  <= '0;
-      re_low  <= '0;
-      im_high <= '0;
-      im_mid  <= '0;
-      im_low  <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        re_part[s] <= '0;
+        im_part[s] <= '0;
+      end
     end else begin
-      re_high <= c_i * x_i_high - c_q * x_q_high;
-      re_mid  <= c_i * x_i_mid - c_q * x_q_mid;
-      re_low  <= c_i * x_i_low - c_q * x_q_low;
-      im_high <= c_i * x_q_high + c_q * x_i_high;
-      im_mid  <= c_i * x_q_mid + c_q * x_i_mid;
-      im_low  <= c_i * x_q_low + c_q * x_i_low;
+      for (int s = 0; s < SLICES; s++) begin
+        re_part[s] <= slice_times(x_i[2*s +: 2], c_i, s == SLICES - 1)
+                    - slice_times(x_q[2*s +: 2], c_q, s == SLICES - 1);
+        im_part[s] <= slice_times(x_q[2*s +: 2], c_i, s == SLICES - 1)
+                    + slice_times(x_i[2*s +: 2], c_q, s == SLICES - 1);
+      end
     end
   end
 
-  // Multiplier stage 2
+  // Multiplier stage 2: weighted sum of the slices
   logic               product_clk;
   logic               product_valid;
   logic               product_first;
   logic signed [26:0] product_re;
   logic signed [26:0] product_im;
+  logic signed [26:0] weighted_re;
+  logic signed [26:0] weighted_im;
+
+  always_comb begin
+    weighted_re = '0;
+    weighted_im = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      weighted_re = weighted_re + (27'(re_part[s]) <<< 2 * s);
+      weighted_im = weighted_im + (27'(im_part[s]) <<< 2 * s);
+    end
+  end
 
   clock_gate u_product_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(product_clk));
 
@@ -115,8 +124,8 @@ module fir_lane #(
       product_re <= '0;
       product_im <= '0;
     end else begin
-      product_re <= (27'(re_high) <<< 6) + (27'(re_mid) <<< 3) + 27'(re_low);
-      product_im <= (27'(im_high) <<< 6) + (27'(im_mid) <<< 3) + 27'(im_low);
+      product_re <= weighted_re;
+      product_im <= weighted_im;
     end
   end
 

@@ -41,16 +41,16 @@ module phase_tracker #(
   end
 
   // Phase detector stage 1
-  // The products use the decision divided by 32, so the rounding shift is five bits instead of ten.
-  logic signed [13:0] r_i_signed;
-  logic signed [13:0] r_q_signed;
-  logic signed [5:0]  level_i;
-  logic signed [5:0]  level_q;
-
-  assign r_i_signed = r_i;
-  assign r_q_signed = r_q;
-  assign level_i    = decision_i;
-  assign level_q    = decision_q;
+  // The products use the decision divided by 32, so the rounding shift is five bits instead of ten. Each is a sum
+  // of copies of r, one for each bit of the six-bit decision.
+  function automatic logic signed [19:0] times_level(input logic signed [13:0] value, input logic [5:0] level);
+    logic signed [19:0] sum;
+    sum = '0;
+    for (int k = 0; k < 5; k++) begin
+      sum = sum + (level[k] ? 20'(value) <<< k : 20'sd0);
+    end
+    return sum - (level[5] ? 20'(value) <<< 5 : 20'sd0);
+  endfunction
 
   logic               detect_clk;
   logic               run;
@@ -67,8 +67,8 @@ module phase_tracker #(
       cross_b <= '0;
     end else begin
       run     <= track_run;
-      cross_a <= r_q_signed * level_i;
-      cross_b <= r_i_signed * level_q;
+      cross_a <= times_level(r_q, decision_i);
+      cross_b <= times_level(r_i, decision_q);
     end
   end
 

@@ -2,7 +2,8 @@
 //
 // The squared radius of z is registered first, then the nearest ring is looked up from (rho + 2047) >> 12, which
 // decides it exactly, and the distance D = R - rho is formed. The error z D / 1024 is multiplied in two stages
-// (partial products on three four-bit slices of z, then their weighted sum, rounding and saturation to 16 bits).
+// (each three-bit slice of z times D as shifted copies of D, then their weighted sum, rounding and saturation to
+// 16 bits).
 module radius_error (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,9 +20,12 @@ module radius_error (
   output logic [15:0] e_q
 );
 
-  // Square of a 12-bit two's complement value
+  localparam int SLICES = 4;
+
+  // Square of a 12-bit two's complement value, less the constant of its sign row
   // We add only the upper half of the partial-product array, doubled, to the diagonal terms, which halves the
-  // array. With u = z[10:0] and s = z[11], z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24.
+  // array. With u = z[10:0] and s = z[11], z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24. We take 1024 - u as
+  // ~u - 1023, so the sign row needs no subtraction ahead of the sum, and the -1023 of both squares is added once.
   function automatic logic [23:0] square(input logic [11:0] z);
     logic [23:0] total;
     logic [23:0] row;
@@ -34,11 +38,20 @@ module radius_error (
       end
       total = total + (z[i] ? row : 24'd0);
     end
-    return total + (z[11] ? {12'd1024 - {1'b0, z[10:0]}, 12'd0} : 24'd0);
+    return total + (z[11] ? {1'b0, ~z[10:0], 12'd0} : 24'd0);
   endfunction
 
   // Squared radius
-  logic rho_clk;
+  logic [23:0] sign_correction;
+  logic        rho_clk;
+
+  always_comb begin
+    case ({z_i[11], z_q[11]})
+      2'b00: sign_correction = 24'd0;
+      2'b01, 2'b10: sign_correction = 24'(-(1023 << 12));
+      default: sign_correction = 24'(-(2046 << 12));
+    endcase
+  end
 
   // Every gate is also open during reset, so that each gated flop sees a clock edge while its reset is low.
   clock_gate u_rho_gate (.clk(clk), .enable(z_valid | ~rst_n), .scan_en(scan_en), .gclk(rho_clk));
@@ -47,7 +60,7 @@ module radius_error (
     if (!rst_n) begin
       rho <= '0;
     end else begin
-      rho <= square(z_i) + square(z_q);
+      rho <= square(z_i) + square(z_q) + sign_correction;
     end
   end
 
@@ -74,50 +87,38 @@ module radius_error (
     end
   end
 
-  // Error stage 1
-  logic signed [4:0]  z_i_high;
-  logic signed [4:0]  z_q_high;
-  logic signed [4:0]  z_i_mid;
-  logic signed [4:0]  z_q_mid;
-  logic signed [4:0]  z_i_low;
-  logic signed [4:0]  z_q_low;
+  // Error stage 1: each three-bit slice of z times the distance, the upper bit weighing -4 in the top slice
+  function automatic logic signed [27:0] slice_times(input logic [2:0] slice, input logic signed [23:0] value,
+                                                     input logic top);
+    logic signed [27:0] low;
+    logic signed [27:0] high;
+    low  = (slice[0] ? 28'(value) : 28'sd0) + (slice[1] ? 28'(value) <<< 1 : 28'sd0);
+    high = slice[2] ? 28'(value) <<< 2 : 28'sd0;
+    return top ? low - high : low + high;
+  endfunction
+
   logic               partial_clk;
   logic               partial_valid;
-  logic signed [27:0] i_high;
-  logic signed [27:0] i_mid;
-  logic signed [27:0] i_low;
-  logic signed [27:0] q_high;
-  logic signed [27:0] q_mid;
-  logic signed [27:0] q_low;
-
-  assign z_i_high = {z_i[11], z_i[11:8]};
-  assign z_q_high = {z_q[11], z_q[11:8]};
-  assign z_i_mid  = {1'b0, z_i[7:4]};
-  assign z_q_mid  = {1'b0, z_q[7:4]};
-  assign z_i_low  = {1'b0, z_i[3:0]};
-  assign z_q_low  = {1'b0, z_q[3:0]};
+  logic signed [27:0] i_part [SLICES];
+  logic signed [27:0] q_part [SLICES];
 
   clock_gate u_partial_gate (.clk(clk), .enable(distance_valid | ~rst_n), .scan_en(scan_en), .gclk(partial_clk));
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      i_high <= '0;
-      i_mid  <= '0;
-      i_low  <= '0;
-      q_high <= '0;
-      q_mid  <= '0;
-      q_low  <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        i_part[s] <= '0;
+        q_part[s] <= '0;
+      end
     end else begin
-      i_high <= z_i_high * distance;
-      i_mid  <= z_i_mid * distance;
-      i_low  <= z_i_low * distance;
-      q_high <= z_q_high * distance;
-      q_mid  <= z_q_mid * distance;
-      q_low  <= z_q_low * distance;
+      for (int s = 0; s < SLICES; s++) begin
+        i_part[s] <= slice_times(z_i[3*s +: 3], distance, s == SLICES - 1);
+        q_part[s] <= slice_times(z_q[3*s +: 3], distance, s == SLICES - 1);
+      end
     end
   end
 
-  // Error stage 2
+  // Error stage 2: weighted sum with the rounding constant, and saturation
   function automatic logic [15:0] saturate16(input logic signed [26:0] value);
     if (value > 27'sd32767) begin
       return 16'h7FFF;
@@ -132,8 +133,14 @@ module radius_error (
   logic signed [36:0] product_q;
   logic               error_clk;
 
-  assign product_i = (37'(i_high) <<< 8) + (37'(i_mid) <<< 4) + 37'(i_low) + 37'sd512;
-  assign product_q = (37'(q_high) <<< 8) + (37'(q_mid) <<< 4) + 37'(q_low) + 37'sd512;
+  always_comb begin
+    product_i = 37'sd512;
+    product_q = 37'sd512;
+    for (int s = 0; s < SLICES; s++) begin
+      product_i = product_i + (37'(i_part[s]) <<< 3 * s);
+      product_q = product_q + (37'(q_part[s]) <<< 3 * s);
+    end
+  end
 
   clock_gate u_error_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(error_clk));
 

@@ -2,8 +2,8 @@
 //
 // At every slot start a sequence begins that applies the error of symbol n = slot - D_u + 1 to the C taps of lane
 // n mod LANES, one tap a cycle: the sample for tap j is selected in cycle j + 1 of the slot, multiplied by the error
-// in two stages (three slices of the sample, then their weighted sum), rounded by the step-size shift while the tap
-// is read, and added to the tap in cycle j + 5. The FIR reads tap j in cycle j of each slot, so the result is first
+// in two stages (two-bit slices of the sample, then their weighted sum), shifted by the step size while the tap is
+// read, and added to the tap with the rounding carry in cycle j + 5. The FIR reads tap j in cycle j of each slot, so the result is first
 // used in slot n + D_u. A restore in the same slot, a cleared adapt_en, the first D_u - 1 slots and the slots still
 // holding symbols from before a cadence restart make no update.
 module update_lane #(
@@ -35,6 +35,7 @@ module update_lane #(
 );
 
   localparam logic [1:0] SKIP_START = 2'(UPDATE_DELAY - 1);
+  localparam int SLICES = 5;
   localparam int LANE_OFFSET = (LANES - (UPDATE_DELAY - 1) % LANES) % LANES;
 
   // Sequence control
@@ -108,66 +109,100 @@ module update_lane #(
     end
   end
 
-  // Multiplier stage 1: error times the conjugate sample, on three slices of the sample
+  // Multiplier stage 1: each two-bit slice of the conjugate sample times the error, the top slice signed
+  function automatic logic signed [18:0] slice_times(input logic [1:0] slice, input logic signed [15:0] value,
+                                                     input logic top);
+    logic signed [18:0] low;
+    logic signed [18:0] high;
+    low  = slice[0] ? 19'(value) : 19'sd0;
+    high = slice[1] ? 19'(value) <<< 1 : 19'sd0;
+    return top ? low - high : low + high;
+  endfunction
+
   logic signed [15:0] e_i;
   logic signed [15:0] e_q;
-  logic signed [3:0]  x_i_high;
-  logic signed [3:0]  x_q_high;
-  logic signed [3:0]  x_i_mid;
-  logic signed [3:0]  x_q_mid;
-  logic signed [3:0]  x_i_low;
-  logic signed [3:0]  x_q_low;
+  logic [9:0]         x_i;
+  logic [9:0]         x_q;
 
-  assign e_i      = error[15:0];
-  assign e_q      = error[31:16];
-  assign x_i_high = operand_sample[9:6];
-  assign x_q_high = operand_sample[19:16];
-  assign x_i_mid  = {1'b0, operand_sample[5:3]};
-  assign x_q_mid  = {1'b0, operand_sample[15:13]};
-  assign x_i_low  = {1'b0, operand_sample[2:0]};
-  assign x_q_low  = {1'b0, operand_sample[12:10]};
+  assign e_i = error[15:0];
+  assign e_q = error[31:16];
+  assign x_i = operand_sample[9:0];
+  assign x_q = operand_sample[19:10];
 
   logic               partial_clk;
   logic               partial_valid;
-  logic [4:0]         partial_tap;
-  logic signed [20:0] re_high;
-  logic signed [20:0] re_mid;
-  logic signed [20:0] re_low;
-  logic signed [20:0] im_high;
-  logic signed [20:0] im_mid;
-  logic signed [20:0] im_low;
+  logic [4:0]               partial_tap;
+  logic signed [18:0] re_part [SLICES];
+  logic signed [18:0] im_part [SLICES];
 
   clock_gate u_partial_gate (.clk(clk), .enable(operand_valid | ~rst_n), .scan_en(scan_en), .gclk(partial_clk));
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_high     <= '0;
-      re_mid      <= '0;
-      re_low      <= '0;
-      im_high     <= '0;
-      im_mid      <= '0;
-      im_low      <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        re_part[s] <= '0;
+        im_part[s] <= '0;
+      end
       partial_tap <= '0;
     end else begin
-      re_high     <= e_i * x_i_high + e_q * x_q_high;
-      re_mid      <= e_i * x_i_mid + e_q * x_q_mid;
-      re_low      <= e_i * x_i_low + e_q * x_q_low;
-      im_high     <= e_q * x_i_high - e_i * x_q_high;
-      im_mid      <= e_q * x_i_mid - e_i * x_q_mid;
-      im_low      <= e_q * x_i_low - e_i * x_q_low;
+      for (int s = 0; s < SLICES; s++) begin
+        re_part[s] <= slice_times(x_i[2*s +: 2], e_i, s == SLICES - 1)
+                    + slice_times(x_q[2*s +: 2], e_q, s == SLICES - 1);
+        im_part[s] <= slice_times(x_i[2*s +: 2], e_q, s == SLICES - 1)
+                    - slice_times(x_q[2*s +: 2], e_i, s == SLICES - 1);
+      end
       partial_tap <= operand_tap;
     end
   end
 
-  // Multiplier stage 2 with the rounding constant of the step-size shift
-  // A shift of 27 or more gives zero, as does any larger one, so the shift is limited to 27.
-  logic [4:0]         mu;
-  logic signed [27:0] round_constant;
+  // Multiplier stage 2: weighted sum of the slices
   logic               product_clk;
   logic               product_valid;
   logic [4:0]         product_tap;
-  logic signed [27:0] product_re;
-  logic signed [27:0] product_im;
+  logic signed [26:0] product_re;
+  logic signed [26:0] product_im;
+  logic signed [26:0] weighted_re;
+  logic signed [26:0] weighted_im;
+
+  always_comb begin
+    weighted_re = '0;
+    weighted_im = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      weighted_re = weighted_re + (27'(re_part[s]) <<< 2 * s);
+      weighted_im = weighted_im + (27'(im_part[s]) <<< 2 * s);
+    end
+  end
+
+  clock_gate u_product_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(product_clk));
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_re  <= '0;
+      product_im  <= '0;
+      product_tap <= '0;
+    end else begin
+      product_re  <= weighted_re;
+      product_im  <= weighted_im;
+      product_tap <= partial_tap;
+    end
+  end
+
+  // Step-size shift, and the tap read a cycle before it is written
+  // Nothing else writes that tap in between: the update writes and restore loads that end in the same cycle go to
+  // other taps, and a restore in this slot drops the whole sequence.
+  logic [4:0]         mu;
+  logic [4:0]         shift;
+  logic signed [20:0] shifted_re;
+  logic signed [20:0] shifted_im;
+  logic               step_clk;
+  logic               step_valid;
+  logic [4:0]         step_tap;
+  logic signed [19:0] step_re;
+  logic signed [19:0] step_im;
+  logic               round_re;
+  logic               round_im;
+  logic signed [23:0] tap_re;
+  logic signed [23:0] tap_im;
 
   always_comb begin
     if (cfg_mu_shift < 5'd8) begin
@@ -179,32 +214,11 @@ module update_lane #(
     end
   end
 
-  assign round_constant = 28'sd1 <<< (mu - 5'd1);
-
-  clock_gate u_product_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(product_clk));
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_re  <= '0;
-      product_im  <= '0;
-      product_tap <= '0;
-    end else begin
-      product_re  <= (28'(re_high) <<< 6) + (28'(re_mid) <<< 3) + 28'(re_low) + round_constant;
-      product_im  <= (28'(im_high) <<< 6) + (28'(im_mid) <<< 3) + 28'(im_low) + round_constant;
-      product_tap <= partial_tap;
-    end
-  end
-
-  // Step-size shift, and the tap read a cycle before it is written
-  // Nothing else writes that tap in between: the update writes and restore loads that end in the same cycle go to
-  // other taps, and a restore in this slot drops the whole sequence.
-  logic               step_clk;
-  logic               step_valid;
-  logic [4:0]         step_tap;
-  logic signed [19:0] step_re;
-  logic signed [19:0] step_im;
-  logic signed [23:0] tap_re;
-  logic signed [23:0] tap_im;
+  // Rounding by mu adds bit mu - 1 of v to v >> mu, so we shift by mu - 1 and the tap accumulate adds the last bit
+  // as its carry. A shift of 27 or more gives zero, as does any larger one, so mu is limited to 27.
+  assign shift      = mu - 5'd1;
+  assign shifted_re = 21'(product_re >>> shift);
+  assign shifted_im = 21'(product_im >>> shift);
 
   clock_gate u_step_gate (.clk(clk), .enable(product_valid | ~rst_n), .scan_en(scan_en), .gclk(step_clk));
 
@@ -212,12 +226,16 @@ module update_lane #(
     if (!rst_n) begin
       step_re  <= '0;
       step_im  <= '0;
+      round_re <= 1'b0;
+      round_im <= 1'b0;
       step_tap <= '0;
       tap_re   <= '0;
       tap_im   <= '0;
     end else begin
-      step_re  <= 20'(product_re >>> mu);
-      step_im  <= 20'(product_im >>> mu);
+      step_re  <= shifted_re[20:1];
+      step_im  <= shifted_im[20:1];
+      round_re <= shifted_re[0];
+      round_im <= shifted_im[0];
       step_tap <= product_tap;
       tap_re   <= taps[product_tap*48 +: 24];
       tap_im   <= taps[product_tap*48+24 +: 24];
@@ -228,8 +246,8 @@ module update_lane #(
   logic signed [24:0] sum_re;
   logic signed [24:0] sum_im;
 
-  assign sum_re = 25'(tap_re) + 25'(step_re);
-  assign sum_im = 25'(tap_im) + 25'(step_im);
+  assign sum_re = 25'(tap_re) + 25'(step_re) + 25'(round_re);
+  assign sum_im = 25'(tap_im) + 25'(step_im) + 25'(round_im);
 
   function automatic logic [23:0] saturate24(input logic signed [24:0] value);
     if (value > 25'sh7F_FFFF) begin
