@@ -53,7 +53,8 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - Settings captured in clk_dsp when the synchronized start rises, start and done as a four-phase handshake, an
        abort on the fall of start, and one exit sequence (stop, drain, enables low a cycle, A_BIST_EN through the same
        stages, wait a cycle). Entry is its mirror.
-     - ``bist`` (TAP reset mid-run, then a clean run passing on every bank); an assertion of the A_BIST_EN rule in
+     - ``bist`` (TAP reset and five TMS-high cycles mid-run, each followed by a clean run passing on every bank, and a
+       stuck-at cell in the bench's SRAM model caught with its bit and address); an assertion of the A_BIST_EN rule in
        every ``sram_256x32``
    * - R6
      - Pause set during the clear pass left part of the bank cleared and the rest holding a window, with nothing to
@@ -75,7 +76,8 @@ in short, its severity, the fix now in the specification, and the bench run or f
        5.95 ns at the slow corner.
      - high
      - An operand register after the select. MAC C + 3, latency C + 10 of C + 12.
-     - placed timing at the slow corner with scan, clock gates, OCV and uncertainty (runs/)
+     - placed timing at the slow corner with scan, clock gates, OCV and uncertainty (runs 02 to 04): still open, the
+       multiplier stages now have 4.3 to 5.0 ns of logic but placed WNS is not yet within 0.36 ns
    * - R9
      - With about 28 delay-line entries the oldest taps adapted on the wrong sample, because the error of symbol n
        arrives about C + 14 cycles later.

@@ -34,8 +34,10 @@ foreach left $srams {
 buffer_ports
 global_placement -density $place_density -timing_driven
 
+# Long nets get repeaters here, because repair_timing runs without rebuffering and a small gate on a long net between
+# the FIR lanes and the rotator cost over a nanosecond (runs/r03)
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 
 # Setup repair on the legal placement, then legal again. Rebuffering is left out, because here it strings dozens of

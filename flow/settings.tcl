@@ -53,6 +53,42 @@ set supply_pin_layer TopMetal1
 # placement
 set place_density 0.60
 set repair_moves unbuffer,sizeup,swap,clone,split
+set max_wire_length 300
 set channel_mouth 20
 set utilization_ceiling 0.65
 set wns_target -0.36
+
+# clock tree: each clock gate copied once for every group of eight registers, so that the gates sit at the leaves
+set clock_gate_cell sg13g2_slgcp_1
+set gate_group 8
+
+# clock tree: leaves of eight (the fanout limit), large buffers on the upper levels
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set leaf_cluster {8 60}
+set gate_cluster {8 100}
+set tree_buffer_distance 350
+
+# clock tree: clk_dsp trunk from its pin to the root of the tree
+set trunk_clock clk_dsp
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 350
+set trunk_inset 4.0
+
+# clock tree: timing repair at both corners
+set repair_corners {slow fast}
+set setup_repair_tns 100
+set hold_margin 0.05
+
+# global route: IHP's adjustments, lighter above Metal3; diodes at the SRAM pins and on long nets
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# detailed route
+set droute_iterations 64
+
+# finish: plain fill cells, since IHP's decap cells break M1.b
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -39,7 +39,7 @@ fails() {
 
 mkdir -p build/ci
 step "signoff function checks" signoff_partial build/ci/function.log \
-  run signoff/diveq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+  run signoff/diveq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step "model self-test" python3 tests/test_model.py
 step "four-state reset simulation" scripts/reset_xcheck.sh
 step "four-state check fails without reset" fails scripts/reset_xcheck.sh --bad

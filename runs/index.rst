@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with
+5% OCV and 3% setup uncertainty; before the clock tree it uses ideal clocks and placement parasitics. Area is the
+standard-cell area without the SRAMs (494,885 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - 01
+     - d0dfe06
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.802
+     - r01_first_synthesis.rst
+   * - 02
+     - 55a4fcc
+     - placement (first try at the estimated outline failed, GPL-0301)
+     - -3.644
+     - -1,278.5
+     - not repaired
+     - 
+     - 
+     - 2.457
+     - r02_first_placement.rst
+   * - 03
+     - 27a644d
+     - placement
+     - -1.418
+     - -147.6
+     - not repaired
+     - 
+     - 
+     - 1.876
+     - r03_restructured_datapath.rst
+   * - 04
+     - see record
+     - placement
+     - -1.068
+     - -154.2
+     - not repaired
+     - 
+     - 
+     - 1.930
+     - r04_long_net_repeaters.rst
