@@ -49,7 +49,7 @@ standard-cell area without the SRAMs (494,885 um2).
      - 1.876
      - r03_restructured_datapath.rst
    * - 04
-     - see record
+     - c735b64
      - placement
      - -1.068
      - -154.2

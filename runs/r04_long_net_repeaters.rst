@@ -1,7 +1,7 @@
 Run 04: repeaters on long nets
 ==============================
 
-Commit of this record, ``make place`` on 4 threads, RTL as in run 03.
+Commit c735b64, ``make place`` on 4 threads, RTL as in run 03.
 
 Run 03's worst path ended in an sg13g2_o21ai_1 driving 128 fF of wire from the FIR lanes to the rotator in 1.09 ns,
 because the placement stage's timing repair runs without rebuffering (rebuffering had strung long buffer chains on
