@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place check-flow check-floorplan check-floorplan-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -29,6 +29,10 @@ floorplan: $(FLOW)/floorplan.odb
 scan: $(FLOW)/scan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+droute: $(FLOW)/droute.odb
+finish: $(FLOW)/final.gds
 
 $(FLOW):
 	mkdir -p $@
@@ -69,6 +73,33 @@ $(FLOW)/place.odb: $(FLOW)/place.stamp
 	MODE=mbist $(RUN) place_mbist $(OPENROAD) flow/modes.tcl
 	@cat $(FLOW)/place_figures.txt
 
+$(FLOW)/cts.stamp: $(FLOW)/place.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $(FLOW)/place.stamp
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	rm -f $@
+	$(RUN) cts $(OPENROAD) flow/cts.tcl
+	@cat $(FLOW)/cts_figures.txt
+
+$(FLOW)/route.stamp: $(FLOW)/cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(FLOW)/cts.stamp
+$(FLOW)/route.odb: $(FLOW)/route.stamp
+	rm -f $@
+	$(RUN) route $(OPENROAD) flow/route.tcl
+	@cat $(FLOW)/route_figures.txt
+
+$(FLOW)/droute.stamp: $(FLOW)/route.odb FORCE
+	@$(STAMP) $@ flow/droute.tcl $(FLOW_COMMON) $(FLOW)/route.stamp
+$(FLOW)/droute.odb: $(FLOW)/droute.stamp
+	rm -f $@
+	$(RUN) droute $(OPENROAD) flow/droute.tcl
+	@cat $(FLOW)/droute_figures.txt
+
+$(FLOW)/final.stamp: $(FLOW)/droute.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/droute.stamp
+$(FLOW)/final.gds: $(FLOW)/final.stamp
+	rm -f $@ $(FLOW)/final.odb
+	$(RUN) finish $(OPENROAD) flow/finish.tcl
+
 # Checks on the placed design
 check-floorplan: place
 	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -82,6 +113,29 @@ check-floorplan-fails: place
 	else \
 	  tail -5 $(FLOW)/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
+
+# Insertion delay and skew of clk_dsp after the tree, one corner a session; every corner runs before the verdict
+CLOCK_CORNERS := slow typical fast
+check-clock: cts
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  CHECK_DB=$(FLOW)/cts.odb CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_check.tcl > $(FLOW)/clock_check_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error|clock_check)' $(FLOW)/clock_check_$$corner.log; \
+	done; \
+	printf "%-8s %13s %8s %7s\n" corner insertion_ns skew_ns sinks > $(FLOW)/clock_check.txt; \
+	for corner in $(CLOCK_CORNERS); do \
+	  awk '/^figures/ {printf "%-8s %13s %8s %7s\n", $$2, $$4, $$6, $$8}' $(FLOW)/clock_check_$$corner.log >> $(FLOW)/clock_check.txt; \
+	done; \
+	cat $(FLOW)/clock_check.txt; exit $$status
+
+# The clock check must reject the placed design, which has no tree, and limits stricter than the tree meets
+check-clock-fails: cts
+	@CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/clock_check.tcl > $(FLOW)/clock_check_bad_tree.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "clock_check passed a design without a tree"; exit 1; fi; \
+	grep "FAIL clk_dsp/tree" $(FLOW)/clock_check_bad_tree.log || { tail -5 $(FLOW)/clock_check_bad_tree.log; exit 1; }
+	@CHECK_DB=$(FLOW)/cts.odb CHECK_LIMITS="insertion 1.0 skew 0.05" $(OPENROAD) scripts/clock_check.tcl > $(FLOW)/clock_check_bad_limits.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "clock_check passed limits that the tree cannot meet"; exit 1; fi; \
+	grep -E "FAIL clk_dsp/(insertion|skew)" $(FLOW)/clock_check_bad_limits.log || { tail -5 $(FLOW)/clock_check_bad_limits.log; exit 1; }
+	@echo "clock_check rejects both bad cases, as it must"
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb

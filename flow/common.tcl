@@ -16,6 +16,19 @@ proc read_views {} {
   read_liberty $sram_lib(slow)
 }
 
+# The stages after the tree time the slow and fast corners together
+proc read_corner_views {corners} {
+  global tech_lef cell_lef sram_lef cell_lib sram_lib
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_lib($corner)
+    read_liberty -corner $corner $sram_lib($corner)
+  }
+}
+
 # Reads one mode's SDC and stops on any warning, so that a name matching nothing fails the stage.
 proc read_mode_sdc {mode} {
   sta::redirect_string_begin
@@ -122,6 +135,18 @@ proc check_supplies {} {
   if {$faults} {
     error "$faults supply pins are unconnected"
   }
+}
+
+# Worst and total negative slack of setup and hold at each corner, one figure a line
+proc slack_figures {corners} {
+  set lines {}
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      lappend lines [format "%s_%s_wns_ns %.3f" $check $corner [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]]
+      lappend lines [format "%s_%s_tns_ns %.3f" $check $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]]
+    }
+  }
+  return $lines
 }
 
 proc set_layers {} {
