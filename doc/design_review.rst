@@ -90,7 +90,8 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - medium
      - The clk_dsp pin in the channel between u_tapbank_b1 and u_hist_b0, a trunk budget of 1.4 ns with large buffers
        every 300 to 400 um, leaves 0.6 ns, gate 0.4 ns.
-     - open: runs at clock-tree synthesis with the project's insertion and skew script
+     - open: the clock-tree stage with the project's insertion and skew check (``make check-clock``); a first trial
+       on the placement of run 02 gave 2.766 ns of insertion and 0.403 ns of skew at the slow corner
    * - S1
      - Each synchronizer's destination flops were also cleared by the source domain's reset, so a far-domain reset
        changed a running domain's request, acknowledge or BIST start inside its setup window, with no synchronizer

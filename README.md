@@ -31,7 +31,9 @@ Open:
 - placed timing: WNS -1.068 ns at the slow corner against the target of -0.36 ns (run 04); the rotator's lane sum and
   first product stage are what is left;
 - the design is 96,319 logic cells against the planned 34,000 (run 01 and 03), so the planned size needs correcting;
-- clock tree (review row R10), routing, GDS, power-virus IR drop and the whole sign-off run.
+- clock tree (review row R10), routing, GDS, power-virus IR drop and the whole sign-off run. The scripts for the
+  stages after placement (`make cts route droute finish`, `make check-clock`) exist and were tried once on run 02's
+  placement of the older RTL, so their figures are estimates for the current design.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -44,7 +46,7 @@ Open:
 | outline | 2.2:1, long side east-west | die 3266.40 x 1485.54 um (2.199:1) | run 04 |
 | line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage, commit c735b64 |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit c735b64 |
-| clock insertion and skew | 3.0 ns and 0.6 ns | not yet measured | |
+| clock insertion and skew | 3.0 ns and 0.6 ns | 2.766 ns and 0.403 ns at the slow corner, trial on run 02's placement (estimate) | `make check-clock`, commit fd0f646 |
 | static IR drop at 1.25 x virus power | 22 mV | not yet measured | |
 | setup and hold after routing, every mode and corner | no violation | not yet run | |
 | DRC and LVS | clean | not yet run | |
@@ -98,6 +100,6 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 6. the floorplan and scan target check (`make check-floorplan`) and its failure on a bad input
    (`make check-floorplan-fails`).
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place` (each redone only when the content of its inputs
-changes), `make bench`, `make cases` (regenerates `tests/cases` from the model) and `make xcheck`. `build/` holds every
+Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `droute`, `finish` (each redone
+only when the content of its inputs changes), `make check-clock` (insertion and skew at every corner), `make bench`, `make cases` (regenerates `tests/cases` from the model) and `make xcheck`. `build/` holds every
 result and can be a link to a cache folder.
