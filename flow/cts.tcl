@@ -86,6 +86,14 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $gates, $copies copies added"
 global_connect
+
+# The modes hold scan_en and test_mode by case analysis, so repair_design leaves their nets alone, though scan_en
+# reaches every gate copy. The case analysis is lifted for this repair and comes back with the SDC after the tree.
+foreach port [get_ports *] {
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
+    unset_case_analysis $port
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

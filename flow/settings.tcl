@@ -69,7 +69,7 @@ set leaf_cluster {8 60}
 set gate_cluster {8 100}
 set tree_buffer_distance 350
 
-# clock tree: clk_dsp trunk from its pin to the root of the tree
+# clock tree: clk_dsp trunk from its pin, a large buffer every 350 um
 set trunk_clock clk_dsp
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 350

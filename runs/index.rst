@@ -58,3 +58,13 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 1.930
      - r04_long_net_repeaters.rst
+   * - 05
+     - fd0f646
+     - global route (detailed route stopped), on run 02's placement
+     - -4.257
+     - -5,690
+     - -0.051
+     - 0
+     - 
+     - 
+     - r05_tree_and_global_route_trial.rst

@@ -44,5 +44,8 @@ for fault in faults[:20]:
     print(f"stream_gds: {fault}")
 if faults:
     sys.exit(f"stream_gds: {len(faults)} faults, no GDS written")
-final.write(out_gds)
+# GDS2 by name, since the file is written under a temporary name first
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+final.write(out_gds, save)
 print(f"stream_gds: {out_gds} written, {via_cells} via cells")
