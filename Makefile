@@ -65,7 +65,7 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
 	$(RUN) pdn $(OPENROAD) flow/pdn.tcl
 
 $(FLOW)/place.stamp: $(FLOW)/pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
+	@$(STAMP) $@ flow/place.tcl flow/stitch.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
 $(FLOW)/place.odb: $(FLOW)/place.stamp
 	rm -f $@
 	$(RUN) place $(OPENROAD) flow/place.tcl
@@ -139,6 +139,13 @@ check-clock-fails: cts
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
+
+# The whole sign-off on the finished layout: every check of the signoff command, every mode and corner
+.PHONY: signoff signoff-run
+signoff: finish
+	$(MAKE) signoff-run
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
 
 check-flow: place check-floorplan check-floorplan-fails early
 

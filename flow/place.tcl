@@ -34,10 +34,28 @@ foreach left $srams {
 buffer_ports
 global_placement -density $place_density -timing_driven
 
+# Scan chains by the global placement (flow/stitch.tcl)
+source $::env(FLOW_DIR)/stitch.tcl
+set chain_lengths [stitch_chains $build/scan_chains.txt]
+puts "scan chains (index length): $chain_lengths"
+
 # Long nets get repeaters here, because repair_timing runs without rebuffering and a small gate on a long net between
-# the FIR lanes and the rotator cost over a nanosecond (runs/r03)
+# the FIR lanes and the rotator cost over a nanosecond (runs/r03). The modes hold scan_en and test_mode by case
+# analysis, which hides their nets from repair, though scan_en reaches every scan flop and clock gate: the case
+# analysis is lifted for this repair only.
+set held {}
+foreach port [get_ports *] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ne "X"} {
+    lappend held $value $port
+    unset_case_analysis $port
+  }
+}
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+foreach {value port} $held {
+  set_case_analysis $value $port
+}
 detailed_placement
 
 # Setup repair on the legal placement, then legal again. Rebuffering is left out, because here it strings dozens of
@@ -73,8 +91,8 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
-set figures [format "wns_ns %.3f (target %.2f, %s)\ntns_ns %.3f\ncells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.1f\n" \
-  $wns $wns_target [expr {$wns >= $wns_target ? "met" : "missed"}] $tns [llength [$block getInsts]] [expr {$area - $macro_area}] \
+set figures [format "scan_chains %s\nwns_ns %.3f (target %.2f, %s)\ntns_ns %.3f\ncells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.1f\n" \
+  [join $chain_lengths ,] $wns $wns_target [expr {$wns >= $wns_target ? "met" : "missed"}] $tns [llength [$block getInsts]] [expr {$area - $macro_area}] \
   $macro_area $core_area [expr {100 * $area / $core_area}]]
 puts -nonewline $figures
 set out [open $build/place_figures.txt w]

@@ -83,11 +83,12 @@ set hold_margin 0.05
 # global route: IHP's adjustments, lighter above Metal3; diodes at the SRAM pins and on long nets
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
-set antenna_iterations 5
+set antenna_iterations 3
 set antenna_ratio_margin 30
 
-# detailed route
+# detailed route: one more round of diodes and routing for antennas that the router leaves
 set droute_iterations 64
+set droute_antenna_rounds 1
 
 # finish: plain fill cells, since IHP's decap cells break M1.b
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -2,7 +2,7 @@
 
 set design_top diveq
 set design_parameters {LANES=2}
-set thread_count 4
+set thread_count 8
 
 # kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
