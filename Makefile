@@ -104,7 +104,7 @@ $(FLOW)/final.gds: $(FLOW)/final.stamp
 check-floorplan: place
 	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a settings file that turns the south SRAMs to R0
+# The check must reject a settings file that turns the south SRAMs to R0, and the design before stitching
 check-floorplan-fails: place
 	@if CHECK_DB=$(FLOW)/place.odb FLOW_SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_south_r0.tcl" $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a wrong orientation"; exit 1; \
@@ -112,6 +112,13 @@ check-floorplan-fails: place
 	  echo "check_floorplan rejects the bad case, as it must"; \
 	else \
 	  tail -5 $(FLOW)/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+	@if CHECK_DB=$(FLOW)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_unstitched.log 2>&1; then \
+	  echo "check_floorplan passed a design without chains"; exit 1; \
+	elif grep "FAIL scan/chain0" $(FLOW)/check_floorplan_unstitched.log; then \
+	  echo "check_floorplan rejects the unstitched design, as it must"; \
+	else \
+	  tail -5 $(FLOW)/check_floorplan_unstitched.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 
 # Insertion delay and skew of clk_dsp after the tree, one corner a session; every corner runs before the verdict

@@ -228,6 +228,91 @@ foreach inst [$block getInsts] {
 }
 verdict scan/flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops or latches without scan"
 
+# Scan chains: traced from each scan_in through buffers and SCD pins to its scan_out, one clock a chain
+source flow/stitch.tcl
+set target(chain_clocks) {clk_dsp clk_dsp clk_dsp clk_dsp clk_dsp clk_dsp clk_reg tck}
+proc buffered_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
+        lappend found $term
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } elseif {[[$iterm getMTerm] getName] in {SCD SCE}} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+set on_chain 0
+set lengths {}
+for {set chain 0} {$chain < $target(chains)} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  set length 0
+  set clocks {}
+  set fault ""
+  set last ""
+  while {$fault eq ""} {
+    if {$net eq "NULL"} {
+      set fault "breaks after $length flops"
+      break
+    }
+    set next [lmap item [buffered_loads $net] {expr {[string match *dbITerm* $item] && [[$item getMTerm] getName] eq "SCD" || [string match *dbBTerm* $item] ? $item : [continue]}}]
+    if {[llength $next] != 1} {
+      set fault "forks or ends after $length flops ([llength $next] scan loads)"
+      break
+    }
+    if {[string match *dbBTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} {
+        set fault "ends on [$next getName]"
+      }
+      break
+    }
+    set inst [$next getInst]
+    incr length
+    if {$length > $scan} {
+      set fault "loops"
+      break
+    }
+    lappend clocks [lindex [clock_root [$inst findITerm CLK]] 0]
+    set last [$inst getName]
+    set net [[$inst findITerm Q] getNet]
+  }
+  set clocks [lsort -unique $clocks]
+  set ok [expr {$fault eq "" && $clocks eq [list [lindex $target(chain_clocks) $chain]] && ![first_stage $last]}]
+  verdict scan/chain$chain $ok "$length flops on [join $clocks ,][expr {$fault eq "" ? "" : ", $fault"}][expr {[first_stage $last] ? ", ends on the synchronizer stage $last" : ""}]"
+  incr on_chain $length
+  if {[lindex $target(chain_clocks) $chain] eq "clk_dsp"} {
+    lappend lengths $length
+  }
+}
+verdict scan/coverage [expr {$on_chain == $scan}] "$on_chain of $scan scan flops on a chain"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+verdict scan/balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "clk_dsp chains of $shortest to $longest flops"
+set enable [$block findBTerm scan_en]
+set enabled [llength [buffered_loads [$enable getNet]]]
+set wanted 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]]} {
+    incr wanted
+  }
+}
+verdict scan/enable [expr {$enabled == $wanted}] "scan_en reaches $enabled of $wanted SCE pins"
+
 # Layers: nothing above the top layer, supply pins on it at their places
 set above {}
 foreach net [$block getNets] {
