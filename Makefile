@@ -121,16 +121,19 @@ check-floorplan-fails: place
 	  tail -5 $(FLOW)/check_floorplan_unstitched.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 
-# Insertion delay and skew of clk_dsp after the tree, one corner a session; every corner runs before the verdict
+# Insertion delay and skew of each clock, one corner a session; every corner runs before the verdict. CLOCK_STAGE=cts
+# judges the tree on placement parasitics, the default judges the finished layout on extracted ones.
 CLOCK_CORNERS := slow typical fast
-check-clock: cts
+CLOCK_STAGE ?= finish
+CLOCK_DB = $(FLOW)/$(if $(filter finish,$(CLOCK_STAGE)),final,$(CLOCK_STAGE)).odb
+check-clock: $(CLOCK_STAGE)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  CHECK_DB=$(FLOW)/cts.odb CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_check.tcl > $(FLOW)/clock_check_$$corner.log 2>&1 || status=1; \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_check.tcl > $(FLOW)/clock_check_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|Error|clock_check)' $(FLOW)/clock_check_$$corner.log; \
 	done; \
-	printf "%-8s %13s %8s %7s\n" corner insertion_ns skew_ns sinks > $(FLOW)/clock_check.txt; \
+	printf "%-8s %-8s %13s %8s %7s\n" corner clock insertion_ns skew_ns sinks > $(FLOW)/clock_check.txt; \
 	for corner in $(CLOCK_CORNERS); do \
-	  awk '/^figures/ {printf "%-8s %13s %8s %7s\n", $$2, $$4, $$6, $$8}' $(FLOW)/clock_check_$$corner.log >> $(FLOW)/clock_check.txt; \
+	  awk '/^figures/ {printf "%-8s %-8s %13s %8s %7s\n", $$2, $$3, $$5, $$7, $$9}' $(FLOW)/clock_check_$$corner.log >> $(FLOW)/clock_check.txt; \
 	done; \
 	cat $(FLOW)/clock_check.txt; exit $$status
 
