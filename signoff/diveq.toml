@@ -2,6 +2,9 @@
 include = "signoff/diveq.limits.toml"
 design = "design.json"
 
+# A flat block of about 130,000 cells: every tool gets four times the usual time
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
