@@ -372,8 +372,13 @@ Outline
 We count utilization as standard cells plus macros over the core area. The ten SRAMs take 10 x 49,489 = 494,900 um2.
 The logic was estimated at about 8,600 flops (64 um2 each once they are scan flops) and 26,000 other cells (about
 11 um2), about 0.84 mm2, and the clock tree and repair add about 15%, so 0.97 mm2. At 52% the core is
-(0.495 + 0.97) / 0.52 = 2.8 mm2, and at 2.2:1 that is about 2,490 by 1,130 um. The outline is fixed from the placed
-design at RTL freeze.
+(0.495 + 0.97) / 0.52 = 2.8 mm2, and at 2.2:1 that is about 2,490 by 1,130 um.
+
+The outline was fixed at RTL freeze from the placed design of run 06. It holds 1,950,870 um2 of standard cells (scan
+flops and placement repair included) and 494,885 um2 of SRAMs, 2,445,755 um2 in all, so the core needs 4,703,375 um2
+at 52%. With ring margins of 20.16 um (42 sites) east and west and 22.68 um (6 rows) north and south, the core is
+3,246.72 by 1,447.74 um (6,764 sites by 383 rows, 52.0%) and the die 3,287.04 by 1,493.10 um (4,907,879 um2,
+2.201:1). The estimate above was low because the logic came out at about 96,000 cells, not 34,000 (run 01).
 
 SRAM rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~

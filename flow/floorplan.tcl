@@ -26,31 +26,24 @@ set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
-# Core area from the synthesized cells, grown by what scan flops, repair and the tree add. The die keeps the outline's aspect ratio a with the ring margins around the core, so
-# (a h - 2 mx) (h - 2 my) = core area is solved for the die height h. The margins are whole sites and rows.
+# Outline fixed at RTL freeze: the core that holds the placed cells and SRAMs at the target utilization and aspect
+# ratio, with the ring margins around it in whole sites and rows
 set site_object [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
 set mx [expr {ceil($core_margin / $site_width) * $site_width}]
 set my [expr {ceil($core_margin / $row_height) * $row_height}]
-set synth_area 0.0
+set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set logic_area [expr {$synth_area * (1 + $logic_growth)}]
-puts [format "synthesized cell area %.0f um2, grown by %.0f%% to %.0f um2" $synth_area [expr {100 * $logic_growth}] $logic_area]
-set core_area [expr {($sram_area + $logic_area) / $target_utilization}]
-set a $aspect_ratio
-set b [expr {2 * $a * $my + 2 * $mx}]
-set die_height [expr {($b + sqrt($b ** 2 - 4 * $a * (4 * $mx * $my - $core_area))) / (2 * $a)}]
-set core_width [snap [expr {$a * $die_height - 2 * $mx}] $site_width]
-set core_height [snap [expr {$die_height - 2 * $my}] $row_height]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $mx}]
 set die_height [expr {$core_height + 2 * $my}]
-puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, estimated utilization %.1f%%" \
+puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, synthesized utilization %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100 * ($sram_area + $logic_area) / ($core_width * $core_height)}]]
 

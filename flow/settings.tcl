@@ -1,8 +1,7 @@
 # Physical flow settings for diveq, by stage
 
-# floorplan: outline from the synthesized cell area; scan flops, repair buffers and the clock tree added 32% on
-# the first placement of the full RTL (runs/)
-set logic_growth 0.30
+# floorplan: core fixed at RTL freeze, 52% of the placed cells and SRAMs at 2.2:1 (run 06)
+set core_size {3246.72 1447.74}
 set target_utilization 0.52
 set aspect_ratio 2.2
 set site CoreSite
