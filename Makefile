@@ -147,6 +147,63 @@ check-clock-fails: cts
 	grep -E "FAIL clk_dsp/(insertion|skew)" $(FLOW)/clock_check_bad_limits.log || { tail -5 $(FLOW)/clock_check_bad_limits.log; exit 1; }
 	@echo "clock_check rejects both bad cases, as it must"
 
+# Static IR drop at 1.25 times the virus power, typical corner, and the grid's current density against the kit's
+# limits. The inputs default to the finished layout and the power table of the whole sign-off run (make signoff).
+IR_DB ?= $(FLOW)/final.odb
+IR_POWER ?= build/signoff/full/power/instances.tsv
+IR_OUT ?= build/ir
+IR_TITLE ?= VDD DROP AT 1.25x VIRUS POWER, TYPICAL CORNER
+IR_MAP ?= $(IR_OUT)/vdd_drop.png
+IR_ENV = IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT)
+.PHONY: ir-check ir-check-fails ir-map ir-standin
+ir-check:
+	@mkdir -p $(IR_OUT); status=0; \
+	rm -f $(IR_OUT)/*.voltage.csv $(IR_OUT)/*.em.csv $(IR_OUT)/grid.txt $(IR_OUT)/ir_virus.txt $(IR_OUT)/density.txt; \
+	$(IR_ENV) $(OPENROAD) scripts/ir_virus.tcl > $(IR_OUT)/ir_virus.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|Error|power:|ir_virus)' $(IR_OUT)/ir_virus.log; \
+	if [ -s $(IR_OUT)/VDD.em.csv ] && [ -s $(IR_OUT)/VSS.em.csv ]; then \
+	  python3 scripts/ir_density.py --grid $(IR_OUT)/grid.txt --em VDD $(IR_OUT)/VDD.em.csv \
+	    --em VSS $(IR_OUT)/VSS.em.csv --report $(IR_OUT)/density.txt || status=1; \
+	else \
+	  echo "FAIL density: psm wrote no segment currents"; status=1; \
+	fi; \
+	exit $$status
+
+ir-map:
+	python3 scripts/ir_map.py --voltage $(IR_OUT)/VDD.voltage.csv --grid $(IR_OUT)/grid.txt \
+	  --supply "$$(awk '$$1 == "supply_v" {print $$2}' $(IR_OUT)/ir_virus.txt)" --limit 22 --title "$(IR_TITLE)" --png $(IR_MAP)
+
+# Stand-in power for trying the check before a sign-off power table exists; its figures are no result
+ir-standin:
+	IR_DB=$(IR_DB) IR_POWER=$(IR_OUT)/standin_instances.tsv $(OPENROAD) tests/cases/ir_standin_power.tcl
+
+# The check must reject a layout without one of its VDD pins, 32 times the power, and power tables with a missing
+# or a broken row. Each case runs on the inputs of ir-check.
+IR_FAILS := $(IR_OUT)/fails
+ir-check-fails:
+	@mkdir -p $(IR_FAILS)
+	@IR_DB=$(IR_DB) IR_BAD_DB=$(IR_FAILS)/one_pin_less.odb $(OPENROAD) tests/cases/ir_drop_supply_pin.tcl > $(IR_FAILS)/one_pin_less_db.log 2>&1 \
+	  || { tail -5 $(IR_FAILS)/one_pin_less_db.log; exit 1; }
+	@if IR_DB=$(IR_FAILS)/one_pin_less.odb IR_POWER=$(IR_POWER) IR_OUT=$(IR_FAILS)/pin $(OPENROAD) scripts/ir_virus.tcl > $(IR_FAILS)/pin.log 2>&1; then \
+	  echo "ir_virus passed a layout without one VDD pin"; exit 1; \
+	fi; grep "FAIL VDD/pins" $(IR_FAILS)/pin.log || { tail -5 $(IR_FAILS)/pin.log; exit 1; }
+	@if $(IR_ENV) IR_OUT=$(IR_FAILS)/power IR_SCALE=40 $(OPENROAD) scripts/ir_virus.tcl > $(IR_FAILS)/power.log 2>&1; then \
+	  echo "ir_virus passed 32 times the power"; exit 1; \
+	fi; grep -E "FAIL (VDD|VSS)/drop" $(IR_FAILS)/power.log || { tail -5 $(IR_FAILS)/power.log; exit 1; }
+	@if python3 scripts/ir_density.py --grid $(IR_FAILS)/power/grid.txt --em VDD $(IR_FAILS)/power/VDD.em.csv \
+	  --em VSS $(IR_FAILS)/power/VSS.em.csv --report $(IR_FAILS)/power/density.txt > $(IR_FAILS)/density.log 2>&1; then \
+	  echo "ir_density passed 32 times the power"; exit 1; \
+	fi; grep -E "FAIL (VDD|VSS)/density/" $(IR_FAILS)/density.log || { tail -5 $(IR_FAILS)/density.log; exit 1; }
+	@sed '$$d' $(IR_POWER) > $(IR_FAILS)/short.tsv
+	@if IR_DB=$(IR_DB) IR_POWER=$(IR_FAILS)/short.tsv IR_OUT=$(IR_FAILS)/short $(OPENROAD) scripts/ir_virus.tcl > $(IR_FAILS)/short.log 2>&1; then \
+	  echo "ir_virus passed a power table without a row"; exit 1; \
+	fi; grep "has no row for 1 instances" $(IR_FAILS)/short.log || { tail -5 $(IR_FAILS)/short.log; exit 1; }
+	@{ cat $(IR_POWER); printf 'u_extra\tsg13g2_inv_1\t1e-6\t-\t0\t1e-6\n'; } > $(IR_FAILS)/broken.tsv
+	@if IR_DB=$(IR_DB) IR_POWER=$(IR_FAILS)/broken.tsv IR_OUT=$(IR_FAILS)/broken $(OPENROAD) scripts/ir_virus.tcl > $(IR_FAILS)/broken.log 2>&1; then \
+	  echo "ir_virus passed a broken power table"; exit 1; \
+	fi; grep "is no instance row" $(IR_FAILS)/broken.log || { tail -5 $(IR_FAILS)/broken.log; exit 1; }
+	@echo "ir_virus and ir_density reject every bad case, as they must"
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
 

@@ -441,6 +441,20 @@ TopMetal1 vertical straps, with a TopMetal1 and Metal5 ring. Over the SRAMs, who
 stripes, Metal5 straps cross the stripes. The limit is 22 mV at 1.25 times the virus power, so 17.6 mV (1.46% of
 1.2 V) at the virus power itself, at the typical corner.
 
+Sign-off judges the drop at the virus power only, so we measure it at 1.25 times that power with our own check,
+``make ir-check``. It reads the finished layout and the per-instance power table that the whole sign-off run writes
+for the virus window at the typical corner, scales the power of every instance by 1.25 and runs OpenROAD's psm on VDD
+and VSS, each fed only at its five pins. The layer resistances are those of the kit's technology LEF, because the
+flow's ``set_layer_rc`` overwrites them in the database. Each net must stay at or under 22 mV. The same psm run gives
+the current in every segment of the grid, which is compared with the technology LEF's DC current density limits. A
+metal segment's current is divided by the width of the grid shape that holds it, and the segments of a via array are
+added up and divided by its cuts. The LEF states no cut area for the via limits, so we read them as mA per cut.
+``make ir-map`` draws the VDD drop map.
+
+The density check leaves out the cells' own supply pins and the SRAMs' Metal4 supply stripes, signal wires, and
+peak or AC currents. It takes the LEF limits as they stand, with no correction for temperature. Where psm joins a
+wide shape by several parallel segments, dividing one segment's current by the full width understates the density.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

@@ -47,7 +47,7 @@ Open:
 | line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage, commit c735b64 |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit c735b64 |
 | clock insertion and skew | 3.0 ns and 0.6 ns | 2.766 ns and 0.403 ns at the slow corner, trial on run 02's placement (estimate) | `make check-clock`, commit fd0f646 |
-| static IR drop at 1.25 x virus power | 22 mV | not yet measured | |
+| static IR drop at 1.25 x virus power | 22 mV | not yet measured | `make ir-check` |
 | setup and hold after routing, every mode and corner | no violation | not yet run | |
 | DRC and LVS | clean | not yet run | |
 
@@ -101,5 +101,7 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
    (`make check-floorplan-fails`).
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `droute`, `finish` (each redone
-only when the content of its inputs changes), `make check-clock` (insertion and skew at every corner), `make bench`, `make cases` (regenerates `tests/cases` from the model) and `make xcheck`. `build/` holds every
+only when the content of its inputs changes), `make check-clock` (insertion and skew at every corner), `make ir-check`
+(static IR drop at 1.25 times the virus power and the grid's current density, after `make signoff`) with `make ir-map`
+and `make ir-check-fails`, `make bench`, `make cases` (regenerates `tests/cases` from the model) and `make xcheck`. `build/` holds every
 result and can be a link to a cache folder.
