@@ -147,6 +147,44 @@ check-clock-fails: cts
 	grep -E "FAIL clk_dsp/(insertion|skew)" $(FLOW)/clock_check_bad_limits.log || { tail -5 $(FLOW)/clock_check_bad_limits.log; exit 1; }
 	@echo "clock_check rejects both bad cases, as it must"
 
+# Scan shift through all eight chains, on the finished netlist unless SCAN_NETLIST and SCAN_CHAINS name others. The
+# placed netlist ($(FLOW)/place.v) has the same chains, without the tree's buffers and hold repair.
+SCAN_NETLIST ?= $(FLOW)/final.v
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+SCAN_OUT ?= build/scan_shift
+.PHONY: scan-shift scan-shift-fails
+$(FLOW)/place.v: $(FLOW)/place.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $(FLOW)/place_netlist.log 2>&1 || { tail -5 $(FLOW)/place_netlist.log; exit 1; }
+
+scan-shift:
+	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)
+
+# The simulation must reject a chain file with an unparsed line. It must also fail a netlist with two links of chain
+# 3 swapped and one link of chain 5 left open, on those two chains and no other.
+SCAN_BAD := $(SCAN_OUT)_fails
+scan-shift-fails:
+	@mkdir -p $(SCAN_BAD)
+	@cp $(SCAN_CHAINS) $(SCAN_BAD)/unparsed_chains.txt
+	@echo "3 clk_dsp rise" >> $(SCAN_BAD)/unparsed_chains.txt
+	@if scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_BAD)/unparsed_chains.txt --out $(SCAN_BAD)/unparsed > $(SCAN_BAD)/unparsed.log 2>&1; then \
+	  echo "scan_shift passed a chain file with an unparsed line"; exit 1; \
+	elif grep "^unparsed line" $(SCAN_BAD)/unparsed.log; then \
+	  echo "scan_shift rejects the unparsed line, as it must"; \
+	else \
+	  tail -5 $(SCAN_BAD)/unparsed.log; echo "scan_shift failed for another reason"; exit 1; \
+	fi
+	python3 tests/scan_swap_links.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 3 --first 100 --second 110 \
+	  --open-chain 5 --open-position 50 --out $(SCAN_BAD)/swapped.v
+	@scripts/scan_shift.sh --netlist $(SCAN_BAD)/swapped.v --chains $(SCAN_CHAINS) --out $(SCAN_BAD)/swapped > $(SCAN_BAD)/swapped.log 2>&1; \
+	status=$$?; cat $(SCAN_BAD)/swapped.log; \
+	if [ $$status -eq 0 ]; then echo "scan_shift passed a netlist with swapped and open links"; exit 1; fi; \
+	grep -q '^chain 3 .* unknown 0 FAIL$$' $(SCAN_BAD)/swapped.log && \
+	grep -q '^chain 5 .* unknown [1-9][0-9]* FAIL$$' $(SCAN_BAD)/swapped.log && \
+	[ "$$(grep -c -E '^chain [012467] .* PASS$$' $(SCAN_BAD)/swapped.log)" -eq 6 ] && \
+	grep -q '^SCAN SHIFT FAIL: 2 of 8 chains' $(SCAN_BAD)/swapped.log || \
+	{ echo "scan_shift failed, but not on chains 3 and 5 alone"; exit 1; }
+	@echo "scan_shift rejects both bad cases, as it must"
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
 

@@ -33,6 +33,30 @@ eight chains, each within one clock domain: chains 0 to 5 on clk_dsp, chain 6 on
 lockup latch is needed. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high; every clock gate is open while
 ``scan_en`` is high.
 
+The flow writes the shift order to ``scan_chains.txt`` in its build folder, one line a flop from ``scan_in`` to
+``scan_out``, giving chain, clock, edge and instance. ``make scan-shift`` shifts a pattern through every chain of the
+finished netlist in Icarus and checks each chain's length and contents at ``scan_out``. On the placed and clock-tree
+netlists of the full-flow run of commit c4ed2e3 the chains were these (every flop on the rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0, 3
+     - clk_dsp
+     - 1,927
+   * - 1, 2, 4, 5
+     - clk_dsp
+     - 1,928
+   * - 6
+     - clk_reg
+     - 77
+   * - 7
+     - tck
+     - 127
+
 Memories
 --------
 

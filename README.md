@@ -47,6 +47,7 @@ Open:
 | line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage, commit c735b64 |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit c735b64 |
 | clock insertion and skew | 3.0 ns and 0.6 ns | 2.766 ns and 0.403 ns at the slow corner, trial on run 02's placement (estimate) | `make check-clock`, commit fd0f646 |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,927 to 1,928 flops on clk_dsp, 77 on clk_reg, 127 on tck), placed and clock-tree netlists; finished netlist not yet run | `make scan-shift`, full-flow run of commit c4ed2e3 |
 | static IR drop at 1.25 x virus power | 22 mV | not yet measured | |
 | setup and hold after routing, every mode and corner | no violation | not yet run | |
 | DRC and LVS | clean | not yet run | |
@@ -100,6 +101,9 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 6. the floorplan and scan target check (`make check-floorplan`) and its failure on a bad input
    (`make check-floorplan-fails`).
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `droute`, `finish` (each redone
-only when the content of its inputs changes), `make check-clock` (insertion and skew at every corner), `make bench`, `make cases` (regenerates `tests/cases` from the model) and `make xcheck`. `build/` holds every
-result and can be a link to a cache folder.
+Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `droute`, `finish` (each redone only
+when the content of its inputs changes), `make check-clock` (insertion and skew at every corner), `make bench`, `make
+cases` (regenerates `tests/cases` from the model), `make xcheck`, and `make scan-shift` with `make scan-shift-fails`
+(scan shift through every chain in Icarus, on `build/flow/final.v` unless `SCAN_NETLIST` and `SCAN_CHAINS` name
+another netlist and chain list, such as `build/flow/place.v`). `build/` holds every result and can be a link to a
+cache folder.
