@@ -447,6 +447,8 @@ module diveq_tb;
   logic [11:0] held_i = '0;
   logic [11:0] held_q = '0;
   logic held_lock = 1'b0;
+  int lock_fall_symbol = -1;
+  int lock_rise_symbol = -1;
   bit reset_output_error = 1'b0;
   real symbol_time [MaxSymbols];
   logic [11:0] seen_i [MaxSymbols];
@@ -517,6 +519,8 @@ module diveq_tb;
           if (dsp_edge - last_valid_edge < gap_min) gap_min = int'(dsp_edge - last_valid_edge);
           if (dsp_edge - last_valid_edge > gap_max) gap_max = int'(dsp_edge - last_valid_edge);
         end
+        if (sym_lock === 1'b0 && held_lock === 1'b1) lock_fall_symbol = entry.index;
+        if (sym_lock === 1'b1 && held_lock === 1'b0) lock_rise_symbol = entry.index;
         if (entry.index >= 0 && entry.index < MaxSymbols) begin
           symbol_time[entry.index] = $realtime;
           seen_i[entry.index] = sym_i;
@@ -1855,6 +1859,75 @@ module diveq_tb;
     if (!seen) fail({when, ": no window judged after pause fell"});
   endtask
 
+  // A register read of the frozen bank during its clear pass delays the pass
+  // by one cycle. Pause is held over a whole window, so the next window waits
+  // for the clear and its swap is made at the first symbol after it. That
+  // window's verdict then fails on an err_thr of 0, so sym_lock falls exactly
+  // V symbols after the swap. Returns the symbols from the write that lowers
+  // pause to that fall.
+  localparam int PhasePeriod = 132;
+
+  task automatic paused_swap_delay(input int reads, output int delay);
+    logic [31:0] data;
+    int frozen_symbol;
+    int write_symbol;
+    bit seen;
+    delay = -1;
+    set_pause(1'b1);
+    wait_status_bit(StatusFrozen, 1'b1, 3.0 * (1 << window_k) * cycles_per_symbol * period_ns,
+                    "pause before a timed clear pass", seen);
+    if (!seen) return;
+    frozen_symbol = stream_symbols;
+
+    // after the frozen window's verdict, and on until the next window is complete
+    wait (stream_symbols >= frozen_symbol + VerdictDelay + 16);
+    reg_write(AddrLock, LockReset & 32'hFFFF_FF00);
+    lock_fall_symbol = -1;
+    wait (stream_symbols >= frozen_symbol + (1 << window_k) + 8);
+
+    // clk_reg and the symbol grid repeat every 132 clk_dsp edges, so every
+    // call lowers pause at the same phase of both
+    do begin
+      @(negedge clk_dsp);
+    end while (dsp_edge % PhasePeriod != 0);
+    write_symbol = stream_symbols;
+    set_pause(1'b0);
+    for (int i = 0; i < reads; i++) begin
+      reg_read(AddrHist + 12'($urandom_range(0, 255)), data);
+      if (data > (1 << window_k)) begin
+        fail($sformatf("HIST read during a clear pass returned %0d, more than a window", data));
+      end
+    end
+
+    wait (stream_symbols >= write_symbol + VerdictDelay + 64);
+    repeat (4 * cycles_per_symbol) @(negedge clk_dsp);
+    reg_write(AddrLock, LockReset);
+    if (lock_fall_symbol < write_symbol) begin
+      fail($sformatf("sym_lock did not fall at the verdict of the window that waited for a clear (%0d reads)",
+                     reads));
+      return;
+    end
+    delay = lock_fall_symbol - write_symbol;
+    say($sformatf("pause lowered at symbol %0d with %0d HIST reads after it: sym_lock fell at symbol %0d", write_symbol,
+                  reads, lock_fall_symbol));
+  endtask
+
+  // Eight reads delay the clear by eight cycles, less than a symbol
+  task automatic check_clear_read_delay();
+    int quiet;
+    int busy;
+    grid_lock_check = 1'b0;
+    paused_swap_delay(0, quiet);
+    paused_swap_delay(8, busy);
+    if (quiet >= 0 && busy >= 0 && (busy < quiet || busy > quiet + 1)) begin
+      fail($sformatf("eight HIST reads in a clear pass moved the waiting swap by %0d symbols, at most 1 allowed",
+                     busy - quiet));
+    end
+    wait (stream_symbols >= lock_fall_symbol + (1 << window_k) + 40);
+    if (lock_rise_symbol <= lock_fall_symbol) fail("sym_lock did not rise again once err_thr was restored");
+    grid_lock_check = 1'b1;
+  endtask
+
   task automatic test_pause();
     logic [31:0] data;
     int cycles;
@@ -1887,6 +1960,8 @@ module diveq_tb;
       end
     end
     pause_cycle("pause set during a clear pass", 1'b0);
+
+    check_clear_read_delay();
 
     // at a random point of a window
     #(period_ns * cycles_per_symbol * $urandom_range(0, (1 << window_k) - 1));
