@@ -80,6 +80,7 @@
    "+test=phase_step",
    "+test=fade",
    "+test=complement",
+   "+test=rail",
    "+test=cadence",
    "+test=registers",
    "+test=pause",

@@ -83,3 +83,37 @@ def toggle_samples(rng, count):
         signed = [part - 1024 if part & 0x200 else part for part in parts]
         samples.append(((signed[0], signed[1]), (signed[2], signed[3])))
     return samples
+
+
+def rail_samples(count):
+    """Pulses that drive taps 12, 14, 16 and 18 of both branches to about -3.8, then three probes that take branch
+    a's FIR output past +8191 and branch b's past -8192, so that the sum stays near zero.
+
+    Each pulse puts (511, 511) on both branches at a sample that tap 11 takes in an odd symbol, when only lane 1
+    adapts, and (131, 131) at the sample that tap t takes in the same symbol. The sum is then outside the outer
+    ring, the radius error saturates and tap t grows by about 0.016 a pulse, while no other tap that adapts then
+    sees a sample. Pulses are 16 samples apart, so a window never holds two of them."""
+    pulses_per_tap, spacing, first = 236, 16, 40
+    big, small = (511, 511), (131, 131)
+    samples = [((0, 0), (0, 0))] * count
+
+    def put(m, a, b):
+        samples[m] = (a, b)
+
+    m = first
+    for tap in (12, 14, 16, 18):
+        for _ in range(pulses_per_tap):
+            put(m, big, big)
+            put(m + 11 - tap, small, small)
+            m += spacing
+
+    # probe symbols are odd, so the lane that adapts three symbols before holds none of the grown taps
+    probe = (m + 40) // 2 | 1
+    for _ in range(3):
+        put(2 * probe - 10, (0, 511), (0, -512))
+        for tap in (12, 14, 16, 18):
+            put(2 * probe + 1 - tap, (0, -512), (0, 511))
+        probe += 16
+    if 2 * probe > count:
+        raise ValueError("rail_samples needs more than %d samples" % count)
+    return samples

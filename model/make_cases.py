@@ -26,7 +26,7 @@ DEFAULTS = {CONTROL: 0x0000_0031, LOOP: 0x0004_0A10, WINDOW: 0x00C0_100A, LOCK: 
 
 class Case:
     def __init__(self, name, purpose, symbols, seed, branches=None, offset=0.0, step=(0.0, None),
-                 fade=(0.0, None, 1), faded_branch=1, registers=None, virus=False):
+                 fade=(0.0, None, 1), faded_branch=1, registers=None, virus=False, rail=False):
         self.name = name
         self.purpose = purpose
         self.symbols = symbols
@@ -39,11 +39,14 @@ class Case:
         self.registers = dict(DEFAULTS)
         self.registers.update(registers or {})
         self.virus = virus
+        self.rail = rail
 
     def samples(self):
         rng = random.Random(self.seed)
         if self.virus:
             return channel.toggle_samples(rng, 2 * self.symbols), [0, 0]
+        if self.rail:
+            return channel.rail_samples(2 * self.symbols), [0, 0]
         symbols = channel.qam_symbols(rng, self.symbols)
         carrier = channel.carrier_phase(self.offset, *self.step)
         per_branch, clipped = [], []
@@ -109,6 +112,10 @@ CASES = [
     Case("virus", "power virus with full-scale toggling samples, mu_shift 8, track_force and snap_force",
          symbols=1500, seed=1007, virus=True,
          registers={CONTROL: 0x0000_0037, LOOP: 0x0004_0A08}),
+    Case("rail", "pulses that grow four taps of each branch to -3.8, then branch a's FIR output beyond +8191 and "
+                 "branch b's beyond -8192 in one symbol, adapt_en alone, mu_shift 8, ring_thr 255 over all bins",
+         symbols=7680, seed=1009, rail=True,
+         registers={CONTROL: 0x0000_0001, LOOP: 0x0004_0A08, WINDOW: 0x00FF_000A}),
 ]
 
 
@@ -120,6 +127,21 @@ def run_model(case, trace=None):
     samples, clipped = case.samples()
     outputs = diveq.run(samples, trace)
     return diveq, samples, outputs, clipped
+
+
+def rail_peak(case):
+    """Largest Q part of branch a's FIR output over the case, rounded but not saturated."""
+    registers = model.RegisterBank()
+    for address, data in case.registers.items():
+        registers.write(address, data)
+    diveq = model.Diveq(2, registers)
+    samples, _ = case.samples()
+    peak = None
+    for m in range(0, len(samples), 2):
+        diveq.symbol(samples[m], samples[m + 1])
+        acc_q = model.fir_lane(diveq.taps[0].coefficients(), diveq.delay_line[0].window())[1]
+        peak = model.rnd(acc_q, 13) if peak is None else max(peak, model.rnd(acc_q, 13))
+    return peak
 
 
 def lock_start(outputs):
@@ -241,6 +263,11 @@ def check(case, diveq, outputs, trace):
         expect(all(not v.settled[0] and not v.settled[1] for _, v, _ in history), "a branch settled")
         expect(status["SLOT_VALID"] == 0x0001_0001, "snapshots not stored")
         expect(history and outputs[history[0][0]][0], "sym_lock did not rise at the verdict that releases")
+    if case.name == "rail":
+        expect(rail_peak(case) > 8191, "branch a's FIR output never passed +8191")
+        expect(any(t.y[0][1] == 8191 and t.y[1][1] == -8192 and abs(t.z[1]) < 64 for t in trace),
+               "no symbol with both branches at their rails and the sum near zero")
+        expect(not any(t.running for t in trace), "the trackers ran")
     if case.name == "virus":
         expect(len(diveq.snapshots) == 2 * len(outputs), "not one snapshot per branch and symbol")
         expect(diveq.acquisition.windows_judged >= 1, "no verdict in the run")

@@ -2467,6 +2467,7 @@ module diveq_tb;
       "phase_step": test_model_case("phase_step", 1.2e6);
       "fade": test_fade();
       "complement": test_model_case("complement", 1.0e6);
+      "rail": test_model_case("rail", 1.0e6);
       "cadence": test_cadence();
       "registers": test_registers();
       "pause": test_pause();
