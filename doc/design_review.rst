@@ -132,4 +132,4 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - medium
      - While a swap waits, counting stops at 2\ :sup:`k` symbols. When pause falls the held bank is cleared first, and
        then the swap starts the next window.
-     - ``pause``
+     - ``pause`` (the waiting swap is also timed against the clear pass with and without histogram reads in it)

@@ -44,7 +44,7 @@ branch is its symbol energy at the main tap over the noise power per sample, and
 10 bits. No case clips a sample.
 
 ``model/make_cases.py`` runs every case through the model, checks that the case shows what it is for, and writes it.
-``python3 model/make_cases.py --out tests/cases`` makes all of them in about 3 s, and ``--dry-run`` checks them
+``python3 model/make_cases.py --out tests/cases`` makes all of them in about 4 s, and ``--dry-run`` checks them
 without writing. The same command writes *Test cases*, the table of every verdict, lock run and final status
 word of the cases.
 
@@ -95,8 +95,17 @@ about -1 degree at symbol 1152 (see *Known limitations*).
      - 1,500
      - toggling full-scale samples with ``mu_shift`` 8, ``track_force`` and ``snap_force``, for power
      - never released, 3,000 snapshots
+   * - ``rail``
+     - 7,680
+     - pulses instead of a channel, from ``channel.rail_samples``. In each pulse tap 11 of both branches takes
+       (511, 511) in a symbol in which only lane 1 adapts, so the sum lies outside the outer ring and the radius
+       error saturates, and one tap of lane 1 in each branch takes (131, 131). Over 944 pulses taps 12, 14, 16 and
+       18 of both branches grow to about -3.8. Three probes then take branch a's FIR output to 8,746 before
+       saturation and branch b's below -8,192, so the sum stays near zero and shows the saturated value. It runs
+       with ``adapt_en`` alone, ``mu_shift`` 8 and ``ring_thr`` 255 over all bins.
+     - never released
 
-The cases hold 22,500 symbols, 270,000 clk_dsp cycles at C = 12.
+The cases hold 31,880 symbols, 382,560 clk_dsp cycles at C = 12.
 
 Known limitations
 -----------------

@@ -20,10 +20,11 @@ routing, GDS and the whole sign-off run have not been run yet.
 Closed:
 
 - the specification, the interface, the review table (rows R1 to R10 and S1 to S6) and a bit-accurate reference model
-  with seven test cases;
+  with nine test cases;
 - the RTL of every unit of the plan at `LANES` = 2, with clock gating throughout and the ten SRAMs behind BIST collars;
-- the self-checking bench: eleven runs, every model case bit for bit, memory BIST through the TAP on every bank with a
-  TAP reset mid-run, an injected fault and a stuck-at cell, each reset alone in mid-traffic, pause, register ordering;
+- the self-checking bench: twelve runs, every model case bit for bit (one drives branch a's FIR output past its
+  14-bit range), memory BIST through the TAP on every bank with a TAP reset mid-run, an injected fault and a stuck-at
+  cell, each reset alone in mid-traffic, pause (with the clear pass timed against histogram reads), register ordering;
 - constraints for the func, shift and mbist modes, and the flow through placement with its own checks.
 
 Open:
@@ -39,13 +40,13 @@ Open:
 |---|---|---|---|
 | cycles per symbol | at most 12 | 12 | bench `+test=workload` |
 | latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload` |
-| model match | every symbol, tap and status word | all seven cases | bench |
+| model match | every symbol, tap and status word | all nine cases | bench |
 | size | 34,000 planned, 102,000 logic cells ceiling | 96,319 logic cells, 11,770 flops | run 03 |
 | placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | -1.068 ns (TNS -154.2 ns) | run 04 |
 | utilization, cells and SRAMs over core | 52% | 52.2% after placement | run 04 |
 | outline | 2.2:1, long side east-west | die 3266.40 x 1485.54 um (2.199:1) | run 04 |
-| line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage, commit c735b64 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit c735b64 |
+| line and branch coverage | at least 90% | 99.4% and 98.6% | sign-off coverage, commit 2d1fe26 |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off mutants, commit 2d1fe26 |
 | clock insertion and skew | 3.0 ns and 0.6 ns | 2.766 ns and 0.403 ns at the slow corner, trial on run 02's placement (estimate) | `make check-clock`, commit fd0f646 |
 | scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,927 to 1,928 flops on clk_dsp, 77 on clk_reg, 127 on tck), placed and clock-tree netlists; finished netlist not yet run | `make scan-shift`, full-flow run of commit c4ed2e3 |
 | static IR drop at 1.25 x virus power | 22 mV | not yet measured | `make ir-check` |
@@ -56,12 +57,17 @@ The outline follows the synthesized cell area until RTL freeze, when it is fixed
 
 ## Known weaknesses
 
-- Four mutants survive sign-off's draw (the bars are met). A constant bit of the rotator's positive saturation: no
-  test drives a branch output beyond 8,191, which needs taps far from anything the adaptation reaches. A clock-gate
-  enable held open in the phase tracker, proved equivalent outside scan shift with SymbiYosys. A stuck acknowledge in
-  the branch-a histogram's register read, which turns one read into three and shows at no port that the
-  specification fixes. A hold term of the branch-a window sum during BIST, which is reloaded before any verdict uses
-  it.
+- Two mutants survive sign-off's draw (the bars are met). A clock-gate enable held open in the phase tracker, proved
+  equivalent outside scan shift with SymbiYosys. A hold term of the branch-a window sum during BIST (`judged_a` in
+  `rtl/acquisition.sv`): the value held through a run reaches only `previous_a` at the first swap after it, and the
+  fade found from that is masked because the same swap leaves `have_previous` low. The second swap reloads
+  `previous_a`, so no port shows it. We found this by reading the RTL and ran no proof, so it stays a survivor.
+- The pause run times the clear pass coarsely. It compares the swap that waits for a clear pass with eight histogram
+  reads in it against the same swap with none, with pause lowered at one fixed phase of clk_reg and the symbols, and
+  allows one symbol of difference. A read that costs the pass three cycles instead of one is always caught, one that
+  costs two only at some phases.
+- The rail case reaches the FIR output's saturation only with taps grown by pulses, not over a channel, and only on
+  the Q part of branch a (positive) and of branch b (negative).
 - The algorithm itself has narrow limits, measured on the model and listed in `doc/model.rst`: the decision-directed
   phase detector pulls in only about 2 degrees on 1024-QAM, the radius-directed error captures a scale error of about
   1%, and `sym_lock` follows the previous window, so it can stay high for up to 2^k + 64 symbols after the symbols go
@@ -91,7 +97,7 @@ Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow p
 
 The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 
-1. `signoff run signoff/diveq.toml --only lock,design,bench,coverage,mutants` (the bench's eleven runs, coverage and the mutants);
+1. `signoff run signoff/diveq.toml --only lock,design,bench,coverage,mutants` (the bench's twelve runs, coverage and the mutants);
 2. the model's self-test, `python3 tests/test_model.py`;
 3. the four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`), and the same with the resets never asserted,
    which must fail;
