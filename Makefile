@@ -244,10 +244,15 @@ scan-shift-fails:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
 
-# The whole sign-off on the finished layout: every check of the signoff command, every mode and corner
+# The whole sign-off on the finished layout: every check of the signoff command, every mode and corner, then the
+# project's own checks of what the command does not measure
 .PHONY: signoff signoff-run
 signoff: finish
-	$(MAKE) signoff-run
+	@status=0; \
+	for target in signoff-run check-clock scan-shift ir-check check-floorplan xcheck; do \
+	  $(MAKE) $$target || { status=1; echo "make $$target failed"; }; \
+	done; \
+	exit $$status
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
 

@@ -481,3 +481,6 @@ Timing budgets
        so 10 of 24 at C = 12 and 10 of 12 at C = 6
    * - BIST broadcast
      - about 2.4 mm, so one stage in the controller and one in each collar
+
+The block is one flat netlist with no hardened partitions, so sign-off times it whole in every mode and corner and
+there is no hierarchy to time flat and no partition timing view to write.

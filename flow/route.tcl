@@ -57,13 +57,31 @@ detailed_placement
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable said [list global_route -congestion_report_file $build/route_congestion.rpt -allow_congestion -verbose]
-set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $said]
-if {![llength $totals]} {
-  error "global_route printed no congestion total"
+proc route_globally {} {
+  global build said overflow overflow_horizontal overflow_vertical wire_length
+  tee -variable said [list global_route -congestion_report_file $build/route_congestion.rpt -allow_congestion -verbose]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $said]
+  if {![llength $totals]} {
+    error "global_route printed no congestion total"
+  }
+  lassign [lrange $totals end-3 end] line overflow_horizontal overflow_vertical overflow
+  set wire_length [lindex [regexp -all -inline {Total wirelength: ([\d.]+) um} $said] end]
 }
-lassign [lrange $totals end-3 end] line overflow_horizontal overflow_vertical overflow
-set wire_length [lindex [regexp -all -inline {Total wirelength: ([\d.]+) um} $said] end]
+route_globally
+
+# Timing repair on global-route parasitics
+estimate_parasitics -global_routing
+set before [slack_figures $repair_corners]
+repair_design
+repair_timing -setup -repair_tns $setup_repair_tns -sequence $repair_moves -max_utilization [expr {100 * $utilization_ceiling}]
+# Hold with scan_en free, so that the shift paths from each Q to the next flop's SCD are repaired too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
+set_case_analysis 0 [get_ports scan_en]
+# The repaired cells are legalized and the whole design routed again, so that the congestion figures are the final
+# route's
+detailed_placement
+route_globally
 
 # Antenna repair on the global routes
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -79,6 +97,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set figures "overflow $overflow\nmax_overflow_horizontal $overflow_horizontal\nmax_overflow_vertical $overflow_vertical\n"
 append figures "wire_length_um $wire_length\nsram_diodes $diodes\n"
 append figures "cells [llength [$block getInsts]]\n"
+foreach line $before {
+  append figures "unrepaired_$line\n"
+}
 foreach line [slack_figures $repair_corners] {
   append figures "$line\n"
 }
