@@ -1,11 +1,11 @@
 // Lane sum, derotation, squared radius and error back-rotation of one branch
 //
 // When a symbol's MAC finishes, the lane accumulators are summed and rounded to the 14-bit branch output y, which
-// one complex multiplier derotates by the NCO's cosine and sine. The multiplier takes the operand in two-bit
-// slices, each times the cosine and the sine as a sum of two copies, and adds the weighted slices in its second
-// stage. Three cycles after the derotation it squares the derotated output r for the squared radius, and eight
-// cycles after it turns the radius error of the same symbol into the branch frame. The error register loads in the cycle
-// before the update lane's first multiply of the slot that applies it.
+// one complex multiplier derotates by the NCO's cosine and sine. The multiplier recodes its registered operand into
+// radix-4 Booth digits, each times the other operand as a select of one or two copies, and adds the weighted digits
+// in its second stage. Three cycles after the derotation it squares the derotated output r for the squared radius,
+// and eight cycles after it turns the radius error of the same symbol into the branch frame. The error register
+// loads in the cycle before the update lane's first multiply of the slot that applies it.
 module rotator #(
   parameter  int LANES = 2,
   localparam int C = 24 / LANES,
@@ -42,50 +42,60 @@ module rotator #(
   // copy for the back-rotation is needed only when that comes later.
   localparam bit BACK_COPY = (C + 12 + BACK_DELAY > 2 * C + 3);
 
-  localparam int SLICES = 8;
+  localparam int DIGITS = 8;
 
+  // Values whose bits above the kept ones all equal the sign are in range
   function automatic logic [13:0] saturate14(input logic signed [31:0] value);
-    if (value > 32'sd8191) begin
-      return 14'h1FFF;
-    end else if (value < -32'sd8192) begin
-      return 14'h2000;
-    end else begin
+    if (value[31:13] == {19{value[13]}}) begin
       return value[13:0];
+    end else begin
+      return value[31] ? 14'h2000 : 14'h1FFF;
     end
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [31:0] value);
-    if (value > 32'sd32767) begin
-      return 16'h7FFF;
-    end else if (value < -32'sd32768) begin
-      return 16'h8000;
-    end else begin
+    if (value[31:15] == {17{value[15]}}) begin
       return value[15:0];
+    end else begin
+      return value[31] ? 16'h8000 : 16'h7FFF;
     end
   endfunction
 
-  // Two bits of the operand times a 15-bit value, the upper bit weighing -2 in the top slice
-  function automatic logic signed [17:0] slice_times(input logic [1:0] slice, input logic signed [14:0] value,
-                                                     input logic top);
-    logic signed [17:0] low;
-    logic signed [17:0] high;
-    low  = slice[0] ? 18'(value) : 18'sd0;
-    high = slice[1] ? 18'(value) <<< 1 : 18'sd0;
-    return top ? low - high : low + high;
+  // One Booth digit (operand bits 2s + 1, 2s and 2s - 1) times a value: one or two copies, inverted when the digit
+  // is negative. The carry that completes the negation is added with the term.
+  function automatic logic signed [17:0] digit_term(input logic [2:0] bits, input logic signed [15:0] value,
+                                                    input logic negative);
+    logic               one;
+    logic               two;
+    logic signed [17:0] magnitude;
+    one       = bits[1] ^ bits[0];
+    two       = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    magnitude = ({18{one}} & 18'(value)) | ({18{two}} & (18'(value) <<< 1));
+    return negative ? ~magnitude : magnitude;
   endfunction
 
   // Stage valids
   // back_line[k] is high k + 1 cycles after r_valid, so back_line[4] marks the cycle in which the error arrives.
+  logic                  control_clk;
   logic                  sum_valid;
   logic                  partial_forward;
   logic                  rotated_valid;
   logic                  square_valid;
   logic [ERROR_WAIT+5:0] back_line;
+  logic                  back_ready;
   logic                  back_go;
   logic                  back_forward;
   logic                  error_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stage valids run on their own gated clock. Both rotators have the same control, and synthesis would
+  // otherwise merge their flops, so that one flop drove the multiplier selects of both branches across the block.
+  // Every gate is also open during reset, so that each gated flop sees a clock edge while its reset is low.
+  clock_gate u_control_gate (.clk(clk),
+                             .enable(sym_done | sum_valid | partial_forward | rotated_valid | r_valid | square_valid |
+                                     (|back_line) | ~rst_n),
+                             .scan_en(scan_en), .gclk(control_clk));
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid       <= 1'b0;
       partial_forward <= 1'b0;
@@ -103,6 +113,7 @@ module rotator #(
     end
   end
 
+  assign back_ready   = back_line[3+BACK_DELAY];
   assign back_go      = back_line[4+BACK_DELAY];
   assign back_forward = back_line[5+BACK_DELAY];
   assign error_load   = back_line[5+ERROR_WAIT];
@@ -117,31 +128,6 @@ module rotator #(
     for (int l = 0; l < LANES; l++) begin
       sum_i = sum_i + 32'($signed(acc_i[l*ACC_W +: ACC_W]));
       sum_q = sum_q + 32'($signed(acc_q[l*ACC_W +: ACC_W]));
-    end
-  end
-
-  // Operand register: y from the lane sum, then r for the squares
-  logic               rotated_clk;
-  logic signed [31:0] rotated_re;
-  logic signed [31:0] rotated_im;
-  logic               operand_clk;
-  logic signed [13:0] operand_i;
-  logic signed [13:0] operand_q;
-
-  // Every gate is also open during reset, so that each gated flop sees a clock edge while its reset is low.
-  clock_gate u_operand_gate (.clk(clk), .enable(sym_done | rotated_valid | ~rst_n), .scan_en(scan_en),
-                             .gclk(operand_clk));
-
-  always_ff @(posedge operand_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_i <= '0;
-      operand_q <= '0;
-    end else if (sym_done) begin
-      operand_i <= saturate14(sum_i >>> 13);
-      operand_q <= saturate14(sum_q >>> 13);
-    end else begin
-      operand_i <= saturate14(rotated_re >>> 14);
-      operand_q <= saturate14(rotated_im >>> 14);
     end
   end
 
@@ -164,52 +150,72 @@ module rotator #(
     assign back_cs = cs;
   end
 
-  // Multiplier stage 1, shared
-  // Both products are A cos + B sin and B cos - A sin. The derotation takes A and B from y, the squares take them
-  // and the cosine and sine from r, and the back-rotation takes A = e_q and B = e_i, which gives the error's
-  // quadrature part in the first product and its in-phase part in the second.
-  logic               square_go;
-  logic signed [15:0] operand_a;
-  logic signed [15:0] operand_b;
-  logic signed [14:0] cosine;
-  logic signed [14:0] sine;
+  // Multiplier operands
+  // The products are P F + Q G and P G - Q F, P and Q in Booth digits from the operand register. The derotation
+  // takes P = y_q, Q = y_i, F = sine and G = cosine. The squares take r for all four. The back-rotation takes
+  // P = cosine and Q = sine, loaded in the cycle before, with F = e_q and G = e_i from the radius error, which
+  // arrives only in the cycle of the multiply.
+  logic               rotated_clk;
+  logic signed [31:0] rotated_re;
+  logic signed [31:0] rotated_im;
+  logic               operand_clk;
+  logic signed [15:0] operand_p;
+  logic signed [15:0] operand_q;
 
-  assign square_go = r_valid;
-  assign operand_a = back_go ? e_q : 16'(operand_i);
-  assign operand_b = back_go ? e_i : 16'(operand_q);
+  clock_gate u_operand_gate (.clk(clk), .enable(sym_done | rotated_valid | back_ready | ~rst_n), .scan_en(scan_en),
+                             .gclk(operand_clk));
 
-  always_comb begin
-    if (square_go) begin
-      cosine = 15'(signed'(r_i));
-      sine   = 15'(signed'(r_q));
-    end else if (back_go) begin
-      cosine = back_cs[14:0];
-      sine   = back_cs[29:15];
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_p <= '0;
+      operand_q <= '0;
+    end else if (!rotated_valid && !back_ready) begin
+      operand_p <= 16'(signed'(saturate14(sum_q >>> 13)));
+      operand_q <= 16'(signed'(saturate14(sum_i >>> 13)));
+    end else if (rotated_valid) begin
+      operand_p <= 16'(signed'(saturate14(rotated_im >>> 14)));
+      operand_q <= 16'(signed'(saturate14(rotated_re >>> 14)));
     end else begin
-      cosine = cs[14:0];
-      sine   = cs[29:15];
+      operand_p <= 16'(signed'(back_cs[14:0]));
+      operand_q <= 16'(signed'(back_cs[29:15]));
     end
   end
 
-  logic               partial_clk;
-  logic signed [18:0] re_part [SLICES];
-  logic signed [18:0] im_part [SLICES];
+  logic signed [15:0] factor_f;
+  logic signed [15:0] factor_g;
 
-  clock_gate u_partial_gate (.clk(clk), .enable(sum_valid | square_go | back_go | ~rst_n), .scan_en(scan_en),
+  assign factor_f = ({16{sum_valid}} & 16'(signed'(cs[29:15]))) | ({16{r_valid}} & 16'(signed'(r_q)))
+                  | ({16{back_go}} & e_q);
+  assign factor_g = ({16{sum_valid}} & 16'(signed'(cs[14:0]))) | ({16{r_valid}} & 16'(signed'(r_i)))
+                  | ({16{back_go}} & e_i);
+
+  // Multiplier stage 1, shared
+  logic [16:0]        digits_p;
+  logic [16:0]        digits_q;
+  logic               partial_clk;
+  logic signed [18:0] re_part [DIGITS];
+  logic signed [18:0] im_part [DIGITS];
+
+  assign digits_p = {operand_p, 1'b0};
+  assign digits_q = {operand_q, 1'b0};
+
+  clock_gate u_partial_gate (.clk(clk), .enable(sum_valid | r_valid | back_go | ~rst_n), .scan_en(scan_en),
                              .gclk(partial_clk));
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < DIGITS; s++) begin
         re_part[s] <= '0;
         im_part[s] <= '0;
       end
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        re_part[s] <= 19'(slice_times(operand_a[2*s +: 2], cosine, s == SLICES - 1))
-                    + 19'(slice_times(operand_b[2*s +: 2], sine, s == SLICES - 1));
-        im_part[s] <= 19'(slice_times(operand_b[2*s +: 2], cosine, s == SLICES - 1))
-                    - 19'(slice_times(operand_a[2*s +: 2], sine, s == SLICES - 1));
+      for (int s = 0; s < DIGITS; s++) begin
+        re_part[s] <= 19'(digit_term(digits_p[2*s +: 3], factor_f, operand_p[2*s+1]))
+                    + 19'(digit_term(digits_q[2*s +: 3], factor_g, operand_q[2*s+1]))
+                    + {18'd0, operand_p[2*s+1]} + {18'd0, operand_q[2*s+1]};
+        im_part[s] <= 19'(digit_term(digits_p[2*s +: 3], factor_g, operand_p[2*s+1]))
+                    + 19'(digit_term(digits_q[2*s +: 3], factor_f, ~operand_q[2*s+1]))
+                    + {18'd0, operand_p[2*s+1]} + {18'd0, ~operand_q[2*s+1]};
       end
     end
   end
@@ -221,7 +227,7 @@ module rotator #(
   always_comb begin
     product_re = square_valid ? 32'sd0 : 32'sd8192;
     product_im = 32'sd8192;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < DIGITS; s++) begin
       product_re = product_re + (32'(re_part[s]) <<< 2 * s);
       product_im = product_im + (32'(im_part[s]) <<< 2 * s);
     end
