@@ -372,8 +372,13 @@ Outline
 We count utilization as standard cells plus macros over the core area. The ten SRAMs take 10 x 49,489 = 494,900 um2.
 The logic was estimated at about 8,600 flops (64 um2 each once they are scan flops) and 26,000 other cells (about
 11 um2), about 0.84 mm2, and the clock tree and repair add about 15%, so 0.97 mm2. At 52% the core is
-(0.495 + 0.97) / 0.52 = 2.8 mm2, and at 2.2:1 that is about 2,490 by 1,130 um. The outline is fixed from the placed
-design at RTL freeze.
+(0.495 + 0.97) / 0.52 = 2.8 mm2, and at 2.2:1 that is about 2,490 by 1,130 um.
+
+The outline was fixed at RTL freeze from the placed design of run 06. It holds 1,950,870 um2 of standard cells (scan
+flops and placement repair included) and 494,885 um2 of SRAMs, 2,445,755 um2 in all, so the core needs 4,703,375 um2
+at 52%. With ring margins of 20.16 um (42 sites) east and west and 22.68 um (6 rows) north and south, the core is
+3,246.72 by 1,447.74 um (6,764 sites by 383 rows, 52.0%) and the die 3,287.04 by 1,493.10 um (4,907,879 um2,
+2.201:1). The estimate above was low because the logic came out at about 96,000 cells, not 34,000 (run 01).
 
 SRAM rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -440,6 +445,20 @@ Each rail enters at five TopMetal1 pins that land on the chip's TopMetal2 ring: 
 TopMetal1 vertical straps, with a TopMetal1 and Metal5 ring. Over the SRAMs, whose supply pins are vertical Metal4
 stripes, Metal5 straps cross the stripes. The limit is 22 mV at 1.25 times the virus power, so 17.6 mV (1.46% of
 1.2 V) at the virus power itself, at the typical corner.
+
+Sign-off judges the drop at the virus power only, so we measure it at 1.25 times that power with our own check,
+``make ir-check``. It reads the finished layout and the per-instance power table that the whole sign-off run writes
+for the virus window at the typical corner, scales the power of every instance by 1.25 and runs OpenROAD's psm on VDD
+and VSS, each fed only at its five pins. The layer resistances are those of the kit's technology LEF, because the
+flow's ``set_layer_rc`` overwrites them in the database. Each net must stay at or under 22 mV. The same psm run gives
+the current in every segment of the grid, which is compared with the technology LEF's DC current density limits. A
+metal segment's current is divided by the width of the grid shape that holds it, and the segments of a via array are
+added up and divided by its cuts. The LEF states no cut area for the via limits, so we read them as mA per cut.
+``make ir-map`` draws the VDD drop map.
+
+The density check leaves out the cells' own supply pins and the SRAMs' Metal4 supply stripes, signal wires, and
+peak or AC currents. It takes the LEF limits as they stand, with no correction for temperature. Where psm joins a
+wide shape by several parallel segments, dividing one segment's current by the full width understates the density.
 
 Timing budgets
 ~~~~~~~~~~~~~~
