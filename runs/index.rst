@@ -68,3 +68,23 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 
      - r05_tree_and_global_route_trial.rst
+   * - 07
+     - c4ed2e3
+     - placement
+     - -1.214
+     - -208.2
+     - not repaired
+     - 
+     - 
+     - 1.951
+     - r07_placed_paths_at_main.rst
+   * - 08
+     - 71e7724
+     - placement
+     - -0.001
+     - -0.001
+     - not repaired
+     - 
+     - 
+     - 1.754
+     - r08_single_mapping_round.rst
