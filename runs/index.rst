@@ -88,3 +88,13 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 1.754
      - r08_single_mapping_round.rst
+   * - 09
+     - 249c697
+     - placement, in the outline fixed at RTL freeze
+     - -0.004
+     - -0.004
+     - not repaired
+     - 
+     - 
+     - 1.756
+     - r09_fixed_outline.rst

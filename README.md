@@ -13,8 +13,8 @@ driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
 ## Status
 
-The figures below come from commit c735b64 (runs 03 and 04 in `runs/`) and from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL of that commit. The block is **not signed off**: the clock tree,
+The size, placed timing, coverage and mutant figures below come from commit 249c697 (runs 08 and 09 in `runs/`) and
+from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of that commit; the others name their run. The block is **not signed off**: the clock tree,
 routing, GDS and the whole sign-off run have not been run yet.
 
 Closed:
@@ -28,9 +28,10 @@ Closed:
 
 Open:
 
-- placed timing: WNS -1.068 ns at the slow corner against the target of -0.36 ns (run 04); the rotator's lane sum and
-  first product stage are what is left;
-- the design is 96,319 logic cells against the planned 34,000 (run 01 and 03), so the planned size needs correcting;
+- the design is 92,199 logic cells against the planned 34,000 (runs 01, 03 and 08), so the planned size needs
+  correcting;
+- the outline was fixed from run 06's placement, and the design has since lost 10% of its cell area (run 08), so the
+  placed utilization is 47.9% against 52% (run 09);
 - clock tree (review row R10), routing, GDS, power-virus IR drop and the whole sign-off run. The scripts for the
   stages after placement (`make cts route droute finish`, `make check-clock`) exist and were tried once on run 02's
   placement of the older RTL, so their figures are estimates for the current design.
@@ -40,12 +41,12 @@ Open:
 | cycles per symbol | at most 12 | 12 | bench `+test=workload` |
 | latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload` |
 | model match | every symbol, tap and status word | all seven cases | bench |
-| size | 34,000 planned, 102,000 logic cells ceiling | 96,319 logic cells, 11,770 flops | run 03 |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | -1.068 ns (TNS -154.2 ns) | run 04 |
-| utilization, cells and SRAMs over core | 52% | 52.2% after placement | run 04 |
+| size | 34,000 planned, 102,000 logic cells ceiling | 92,199 logic cells, 11,790 flops | run 08 |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | -0.004 ns (TNS -0.004 ns) | run 09 |
+| utilization, cells and SRAMs over core | 52% | 47.9% after placement | run 09 |
 | outline | 2.2:1, long side east-west | die 3266.40 x 1485.54 um (2.199:1) | run 04 |
-| line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage, commit c735b64 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit c735b64 |
+| line and branch coverage | at least 90% | 99.3% and 98.3% | sign-off coverage, commit 249c697 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit 249c697 |
 | clock insertion and skew | 3.0 ns and 0.6 ns | 2.766 ns and 0.403 ns at the slow corner, trial on run 02's placement (estimate) | `make check-clock`, commit fd0f646 |
 | scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,927 to 1,928 flops on clk_dsp, 77 on clk_reg, 127 on tck), placed and clock-tree netlists; finished netlist not yet run | `make scan-shift`, full-flow run of commit c4ed2e3 |
 | static IR drop at 1.25 x virus power | 22 mV | not yet measured | `make ir-check` |
@@ -56,20 +57,23 @@ The outline follows the synthesized cell area until RTL freeze, when it is fixed
 
 ## Known weaknesses
 
-- Four mutants survive sign-off's draw (the bars are met). A constant bit of the rotator's positive saturation: no
-  test drives a branch output beyond 8,191, which needs taps far from anything the adaptation reaches. A clock-gate
-  enable held open in the phase tracker, proved equivalent outside scan shift with SymbiYosys. A stuck acknowledge in
-  the branch-a histogram's register read, which turns one read into three and shows at no port that the
-  specification fixes. A hold term of the branch-a window sum during BIST, which is reloaded before any verdict uses
-  it.
+- Four mutants survive sign-off's draw on commit 249c697 (the bars are met): the acquisition's tracker release flag
+  without its reset, a term stuck at 1 in the clock-gate enable of tracker b's error stage, a stuck acknowledge in the
+  branch-a histogram's register read, and the BIST hold stuck at 0 in the branch-a verdict of the acquisition. The
+  draw moved when the rotator changed, and these four have not been analysed or answered with a test yet. The earlier
+  draw's survivors were a rotator saturation bit, a tracker gate enable proved equivalent outside scan shift with
+  SymbiYosys, a histogram acknowledge that turns one read into three, and a BIST hold term of the branch-a window sum.
 - The algorithm itself has narrow limits, measured on the model and listed in `doc/model.rst`: the decision-directed
   phase detector pulls in only about 2 degrees on 1024-QAM, the radius-directed error captures a scale error of about
   1%, and `sym_lock` follows the previous window, so it can stay high for up to 2^k + 64 symbols after the symbols go
   bad. The test cases are chosen inside these limits.
 - CI took 26 minutes on a clean clone of commit c735b64 with an empty HOME, against an aim of 20: the flow through
   placement took 19 minutes and sign-off's function checks (with the mutants) 5.4.
-- The sliced multipliers repeat the same few lines in the FIR lane, update lane and rotator, and the top level writes
-  out both branches' instances; neither has been folded into shared code yet.
+- The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
+  branches' instances; neither has been folded into shared code yet.
+- Placed setup is met only after repair: before it the lane sum of branch a, from the FIR lanes into the rotator's
+  operand register, is at -0.742 ns (run 09), and repair stops at zero slack, so the clock tree and routing start
+  with no margin on those paths.
 
 ## Documents
 
