@@ -104,8 +104,9 @@ a221oi/o21ai ripple carry:
 A 32-bit sum of three operands needs about a dozen levels with a prefix carry, and synthesis asks for fast adders.
 Counting cell levels between registers in the synthesized netlist gave 25 to 30 levels on every datapath stage, the
 FIR lanes, the update lanes, the radius error and the trackers as much as the rotators. The ABC script ran four
-rounds of mapping. Its log shows the best mapped delay growing from 1,184 to 1,583 units over the rounds, and the
-mapper recovers area on every path up to that delay, so paths that meet it without wire fail once placed. With the
+rounds of mapping. Synthesis repeated with the mapper's verbose output shows the best mapped delay growing from 1,184
+to 1,583 units over the rounds, and the mapper recovers area on every path up to that delay, so paths that meet it
+without wire fail once placed. With the
 first round alone the deepest stage has 20 levels and the area falls by 1.7% (1.939 against 1.971 mm2 after
 synthesis). That change went into run 08 together with the rotator changes.
 
