@@ -374,11 +374,11 @@ The logic was estimated at about 8,600 flops (64 um2 each once they are scan flo
 11 um2), about 0.84 mm2, and the clock tree and repair add about 15%, so 0.97 mm2. At 52% the core is
 (0.495 + 0.97) / 0.52 = 2.8 mm2, and at 2.2:1 that is about 2,490 by 1,130 um.
 
-The outline was fixed at RTL freeze from the placed design of run 06. It holds 1,950,870 um2 of standard cells (scan
-flops and placement repair included) and 494,885 um2 of SRAMs, 2,445,755 um2 in all, so the core needs 4,703,375 um2
+The outline was fixed at RTL freeze from the placed design of run 09. It holds 1,755,829 um2 of standard cells (scan
+flops and placement repair included) and 494,885 um2 of SRAMs, 2,250,714 um2 in all, so the core needs 4,328,296 um2
 at 52%. With ring margins of 20.16 um (42 sites) east and west and 22.68 um (6 rows) north and south, the core is
-3,246.72 by 1,447.74 um (6,764 sites by 383 rows, 52.0%) and the die 3,287.04 by 1,493.10 um (4,907,879 um2,
-2.201:1). The estimate above was low because the logic came out at about 96,000 cells, not 34,000 (run 01).
+3,115.68 by 1,391.04 um (6,491 sites by 368 rows, 51.9%) and the die 3,156.00 by 1,436.40 um (4,533,278 um2,
+2.197:1). The estimate above was low because the logic came out at about 92,000 cells, not 34,000 (runs 01 and 08).
 
 SRAM rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~

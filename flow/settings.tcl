@@ -1,7 +1,7 @@
 # Physical flow settings for diveq, by stage
 
-# floorplan: core fixed at RTL freeze, 52% of the placed cells and SRAMs at 2.2:1 (run 06)
-set core_size {3246.72 1447.74}
+# floorplan: core fixed at RTL freeze, 52% of the placed cells and SRAMs at 2.2:1 (run 09)
+set core_size {3115.68 1391.04}
 set target_utilization 0.52
 set aspect_ratio 2.2
 set site CoreSite

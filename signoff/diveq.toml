@@ -78,7 +78,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports only"
 
-# Outline fixed at RTL freeze: die 3287.04 x 1493.10 um, 52% utilization of run 06's placed cells and SRAMs at 2.2:1
+# Outline fixed at RTL freeze: die 3156.00 x 1436.40 um, 52% utilization of run 09's placed cells and SRAMs at 2.2:1
 [[goal]]
 figure = "die_area_um2"
-max = 4907880
+max = 4533279
