@@ -90,7 +90,7 @@ standard-cell area without the SRAMs (494,885 um2).
      - r08_single_mapping_round.rst
    * - 09
      - 249c697
-     - placement, in the outline fixed at RTL freeze
+     - placement, in run 06's outline
      - -0.004
      - -0.004
      - not repaired

@@ -1,9 +1,9 @@
-Run 09: run 08's design in the outline fixed at RTL freeze
-==========================================================
+Run 09: run 08's design in the outline first fixed from run 06
+==============================================================
 
-Commit 249c697, ``make place`` on 4 threads. RTL and synthesis as in run 08. The outline is now the one fixed at RTL
-freeze (core 3,246.72 x 1,447.74 um), where run 08 still sized its core from the synthesized area. This run checks
-that the timing of run 08 holds in the outline that the rest of the flow will use.
+Commit 249c697, ``make place`` on 4 threads. RTL and synthesis as in run 08. The outline is the one first fixed from
+run 06's placement (core 3,246.72 x 1,447.74 um), where run 08 still sized its core from the synthesized area. This
+run checks that the timing of run 08 holds in a fixed outline.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,8 @@ at zero because repair stops there. The placed target is met with 0.36 ns to spa
 this placement (0 failed).
 
 The outline was fixed from run 06's placement, which held 1,950,870 um2 of standard cells, and this design has 10%
-less, so the utilization is 47.9% against the 52% of the plan. Fixing the outline again from this design would take
-the core down to about 4.33 mm2.
+less, so the utilization is 47.9% against the 52% of the plan. The outline was therefore fixed again at RTL freeze from
+this run's placed design: core 3,115.68 x 1,391.04 um (4.33 mm2, 51.9%), die 3,156.00 x 1,436.40 um (``doc/plan.rst``,
+Outline).
 
 Not checked here: hold (not repaired before the tree), the clock tree and routing.
