@@ -171,7 +171,8 @@ The register port is a four-phase handshake in the clk_reg domain:
 
 An access takes about 12 clk_reg cycles when the target is free. A read of an SRAM waits at most about C + 4 clk_dsp
 cycles for its bank (see *Access ordering*). Writes to read-only or unused addresses and writes to SRAM-backed
-addresses are acknowledged and have no effect. Reads of unused addresses return zero.
+addresses are acknowledged and have no effect. Reads of unused addresses return zero. No register has a field above
+bit 23, so bits 31:24 of ``reg_wdata`` are ignored.
 
 Registers
 ---------
