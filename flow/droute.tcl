@@ -48,8 +48,14 @@ if {!$faults} {
   close $out
 }
 
-# Timing on extracted wires, after the save, because extraction drops the router's patches
+# Timing on extracted wires, after the save, because extraction drops the router's patches. With two corners
+# loaded, extract_parasitics annotates them wrongly (setup 2.8 ns better than sign-off on run 06), so the wires go
+# through a SPEF read once for each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/droute.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build/droute.spef
+}
 set figures "router_markers $markers\nunrouted_nets $open\nantenna_nets $antennas\nantenna_rounds $rounds\n"
 foreach line [slack_figures $repair_corners] {
   append figures "$line\n"
