@@ -147,6 +147,13 @@ check-clock-fails: cts
 	grep -E "FAIL clk_dsp/(insertion|skew)" $(FLOW)/clock_check_bad_limits.log || { tail -5 $(FLOW)/clock_check_bad_limits.log; exit 1; }
 	@echo "clock_check rejects both bad cases, as it must"
 
+# Picture of the finished layout, Metal2 to TopMetal1
+LAYOUT_PNG ?= build/layout.png
+PYTHON_EXE ?= python3
+.PHONY: layout-png
+layout-png: finish
+	$(PYTHON_EXE) scripts/gds_png.py $(FLOW)/final.gds $(LAYOUT_PNG) 1400
+
 # Static IR drop at 1.25 times the virus power, typical corner, and the grid's current density against the kit's
 # limits. The inputs default to the finished layout and the power table of the whole sign-off run (make signoff).
 IR_DB ?= $(FLOW)/final.odb

@@ -147,15 +147,16 @@ if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
 set number 1
 set total 0.0
 set macro_total 0.0
+set negative 0
 set given [dict create]
 while {[gets $table line] >= 0} {
   incr number
   set fields [split $line \t]
   lassign $fields name cell internal switching leakage watts
-  if {[llength $fields] != 6 || ![regexp {^([0-9.]+([eE][+-]?[0-9]+)?\t){3}[0-9.]+([eE][+-]?[0-9]+)?$} [join [lrange $fields 2 5] \t]]} {
+  if {[llength $fields] != 6 || ![regexp {^(-?[0-9.]+([eE][+-]?[0-9]+)?\t){3}-?[0-9.]+([eE][+-]?[0-9]+)?$} [join [lrange $fields 2 5] \t]]} {
     error "$power_table line $number: '$line' is no instance row"
   }
-  if {abs($internal + $switching + $leakage - $watts) > 1e-6 * $watts + 1e-15} {
+  if {abs($internal + $switching + $leakage - $watts) > 1e-6 * abs($watts) + 1e-15} {
     error "$power_table line $number: the parts do not add up to $watts W"
   }
   if {![dict exists $instances $name]} {
@@ -169,6 +170,11 @@ while {[gets $table line] >= 0} {
     error "$power_table line $number: $name is a [[$inst getMaster] getName] in $database, not a $cell"
   }
   dict set given $name 1
+  # Liberty internal power can be negative, and a cell that draws less than nothing is taken as drawing nothing
+  if {$watts < 0} {
+    incr negative
+    set watts 0.0
+  }
   set scaled [expr {$watts * $scale}]
   set_pdnsim_inst_power -inst [$inst getName] -power $scaled
   set total [expr {$total + $scaled}]
@@ -189,8 +195,8 @@ if {[llength $unpowered]} {
 if {$total <= 0} {
   error "$power_table gives no power"
 }
-puts [format "power: %.2f mW at %.2f times the table, SRAMs %.2f mW, %d instances" \
-  [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}] [dict size $given]]
+puts [format "power: %.2f mW at %.2f times the table, SRAMs %.2f mW, %d instances, %d of them below zero and taken as zero" \
+  [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}] [dict size $given] $negative]
 
 # Grid shapes of both nets for the current-density check, with each via's cut count
 set grid [open $output/grid.txt w]
