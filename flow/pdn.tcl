@@ -2,10 +2,29 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_views
-read_db $build/scan.odb
+read_db [expr {[info exists ::env(PDN_INPUT)] ? $::env(PDN_INPUT) : "$build/scan.odb"}]
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# A placed database can be given a new grid: its old supply wires and pins go first
+foreach kind {power ground} {
+  set net [$block findNet $supply($kind)]
+  if {$net eq "NULL"} continue
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  set term [$block findBTerm $supply($kind)]
+  if {$term ne "NULL"} {
+    foreach pin [$term getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
 
 # Supply nets, SRAM pins included
 add_global_connection -net $supply(power) -pin_pattern {^VDD$} -power
@@ -16,66 +35,237 @@ add_global_connection -net $supply(ground) -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power $supply(power) -ground $supply(ground)
 
-# TopMetal1 straps every 1/24 of the die width, so that the supply pins at sixths and thirds sit on straps. They
-# run to the die edge, where the pins are cut.
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-lassign $top_strap top_width top_gap
-set top_pitch [expr {$die_width / $top_straps_per_width}]
-set top_offset [expr {$top_pitch - $core_left - ($top_width + $top_gap) / 2}]
-
-# Core grid
+# Core grid. The ring's Metal5 sides run along the north and south edges under the supply pins, its TopMetal1 sides
+# along the west and east edges. The followpins reach TopMetal1 through a stack at every crossing, kept narrow to
+# leave most vertical Metal2 to Metal4 tracks under the straps free.
+lassign $ring_width ring_metal5 ring_top
+lassign $top_strap top_width top_gap top_pitch
+set core_left [um [[$block getCoreArea] xMin]]
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_spacing
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths [list $ring_metal5 $ring_top] -spacings $ring_spacing \
+  -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $followpin_width -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_gap -pitch $top_pitch -offset $top_offset \
-  -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_gap -pitch $top_pitch \
+  -offset [expr {$top_pitch / 2}] -starts_with POWER -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_columns
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# One more TopMetal1 pair down the middle of each gap between SRAMs and at each row end, because the followpins
-# there reach no regular strap
-set edges {}
+# SRAM rows from the placed macros: the south row's top and the north row's bottom bound the logic band
+set core [$block getCoreArea]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin]} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
   }
 }
-set edges [lsort -unique -index 0 -integer $edges]
-set gaps [list [list [[$block getCoreArea] xMin] [lindex $edges 0 0]]]
-foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-  lappend gaps [list [lindex $left 1] [lindex $right 0]]
+
+# VDD followpins lie at power_row + 2 * row_height * k from the core's bottom edge
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set lowest {}
+foreach row [$block getRows] {
+  if {$lowest eq {} || [lindex [$row getOrigin] 1] < [lindex [$lowest getOrigin] 1]} {
+    set lowest $row
+  }
 }
-lappend gaps [list [lindex $edges end 1] [[$block getCoreArea] xMax]]
-foreach gap $gaps {
-  set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0 / $dbu}]
-  add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_gap -number_of_straps 1 -pitch $top_pitch \
-    -offset [expr {$middle - $core_left - ($top_width + $top_gap) / 2}] -starts_with POWER -extend_to_core_ring
+set power_row [um [expr {[lindex [$lowest getOrigin] 1] - [$core yMin]}]]
+if {[$lowest getOrient] eq "R0"} {
+  set power_row [expr {$power_row + $row_height}]
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+proc power_followpin_above {y} {
+  global power_row row_height
+  return [expr {$power_row + 2 * $row_height * ceil(($y - $power_row) / (2 * $row_height))}]
+}
 
 # Metal5 straps in a grid of their own, because in the core grid pdngen looks for a way down from Metal5 to the
-# parallel followpins in every gap between SRAMs and fails
+# parallel followpins in every gap between SRAMs and fails. They are sparse over the logic band, whose horizontal
+# tracks the datapath needs, and dense along the SRAM rows, where no signal crosses and they carry each supply pin's
+# current along its edge. Each lies on a followpin of its own rail, so that it never blocks the other rail's stacks
+# to TopMetal1.
 define_pdn_grid -name straps -voltage_domains CORE
 lassign $metal5_strap width pitch
-add_pdn_stripe -grid straps -layer Metal5 -width $width -pitch $pitch -offset [expr {$pitch / 2}] -extend_to_core_ring
-add_pdn_stripe -grid straps -layer TopMetal1 -width $top_width -spacing $top_gap -pitch $top_pitch -offset $top_offset \
-  -starts_with POWER -extend_to_boundary
+set band_bottom [um [expr {$south_top - [$core yMin]}]]
+set band_top [um [expr {$north_bottom - [$core yMin]}]]
+set first [power_followpin_above [expr {$band_bottom + $row_height}]]
+add_pdn_stripe -grid straps -layer Metal5 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
+  -offset $first -number_of_straps [expr {int(($band_top - $first - $row_height) / $pitch) + 1}] -starts_with POWER
+lassign $row_strap width pitch
+foreach bottom [list 0.0 $band_top] top [list $band_bottom [um [$core dy]]] {
+  set first [power_followpin_above $bottom]
+  add_pdn_stripe -grid straps -layer Metal5 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
+    -offset $first -number_of_straps [expr {int(($top - $first - $pitch / 2 - $width / 2) / $pitch) + 1}] \
+    -starts_with POWER -extend_to_core_ring
+}
+add_pdn_stripe -grid straps -layer TopMetal1 -width $top_width -spacing $top_gap -pitch $top_pitch \
+  -offset [expr {$top_pitch / 2}] -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
-# SRAM grid: Metal5 straps across the macros' Metal4 supply stripes
+# SRAMs: their Metal4 supply stripes join the Metal5 straps above them
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
-lassign $sram_strap width pitch
-add_pdn_stripe -grid sram -layer Metal5 -width $width -pitch $pitch -offset [expr {$pitch / 2}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+if {[info exists ::env(PDN_DEBUG)]} { write_db $build/grid_only.odb }
 
-# Supply pins: the TopMetal1 strap of each rail nearest each feed point, cut at the die edge
-set pin_depth 10.0
-set top_layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+# Supply pins on the die edge, each rail's beside the other's at each place, and a feeder under each pin: the pin's
+# rail fills the pin's width with TopMetal1 down across the SRAM row, so that the pin's current reaches every Metal5
+# strap of the row without crowding into the two or three straps under it. The other rail's straps there end short
+# of the feeder, and its own vias give way to one TopVia1 array at each crossing.
+set top_layer [$tech findLayer $supply_pin_layer]
+set top_space [$top_layer getSpacing]
+set metal5 [$tech findLayer Metal5]
+set top_via [$tech findLayer TopVia1]
 set die [$block getDieArea]
+set pin_width [expr {round($supply_pin_width * $dbu)}]
+set pin_gap [expr {round($supply_pin_gap * $dbu)}]
+set reach(south) [$core yMin]
+set reach(north) [$core yMax]
+foreach kind {power ground} {
+  foreach wire [[$block findNet $supply($kind)] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
+      set reach(south) [expr {min($reach(south), [$box yMin] - $top_space)}]
+      set reach(north) [expr {max($reach(north), [$box yMax] + $top_space)}]
+    }
+  }
+}
+
+# TopVia1 array filling a crossing, with the kit's cut, space and enclosures
+proc top_via_array {width height} {
+  global block metal5 top_via top_layer
+  set name feeder_via_${width}_${height}
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set cut 420
+  set space 420
+  set cols [expr {($width - 2 * 420 + $space) / ($cut + $space)}]
+  set rows [expr {($height - 2 * 100 + $space) / ($cut + $space)}]
+  set array_width [expr {$cols * ($cut + $space) - $space}]
+  set array_height [expr {$rows * ($cut + $space) - $space}]
+  set via [odb::dbVia_create $block $name]
+  set params [odb::dbViaParams]
+  $params setBottomLayer $metal5
+  $params setCutLayer $top_via
+  $params setTopLayer $top_layer
+  $params setXCutSize $cut
+  $params setYCutSize $cut
+  $params setXCutSpacing $space
+  $params setYCutSpacing $space
+  $params setNumCutCols $cols
+  $params setNumCutRows $rows
+  $params setXBottomEnclosure [expr {($width - $array_width) / 2}]
+  $params setYBottomEnclosure [expr {($height - $array_height) / 2}]
+  $params setXTopEnclosure [expr {($width - $array_width) / 2}]
+  $params setYTopEnclosure [expr {($height - $array_height) / 2}]
+  $via setViaParams $params
+  return $via
+}
+
+proc overlaps {box region} {
+  lassign $region x0 y0 x1 y1
+  expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+# Pin and feeder of each rail at each place
+set feeders {}
+foreach side {north south} {
+  foreach fraction $supply_pins($side) {
+    set middle [expr {[$die xMin] + round([$die dx] * [expr "1.0 * $fraction"])}]
+    foreach kind {power ground} {
+      set x0 [expr {$kind eq "power" ? $middle - $pin_gap / 2 - $pin_width : $middle + $pin_gap / 2}]
+      set x1 [expr {$x0 + $pin_width}]
+      if {$side eq "north"} {
+        lappend feeders [list $kind $side $x0 $north_bottom $x1 $reach(north) [$die yMax]]
+      } else {
+        lappend feeders [list $kind $side $x0 $reach(south) $x1 $south_top [$die yMin]]
+      }
+    }
+  }
+}
+
+# The other rail's TopMetal1 ends a space short of each feeder, and TopVia1 inside a feeder goes. Each wire that
+# changes is written anew, because destroying single boxes in pdngen's wires loses vias elsewhere in them.
 foreach kind {power ground} {
   set net [$block findNet $supply($kind)]
+  foreach wire [$net getSWires] {
+    set boxes {}
+    set changed 0
+    foreach box [$wire getWires] {
+      set keep 1
+      set top_metal [expr {![$box isVia] && [$box getTechLayer] eq $top_layer}]
+      set top_cut [expr {[$box isVia] && [[$box getBlockVia] getTopLayer] eq $top_layer}]
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach feeder $feeders {
+        lassign $feeder owner side x0 y0 x1 y1
+        set region [list $x0 $y0 $x1 $y1]
+        if {$owner ne $kind} {
+          set region [list [expr {$x0 - $top_space}] [expr {$y0 - $top_space}] [expr {$x1 + $top_space}] [expr {$y1 + $top_space}]]
+        }
+        if {!($top_metal || $top_cut) || ![overlaps $box $region]} continue
+        if {$top_cut} {
+          set keep 0
+        } elseif {$owner ne $kind && $side eq "north"} {
+          lset edges 3 [expr {min([lindex $edges 3], $y0 - $top_space)}]
+        } elseif {$owner ne $kind} {
+          lset edges 1 [expr {max([lindex $edges 1], $y1 + $top_space)}]
+        }
+      }
+      if {$top_metal && [lindex $edges 3] <= [lindex $edges 1]} {
+        set keep 0
+      }
+      if {!$keep || $edges ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set changed 1
+      }
+      if {!$keep} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lappend boxes [list via $via {*}[$box getViaXY] [$box getWireShapeType]]
+      } else {
+        lappend boxes [list wire [$box getTechLayer] {*}$edges [$box getWireShapeType]]
+      }
+    }
+    if {!$changed} continue
+    set type [$wire getWireType]
+    odb::dbSWire_destroy $wire
+    set wire [odb::dbSWire_create $net $type]
+    foreach box $boxes {
+      odb::dbSBox_create $wire {*}[lrange $box 1 end]
+    }
+  }
+}
+
+# Feeders and pins, with one via array at each of the rail's Metal5 crossings in the feeder
+foreach feeder $feeders {
+  lassign $feeder kind side x0 y0 x1 y1 edge
+  set net [$block findNet $supply($kind)]
+  set crossings {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDX] <= [$box getDY]} continue
+      if {[overlaps $box [list $x0 $y0 $x1 $y1]]} {
+        lappend crossings [list [expr {max($y0, [$box yMin])}] [expr {min($y1, [$box yMax])}]]
+      }
+    }
+  }
+  set crossings [lsort -unique $crossings]
+  lassign [expr {$side eq "north" ? [list $y1 $edge] : [list $edge $y0]}] pin_bottom pin_top
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $top_layer $x0 [expr {min($y0, $pin_bottom)}] $x1 [expr {max($y1, $pin_top)}] STRIPE
+  foreach crossing $crossings {
+    lassign $crossing bottom top
+    if {$top - $bottom < 1260} continue
+    odb::dbSBox_create $wire [top_via_array $pin_width [expr {$top - $bottom}]] \
+      [expr {($x0 + $x1) / 2}] [expr {($bottom + $top) / 2}] STRIPE
+  }
   set term [$block findBTerm $supply($kind)]
   if {$term eq "NULL"} {
     set term [odb::dbBTerm_create $net $supply($kind)]
@@ -83,40 +273,26 @@ foreach kind {power ground} {
   $term setSigType [expr {$kind eq "power" ? "POWER" : "GROUND"}]
   $term setIoType INOUT
   $term setSpecial
-  foreach side {north south} {
-    foreach fraction $supply_pins($side) {
-      set x [expr {[$die xMin] + [$die dx] * [expr "1.0 * $fraction"]}]
-      set edge [expr {$side eq "north" ? [$die yMax] : [$die yMin]}]
-      set best {}
-      foreach wire [$net getSWires] {
-        foreach box [$wire getWires] {
-          if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
-          if {[$box yMin] > $edge || [$box yMax] < $edge} continue
-          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
-          if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance [$box xMin] [$box xMax]]
-          }
-        }
-      }
-      if {![llength $best]} {
-        error "no $supply_pin_layer strap of $supply($kind) reaches the $side edge near $fraction of the width"
-      }
-      lassign $best distance x0 x1
-      set depth [expr {round($pin_depth * $dbu)}]
-      set y0 [expr {$side eq "north" ? $edge - $depth : $edge}]
-      set pin [odb::dbBPin_create $term]
-      odb::dbBox_create $pin $top_layer $x0 $y0 $x1 [expr {$y0 + $depth}]
-      $pin setPlacementStatus FIRM
-      puts [format "supply pin: %s %s edge at x = %.2f um" $supply($kind) $side [expr {($x0 + $x1) / 2.0 / $dbu}]]
-    }
-  }
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin $top_layer $x0 $pin_bottom $x1 $pin_top
+  $pin setPlacementStatus FIRM
+  puts [format "supply pin: %s %s edge %.2f to %.2f um, feeder %.2f to %.2f um, %d via arrays" $supply($kind) \
+    $side [um $x0] [um $x1] [um $y0] [um $y1] [llength $crossings]]
 }
 
-# Every supply pin on its net, and each net's grid whole. The cells are not placed yet, so only the grid is checked
-# here and the cells after placement.
+# Every supply pin on its net, and each net's grid whole. In the flow the cells are not placed yet, so only the grid
+# is checked here and the cells after placement.
+if {[info exists ::env(PDN_DEBUG)]} { write_db $build/debug.odb }
 check_supplies
 foreach kind {power ground} {
-  check_power_grid -net $supply($kind) -floorplanning
+  if {[info exists ::env(PDN_INPUT)]} {
+    check_power_grid -net $supply($kind)
+  } else {
+    check_power_grid -net $supply($kind) -floorplanning
+  }
+}
+if {[info exists ::env(PDN_INPUT)]} {
+  check_placement -verbose
 }
 
 save pdn

@@ -77,9 +77,9 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 Top
   $layer setResistance [dict get $kit_ohms $name]
 }
 
-# Supply pins: the plan's count on each edge, each within one strap pitch of its place
+# Supply pins: the plan's count on each edge, each within one pin width of its place
 set die [$block getDieArea]
-set pitch [expr {double([$die dx]) / $top_straps_per_width}]
+set reach [expr {$supply_pin_width * $dbu}]
 foreach kind {power ground} {
   set name $supply($kind)
   set term [$block findBTerm $name]
@@ -108,7 +108,7 @@ foreach kind {power ground} {
       set x [expr {[$die xMin] + [$die dx] * [expr "1.0 * $fraction"]}]
       set found 0
       foreach pin [dict get $places $side] {
-        if {abs($pin - $x) <= $pitch} {
+        if {abs($pin - $x) <= $reach} {
           set found 1
         }
       }

@@ -11,7 +11,7 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set removed 0
 foreach pin [[$block findBTerm $supply(power)] getBPins] {
   set box [$pin getBBox]
-  if {[$box yMax] == [$die yMax] && abs(([$box xMin] + [$box xMax]) / 2 - $middle) < [$die dx] / $top_straps_per_width} {
+  if {[$box yMax] == [$die yMax] && abs(([$box xMin] + [$box xMax]) / 2 - $middle) < $supply_pin_width * [$block getDbUnitsPerMicron]} {
     odb::dbBPin_destroy $pin
     incr removed
   }
