@@ -441,10 +441,89 @@ Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each rail enters at five TopMetal1 pins that land on the chip's TopMetal2 ring: three on the north edge at 1/6, 1/2 and
-5/6 of the width and two on the south edge at 1/3 and 2/3. The grid is Metal1 followpins, Metal5 horizontal straps and
-TopMetal1 vertical straps, with a TopMetal1 and Metal5 ring. Over the SRAMs, whose supply pins are vertical Metal4
-stripes, Metal5 straps cross the stripes. The limit is 22 mV at 1.25 times the virus power, so 17.6 mV (1.46% of
-1.2 V) at the virus power itself, at the typical corner.
+5/6 of the width and two on the south edge at 1/3 and 2/3. At each place the VDD pin lies to the west and the VSS pin
+to the east, each 56 um wide and 4 um apart, so that each pin's centre stays within 1% of the width of its place. The
+chip must land TopVia2 over the whole width of each pin. Every pin sits over an SRAM. Under each pin a feeder of
+TopMetal1 fingers of its rail crosses the SRAM row down to the logic band, with a TopVia1 array at every Metal5 strap
+of its rail. The other rail's straps end short of the feeder.
+
+The grid is Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, with a ring of Metal5 (north
+and south sides) and TopMetal1 (west and east sides) in the 20 um margin. Each followpin is joined to every TopMetal1
+strap of its rail that crosses it by a stack of Via1 to TopVia1. Each Metal5 strap lies on a followpin of its own rail,
+so that it never blocks the other rail's stacks. Along the SRAM rows, where no signal crosses, Metal5 is dense and
+carries each pin's current along its edge. The SRAMs' vertical Metal4 supply stripes join the Metal5 straps above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - layer
+     - width (um)
+     - pitch of each rail (um)
+     - share of the layer in the logic band
+   * - followpins
+     - Metal1
+     - 0.44
+     - 7.56
+     - 12%
+   * - straps
+     - TopMetal1
+     - 6.0
+     - 48
+     - 25%
+   * - stacks to the followpins
+     - Via1 to TopVia1
+     - 6 cuts in a row, about 2.5
+     - 48
+     - 10% of the Metal2 and Metal4 tracks
+   * - straps over the logic band
+     - Metal5
+     - 2.0
+     - 37.8
+     - 12% (16% of the tracks)
+   * - straps along the SRAM rows
+     - Metal5
+     - 2.8
+     - 7.56
+     - 74% of the rows
+   * - pins and feeders
+     - TopMetal1
+     - 56, fingers of at most 30
+     - five places
+     - over the SRAMs only
+   * - ring
+     - Metal5, TopMetal1
+     - 4.0 each
+     - 
+     - margin only
+
+The sizes follow from the virus power of the first full pass, 199.6 mW at the typical corner (run 10), so 249.5 mW
+and 208 mA a rail at 1.25 times, 42 mA a pin on average. The run's virus power sits in the west half of the logic
+band at up to 100 mW/mm2 over 200 um and 230 mW/mm2 over 50 um. These figures come from one placement of a design
+that still misses timing, so the sizes below are estimates to be checked on every routed run.
+
+* Pins and feeders. TopMetal1 carries 15 mA/um, so a pin needs only 3 um, but the current must also get off the pin.
+  Fed down one 5 um strap, as in the first grid, a pin put 11.5 mA/um into the strap and 1.8 mA a cut into the
+  TopVia1 below it. A feeder as wide as the pin, leaking its current evenly into the row's Metal5 over the 140 um of
+  row and margin, drops I x 0.021 ohm x 140 um / (2 x 56 um), 1.1 mV at 42 mA. A single 6 um strap would drop 10 mV.
+* Straps along the SRAM rows. Metal5 at 2.8 um on every followpin fills 74% of each row, about 44 um of Metal5 for each
+  rail along each edge, 0.0023 ohm per um.
+* TopMetal1 straps. A rail's straps act as a vertical sheet of 0.021 ohm x 48 / 6 = 0.17 ohm per square. Fed along the
+  whole of the north and south edges, the middle of the band would sit I x R x H / (8 W) = 0.208 A x 0.17 ohm x
+  1448 um / (8 x 3247 um) = 1.9 mV below the edges. Fed at five pins, the current must also spread sideways in Metal5.
+* Metal5 straps over the logic band. A rail's straps act as a horizontal sheet of 0.103 ohm x 37.8 / 2 = 1.9 ohm per
+  square, ten times the TopMetal1 sheet, which is why the spreading along the edges is done in the SRAM rows.
+* Stacks. At 1.25 times 230 mW/mm2 a followpin carries 1.8 uA per um of its length. A stack every 48 um then carries
+  0.09 mA through 4 x 20 ohm / 6 cuts and the TopVia1, about 14 ohm, so 1.2 mV, and the followpin between two stacks
+  drops 1.8 uA/um x 0.31 ohm/um x (24 um)^2 / 2 = 0.2 mV.
+
+Measured with psm on the first pass's routed layout with its own virus power table (our check below, run 10), the grid gives 9.3 mV on
+VDD and 10.8 mV on VSS at 1.25 times the virus power, against 42.5 mV for the first grid. Doubling the TopMetal1 straps
+(6 um every 24 um) and the Metal5 straps (every 22.68 um) lowers this only to 6.7 and 7.8 mV, because most of what is
+left is the spreading from five pins, so the lighter grid keeps the tracks. The drop is worst in the west of the band
+(x = 400 um, y = 520 um), where the virus power is highest and the nearest pin is 830 um away. Denser straps there are the first
+remedy if a later power table needs one. The same grid with the stand-in power of an earlier check (OpenSTA's default
+activity, 1,015 mW at 1.25 times) drops far more, so the grid must be checked again whenever the virus power grows.
 
 Sign-off judges the drop at the virus power only, so we measure it at 1.25 times that power with our own check,
 ``make ir-check``. It reads the finished layout and the per-instance power table that the whole sign-off run writes

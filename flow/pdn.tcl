@@ -40,7 +40,6 @@ set_voltage_domain -name CORE -power $supply(power) -ground $supply(ground)
 # leave most vertical Metal2 to Metal4 tracks under the straps free.
 lassign $ring_width ring_metal5 ring_top
 lassign $top_strap top_width top_gap top_pitch
-set core_left [um [[$block getCoreArea] xMin]]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths [list $ring_metal5 $ring_top] -spacings $ring_spacing \
   -core_offsets $ring_offset
@@ -87,6 +86,12 @@ proc power_followpin_above {y} {
 # current along its edge. Each lies on a followpin of its own rail, so that it never blocks the other rail's stacks
 # to TopMetal1.
 define_pdn_grid -name straps -voltage_domains CORE
+foreach {name strap} [list metal5_strap $metal5_strap row_strap $row_strap] {
+  set rows [expr {[lindex $strap 1] / 2 / $row_height}]
+  if {abs($rows - round($rows)) > 1e-6 || round($rows) % 2 == 0} {
+    error "$name: half the pitch must be an odd number of rows, so that VSS lies on VSS followpins"
+  }
+}
 lassign $metal5_strap width pitch
 set band_bottom [um [expr {$south_top - [$core yMin]}]]
 set band_top [um [expr {$north_bottom - [$core yMin]}]]
@@ -109,12 +114,12 @@ define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -gri
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen -dont_add_pins
-if {[info exists ::env(PDN_DEBUG)]} { write_db $build/grid_only.odb }
 
 # Supply pins on the die edge, each rail's beside the other's at each place, and a feeder under each pin: the pin's
-# rail fills the pin's width with TopMetal1 down across the SRAM row, so that the pin's current reaches every Metal5
-# strap of the row without crowding into the two or three straps under it. The other rail's straps there end short
-# of the feeder, and its own vias give way to one TopVia1 array at each crossing.
+# rail fills the pin's width with TopMetal1 fingers down across the SRAM row, so that the pin's current reaches every
+# Metal5 strap of the row without crowding into the two or three straps under it. The fingers stay narrower than the
+# kit's limit for unslotted metal. The other rail's straps there end short of the feeder, and the rail's own vias give
+# way to a TopVia1 array at each crossing of a finger.
 set top_layer [$tech findLayer $supply_pin_layer]
 set top_space [$top_layer getSpacing]
 set metal5 [$tech findLayer Metal5]
@@ -134,7 +139,8 @@ foreach kind {power ground} {
   }
 }
 
-# TopVia1 array filling a crossing, with the kit's cut, space and enclosures
+# TopVia1 array filling a crossing, with the kit's cut, space and enclosures (0.42 um in TopMetal1 across the finger,
+# 0.1 um in Metal5 across the strap), or NULL where no cut fits
 proc top_via_array {width height} {
   global block metal5 top_via top_layer
   set name feeder_via_${width}_${height}
@@ -146,6 +152,9 @@ proc top_via_array {width height} {
   set space 420
   set cols [expr {($width - 2 * 420 + $space) / ($cut + $space)}]
   set rows [expr {($height - 2 * 100 + $space) / ($cut + $space)}]
+  if {$cols < 1 || $rows < 1} {
+    return NULL
+  }
   set array_width [expr {$cols * ($cut + $space) - $space}]
   set array_height [expr {$rows * ($cut + $space) - $space}]
   set via [odb::dbVia_create $block $name]
@@ -189,8 +198,9 @@ foreach side {north south} {
   }
 }
 
-# The other rail's TopMetal1 ends a space short of each feeder, and TopVia1 inside a feeder goes. Each wire that
-# changes is written anew, because destroying single boxes in pdngen's wires loses vias elsewhere in them.
+# TopMetal1 that is not wholly inside a feeder of its own rail ends a space short of it, and TopVia1 inside a feeder
+# goes. Each wire that changes is written anew, because destroying single boxes in pdngen's wires loses vias elsewhere
+# in them (psm then finds stacks cut off from TopMetal1).
 foreach kind {power ground} {
   set net [$block findNet $supply($kind)]
   foreach wire [$net getSWires] {
@@ -199,20 +209,28 @@ foreach kind {power ground} {
     foreach box [$wire getWires] {
       set keep 1
       set top_metal [expr {![$box isVia] && [$box getTechLayer] eq $top_layer}]
-      set top_cut [expr {[$box isVia] && [[$box getBlockVia] getTopLayer] eq $top_layer}]
+      set top_cut 0
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set top_cut [expr {[$via getTopLayer] eq $top_layer}]
+      }
       set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       foreach feeder $feeders {
         lassign $feeder owner side x0 y0 x1 y1
+        set inside [expr {$owner eq $kind && [$box xMin] >= $x0 && [$box xMax] <= $x1}]
         set region [list $x0 $y0 $x1 $y1]
-        if {$owner ne $kind} {
+        if {!$inside} {
           set region [list [expr {$x0 - $top_space}] [expr {$y0 - $top_space}] [expr {$x1 + $top_space}] [expr {$y1 + $top_space}]]
         }
         if {!($top_metal || $top_cut) || ![overlaps $box $region]} continue
         if {$top_cut} {
           set keep 0
-        } elseif {$owner ne $kind && $side eq "north"} {
+        } elseif {!$inside && $side eq "north"} {
           lset edges 3 [expr {min([lindex $edges 3], $y0 - $top_space)}]
-        } elseif {$owner ne $kind} {
+        } elseif {!$inside} {
           lset edges 1 [expr {max([lindex $edges 1], $y1 + $top_space)}]
         }
       }
@@ -224,10 +242,6 @@ foreach kind {power ground} {
       }
       if {!$keep} continue
       if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
         lappend boxes [list via $via {*}[$box getViaXY] [$box getWireShapeType]]
       } else {
         lappend boxes [list wire [$box getTechLayer] {*}$edges [$box getWireShapeType]]
@@ -243,14 +257,25 @@ foreach kind {power ground} {
   }
 }
 
-# Feeders and pins, with one via array at each of the rail's Metal5 crossings in the feeder
+# Feeders and pins, with a via array at each crossing of a finger and one of the rail's Metal5 straps
 foreach feeder $feeders {
   lassign $feeder kind side x0 y0 x1 y1 edge
   set net [$block findNet $supply($kind)]
   set crossings {}
+  set centres {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box xMin] >= $x0 && [$box xMax] <= $x1
+          && [overlaps $box [list $x0 $y0 $x1 $y1]]} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDX] <= [$box getDY]} continue
+      if {[$box getWireShapeType] eq "RING"} continue
       if {[overlaps $box [list $x0 $y0 $x1 $y1]]} {
         lappend crossings [list [expr {max($y0, [$box yMin])}] [expr {min($y1, [$box yMax])}]]
       }
@@ -259,12 +284,44 @@ foreach feeder $feeders {
   set crossings [lsort -unique $crossings]
   lassign [expr {$side eq "north" ? [list $y1 $edge] : [list $edge $y0]}] pin_bottom pin_top
   set wire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $wire $top_layer $x0 [expr {min($y0, $pin_bottom)}] $x1 [expr {max($y1, $pin_top)}] STRIPE
-  foreach crossing $crossings {
-    lassign $crossing bottom top
-    if {$top - $bottom < 1260} continue
-    odb::dbSBox_create $wire [top_via_array $pin_width [expr {$top - $bottom}]] \
-      [expr {($x0 + $x1) / 2}] [expr {($bottom + $top) / 2}] STRIPE
+  odb::dbSBox_create $wire $top_layer $x0 $pin_bottom $x1 $pin_top STRIPE
+
+  # One finger round each of the rail's straps under the pin, split half way to the next
+  set edges [list $x0]
+  foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+    lappend edges [expr {($left + $right - $top_space) / 2}] [expr {($left + $right + $top_space) / 2}]
+  }
+  lappend edges $x1
+
+  # A finger too wide for unslotted metal is cut into even pieces, each cut moved off the strap inside it
+  set half [expr {round($top_width * $dbu / 2) + $top_space / 2}]
+  set limit [expr {round($unslotted_width * $dbu)}]
+  set fingers {}
+  foreach {left right} $edges centre $centres {
+    set pieces [expr {int(ceil(double($right - $left + $top_space) / ($limit + $top_space)))}]
+    set start $left
+    for {set i 1} {$i < $pieces} {incr i} {
+      set cut [expr {$left + ($right - $left) * $i / $pieces}]
+      if {abs($cut - $centre) < $half} {
+        set cut [expr {$cut < $centre ? $centre - $half : $centre + $half}]
+      }
+      lappend fingers $start [expr {$cut - $top_space / 2}]
+      set start [expr {$cut + $top_space / 2}]
+    }
+    lappend fingers $start $right
+  }
+  foreach {left right} $fingers {
+    if {$right - $left > $unslotted_width * $dbu} {
+      error "a feeder finger of $supply($kind) at [um $left] um is [um [expr {$right - $left}]] um wide"
+    }
+    odb::dbSBox_create $wire $top_layer $left [expr {min($y0, $pin_bottom)}] $right [expr {max($y1, $pin_top)}] STRIPE
+    foreach crossing $crossings {
+      lassign $crossing bottom top
+      set via [top_via_array [expr {$right - $left}] [expr {$top - $bottom}]]
+      if {$via ne "NULL"} {
+        odb::dbSBox_create $wire $via [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] STRIPE
+      }
+    }
   }
   set term [$block findBTerm $supply($kind)]
   if {$term eq "NULL"} {
@@ -276,13 +333,12 @@ foreach feeder $feeders {
   set pin [odb::dbBPin_create $term]
   odb::dbBox_create $pin $top_layer $x0 $pin_bottom $x1 $pin_top
   $pin setPlacementStatus FIRM
-  puts [format "supply pin: %s %s edge %.2f to %.2f um, feeder %.2f to %.2f um, %d via arrays" $supply($kind) \
-    $side [um $x0] [um $x1] [um $y0] [um $y1] [llength $crossings]]
+  puts [format "supply pin: %s %s edge %.2f to %.2f um, feeder %.2f to %.2f um, %d fingers, %d crossings" \
+    $supply($kind) $side [um $x0] [um $x1] [um $y0] [um $y1] [expr {[llength $fingers] / 2}] [llength $crossings]]
 }
 
 # Every supply pin on its net, and each net's grid whole. In the flow the cells are not placed yet, so only the grid
 # is checked here and the cells after placement.
-if {[info exists ::env(PDN_DEBUG)]} { write_db $build/debug.odb }
 check_supplies
 foreach kind {power ground} {
   if {[info exists ::env(PDN_INPUT)]} {

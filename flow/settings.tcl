@@ -42,15 +42,16 @@ set ring_width {4.0 4.0}
 set ring_spacing 2.0
 set ring_offset 1.0
 set followpin_width 0.44
-set top_strap {6.0 6.0 24.0}
+set top_strap {6.0 18.0 48.0}
 set stack_columns 6
-set metal5_strap {2.0 22.68}
+set metal5_strap {2.0 37.8}
 set row_strap {2.8 7.56}
 set supply_pins(north) {1/6 1/2 5/6}
 set supply_pins(south) {1/3 2/3}
 set supply_pin_layer TopMetal1
 set supply_pin_width 56.0
 set supply_pin_gap 4.0
+set unslotted_width 30.0
 
 # placement
 set place_density 0.60

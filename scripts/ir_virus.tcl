@@ -148,15 +148,25 @@ set number 1
 set total 0.0
 set macro_total 0.0
 set given [dict create]
+set negative 0
 while {[gets $table line] >= 0} {
   incr number
   set fields [split $line \t]
   lassign $fields name cell internal switching leakage watts
-  if {[llength $fields] != 6 || ![regexp {^([0-9.]+([eE][+-]?[0-9]+)?\t){3}[0-9.]+([eE][+-]?[0-9]+)?$} [join [lrange $fields 2 5] \t]]} {
+  if {[llength $fields] != 6 || ![regexp {^(-?[0-9.]+([eE][+-]?[0-9]+)?\t){3}-?[0-9.]+([eE][+-]?[0-9]+)?$} [join [lrange $fields 2 5] \t]]} {
     error "$power_table line $number: '$line' is no instance row"
   }
-  if {abs($internal + $switching + $leakage - $watts) > 1e-6 * $watts + 1e-15} {
+  if {abs($internal + $switching + $leakage - $watts) > 1e-6 * abs($watts) + 1e-15} {
     error "$power_table line $number: the parts do not add up to $watts W"
+  }
+
+  # Liberty gives the antenna diodes a negative internal power of a few pW. Such an instance draws nothing here.
+  if {$watts < 0} {
+    if {$watts < -1e-9} {
+      error "$power_table line $number: $name gives back [expr {-$watts}] W"
+    }
+    incr negative
+    set watts 0.0
   }
   if {![dict exists $instances $name]} {
     error "$power_table line $number: $name is no instance of $database"
@@ -189,8 +199,8 @@ if {[llength $unpowered]} {
 if {$total <= 0} {
   error "$power_table gives no power"
 }
-puts [format "power: %.2f mW at %.2f times the table, SRAMs %.2f mW, %d instances" \
-  [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}] [dict size $given]]
+puts [format "power: %.2f mW at %.2f times the table, SRAMs %.2f mW, %d instances, %d with a negative total taken as 0" \
+  [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}] [dict size $given] $negative]
 
 # Grid shapes of both nets for the current-density check, with each via's cut count
 set grid [open $output/grid.txt w]
