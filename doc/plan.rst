@@ -517,13 +517,15 @@ that still misses timing, so the sizes below are estimates to be checked on ever
   0.09 mA through 4 x 20 ohm / 6 cuts and the TopVia1, about 14 ohm, so 1.2 mV, and the followpin between two stacks
   drops 1.8 uA/um x 0.31 ohm/um x (24 um)^2 / 2 = 0.2 mV.
 
-Measured with psm on the first pass's routed layout with its own virus power table (our check below, run 10), the grid gives 9.3 mV on
-VDD and 10.8 mV on VSS at 1.25 times the virus power, against 42.5 mV for the first grid. Doubling the TopMetal1 straps
-(6 um every 24 um) and the Metal5 straps (every 22.68 um) lowers this only to 6.7 and 7.8 mV, because most of what is
-left is the spreading from five pins, so the lighter grid keeps the tracks. The drop is worst in the west of the band
-(x = 400 um, y = 520 um), where the virus power is highest and the nearest pin is 830 um away. Denser straps there are the first
-remedy if a later power table needs one. The same grid with the stand-in power of an earlier check (OpenSTA's default
-activity, 1,015 mW at 1.25 times) drops far more, so the grid must be checked again whenever the virus power grows.
+Measured with psm on the first pass's routed layout with its own virus power table (our check below, run 10), the
+grid gives 9.3 mV on VDD and 10.8 mV on VSS at 1.25 times the virus power, against 42.5 mV for the first grid. That
+pass predates the frozen outline, which is 0.6% wider and 0.5% taller, and we expect about 1% more drop from it.
+Doubling the TopMetal1 straps (6 um every 24 um) and the Metal5 straps (every 22.68 um) lowers the drop only to 6.7 and
+7.8 mV, because most of what is left is the spreading from five pins, so the lighter grid keeps the tracks. The drop
+is worst in the west of the band (x = 400 um, y = 520 um), where the virus power is highest and the nearest pin is
+830 um away. Denser straps there are the first remedy if a later power table needs one. With the stand-in power of
+an earlier check (OpenSTA's default activity, 1,015 mW at 1.25 times) the same grid drops 50.7 mV, so the grid must be
+checked again whenever the virus power grows.
 
 Sign-off judges the drop at the virus power only, so we measure it at 1.25 times that power with our own check,
 ``make ir-check``. It reads the finished layout and the per-instance power table that the whole sign-off run writes

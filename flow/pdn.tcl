@@ -221,10 +221,8 @@ foreach kind {power ground} {
       foreach feeder $feeders {
         lassign $feeder owner side x0 y0 x1 y1
         set inside [expr {$owner eq $kind && [$box xMin] >= $x0 && [$box xMax] <= $x1}]
-        set region [list $x0 $y0 $x1 $y1]
-        if {!$inside} {
-          set region [list [expr {$x0 - $top_space}] [expr {$y0 - $top_space}] [expr {$x1 + $top_space}] [expr {$y1 + $top_space}]]
-        }
+        set margin [expr {$inside ? 0 : $top_space}]
+        set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         if {!($top_metal || $top_cut) || ![overlaps $box $region]} continue
         if {$top_cut} {
           set keep 0

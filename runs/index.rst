@@ -68,3 +68,14 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 
      - r05_tree_and_global_route_trial.rst
+   * - 10
+     - 56bcfdf
+     - power grid only, on the first full pass's placement and routed layout (IR 10.8 mV at 1.25 times the virus
+       power, was 42.5 mV)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r10_power_grid_study.rst
