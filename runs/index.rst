@@ -98,3 +98,14 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 1.756
      - r09_fixed_outline.rst
+   * - 10
+     - 56bcfdf
+     - power grid only, on the first full pass's placement and routed layout (IR 10.8 mV at 1.25 times the virus
+       power, was 42.5 mV)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r10_power_grid_study.rst

@@ -77,9 +77,9 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 Top
   $layer setResistance [dict get $kit_ohms $name]
 }
 
-# Supply pins: the plan's count on each edge, each within one strap pitch of its place
+# Supply pins: the plan's count on each edge, each within one pin width of its place
 set die [$block getDieArea]
-set pitch [expr {double([$die dx]) / $top_straps_per_width}]
+set reach [expr {$supply_pin_width * $dbu}]
 foreach kind {power ground} {
   set name $supply($kind)
   set term [$block findBTerm $name]
@@ -108,7 +108,7 @@ foreach kind {power ground} {
       set x [expr {[$die xMin] + [$die dx] * [expr "1.0 * $fraction"]}]
       set found 0
       foreach pin [dict get $places $side] {
-        if {abs($pin - $x) <= $pitch} {
+        if {abs($pin - $x) <= $reach} {
           set found 1
         }
       }
@@ -147,8 +147,8 @@ if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
 set number 1
 set total 0.0
 set macro_total 0.0
-set negative 0
 set given [dict create]
+set negative 0
 while {[gets $table line] >= 0} {
   incr number
   set fields [split $line \t]
@@ -158,6 +158,15 @@ while {[gets $table line] >= 0} {
   }
   if {abs($internal + $switching + $leakage - $watts) > 1e-6 * abs($watts) + 1e-15} {
     error "$power_table line $number: the parts do not add up to $watts W"
+  }
+
+  # Liberty gives the antenna diodes a negative internal power of a few pW. Such an instance draws nothing here.
+  if {$watts < 0} {
+    if {$watts < -1e-9} {
+      error "$power_table line $number: $name gives back [expr {-$watts}] W"
+    }
+    incr negative
+    set watts 0.0
   }
   if {![dict exists $instances $name]} {
     error "$power_table line $number: $name is no instance of $database"
@@ -170,11 +179,6 @@ while {[gets $table line] >= 0} {
     error "$power_table line $number: $name is a [[$inst getMaster] getName] in $database, not a $cell"
   }
   dict set given $name 1
-  # Liberty internal power can be negative, and a cell that draws less than nothing is taken as drawing nothing
-  if {$watts < 0} {
-    incr negative
-    set watts 0.0
-  }
   set scaled [expr {$watts * $scale}]
   set_pdnsim_inst_power -inst [$inst getName] -power $scaled
   set total [expr {$total + $scaled}]
@@ -195,7 +199,7 @@ if {[llength $unpowered]} {
 if {$total <= 0} {
   error "$power_table gives no power"
 }
-puts [format "power: %.2f mW at %.2f times the table, SRAMs %.2f mW, %d instances, %d of them below zero and taken as zero" \
+puts [format "power: %.2f mW at %.2f times the table, SRAMs %.2f mW, %d instances, %d with a negative total taken as 0" \
   [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}] [dict size $given] $negative]
 
 # Grid shapes of both nets for the current-density check, with each via's cut count
