@@ -153,13 +153,8 @@ check_constrained func
 estimate_parasitics -placement
 set before [slack_figures $repair_corners]
 
-# Repair at both corners, setup before hold
-repair_design
-repair_timing -setup -repair_tns $setup_repair_tns -sequence $repair_moves -max_utilization [expr {100 * $utilization_ceiling}]
-# Hold with scan_en free, so that the shift paths from each Q to the next flop's SCD are repaired too
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
-set_case_analysis 0 [get_ports scan_en]
+# Repair at both corners
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -72,12 +72,7 @@ route_globally
 # Timing repair on global-route parasitics
 estimate_parasitics -global_routing
 set before [slack_figures $repair_corners]
-repair_design
-repair_timing -setup -repair_tns $setup_repair_tns -sequence $repair_moves -max_utilization [expr {100 * $utilization_ceiling}]
-# Hold with scan_en free, so that the shift paths from each Q to the next flop's SCD are repaired too
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
-set_case_analysis 0 [get_ports scan_en]
+repair_setup_and_hold
 # The repaired cells are legalized and the whole design routed again, so that the congestion figures are the final
 # route's
 detailed_placement
