@@ -291,12 +291,13 @@ foreach feeder $feeders {
   }
   lappend edges $x1
 
-  # A finger too wide for unslotted metal is cut into even pieces, each cut moved off the strap inside it
+  # A finger too wide for unslotted metal is cut into even pieces, each cut moved off the strap inside it. A moved cut
+  # widens its piece by up to half a strap, so the pieces are counted against the limit less that.
   set half [expr {round($top_width * $dbu / 2) + $top_space / 2}]
   set limit [expr {round($unslotted_width * $dbu)}]
   set fingers {}
   foreach {left right} $edges centre $centres {
-    set pieces [expr {int(ceil(double($right - $left + $top_space) / ($limit + $top_space)))}]
+    set pieces [expr {int(ceil(double($right - $left + $top_space) / ($limit - $half + $top_space)))}]
     set start $left
     for {set i 1} {$i < $pieces} {incr i} {
       set cut [expr {$left + ($right - $left) * $i / $pieces}]
