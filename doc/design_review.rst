@@ -24,7 +24,10 @@ in short, its severity, the fix now in the specification, and the bench run or f
        trackers stay held until window 0 is judged. A valid bit per tap-bank slot in flops, cleared by reset and BIST;
        an invalid slot is never restored.
      - ``bist`` (first frozen window after a run sums to 2\ :sup:`k`, slot valid bits zero), ``fade`` (a fade before
-       any snapshot restores nothing), the four-state reset simulation
+       any snapshot restores nothing), ``resets`` (``rst_dsp_n`` with the trackers released, in traffic and as a pulse
+       between two clk_dsp edges with ``test_mode`` high, returns ``STATUS``, ``GAIN``, ``SLOT_VALID`` and ``WINDOWS``
+       to their reset values, and after the reset in traffic the trackers are released again only at the first verdict),
+       the four-state reset simulation
    * - R2
      - RDE fixes the scale of the sum only, so with balanced branches each branch's rings sit at a quarter of the
        squared radius and its monitor never settles. With one dominant branch only that tracker would be released.

@@ -2280,6 +2280,24 @@ module diveq_tb;
                           slow_read ? "held tap-bank read" : "write"), data & 32'hFFF, after & 32'hFFF);
   endtask
 
+  // First verdict on a grid stream with branch a at a quarter
+  task automatic acquisition_after_verdict(input string when);
+    reg_expect(AddrStatus, StatusModelMask, 32'h0000_100E, {"STATUS released, lock, sum_settled and error_ok, ",
+                                                             when});
+    reg_expect(AddrGain, '1, 32'h01C7_0FFF, {"GAIN, ", when});
+    reg_expect(AddrWindows, '1, 32'h1, {"WINDOWS, ", when});
+  endtask
+
+  // Acquisition as after a power-on reset
+  task automatic check_acquisition_reset(input string when);
+    reg_expect(AddrStatus, StatusModelMask, 32'h0, {"STATUS verdict bits ", when});
+    reg_expect(AddrGain, '1, GainReset, {"GAIN ", when});
+    reg_expect(AddrSlotValid, '1, 32'h0, {"SLOT_VALID ", when});
+    reg_expect(AddrErrorMean, '1, 32'h0, {"ERROR_MEAN ", when});
+    reg_expect(AddrWindows, '1, 32'h0, {"WINDOWS ", when});
+    reg_expect(AddrControl, '1, ControlReset, {"CONTROL ", when});
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] value;
@@ -2389,7 +2407,9 @@ module diveq_tb;
     bist_release();
     check_tap_bank_contents(settings, "BIST run across rst_dsp_n");
 
-    // fresh start for the lock count of the grid stream
+    // fresh start for the lock count of the grid stream; branch a at a quarter
+    // of the grid, so that the first verdict moves GAIN off its reset value
+    grid_share_a = 4;
     dsp_reset_pulse(12, 1'b1);
 
     // rst_reg_n alone at every point of held reads and writes
@@ -2436,8 +2456,40 @@ module diveq_tb;
       expect_word("IDCODE read right after rst_tap_n", captured[31:0], IdcodeValue);
     end
 
+    // rst_dsp_n alone with the trackers released: acquisition starts over
+    wait (stream_symbols >= grid_lock_symbol + 16);
+    acquisition_after_verdict("trackers released before rst_dsp_n");
+    reg_read(AddrSlotValid, data);
+    if (data == 0) fail("no valid slot before rst_dsp_n, so SLOT_VALID after it shows nothing");
+    dsp_reset_pulse($urandom_range(4, 40), 1'b1);
+    check_acquisition_reset("right after rst_dsp_n with the trackers released");
+    wait (stream_symbols >= grid_lock_symbol - 16);
+    reg_expect(AddrStatus, StatusModelMask, 32'h0, "STATUS just before the first verdict after rst_dsp_n");
+    reg_expect(AddrWindows, '1, 32'h0, "WINDOWS just before the first verdict after rst_dsp_n");
+    wait (stream_symbols >= grid_lock_symbol + 16);
+    acquisition_after_verdict("first verdict after rst_dsp_n");
+    grid_share_a = 8;
     stop_stream();
     wait_symbols_out();
+
+    // With test_mode low the synchronizer holds the reset for two edges, and
+    // those edges also clear a flop that only reloads its reset state. With
+    // test_mode high the pin reaches the flops directly, so a pulse between two
+    // rising edges of clk_dsp must clear acquisition by itself. test_mode
+    // changes only while both inputs of the synchronizer's output mux are high.
+    reg_expect(AddrStatus, 32'h2, 32'h2, "STATUS.released before a rst_dsp_n pulse with test_mode high");
+    @(negedge clk_dsp);
+    test_mode = 1'b1;
+    @(posedge clk_dsp);
+    #(period_ns * 0.1);
+    rst_dsp_n = 1'b0;
+    #(period_ns * 0.7);
+    rst_dsp_n = 1'b1;
+    check_acquisition_reset("after a rst_dsp_n pulse between two clk_dsp edges with test_mode high");
+    repeat (4) @(negedge clk_dsp);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk_dsp);
+    reg_expect(AddrStatus, StatusModelMask, 32'h0, "STATUS verdict bits once test_mode is low again");
   endtask
 
   // ------------------------------------------------------------------
