@@ -79,8 +79,8 @@ in short, its severity, the fix now in the specification, and the bench run or f
        5.95 ns at the slow corner.
      - high
      - An operand register after the select. MAC C + 3, latency C + 10 of C + 12.
-     - placed timing at the slow corner with scan, clock gates, OCV and uncertainty (runs 02 to 04): still open, the
-       multiplier stages now have 4.3 to 5.0 ns of logic but placed WNS is not yet within 0.36 ns
+     - placed timing at the slow corner with scan, clock gates, OCV and uncertainty: met at -0.004 ns (run 09) and
+       +0.004 ns (run 11) after one mapping round and the Booth operand stage (run 08)
    * - R9
      - With about 28 delay-line entries the oldest taps adapted on the wrong sample, because the error of symbol n
        arrives about C + 14 cycles later.
@@ -93,8 +93,9 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - medium
      - The clk_dsp pin in the channel between u_tapbank_b1 and u_hist_b0, a trunk budget of 1.4 ns with large buffers
        every 300 to 400 um, leaves 0.6 ns, gate 0.4 ns.
-     - open: the clock-tree stage with the project's insertion and skew check (``make check-clock``); a first trial
-       on the placement of run 02 gave 2.766 ns of insertion and 0.403 ns of skew at the slow corner
+     - ``make check-clock`` on the finished layout of run 11, extracted parasitics: clk_dsp 1.801 ns of insertion and
+       0.222 ns of skew at the slow corner (0.789 ns and 0.097 ns at the fast corner) over 11,606 register and SRAM
+       clock pins
    * - S1
      - Each synchronizer's destination flops were also cleared by the source domain's reset, so a far-domain reset
        changed a running domain's request, acknowledge or BIST start inside its setup window, with no synchronizer

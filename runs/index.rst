@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with
 5% OCV and 3% setup uncertainty; before the clock tree it uses ideal clocks and placement parasitics. Area is the
-standard-cell area without the SRAMs (494,885 um2).
+standard-cell area without the SRAMs (494,885 um2) and fill. For the runs that reached sign-off, timing is
+sign-off's own, on extracted parasitics, and area is that of the finished layout.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,16 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 
      - r05_tree_and_global_route_trial.rst
+   * - 06
+     - c4ed2e3
+     - GDS and the whole sign-off (killed by the memory limit during DRC)
+     - -2.759
+     - -2,154
+     - -0.036
+     - 0
+     - not finished
+     - 2.266
+     - r06_first_full_pass.rst
    * - 07
      - c4ed2e3
      - placement
@@ -109,3 +120,13 @@ standard-cell area without the SRAMs (494,885 um2).
      - 
      - 
      - r10_power_grid_study.rst
+   * - 11
+     - d8b3519
+     - GDS and the whole sign-off
+     - -0.347
+     - -13.78
+     - -0.079
+     - 0
+     - not finished
+     - 2.070
+     - r11_frozen_design_full_pass.rst

@@ -7,15 +7,24 @@ one 1024-QAM symbol stream. It is one flat block, `diveq`, in IHP SG13G2 at 137.
 SRAMs for tap snapshots and ping-pong radius histograms, a four-phase register port (clk_reg, 50 MHz) and memory BIST
 driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
-![placed design](runs/r04_long_net_repeaters.png)
+![finished layout](runs/r11_layout.png)
 
-*Placement of run 04 (commit c735b64): standard-cell density in green, SRAMs in grey, die 3266 x 1486 um.*
+*Finished layout of run 11 (commit d8b3519), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber, Metal5
+red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
 
-The size, placed timing, coverage and mutant figures below come from commit 249c697 (runs 08 and 09 in `runs/`) and
-from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of that commit; the others name their run. The block is **not signed off**: the clock tree,
-routing, GDS and the whole sign-off run have not been run yet.
+**RTL freeze.** The RTL is frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
+design in commit 38a5b45. A later RTL change needs a reason from a report, a review or a failing test. At freeze the
+placed design of run 09 held 1,755,829 um2 of standard cells and 494,885 um2 of SRAMs (47.9% of the core it was
+placed in). At 52% and 2.2:1 that gives a core of 3,115.68 x 1,391.04 um and a die of 3,156.00 x 1,436.40 um
+(4,533,278 um2), which `signoff/diveq.toml` now holds as a goal on `die_area_um2`. Run 11 placed the frozen design
+in that outline at 51.9%.
+
+The block is **not signed off**. The figures below come from run 11, the whole flow and the whole sign-off run
+(`make signoff`) on a clean clone of commit d8b3519, unless a row names another run. Every miss stands in
+`signoff/pending` with its figure and cause. The grid, repair and report changes made after that commit (power grid
+of run 10, listed below) have been through the flow up to placement in CI but not yet through a routed run.
 
 Closed:
 
@@ -25,45 +34,57 @@ Closed:
 - the self-checking bench: twelve runs, every model case bit for bit (one drives branch a's FIR output past its
   14-bit range), memory BIST through the TAP on every bank with a TAP reset mid-run, an injected fault and a stuck-at
   cell, each reset alone in mid-traffic, pause (with the clear pass timed against histogram reads), register ordering;
-- constraints for the func, shift and mbist modes, and the flow through placement with its own checks.
+- placed timing (run 09), eight scan chains stitched by placement and shifted through in simulation, clock trees
+  within their insertion and skew limits at every corner (review row R10), routing with no overflow and no router
+  marker, GDS, and a whole sign-off run with the project's own checks beside it.
 
-Open:
+Open, with their causes in `signoff/pending` and the record of run 11:
 
-- the design is 92,199 logic cells against the planned 34,000 (runs 01, 03 and 08), so the planned size needs
-  correcting;
-- the outline was fixed from run 06's placement, and the design has since lost 10% of its cell area (run 08), so the
-  placed utilization is 47.9% against 52% (run 09);
-- clock tree (review row R10), routing, GDS, power-virus IR drop and the whole sign-off run. The scripts for the
-  stages after placement (`make cts route droute finish`, `make check-clock`) exist and were tried once on run 02's
-  placement of the older RTL, so their figures are estimates for the current design.
+- setup after routing: -0.347 ns at the slow corner on 115 endpoints, all at clock-gate `GATE` pins of the tap
+  registers, whose enables (`write | ~rst_n`) reach up to seven gate copies from one weak gate with 3.16 ns of slew;
+  the datapath itself meets timing;
+- hold after routing: -0.079 ns at the slow corner on one SRAM BIST data pin;
+- electrical: the same 96 `GATE` pins over the slew limit, and four SRAM `A_DOUT` pins over 64 fF;
+- one VDD-to-VSS short on Metal5, where a strap of the old grid crosses a via stack of the other rail (routing and
+  LVS);
+- static IR drop: 31.5 mV (2.62%) at the virus power against 17.6 mV (1.46%); the grid of run 10 gives 10.8 mV at
+  1.25 times the virus power on run 06's layout, against 42.5 mV for the old grid, and has not been routed yet;
+- one antenna net (ratio 209 against 200);
+- DRC: sign-off's KLayout decks had not finished on run 11's layout when these figures were taken;
+- the comparison of the final netlist with the RTL (sign-off's `rtl` check) had not finished on run 11 either; on
+  run 06 it left 2,665 registers unproved, because synthesis merges flops that always hold the same value.
 
 | target | limit | result | from |
 |---|---|---|---|
 | cycles per symbol | at most 12 | 12 | bench `+test=workload` |
 | latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload` |
-| model match | every symbol, tap and status word | all nine cases | bench |
-| size | 34,000 planned, 102,000 logic cells ceiling | 92,199 logic cells, 11,790 flops | run 08 |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | -0.004 ns (TNS -0.004 ns) | run 09 |
-| utilization, cells and SRAMs over core | 52% | 47.9% after placement | run 09 |
-| outline | 2.2:1, long side east-west | die 3266.40 x 1485.54 um (2.199:1) | run 04 |
-| line and branch coverage | at least 90% | 99.3% and 98.3% | sign-off coverage, commit 249c697 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants, commit 249c697 |
-| clock insertion and skew | 3.0 ns and 0.6 ns | 2.766 ns and 0.403 ns at the slow corner, trial on run 02's placement (estimate) | `make check-clock`, commit fd0f646 |
-| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,927 to 1,928 flops on clk_dsp, 77 on clk_reg, 127 on tck), placed and clock-tree netlists; finished netlist not yet run | `make scan-shift`, full-flow run of commit c4ed2e3 |
-| static IR drop at 1.25 x virus power | 22 mV | not yet measured | `make ir-check` |
-| setup and hold after routing, every mode and corner | no violation | not yet run | |
-| DRC and LVS | clean | not yet run | |
-
-The outline follows the synthesized cell area until RTL freeze, when it is fixed from the placed design.
+| model match | every symbol, tap and status word | all nine cases, bench and gatesim on both netlists | run 11 |
+| size | 34,000 planned, 102,000 logic cells ceiling | 92,199 logic cells, 11,790 flops | runs 08 and 11 |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.004 ns (run 11), -0.004 ns (run 09) | runs 09 and 11 |
+| utilization, cells and SRAMs over core | 52% | 51.9% after placement | run 11 |
+| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | run 11 |
+| setup after routing, every mode, slow corner | no violation | -0.347 ns, TNS -13.78 ns (func and mbist); shift met | sign-off, run 11 |
+| hold after routing, every mode and corner | no violation | -0.079 ns at the slow corner, one endpoint | sign-off, run 11 |
+| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 1.801 ns and 0.222 ns at the slow corner | `make check-clock`, run 11 |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,931 flops on each clk_dsp chain, 77 on clk_reg, 127 on tck) | `make scan-shift`, run 11 |
+| static IR drop at the virus power | 1.46% (17.6 mV) | 2.62% (31.5 mV) | sign-off, run 11 |
+| static IR drop at 1.25 times the virus power | 22 mV | 39.3 mV on VDD, 38.8 mV on VSS; the grid of run 10 gives 10.8 mV on run 06's layout | `make ir-check`, run 11 |
+| DRC and LVS | clean | DRC not finished; LVS fails on the VDD-to-VSS short alone | sign-off, run 11 |
+| line and branch coverage | at least 90% | 99.4% and 98.7% (99.4% and 98.6% in run 11) | sign-off coverage, commit 37a2210 |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (29 of 30 in run 11, before the resets run caught the lost reset of `u_acquisition.released`) | sign-off mutants, commit 37a2210 |
+| virus power, typical corner | | 189.6 mW, of which the SRAMs take 22.3 mW | sign-off, run 11 |
 
 ## Known weaknesses
 
-- Four mutants survive sign-off's draw on commit 249c697 (the bars are met): the acquisition's tracker release flag
-  without its reset, a term stuck at 1 in the clock-gate enable of tracker b's error stage, a stuck acknowledge in the
-  branch-a histogram's register read, and the BIST hold stuck at 0 in the branch-a verdict of the acquisition. The
-  draw moved when the rotator changed, and these four have not been analysed or answered with a test yet. The earlier
-  draw's survivors were a rotator saturation bit, a tracker gate enable proved equivalent outside scan shift with
-  SymbiYosys, a histogram acknowledge that turns one read into three, and a BIST hold term of the branch-a window sum.
+- Two mutants survive sign-off's draw (the bars are met). A term stuck at 1 in the clock-gate enable of tracker b's
+  error stage, proved earlier to change no output outside scan shift with SymbiYosys. The BIST hold stuck at 0 in the
+  branch-a verdict of the acquisition (`judged_a` in `rtl/acquisition.sv`): the value held through a run reaches only
+  `previous_a` at the first swap after it, which is not used while `have_previous` is low, and the second swap reloads
+  it, so no port shows it. This rests on reading the RTL; no proof was run.
+- The lost reset of `u_acquisition.released` shows only with `test_mode` high: in functional mode the status clock
+  gate is open while the synchronized reset is low, so the flop loads its reset-cleared input anyway. The resets run
+  therefore pulses `rst_dsp_n` once with `test_mode` high and the stream stopped, which the interface's static
+  `test_mode` does not otherwise allow.
 - The pause run times the clear pass coarsely. It compares the swap that waits for a clear pass with eight histogram
   reads in it against the same swap with none, with pause lowered at one fixed phase of clk_reg and the symbols, and
   allows one symbol of difference. A read that costs the pass three cycles instead of one is always caught, one that
@@ -74,13 +95,16 @@ The outline follows the synthesized cell area until RTL freeze, when it is fixed
   phase detector pulls in only about 2 degrees on 1024-QAM, the radius-directed error captures a scale error of about
   1%, and `sym_lock` follows the previous window, so it can stay high for up to 2^k + 64 symbols after the symbols go
   bad. The test cases are chosen inside these limits.
-- CI took 26 minutes on a clean clone of commit c735b64 with an empty HOME, against an aim of 20: the flow through
-  placement took 19 minutes and sign-off's function checks (with the mutants) 5.4.
+- Placed setup is met only after repair, which stops at zero slack, so the clock tree and routing start with no
+  margin on the lane sum of branch a (-0.742 ns before repair in run 09).
+- The scan shift simulation checks connections, order and clocks with no cell delays, so it says nothing of shift
+  timing, which sign-off's shift mode covers. Capture is not simulated.
+- The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
+  kit's via current limits as per cut.
+- Sign-off's DRC takes well over an hour on this layout, and with two whole sign-off runs side by side the machine
+  ran out of memory (run 06). Run one whole sign-off at a time.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
-- Placed setup is met only after repair: before it the lane sum of branch a, from the FIR lanes into the rotator's
-  operand register, is at -0.742 ns (run 09), and repair stops at zero slack, so the clock tree and routing start
-  with no margin on those paths.
 
 ## Documents
 
@@ -112,10 +136,14 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 6. the floorplan and scan target check (`make check-floorplan`) and its failure on a bad input
    (`make check-floorplan-fails`).
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `droute`, `finish` (each redone only
-when the content of its inputs changes), `make check-clock` (insertion and skew at every corner), `make ir-check`
-(static IR drop at 1.25 times the virus power and the grid's current density, after `make signoff`) with `make ir-map`
-and `make ir-check-fails`, `make scan-shift` with `make scan-shift-fails` (scan shift through every chain in Icarus, on
-`build/flow/final.v` unless `SCAN_NETLIST` and `SCAN_CHAINS` name another netlist and chain list, such as
-`build/flow/place.v`), `make bench`, `make cases` (regenerates `tests/cases` from the model) and `make xcheck`.
-`build/` holds every result and can be a link to a cache folder.
+`make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
+`route`, `droute`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
+signoff/diveq.toml` whole with `--record`, and then the project's own checks of what sign-off does not measure:
+`make check-clock` (insertion and skew of every clock at every corner), `make scan-shift` (a pattern through every
+chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 times the virus power and the grid's
+current density), `make check-floorplan` (utilization, keep-outs, pin sides, orientation, chains, layers) and `make
+xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
+four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
+It takes about three hours at 8 threads. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
+runs the bench alone and `make cases` regenerates `tests/cases` from the model. `build/` holds every result and can be
+a link to a cache folder.
