@@ -62,8 +62,7 @@ detailed-route stage printed here are not used, for the reason given in run 06.
 Sign-off
 --------
 
-The run was started at 15:47 and its DRC and ``rtl`` checks had not finished when this record was written, so it has
-no verdict yet. Passed: lock, design, size, structure, bench, coverage, mutants, gatesim (24 of 24), equiv,
+The DRC had not finished when this record was written, so the run has no verdict yet. Passed: lock, design, size, structure, bench, coverage, mutants, gatesim (24 of 24), equiv,
 crossings, placement, macros, grid, power, parasitics, corners, constrained, exceptions, clocks and sdc. Failed:
 
 .. list-table::
@@ -92,6 +91,12 @@ crossings, placement, macros, grid, power, parasitics, corners, constrained, exc
    * - ir
      - 31.5 mV (2.62%) on VDD and 31.0 mV on VSS at the virus power, against 1.46%
      - the grid of run 06, unchanged here
+   * - rtl
+     - 2,231 of 11,904 registers and 90 SRAM BIST inputs not proved equal to the RTL; 341 RTL registers without a
+       partner, 10 netlist registers without one
+     - synthesis merges flops that always hold the same value (accumulator sign bits, duplicate stage valids), and
+       the proof does not pair them, so what they feed is left undecided or differs; equiv (synthesized against
+       final) and gatesim pass
 
 Own checks
 ----------

@@ -51,8 +51,9 @@ Open, with their causes in `signoff/pending` and the record of run 11:
   1.25 times the virus power on run 06's layout, against 42.5 mV for the old grid, and has not been routed yet;
 - one antenna net (ratio 209 against 200);
 - DRC: sign-off's KLayout decks had not finished on run 11's layout when these figures were taken;
-- the comparison of the final netlist with the RTL (sign-off's `rtl` check) had not finished on run 11 either; on
-  run 06 it left 2,665 registers unproved, because synthesis merges flops that always hold the same value.
+- the comparison of the final netlist with the RTL (sign-off's `rtl` check) leaves 2,231 of 11,904 registers and 90
+  SRAM BIST inputs unproved, because synthesis merges flops that always hold the same value (accumulator sign bits,
+  duplicate stage valids) and the proof does not pair them; equiv and gatesim pass on both netlists.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -70,8 +71,8 @@ Open, with their causes in `signoff/pending` and the record of run 11:
 | static IR drop at the virus power | 1.46% (17.6 mV) | 2.62% (31.5 mV) | sign-off, run 11 |
 | static IR drop at 1.25 times the virus power | 22 mV | 39.3 mV on VDD, 38.8 mV on VSS; the grid of run 10 gives 10.8 mV on run 06's layout | `make ir-check`, run 11 |
 | DRC and LVS | clean | DRC not finished; LVS fails on the VDD-to-VSS short alone | sign-off, run 11 |
-| line and branch coverage | at least 90% | 99.4% and 98.7% (99.4% and 98.6% in run 11) | sign-off coverage, commit 37a2210 |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (29 of 30 in run 11, before the resets run caught the lost reset of `u_acquisition.released`) | sign-off mutants, commit 37a2210 |
+| line and branch coverage | at least 90% | 99.4% and 98.7% (99.4% and 98.6% in run 11) | sign-off coverage, commit 23cdc6c |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (29 of 30 in run 11, before the resets run caught the lost reset of `u_acquisition.released`) | sign-off mutants, commit 23cdc6c |
 | virus power, typical corner | | 189.6 mW, of which the SRAMs take 22.3 mW | sign-off, run 11 |
 
 ## Known weaknesses
