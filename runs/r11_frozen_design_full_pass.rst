@@ -72,12 +72,14 @@ crossings, placement, macros, grid, power, parasitics, corners, constrained, exc
      - what it said
      - cause and next step
    * - slack
-     - setup -0.347 ns in func and mbist at the slow corner, 115 endpoints, TNS -13.78 ns, every one a ``GATE`` pin of
-       a tap register's clock gate, from ``u_reset_dsp.stage[1]``; shift meets setup. Hold -0.079 ns at the slow
+     - setup -0.347 ns in func and mbist at the slow corner, 115 endpoints, TNS -13.78 ns. 51 are ``GATE`` pins of
+       clock gates, from ``u_reset_dsp.stage[1]``, and 64 are datapath registers at up to -0.287 ns (rotator lane
+       sum into ``digits_q``, radius error ``e_q``, tap update into ``coeffs``, squared radius); shift meets setup. Hold -0.079 ns at the slow
        corner, ``u_hist_s1.bist_din_q[31]`` to ``A_BIST_DIN[31]``
      - each gate's enable is ``write | ~rst_n``, and after the gate is split into up to seven copies one nand3_1
-       drives all of them (235 fF, 3.16 ns of slew). The split must buffer or copy the enable with the gate. The hold
-       miss is into an SRAM pin
+       drives all of them (235 fF, 3.16 ns of slew). The split must buffer or copy the enable with the gate. The
+       datapath paths are those that repair left at zero slack before the tree (run 09); routing added up to
+       0.29 ns. The hold miss is into an SRAM pin
    * - electrical
      - 96 ``GATE`` pins over the slew limit (3.157 ns against 2.507 ns); four SRAM ``A_DOUT`` pins over 64 fF (77.1 fF)
      - the same enable nets; for ``A_DOUT``, the diode beside each SRAM load and the distance to the collar flop

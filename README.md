@@ -40,9 +40,10 @@ Closed:
 
 Open, with their causes in `signoff/pending` and the record of run 11:
 
-- setup after routing: -0.347 ns at the slow corner on 115 endpoints, all at clock-gate `GATE` pins of the tap
-  registers, whose enables (`write | ~rst_n`) reach up to seven gate copies from one weak gate with 3.16 ns of slew;
-  the datapath itself meets timing;
+- setup after routing: -0.347 ns at the slow corner on 115 endpoints. 51 are clock-gate `GATE` pins, mostly of the
+  tap registers, whose enables (`write | ~rst_n`) reach up to seven gate copies from one weak gate with 3.16 ns of
+  slew. The other 64 are datapath registers at up to -0.287 ns: the rotator's lane sum, the radius error, the tap
+  update and the histograms' squared radius;
 - hold after routing: -0.079 ns at the slow corner on one SRAM BIST data pin;
 - electrical: the same 96 `GATE` pins over the slew limit, and four SRAM `A_DOUT` pins over 64 fF;
 - one VDD-to-VSS short on Metal5, where a strap of the old grid crosses a via stack of the other rail (routing and
