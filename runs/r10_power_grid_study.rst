@@ -21,11 +21,12 @@ builds the grid and checks it, placement included:
 The routed signal wires of ``final.odb`` were made around the first grid and now cross the new straps. psm analyses
 only VDD and VSS, so the figures hold for the grid, but that database is no layout.
 
-The pass was built before the outline was fixed at RTL freeze: its die is 3266.40 x 1485.54 um against 3287.04 x
-1493.10 um now, 0.6% wider and 0.5% taller. The grid is placed by query from the die, the core, the rows and the SRAMs,
-so each run used the pass's own outline. Scaled evenly, a sheet fed at scaled points drops the same at the same
-current, and the pins stay 56 um wide, so we expect the frozen outline to change the drop by about 1%. ``make pdn`` on
-the frozen outline's scan database built the same grid there (17 s, both nets whole by ``check_power_grid``).
+The pass was built before the outline was fixed at RTL freeze: its die is 3266.40 x 1485.54 um. The grid is placed by
+query from the die, the core, the rows and the SRAMs, so each run used the pass's own outline. The outline was later
+fixed at 3156.00 x 1436.40 um (run 09's placed design), 3.4% narrower and 3.3% lower, which shortens every path from a
+pin and should lower the drop a little at the same current. On that outline one feeder finger came out 30.84 um wide,
+over the 30 um limit, until commit f1d5452 counted the pieces against the limit less half a strap; ``make pdn`` and the
+flow through placement then pass there (CI of commit 23cdc6c).
 
 Cause
 -----
