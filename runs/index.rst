@@ -130,3 +130,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - not finished
      - 2.070
      - r11_frozen_design_full_pass.rst
+   * - 12
+     - 15ef535
+     - global route, with the grid of run 10
+     - -0.623
+     - -38.2
+     - +0.065
+     - 0
+     - 
+     - 
+     - r12_new_grid_global_route.rst

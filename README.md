@@ -24,7 +24,8 @@ in that outline at 51.9%.
 The block is **not signed off**. The figures below come from run 11, the whole flow and the whole sign-off run
 (`make signoff`) on a clean clone of commit d8b3519, unless a row names another run. Every miss stands in
 `signoff/pending` with its figure and cause. The grid, repair and report changes made after that commit (power grid
-of run 10, listed below) have been through the flow up to placement in CI but not yet through a routed run.
+of run 10, listed below) have been through CI up to placement and through global route in run 12 (no overflow), but
+not yet through detailed route or sign-off.
 
 Closed:
 
