@@ -122,7 +122,7 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - r10_power_grid_study.rst
    * - 11
      - d8b3519
-     - GDS and the whole sign-off
+     - GDS and the whole sign-off (stopped with two DRC decks unfinished)
      - -0.347
      - -13.78
      - -0.079

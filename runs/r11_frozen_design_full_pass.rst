@@ -62,7 +62,9 @@ detailed-route stage printed here are not used, for the reason given in run 06.
 Sign-off
 --------
 
-The DRC had not finished when this record was written, so the run has no verdict yet. Passed: lock, design, size, structure, bench, coverage, mutants, gatesim (24 of 24), equiv,
+The run has no verdict. Of sign-off's KLayout DRC decks, front, back, wells and extra 1, 2, 3 and 5 found nothing,
+but extra 0 and 4, which run flat on one thread each, were still running after two hours, and we stopped the run at
+18:06 to land the results. No report.json or runs/signoff.csv was written. Passed: lock, design, size, structure, bench, coverage, mutants, gatesim (24 of 24), equiv,
 crossings, placement, macros, grid, power, parasitics, corners, constrained, exceptions, clocks and sdc. Failed:
 
 .. list-table::
@@ -122,4 +124,4 @@ Own checks
 The virus power is 189.6 mW at the typical corner, 5% less than run 06's, with the SRAMs at 22.3 mW. The map has
 the shape of run 06's, worst at the west end of the logic band.
 
-Not run here: the grid of run 10, an ECO for the enable nets and the antenna, and the hand-off views.
+Not finished here: DRC. Not run: the grid of run 10, an ECO for the enable nets and the antenna, and the hand-off views.

@@ -52,7 +52,9 @@ Open, with their causes in `signoff/pending` and the record of run 11:
 - static IR drop: 31.5 mV (2.62%) at the virus power against 17.6 mV (1.46%); the grid of run 10 gives 10.8 mV at
   1.25 times the virus power on run 06's layout, against 42.5 mV for the old grid, and has not been routed yet;
 - one antenna net (ratio 209 against 200);
-- DRC: sign-off's KLayout decks had not finished on run 11's layout when these figures were taken;
+- DRC: on run 11's layout, sign-off's KLayout decks front, back, wells and extra 1, 2, 3 and 5 found nothing, but
+  extra 0 and 4 (flat, one thread each) were still running after two hours and the run was stopped, so DRC has no
+  verdict and sign-off none either;
 - the comparison of the final netlist with the RTL (sign-off's `rtl` check) leaves 2,231 of 11,904 registers and 90
   SRAM BIST inputs unproved, because synthesis merges flops that always hold the same value (accumulator sign bits,
   duplicate stage valids) and the proof does not pair them; equiv and gatesim pass on both netlists.
@@ -72,7 +74,7 @@ Open, with their causes in `signoff/pending` and the record of run 11:
 | scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,931 flops on each clk_dsp chain, 77 on clk_reg, 127 on tck) | `make scan-shift`, run 11 |
 | static IR drop at the virus power | 1.46% (17.6 mV) | 2.62% (31.5 mV) | sign-off, run 11 |
 | static IR drop at 1.25 times the virus power | 22 mV | 39.3 mV on VDD, 38.8 mV on VSS; the grid of run 10 gives 10.8 mV on run 06's layout | `make ir-check`, run 11 |
-| DRC and LVS | clean | DRC not finished; LVS fails on the VDD-to-VSS short alone | sign-off, run 11 |
+| DRC and LVS | clean | DRC: seven decks clean, two unfinished after two hours; LVS fails on the VDD-to-VSS short alone | sign-off, run 11 |
 | line and branch coverage | at least 90% | 99.4% and 98.7% (99.4% and 98.6% in run 11) | sign-off coverage, commit 23cdc6c |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (29 of 30 in run 11, before the resets run caught the lost reset of `u_acquisition.released`) | sign-off mutants, commit 23cdc6c |
 | virus power, typical corner | | 189.6 mW, of which the SRAMs take 22.3 mW | sign-off, run 11 |
@@ -104,8 +106,9 @@ Open, with their causes in `signoff/pending` and the record of run 11:
   timing, which sign-off's shift mode covers. Capture is not simulated.
 - The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
   kit's via current limits as per cut.
-- Sign-off's DRC takes well over an hour on this layout, and with two whole sign-off runs side by side the machine
-  ran out of memory (run 06). Run one whole sign-off at a time.
+- Sign-off's DRC takes over two hours on this layout (two decks run flat on one thread each), and with two whole
+  sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time, and start it
+  early in a session.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
 
