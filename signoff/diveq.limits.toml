@@ -92,3 +92,9 @@ max = 12
 figure = "latency_margin_cycles"
 value = "bench_cycles_per_symbol + 12 - bench_latency_cycles"
 min = 0
+
+# outline fixed at RTL freeze: 52% utilization of the frozen design's placed cells and SRAMs at 2.2:1,
+# die 3156.00 x 1436.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 4533279

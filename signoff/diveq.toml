@@ -78,10 +78,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports only"
 
-# Outline fixed at RTL freeze: die 3156.00 x 1436.40 um, 52% utilization of run 09's placed cells and SRAMs at 2.2:1
-[[goal]]
-figure = "die_area_um2"
-max = 4533279
+# The outline goal (die 3156.00 x 1436.40 um) is held by the locked limits file
+
+# The kit's extra DRC rules are left out of every run: at about 105,000 cells two of their decks run flat on one
+# thread and had not finished after two hours on run 11, and the kit's release practice leaves them out above
+# 10,000 cells. The main decks (front end, back end, wells) run in full and allow no marker.
+[decks]
+extra_rules = false
 
 # No register has a field above bit 23, so the top byte of every write is ignored
 [[allow]]
