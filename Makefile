@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -32,6 +32,7 @@ place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
+eco: $(FLOW)/eco.odb
 finish: $(FLOW)/final.gds
 
 $(FLOW):
@@ -94,8 +95,15 @@ $(FLOW)/droute.odb: $(FLOW)/droute.stamp
 	$(RUN) droute $(OPENROAD) flow/droute.tcl
 	@cat $(FLOW)/droute_figures.txt
 
-$(FLOW)/final.stamp: $(FLOW)/droute.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/droute.stamp
+$(FLOW)/eco.stamp: $(FLOW)/droute.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl $(FLOW_COMMON) $(FLOW)/droute.stamp
+$(FLOW)/eco.odb: $(FLOW)/eco.stamp
+	rm -f $@
+	$(RUN) eco $(OPENROAD) flow/eco.tcl
+	@cat $(FLOW)/eco_figures.txt
+
+$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl

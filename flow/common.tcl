@@ -149,12 +149,13 @@ proc slack_figures {corners} {
   return $lines
 }
 
-# Repair at both corners, setup before hold. Hold is repaired with scan_en free, so that the shift paths from each Q
-# to the next flop's SCD are repaired too.
-proc repair_setup_and_hold {} {
-  global setup_repair_tns repair_moves utilization_ceiling hold_margin
-  repair_design
-  repair_timing -setup -repair_tns $setup_repair_tns -sequence $repair_moves -max_utilization [expr {100 * $utilization_ceiling}]
+# Repair at both corners, setup before hold, setup to the stage's margin. Hold is repaired with scan_en free, so that
+# the shift paths from each Q to the next flop's SCD are repaired too.
+proc repair_setup_and_hold {stage} {
+  global setup_repair_tns repair_moves utilization_ceiling hold_margin setup_margin design_margins
+  repair_design {*}$design_margins
+  repair_timing -setup -setup_margin $setup_margin($stage) -repair_tns $setup_repair_tns -sequence $repair_moves \
+    -max_utilization [expr {100 * $utilization_ceiling}]
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
   set_case_analysis 0 [get_ports scan_en]

@@ -75,16 +75,49 @@ proc halve {sinks} {
   return [concat [halve [lrange $sorted 0 $cut-1]] [halve [lrange $sorted $cut end]]]
 }
 
-# Clock gates split, their enables repaired
+# Clock gates split
 set gates 0
 set copies 0
+set split {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
     incr gates
-    incr copies [split_gate $inst]
+    set added [split_gate $inst]
+    if {$added} {
+      lappend split $inst $added
+    }
+    incr copies $added
   }
 }
 puts "clock gates: $gates, $copies copies added"
+
+# A gate's copies share its enable. On run 11 one nand3_1 drove the GATE pins of seven copies across their cluster
+# (235 fF, 3.16 ns of slew), and those pins had the least setup slack of the design. A buffer in the middle of the
+# copies now drives their GATE pins, and the enable's own gate drives only that buffer.
+set enable_buffers 0
+foreach {gate added} $split {
+  set name [$gate getName]
+  set gate_pins {}
+  set x 0.0
+  set y 0.0
+  set members [list $gate]
+  for {set k 1} {$k <= $added} {incr k} {
+    lappend members [$block findInst "${name}_split$k"]
+  }
+  foreach member $members {
+    set iterm [$member findITerm GATE]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + double($pin_x) / $dbu}]
+    set y [expr {$y + double($pin_y) / $dbu}]
+    lappend gate_pins [get_pins [$member getName]/GATE]
+  }
+  set x [expr {$x / [llength $gate_pins]}]
+  set y [expr {$y / [llength $gate_pins]}]
+  insert_buffer -buffer_cell $enable_buffer -load_pins $gate_pins -location [list $x $y] \
+    -buffer_name ${name}_enable -net_name ${name}_enable
+  incr enable_buffers
+}
+puts "clock gates: $enable_buffers enable buffers"
 global_connect
 
 # The modes hold scan_en and test_mode by case analysis, so repair_design leaves their nets alone, though scan_en
@@ -95,7 +128,7 @@ foreach port [get_ports *] {
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 detailed_placement
 
 # Trees
@@ -154,7 +187,7 @@ estimate_parasitics -placement
 set before [slack_figures $repair_corners]
 
 # Repair at both corners
-repair_setup_and_hold
+repair_setup_and_hold cts
 detailed_placement
 check_placement -verbose
 global_connect
@@ -165,7 +198,7 @@ set report $build/cts_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-set figures "clock_gates $gates\ngate_copies $copies\ntrunk_buffers $trunk\ncells [llength [$block getInsts]]\n"
+set figures "clock_gates $gates\ngate_copies $copies\nenable_buffers $enable_buffers\ntrunk_buffers $trunk\ncells [llength [$block getInsts]]\n"
 append figures [format "design_area_um2 %.0f\n" [expr {[rsz::design_area] * 1e12}]]
 foreach line $before {
   append figures "tree_$line\n"

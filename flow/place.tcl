@@ -52,7 +52,7 @@ foreach port [get_ports *] {
   }
 }
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length {*}$design_margins
 foreach {value port} $held {
   set_case_analysis $value $port
 }
@@ -61,7 +61,7 @@ detailed_placement
 # Setup repair on the legal placement, then legal again. Rebuffering is left out, because here it strings dozens of
 # buffers along side paths that then become critical.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -sequence $repair_moves -max_utilization [expr {100 * $utilization_ceiling}]
+repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 100 -sequence $repair_moves -max_utilization [expr {100 * $utilization_ceiling}]
 detailed_placement
 check_placement -verbose
 

@@ -72,7 +72,7 @@ route_globally
 # Timing repair on global-route parasitics
 estimate_parasitics -global_routing
 set before [slack_figures $repair_corners]
-repair_setup_and_hold
+repair_setup_and_hold route
 # The repaired cells are legalized and the whole design routed again, so that the congestion figures are the final
 # route's
 detailed_placement

@@ -61,9 +61,22 @@ set channel_mouth 20
 set utilization_ceiling 0.65
 set wns_target -0.36
 
+# Repair margins. Run 11 lost up to 0.29 ns of setup on datapath registers from the repaired placement (+0.004 ns)
+# and tree (-0.025 ns) to sign-off's extracted timing (-0.287 ns), so placement and the tree repair setup to 0.3 ns
+# beyond the clock. Global route reads about 0.25 ns worse than extraction (run 11: -0.597 ns after repair against
+# sign-off's -0.347 ns) and repairs to zero. Slew and capacitance are repaired 20 and 25% inside the kit's limits,
+# since run 11's extracted nets broke them where placement estimates did not (3.16 ns on clock-gate enables, 77 fF
+# on SRAM outputs).
+set setup_margin(place) 0.3
+set setup_margin(cts) 0.3
+set setup_margin(route) 0.0
+set design_margins {-slew_margin 20 -cap_margin 25}
+
 # clock tree: each clock gate copied once for every group of eight registers, so that the gates sit at the leaves
 set clock_gate_cell sg13g2_slgcp_1
 set gate_group 8
+# clock tree: a gate's copies share its enable, and one buffer in the middle of the copies drives their GATE pins
+set enable_buffer sg13g2_buf_8
 
 # clock tree: leaves of eight (the fanout limit), large buffers on the upper levels
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -92,6 +105,10 @@ set antenna_ratio_margin 30
 # detailed route: one more round of diodes and routing for antennas that the router leaves
 set droute_iterations 64
 set droute_antenna_rounds 1
+
+# ECO on the routed database: sign-off's extraction, so little setup margin; hold to 0.03 ns
+set setup_margin(eco) 0.02
+set eco_hold_margin 0.03
 
 # finish: plain fill cells, since IHP's decap cells break M1.b
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -14,9 +14,33 @@ set parameters [concat {*}[lmap parameter $design_parameters {list -G $parameter
 read_slang --top $design_top {*}$parameters --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
 
-# generic synthesis, fast adders and Booth multipliers
-synth -top $design_top -flatten -booth -extra-map +/choices/kogge-stone.v -noabc
-opt -purge
+# Generic synthesis, fast adders and Booth multipliers: the steps of Yosys's synth script, with two changes so that
+# every register of the RTL keeps its own flop and name. FSM extraction is left out, since it recoded counters, and
+# every opt runs with -keepdc, so that opt_merge does not merge flops that share their inputs (the BIST collars'
+# pipelines, the lanes' valids, sign-extended accumulator bits): the layout then keeps a flop where the RTL has one.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+opt -purge -keepdc
 
 # flops keep their register names
 splitnets
@@ -28,7 +52,7 @@ foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $cell_lib(slow) {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 abc -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib(slow) {*}$dont_use_args -D $synth_period_ps
 splitnets
