@@ -103,7 +103,7 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	@cat $(FLOW)/eco_figures.txt
 
 $(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco.stamp
+	@$(STAMP) $@ flow/finish.tcl flow/grid_repair.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl

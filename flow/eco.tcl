@@ -13,10 +13,41 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
-# Extracted wires of the detailed route, one SPEF read for each corner (see flow/droute.tcl)
-foreach corner $repair_corners {
-  read_spef -corner $corner $build/droute.spef
+# The kit's extraction rules are nominal. Sign-off times the slow corner with 12% more capacitance and the fast corner
+# with 12% less, so each corner reads a copy of the SPEF whose capacitance unit is scaled so.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+proc read_corner_spef {spef} {
+  global repair_corners capacitance_scale
+  foreach corner $repair_corners {
+    set copy [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $copy.partial w]
+    set header 1
+    while {[gets $in line] >= 0} {
+      if {$header && [string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "$spef: unexpected capacitance unit '$line'"
+        }
+        puts $out "*C_UNIT $capacitance_scale($corner) PF"
+        set header 0
+        fcopy $in $out
+        break
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$header} {
+      error "$spef has no capacitance unit"
+    }
+    file rename -force $copy.partial $copy
+    read_spef -corner $corner $copy
+  }
 }
+
+# Extracted wires of the detailed route
+read_corner_spef $build/droute.spef
 set before [slack_figures $repair_corners]
 set report $build/eco_timing_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -125,9 +156,7 @@ save eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build/eco.spef
-}
+read_corner_spef $build/eco.spef
 set report $build/eco_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
