@@ -140,3 +140,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r12_new_grid_global_route.rst
+   * - 13
+     - 15ef535
+     - GDS with the grid of run 10 on run 12's global route; sign-off's layout, decks and timing only
+     - -0.425
+     - -15.25
+     - -0.022
+     - 0
+     - 102,622 markers of the grid (TopVia1)
+     - 2.070
+     - r13_new_grid_routed.rst
