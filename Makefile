@@ -287,3 +287,96 @@ xcheck:
 # What .ci/run calls
 ci:
 	scripts/ci.sh
+
+# Hand-off views of the final database: GDS, abstract, timing model and SPEF of each corner (one session a corner),
+# netlists and each mode's SDC. The database is not rebuilt here: run make finish first, or name another one.
+VIEWS_DB ?= $(FLOW)/final.odb
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS ?= build/views
+VIEWS_THREADS ?= 2
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift mbist
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS) VIEWS_THREADS=$(VIEWS_THREADS)
+.PHONY: views views-check views-check-fails
+views:
+	@test -s $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing; run make finish first"; exit 1; }
+	@test -s $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is missing"; exit 1; }
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/lib $(VIEWS)/spef $(VIEWS)/sdc $(VIEWS)/logs
+	cp $(VIEWS_GDS) $(VIEWS)/diveq.gds.partial && mv $(VIEWS)/diveq.gds.partial $(VIEWS)/diveq.gds
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: $$corner"; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
+	    || { grep -E '^\[ERROR|^Error' $(VIEWS)/logs/$$corner.log; tail -5 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEWS_MODES); do \
+	  echo "views: $$mode constraints"; \
+	  $(VIEWS_ENV) VIEWS_MODE=$$mode $(OPENROAD) scripts/write_mode_sdc.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
+	    || { grep -E '^\[ERROR|^Error' $(VIEWS)/logs/sdc_$$mode.log; tail -5 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	@echo "$(VIEWS_DB)" > $(VIEWS)/source.txt
+	@cd $(VIEWS) && find . -type f ! -path './logs/*' -printf '%s %p\n' | sort -k2 | awk '{printf "%12d  %s\n", $$1, $$2}'
+
+# The views read back as the chip reads them: the GDS, each mode's SDC on the netlist, and at each corner the abstract
+# and the model in a small top, whose port arcs are compared with the block's own timing on the netlist and SPEF
+VIEWS_CHECK ?= build/views_check
+VIEWS_CHECK_ENV = VIEWS_OUT=$(VIEWS)
+STA := sta -no_init -exit
+views-check:
+	@mkdir -p $(VIEWS_CHECK); status=0; rm -f $(VIEWS_CHECK)/*.txt; \
+	test -s $(VIEWS)/diveq.lef && test -s $(VIEWS)/diveq.gds || { echo "FAIL files: $(VIEWS) holds no abstract or GDS"; exit 1; }; \
+	size=$$(awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(VIEWS)/diveq.lef); \
+	klayout -b -rd gds=$(VIEWS)/diveq.gds -rd width=$${size% *} -rd height=$${size#* } -r scripts/views_gds.py \
+	  > $(VIEWS_CHECK)/gds.log 2>&1 || status=1; \
+	grep -E '^(gds|FAIL)' $(VIEWS_CHECK)/gds.log || { tail -3 $(VIEWS_CHECK)/gds.log; status=1; }; \
+	$(VIEWS_CHECK_ENV) $(STA) scripts/views_sdc.tcl > $(VIEWS_CHECK)/sdc.log 2>&1 || status=1; \
+	grep -E '^(sdc/|FAIL|Error)' $(VIEWS_CHECK)/sdc.log; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_CHECK_ENV) VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/model_$$corner.txt $(OPENROAD) scripts/views_check.tcl \
+	    > $(VIEWS_CHECK)/model_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(lef:|model|FAIL|Error|views_check)' $(VIEWS_CHECK)/model_$$corner.log; \
+	  $(VIEWS_CHECK_ENV) VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/model_$$corner.txt $(STA) scripts/views_block.tcl \
+	    > $(VIEWS_CHECK)/block_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(figure|note|FAIL|Error|views_block)' $(VIEWS_CHECK)/block_$$corner.log; \
+	done; \
+	grep -h '^tap:' $(VIEWS_CHECK)/model_slow.log; \
+	{ grep -h '^corner ' $(VIEWS_CHECK)/block_*.log | head -1; \
+	  for corner in $(VIEWS_CORNERS); do grep -E "^$$corner " $(VIEWS_CHECK)/block_$$corner.log; done; \
+	} > $(VIEWS_CHECK)/figures.txt; \
+	cat $(VIEWS_CHECK)/figures.txt; \
+	if [ $$status -eq 0 ]; then echo "VIEWS CHECK PASS"; else echo "VIEWS CHECK FAIL"; fi; exit $$status
+
+# The check must reject an abstract without VDD's taps, the fast model in the slow model's place (its header
+# rewritten, so that only the timing shows it), and the typical model under the slow model's name
+VIEWS_BAD := $(VIEWS_CHECK)/fails
+views-check-fails:
+	@rm -rf $(VIEWS_BAD); for case in no_taps fast_as_slow typical_as_slow; do \
+	  mkdir -p $(VIEWS_BAD)/$$case/lib $(VIEWS_BAD)/$$case/spef $(VIEWS_BAD)/$$case/sdc; \
+	  for file in diveq.gds diveq.lef diveq.v diveq_supplies.v lib/diveq_slow.lib spef/diveq_slow.spef sdc/diveq_func.sdc sdc/diveq_shift.sdc sdc/diveq_mbist.sdc; do \
+	    ln -s $(abspath $(VIEWS))/$$file $(VIEWS_BAD)/$$case/$$file; \
+	  done; \
+	done
+	@rm $(VIEWS_BAD)/no_taps/diveq.lef
+	@awk '/^  PIN VDD$$/ {skip = 1} !skip {print} /^  END VDD$$/ {skip = 0}' $(VIEWS)/diveq.lef > $(VIEWS_BAD)/no_taps/diveq.lef
+	@rm $(VIEWS_BAD)/fast_as_slow/lib/diveq_slow.lib $(VIEWS_BAD)/typical_as_slow/lib/diveq_slow.lib
+	@sed -e 's/^library (diveq_fast)/library (diveq_slow)/' \
+	  -e "s/^\( *nom_voltage *: *\).*/\1$$(awk '$$1 == "nom_voltage" {print $$3}' $(VIEWS)/lib/diveq_slow.lib)/" \
+	  -e "s/^\( *nom_temperature *: *\).*/\1$$(awk '$$1 == "nom_temperature" {print $$3}' $(VIEWS)/lib/diveq_slow.lib)/" \
+	  $(VIEWS)/lib/diveq_fast.lib > $(VIEWS_BAD)/fast_as_slow/lib/diveq_slow.lib
+	@sed 's/^library (diveq_typical)/library (diveq_slow)/' $(VIEWS)/lib/diveq_typical.lib > $(VIEWS_BAD)/typical_as_slow/lib/diveq_slow.lib
+	@for case in no_taps fast_as_slow typical_as_slow; do \
+	  VIEWS_OUT=$(VIEWS_BAD)/$$case VIEWS_CORNER=slow VIEWS_FIGURES=$(VIEWS_BAD)/$$case/model_slow.txt $(OPENROAD) scripts/views_check.tcl \
+	    > $(VIEWS_BAD)/$$case/model.log 2>&1; echo "model $$? " > $(VIEWS_BAD)/$$case/status.txt; \
+	  VIEWS_OUT=$(VIEWS_BAD)/$$case VIEWS_CORNER=slow VIEWS_FIGURES=$(VIEWS_BAD)/$$case/model_slow.txt $(STA) scripts/views_block.tcl \
+	    > $(VIEWS_BAD)/$$case/block.log 2>&1; echo "block $$?" >> $(VIEWS_BAD)/$$case/status.txt; \
+	  echo "$$case:"; grep -hE '^(FAIL|figure)' $(VIEWS_BAD)/$$case/model.log $(VIEWS_BAD)/$$case/block.log; \
+	done
+	@grep -q '^model [1-9]' $(VIEWS_BAD)/no_taps/status.txt && grep -q '^FAIL lef/taps/VDD/north: 0 taps' $(VIEWS_BAD)/no_taps/model.log \
+	  && grep -q '^FAIL lef/taps/VDD/south: 0 taps' $(VIEWS_BAD)/no_taps/model.log \
+	  || { echo "views_check passed an abstract without VDD's taps"; exit 1; }
+	@grep -q '^model 0' $(VIEWS_BAD)/fast_as_slow/status.txt && grep -q '^block [1-9]' $(VIEWS_BAD)/fast_as_slow/status.txt \
+	  && grep -q 'beyond their bound' $(VIEWS_BAD)/fast_as_slow/block.log \
+	  || { echo "views_check did not reject the fast model by its timing alone"; exit 1; }
+	@grep -q '^model [1-9]' $(VIEWS_BAD)/typical_as_slow/status.txt && grep -q '^FAIL lib/slow/nom_voltage' $(VIEWS_BAD)/typical_as_slow/model.log \
+	  || { echo "views_check passed the typical model as the slow one"; exit 1; }
+	@echo "views_check rejects every bad case, as it must"

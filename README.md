@@ -150,6 +150,14 @@ chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 t
 current density), `make check-floorplan` (utilization, keep-outs, pin sides, orientation, chains, layers) and `make
 xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
 four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
-It takes about three hours at 8 threads. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
+It takes about three hours at 8 threads.
+
+`make views` writes the hand-off views of the final database into `build/views` in about eight minutes on two threads:
+GDS, abstract LEF, a timing model and SPEF for each corner, the netlist with and without supply pins, and each mode's
+SDC. `VIEWS_DB=...` names another database. `make views-check` reads the views back as a chip would and compares the
+model's port arcs with the block's own timing at every corner, and `make views-check-fails` shows it rejecting bad
+views. `doc/integration.rst` describes them.
+
+`make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
 runs the bench alone and `make cases` regenerates `tests/cases` from the model. `build/` holds every result and can be
 a link to a cache folder.
