@@ -32,7 +32,15 @@ database), and ``make views-check`` reads them back as described under *Reading 
    * - ``spef/diveq_slow.spef`` and so on
      - parasitics of the finished layout, one file a corner
    * - ``sdc/diveq_func.sdc``, ``sdc/diveq_shift.sdc``, ``sdc/diveq_mbist.sdc``
-     - each mode's constraints as the block was signed off, written out with every value resolved
+     - each mode's constraints as sign-off reads them, written out with every value resolved
+
+The SDC views need no file of the project or of the sign-off tools. Each port budget in them is tied to one register
+of the netlist by ``-reference_pin``, and ``mbist`` holds the SRAMs' ``A_BIST_EN`` pins by case analysis, so they
+apply to the netlist, not to the model. A chip that times the block alone reads them with ``current_design diveq``.
+A chip that times the block flat keeps from them only what lies inside the block: the case analysis on the SRAM pins
+and the bounds on the crossings and the reset ports (``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``), written against the chip's own clocks. The clocks, port delays, drivers and loads of the
+views are the block's assumptions and are replaced by the chip's paths.
 
 Each model is written in a session that has only its own corner loaded, because with several corners loaded a model
 takes clock-to-output delays from another corner. The kit's extraction rules for OpenRCX have a single corner, so the
@@ -64,8 +72,8 @@ has its own tree inside the block, rooted at its pin (clk_dsp on the south edge 
 the block's insertion delay, which is the mean arrival of the clock at the block's registers, given below for each
 corner.
 
-.. list-table:: Clock insertion delay from the pin to the block's registers (ns), from ``make check-clock`` on the
-   final database; the table holds no figures until that run is named in it.
+.. list-table:: Clock insertion delay from the pin to the block's registers and SRAM clock pins (ns), from the logs
+   of ``make check-clock`` on the final database; the table holds no figures until that run is named in it.
    :header-rows: 1
 
    * - clock
@@ -193,8 +201,9 @@ JTAG
 on the following falling edge. Half a period outside the block would leave nothing for a launch on the falling edge
 at 20 MHz. The chip's TDO pad stage must therefore retime both to the falling edge with a flop on the inverted
 ``tck``, and drive the TDO pad and its enable from that flop. The path from the block's pin to that flop then has
-half a period (25 ns) less the block's clock-to-output, and its hold is checked against the falling edge before the
-launch, which is met with half a period to spare. The pad changes after the falling edge and the tester samples it on
+half a period (25 ns) less the block's clock-to-output, which the slow model of run 11's layout gives as 1.8 to
+2.0 ns from the ``tck`` pin for loads up to 23 fF. Its hold is checked against the falling edge before the launch,
+which is met with half a period to spare. The pad changes after the falling edge and the tester samples it on
 the next rising edge, as the standard requires.
 
 ``tap_tdo`` is low and ``tap_tdo_en`` is low in every state other than Shift-IR and Shift-DR and after a TAP reset.
