@@ -366,7 +366,8 @@ Power
 -----
 
 Each rail enters at five TopMetal1 taps on the block's edge, where the chip must land TopVia2 from its TopMetal2 ring
-over the whole width of each tap. At each place the VDD tap lies to the west and the VSS tap to the east, 4 um apart.
+over the whole width of each tap. In OpenROAD a macro grid for the block with only ``add_pdn_connect -layers
+{TopMetal1 TopMetal2}`` does this wherever the chip's TopMetal2 crosses a tap of its own rail. At each place the VDD tap lies to the west and the VSS tap to the east, 4 um apart.
 With the power grid of the current flow the taps are 56 um wide:
 
 .. list-table::
@@ -413,6 +414,12 @@ and the edge that holds the block's ring. The chip may route over the block only
 free, and must place no cell inside the outline. Signal pins are 0.2 by 0.72 um on the edge, on Metal2 on the north
 and south edges and on Metal3 on the west and east edges, and the chip reaches them from outside. The north and south
 pins lie in the channels between the SRAMs.
+
+The signal pins are centred on the block's own routing tracks, which run from its origin every 0.48 um in x and
+every 0.42 um in y on Metal1 to Metal5. The chip should use the same pitches and place the block's origin on a
+multiple of them, so that every pin lies on a track. In run 13 a trial top with those tracks and the block at
+(149.76, 149.94) um routed all 174 signal nets to the abstract of run 11's layout without a violation. With the
+platform's stock tracks (Metal2 every 0.42 um in x) 142 pins lay off track, and the router still finished clean.
 
 The abstract gives each pin the gate area of the cells on its net and the diffusion area of its driver, but not the
 metal area of the block's own wire to the pin, so the chip's antenna check counts only the chip's wire. As a

@@ -148,8 +148,14 @@ Not done or not checked
   empty until that run.
 * The three SPEF files are equal, because the kit's OpenRCX rules have one corner. Sign-off's parasitic corners may
   differ from them.
-* No chip was routed against the abstract. Its obstructions cover the signal pins on their own layers, as
-  ``write_abstract_lef`` writes them, and a router other than OpenROAD's may want them cut back.
+* The abstract was routed only in a trial top outside the project's scripts: a die of 3,456.00 by 1,736.40 um with
+  the block at (149.76, 149.94) um, pins placed by ``place_pins``, Metal2 to Metal5. With the block's own tracks
+  (0.48 um in x, 0.42 um in y) all 174 nets routed with no violation and no pin off track. With the platform's stock
+  tracks 142 pins were off track (DRT-0419) and the router still ended clean. The obstructions cover the signal pins
+  on their own layers, as ``write_abstract_lef`` writes them, which OpenROAD's router accepts. Other routers were not
+  tried. In the same trial top, two TopMetal2 straps of each rail along the block's north and south edges and a
+  macro grid with only ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` gave one TopVia2 array on each of the ten
+  taps, each of its own rail. No drop was computed at the top.
 * The abstract carries gate and diffusion areas but no metal area of the block's wire to each pin.
 * The models have no arcs on ``scan_in``, ``scan_en`` and ``test_mode``, which ``func`` holds, and the mode SDCs name
   the netlist's registers and SRAM pins, so they serve flat timing only.
