@@ -109,6 +109,9 @@ Open, with their causes in `signoff/pending` and the record of run 11:
 - Sign-off's DRC takes over two hours on this layout (two decks run flat on one thread each), and with two whole
   sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time, and start it
   early in a session.
+- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.136 ns of
+  setup and 0.131 ns of hold at `smp_a_i[0]`, slow corner, run 11's layout), and give each output one clock-to-output
+  for both checks. `doc/integration.rst` tells the chip how much to add.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
 
