@@ -109,6 +109,9 @@ Open, with their causes in `signoff/pending` and the record of run 11:
 - Sign-off's DRC takes over two hours on this layout (two decks run flat on one thread each), and with two whole
   sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time, and start it
   early in a session.
+- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.136 ns of
+  setup and 0.131 ns of hold at `smp_a_i[0]`, slow corner, run 11's layout), and give each output one clock-to-output
+  for both checks. `doc/integration.rst` tells the chip how much to add.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
 
@@ -150,6 +153,14 @@ chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 t
 current density), `make check-floorplan` (utilization, keep-outs, pin sides, orientation, chains, layers) and `make
 xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
 four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
-It takes about three hours at 8 threads. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
+It takes about three hours at 8 threads.
+
+`make views` writes the hand-off views of the final database into `build/views` in about eight minutes on two threads:
+GDS, abstract LEF, a timing model and SPEF for each corner, the netlist with and without supply pins, and each mode's
+SDC. `VIEWS_DB=...` names another database. `make views-check` reads the views back as a chip would and compares the
+model's port arcs with the block's own timing at every corner, and `make views-check-fails` shows it rejecting bad
+views. `doc/integration.rst` describes them.
+
+`make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
 runs the bench alone and `make cases` regenerates `tests/cases` from the model. `build/` holds every result and can be
 a link to a cache folder.
