@@ -287,3 +287,26 @@ xcheck:
 # What .ci/run calls
 ci:
 	scripts/ci.sh
+
+# Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners,
+# through the TAP at 20 MHz with clk_dsp at 137.5 MHz. Outside CI; about an hour.
+MBIST_DB ?= $(FLOW)/final.odb
+MBIST_OUT ?= build/mbist
+MBIST_CORNERS ?= slow fast
+.PHONY: mbist-sim mbist-sim-fails
+mbist-sim:
+	scripts/mbist_sim.sh --db $(MBIST_DB) --out $(MBIST_OUT) --corners "$(MBIST_CORNERS)"
+
+# The simulation must fail with one stuck-at cell, in that bank alone and at its word and bit. One run (solid, up)
+# at the slow corner keeps it short.
+MBIST_STUCK ?= u_hist_a1:5a:17:1
+mbist-sim-fails:
+	@mkdir -p $(MBIST_OUT)
+	@scripts/mbist_sim.sh --db $(MBIST_DB) --out $(MBIST_OUT) --corners slow --runs 1 --stuck-cell $(MBIST_STUCK) \
+	  > $(MBIST_OUT)/fails.log 2>&1; status=$$?; cat $(MBIST_OUT)/fails.log; \
+	if [ $$status -eq 0 ]; then echo "mbist_sim passed a bank with a stuck-at cell"; exit 1; fi; \
+	grep -q '^bank 3 u_hist_a1 .* FAIL bank_fail 1 failed 1 fail_bits 00020000 first_addr 5a$$' $(MBIST_OUT)/fails.log && \
+	[ "$$(grep -c -E '^bank [0-9] .* PASS bank_fail 0' $(MBIST_OUT)/fails.log)" -eq 9 ] && \
+	grep -q '^MBIST SIM FAIL: slow: 9 of 10 bank results pass' $(MBIST_OUT)/fails.log || \
+	{ echo "mbist_sim failed, but not on bank 3 word 5a bit 17 alone"; exit 1; }
+	@echo "mbist_sim rejects the stuck-at cell, as it must"
