@@ -115,7 +115,10 @@ for corner in $corners; do
   [ $status -eq 0 ] || { tail -5 "$log"; echo "MBIST SIM FAIL: $corner simulator status $status"; verdict=1; continue; }
 
   # Every line known, every SDF message a failure
-  unparsed=$(grep -v -E '^(sdf |delay |run |bank [0-9] |stuck cell: |fault: |MBIST GATE (PASS|FAIL)|tests/mbist_gate_tb\.sv:[0-9]+: \$finish called)' "$log")
+  # Icarus says "sorry" at every read of an SRAM, because the kit's path to A_DOUT is a vector path with one delay,
+  # which is the delay we want on all 32 bits.
+  unparsed=$(grep -v -E '^(sdf |delay |run |bank [0-9] |stuck cell: |fault: |MBIST GATE (PASS|FAIL)|tests/mbist_gate_tb\.sv:[0-9]+: \$finish called|sorry: multi-bit module path delays are currently not fully supported\.$|     : using the LSB delay for all bits\.$)' "$log")
+  echo "$corner: $(grep -c '^sorry: multi-bit module path delays' "$log") SRAM reads with one path delay on all bits"
   grep -E '^(delay|run|bank|stuck|fault|MBIST)' "$log"
   if [ -n "$unparsed" ]; then
     echo "$unparsed" | head -10 | sed 's/^/unparsed line: /'

@@ -150,6 +150,8 @@ chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 t
 current density), `make check-floorplan` (utilization, keep-outs, pin sides, orientation, chains, layers) and `make
 xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
 four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
-It takes about three hours at 8 threads. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
+It takes about three hours at 8 threads. `make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP
+on the finished netlist in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and
+`make mbist-sim-fails` shows it failing on a stuck-at cell. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
 runs the bench alone and `make cases` regenerates `tests/cases` from the model. `build/` holds every result and can be
 a link to a cache folder.
