@@ -118,6 +118,9 @@ Not done
 --------
 
 - The final database of this session's flow has not been simulated.
+- ``make mbist-sim-fails`` was started on run 11's database but had not finished when this record was written, so
+  the failing case has no output lines here yet. Its one run had taken over 20 minutes, against about 10 for a
+  clean run.
 - ``make mbist-sim`` has not been rerun with the declared Icarus message. The figures above come from the testbench
   logs of the first run.
 - Fault injection, aborts and a TAP reset in mid-run are left to the RTL bench.
