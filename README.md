@@ -161,6 +161,8 @@ SDC. `VIEWS_DB=...` names another database. `make views-check` reads the views b
 model's port arcs with the block's own timing at every corner, and `make views-check-fails` shows it rejecting bad
 views. `doc/integration.rst` describes them.
 
-`make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
+`make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP on the finished netlist
+in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
+shows it failing on a stuck-at cell. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
 runs the bench alone and `make cases` regenerates `tests/cases` from the model. `build/` holds every result and can be
 a link to a cache folder.
