@@ -150,3 +150,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 102,622 markers of the grid (TopVia1)
      - 2.070
      - r13_new_grid_routed.rst
+   * - 14
+     - 249e05f (sign-off at 04c42f8)
+     - GDS and the whole sign-off: SIGNOFF OPEN, setup alone open
+     - -0.350
+     - -33.97
+     - +0.031
+     - 0
+     - clean
+     - 2.155
+     - r14_closure_pass.rst

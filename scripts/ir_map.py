@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws the VDD drop map from psm's voltage file as a PNG, with the die outline, the SRAMs and a scale in mV."""
+"""Draws a rail's drop map from psm's voltage file as a PNG, with the die outline, the SRAMs and a scale in mV."""
 import argparse
 import sys
 
@@ -77,7 +77,7 @@ def read_grid(path):
     return die, macros
 
 
-def read_drops(path, supply):
+def read_drops(path, supply, ground):
     drops = []
     with open(path) as file:
         header = file.readline().strip()
@@ -88,7 +88,7 @@ def read_drops(path, supply):
             try:
                 if len(fields) != 6:
                     raise ValueError
-                drops.append((fields[0], float(fields[3]), float(fields[4]), (supply - float(fields[5])) * 1e3))
+                drops.append((fields[0], float(fields[3]), float(fields[4]), (float(fields[5]) if ground else supply - float(fields[5])) * 1e3))
             except ValueError:
                 sys.exit(f"{path} line {number}: '{line.strip()}' is no terminal row")
     if not drops:
@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--voltage", required=True)
     parser.add_argument("--grid", required=True)
     parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--net", default="VDD", help="the rail's name; VSS is read as a ground, its drop is its voltage")
     parser.add_argument("--limit", type=float, required=True, help="mV, the top of the scale unless the drop is larger")
     parser.add_argument("--title", required=True)
     parser.add_argument("--png", required=True)
@@ -108,7 +109,7 @@ def main():
     args = parser.parse_args()
 
     (die_x0, die_y0, die_x1, die_y1), macros = read_grid(args.grid)
-    drops = read_drops(args.voltage, args.supply)
+    drops = read_drops(args.voltage, args.supply, args.net == "VSS")
     worst = max(drop for *_, drop in drops)
     top = max(args.limit, worst)
     scale = args.width / (die_x1 - die_x0)
@@ -163,9 +164,9 @@ def main():
         image[bar_top + bar_height:bar_top + bar_height + 5, x] = (0, 0, 0)
         text(image, max(margin, x - 6), bar_top + bar_height + 8, f"{tick:g}")
         tick += step
-    text(image, margin + bar_width + 20, bar_top + 5, f"VDD DROP IN mV, WORST {worst:.2f} mV")
+    text(image, margin + bar_width + 20, bar_top + 5, f"{args.net} DROP IN mV, WORST {worst:.2f} mV")
     write_png(args.png, image)
-    print(f"wrote {args.png}: worst VDD drop {worst:.2f} mV, scale 0 to {top:.2f} mV")
+    print(f"wrote {args.png}: worst {args.net} drop {worst:.2f} mV, scale 0 to {top:.2f} mV")
 
 
 if __name__ == "__main__":
