@@ -73,7 +73,8 @@ the block's insertion delay, which is the mean arrival of the clock at the block
 corner.
 
 .. list-table:: Clock insertion delay from the pin to the block's registers and SRAM clock pins (ns), from the logs
-   of ``make check-clock`` on the final database; the table holds no figures until that run is named in it.
+   of ``make check-clock`` on run 14's finished layout (commit 249e05f), with extracted parasitics and the SDC's
+   derates
    :header-rows: 1
 
    * - clock
@@ -83,49 +84,49 @@ corner.
      - latest
    * - clk_dsp
      - slow
-     -
-     -
-     -
+     - 1.666
+     - 1.586
+     - 1.904
    * - clk_dsp
      - typical
-     -
-     -
-     -
+     - 1.063
+     - 1.012
+     - 1.214
    * - clk_dsp
      - fast
-     -
-     -
-     -
+     - 0.729
+     - 0.694
+     - 0.834
    * - clk_reg
      - slow
-     -
-     -
-     -
+     - 0.812
+     - 0.799
+     - 0.924
    * - clk_reg
      - typical
-     -
-     -
-     -
+     - 0.523
+     - 0.516
+     - 0.589
    * - clk_reg
      - fast
-     -
-     -
-     -
+     - 0.353
+     - 0.347
+     - 0.406
    * - tck
      - slow
-     -
-     -
-     -
+     - 0.899
+     - 0.828
+     - 0.911
    * - tck
      - typical
-     -
-     -
-     -
+     - 0.578
+     - 0.529
+     - 0.587
    * - tck
      - fast
-     -
-     -
-     -
+     - 0.391
+     - 0.363
+     - 0.396
 
 The same run's models also carry the earliest and latest insertion of each clock, as the clock tree arcs of its clock
 pin.
@@ -332,7 +333,7 @@ Scan
 Every flop is a scan flop, and eight chains are stitched, each within one clock domain so that no lockup latch is
 needed. Every flop shifts on the rising edge of its clock.
 
-.. list-table:: Chains of run 11's netlist, from ``make scan-shift``
+.. list-table:: Chains of run 14's netlist, from ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -340,13 +341,13 @@ needed. Every flop shifts on the rising edge of its clock.
      - flops each
    * - 0 to 5
      - clk_dsp
-     - 1,931
+     - 1,984 or 1,985
    * - 6
      - clk_reg
      - 77
    * - 7
      - tck
-     - 127
+     - 115
 
 Shift runs at 25 MHz (40 ns on all three clocks) with ``test_mode`` and ``scan_en`` high. Every clock gate is open
 while ``scan_en`` is high. The scan ports are budgeted at half the shift period each way against their chain's clock,
