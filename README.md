@@ -114,6 +114,10 @@ Open:
   for both checks. `doc/integration.rst` tells the chip how much to add.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
+- Repeated code that `duplicates` lists and that has not been folded yet: the top level's port list in the bench, the
+  four-state, scan-shift and memory BIST testbenches; the antenna rounds and router counts of `flow/droute.tcl` and
+  `flow/eco.tcl`; the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`; the figures files written by each
+  stage.
 
 ## Documents
 
