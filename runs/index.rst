@@ -160,3 +160,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean
      - 2.155
      - r14_closure_pass.rst
+   * - 15
+     - 1297154
+     - hand-off views of run 14's database and their read-back (passed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r15_views.rst
