@@ -55,12 +55,12 @@ netlist and SPEF, or against the budgets under *Scan*.
 
 Two limits of the models must be allowed for:
 
-* The setup and hold arcs leave out the block's 5% on-chip variation. On run 11's layout at the slow corner the model
-  asks 0.136 ns less setup and 0.131 ns less hold at ``smp_a_i[0]`` than the block's own timing with its derates. A
+* The setup and hold arcs leave out the block's 5% on-chip variation. On run 14's layout at the slow corner the model
+  asks 0.134 ns less setup and 0.129 ns less hold at ``smp_a_i[0]`` than the block's own timing with its derates. A
   chip that times the block by its model should add 5% of the block's insertion delay plus the port's internal path
   to each setup and hold arc, which is about 0.14 ns at the slow corner.
 * Each output has a single clock-to-output, which serves both the late and the early check. The earliest
-  clock-to-output of ``sym_i[0]`` was 0.19 ns below the model's figure at the slow corner on run 11's layout, so the
+  clock-to-output of ``sym_i[0]`` was 0.20 ns below the model's figure at the slow corner on run 14's layout, so the
   chip's hold checks on the block's outputs should carry that much margin.
 
 Clocks
@@ -202,8 +202,8 @@ JTAG
 on the following falling edge. Half a period outside the block would leave nothing for a launch on the falling edge
 at 20 MHz. The chip's TDO pad stage must therefore retime both to the falling edge with a flop on the inverted
 ``tck``, and drive the TDO pad and its enable from that flop. The path from the block's pin to that flop then has
-half a period (25 ns) less the block's clock-to-output, which the slow model of run 11's layout gives as 1.8 to
-2.0 ns from the ``tck`` pin for loads up to 23 fF. Its hold is checked against the falling edge before the launch,
+half a period (25 ns) less the block's clock-to-output, which the slow model of run 14's layout gives as 2.0 to
+2.4 ns from the ``tck`` pin for loads up to 94 fF. Its hold is checked against the falling edge before the launch,
 which is met with half a period to spare. The pad changes after the falling edge and the tester samples it on
 the next rising edge, as the standard requires.
 
@@ -418,8 +418,8 @@ pins lie in the channels between the SRAMs.
 
 The signal pins are centred on the block's own routing tracks, which run from its origin every 0.48 um in x and
 every 0.42 um in y on Metal1 to Metal5. The chip should use the same pitches and place the block's origin on a
-multiple of them, so that every pin lies on a track. In run 13 a trial top with those tracks and the block at
-(149.76, 149.94) um routed all 174 signal nets to the abstract of run 11's layout without a violation. With the
+multiple of them, so that every pin lies on a track. A trial top with those tracks and the block at
+(149.76, 149.94) um routed all 174 signal nets to the abstract of run 11's layout (the pins of run 14's are at the same places) without a violation. With the
 platform's stock tracks (Metal2 every 0.42 um in x) 142 pins lay off track, and the router still finished clean.
 
 The abstract gives each pin the gate area of the cells on its net and the diffusion area of its driver, but not the
