@@ -419,7 +419,7 @@ pins lie in the channels between the SRAMs.
 The signal pins are centred on the block's own routing tracks, which run from its origin every 0.48 um in x and
 every 0.42 um in y on Metal1 to Metal5. The chip should use the same pitches and place the block's origin on a
 multiple of them, so that every pin lies on a track. A trial top with those tracks and the block at
-(149.76, 149.94) um routed all 174 signal nets to the abstract of run 11's layout (the pins of run 14's are at the same places) without a violation. With the
+(149.76, 149.94) um routed all 174 signal nets to the abstract of run 11's layout without a violation; run 14's abstract has not been tried in a top. With the
 platform's stock tracks (Metal2 every 0.42 um in x) 142 pins lay off track, and the router still finished clean.
 
 The abstract gives each pin the gate area of the cells on its net and the diffusion area of its driver, but not the
