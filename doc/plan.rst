@@ -535,7 +535,39 @@ flow's ``set_layer_rc`` overwrites them in the database. Each net must stay at o
 the current in every segment of the grid, which is compared with the technology LEF's DC current density limits. A
 metal segment's current is divided by the width of the grid shape that holds it, and the segments of a via array are
 added up and divided by its cuts. The LEF states no cut area for the via limits, so we read them as mA per cut.
-``make ir-map`` draws the VDD drop map.
+``make ir-map`` draws the VDD drop map, and ``scripts/ir_map.py --net VSS`` the VSS one.
+
+The first routed layout with this grid (run 14) confirms the estimate. Both maps below are at 1.25 times the virus
+power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before the maps covered VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 06, first grid
+     - run 14, this grid
+   * - virus power, typical corner
+     - 189.6 mW (run 11's table)
+     - 198.1 mW
+   * - worst drop at 1.25 times, VDD
+     - 42.5 mV
+     - 8.87 mV, west end of the band (300, 435 um)
+   * - worst drop at 1.25 times, VSS
+     - not drawn
+     - 9.87 mV, west end of the band (227, 438 um)
+   * - sign-off's drop at the virus power
+     - 31.5 mV (2.62%, run 11)
+     - 7.89 mV (0.66%)
+   * - worst current density against the kit's limit
+     - Metal1, Metal5 and TopVia1 over their limits (run 11)
+     - Metal1 70%, Metal5 34%, TopVia1 11%, TopMetal1 10%, Via1 to Via4 12%
+   * - maps
+     - ``runs/r06_ir_drop_before.png``
+     - ``runs/r14_ir_drop_vdd.png``, ``runs/r14_ir_drop_vss.png``
+
+The worst drop on run 14 is at the west end of the logic band, the part farthest from any pin, and the map falls off
+evenly from there to the east with no local spot at the FIR lanes or among the clock tree's buffers, so no buffers were
+spread and no straps added.
 
 The density check leaves out the cells' own supply pins and the SRAMs' Metal4 supply stripes, signal wires, and
 peak or AC currents. It takes the LEF limits as they stand, with no correction for temperature. Where psm joins a
