@@ -565,9 +565,10 @@ power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before 
      - ``runs/r06_ir_drop_before.png``
      - ``runs/r14_ir_drop_vdd.png``, ``runs/r14_ir_drop_vss.png``
 
-The worst drop on run 14 is at the west end of the logic band, the part farthest from any pin, and the map falls off
-evenly from there to the east with no local spot at the FIR lanes or among the clock tree's buffers, so no buffers were
-spread and no straps added.
+The worst drop on run 14 is at the west end of the logic band, the part farthest from any pin. Read from the VDD map,
+the drop falls off evenly from there to the east, with no spot that stands out at the FIR lanes, so no clock buffers
+were spread and no straps added. The local drop at the multiplier lanes against the band around them has not been
+measured as a figure yet.
 
 The density check leaves out the cells' own supply pins and the SRAMs' Metal4 supply stripes, signal wires, and
 peak or AC currents. It takes the LEF limits as they stand, with no correction for temperature. Where psm joins a
