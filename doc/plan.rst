@@ -565,10 +565,12 @@ power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before 
      - ``runs/r06_ir_drop_before.png``
      - ``runs/r14_ir_drop_vdd.png``, ``runs/r14_ir_drop_vss.png``
 
-The worst drop on run 14 is at the west end of the logic band, the part farthest from any pin. Read from the VDD map,
-the drop falls off evenly from there to the east, with no spot that stands out at the FIR lanes, so no clock buffers
-were spread and no straps added. The local drop at the multiplier lanes against the band around them has not been
-measured as a figure yet.
+The worst drop on run 14 is at the west end of the logic band, the part farthest from any pin, and the FIR lanes sit
+there. ``scripts/ir_local.py`` (lanes from x = 80 to 1,300 um across the band) gives a mean of 6.84 mV on VDD and
+7.61 mV on VSS in the lanes against 3.10 and 3.33 mV in the rest of the band, but no 25 um spot stands more than
+1.1 mV above the mean of the 200 um around it, and the largest such excess lies at the band's south edge, not among
+the multipliers. The drop there follows from the distance to the pins rather than from crowded clock buffers, so no
+buffers were spread and no straps added.
 
 The density check leaves out the cells' own supply pins and the SRAMs' Metal4 supply stripes, signal wires, and
 peak or AC currents. It takes the LEF limits as they stand, with no correction for temperature. Where psm joins a
