@@ -37,6 +37,9 @@ Closed:
 - the project's own checks on the same database: clock insertion and skew, scan shift through all eight chains, IR
   drop at 1.25 times the virus power with the grid's current density, floorplan and scan targets, and the four-state
   reset simulation.
+- the hand-off views of run 14's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
+  mode's SDC), read back as a chip reads them (run 15), and the IR maps of both rails with the drop at the FIR lanes
+  against the band around them (`doc/plan.rst`, *Power grid and IR budget*).
 
 Open:
 
@@ -48,6 +51,7 @@ Open:
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. They have not been run on run 14's layout;
+- the virus power against the sustained workload's, by unit and for the SRAMs, has not been measured;
 - no release has been made, since sign-off has not passed.
 
 | target | limit | result | from |
