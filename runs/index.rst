@@ -170,3 +170,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r15_views.rst
+   * - 16
+     - 1297154
+     - memory BIST at gate level on run 14's netlist with SDF, slow and fast corners: 40 of 40 bank results pass at each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r16_mbist_gate_sim.rst

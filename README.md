@@ -40,6 +40,8 @@ Closed:
 - the hand-off views of run 14's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
   mode's SDC), read back as a chip reads them (run 15), and the IR maps of both rails with the drop at the FIR lanes
   against the band around them (`doc/plan.rst`, *Power grid and IR budget*).
+- the memory BIST through the TAP on run 14's routed netlist in Icarus with its SDF at the slow and fast corners: all
+  ten banks pass four runs that cover every data pattern and address order (run 16);
 
 Open:
 
