@@ -115,9 +115,11 @@ Open:
   kit's via current limits as per cut.
 - With two whole sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time;
   it took 31 minutes on run 14 with the extra DRC rules left out.
-- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.136 ns of
-  setup and 0.131 ns of hold at `smp_a_i[0]`, slow corner, run 11's layout), and give each output one clock-to-output
+- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.134 ns of
+  setup and 0.129 ns of hold at `smp_a_i[0]`, slow corner, run 14's layout), and give each output one clock-to-output
   for both checks. `doc/integration.rst` tells the chip how much to add.
+- The views' SPEF and timing models come from the kit's nominal extraction at every corner, while sign-off times the
+  slow corner with 12% more capacitance and the fast corner with 12% less.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the top level's port list in the bench, the
