@@ -161,7 +161,7 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 2.155
      - r14_closure_pass.rst
    * - 15
-     - 1297154
+     - 3946858
      - hand-off views of run 14's database and their read-back (passed)
      - 
      - 
@@ -171,7 +171,7 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - r15_views.rst
    * - 16
-     - 1297154
+     - 3946858
      - memory BIST at gate level on run 14's netlist with SDF, slow and fast corners: 40 of 40 bank results pass at each
      - 
      - 

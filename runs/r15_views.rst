@@ -1,7 +1,7 @@
 Run 15: hand-off views of run 14's database
 ===========================================
 
-Commit 1297154, ``make views``, ``make views-check`` and ``make views-check-fails`` on run 14's finished database, two
+Commit 3946858, ``make views``, ``make views-check`` and ``make views-check-fails`` on run 14's finished database, two
 threads. The scripts were first tried on run 11's layout, which is how the limits below were found; the figures here
 are all run 14's.
 

@@ -1,7 +1,7 @@
 Run 16: memory BIST on run 14's routed netlist with SDF
 =======================================================
 
-``make mbist-sim`` at commit 1297154 on run 14's finished database, two simulations side by side, then ``make
+``make mbist-sim`` at commit 3946858 on run 14's finished database, two simulations side by side, then ``make
 mbist-sim-fails``. The scripts were first tried on run 11's database, where every bank also passed.
 
 The script writes the netlist and one SDF per corner from the routed database in OpenROAD. It reads one corner's
