@@ -105,7 +105,17 @@ Stuck-at cell
 The kit's model has no stuck-at hook, so the testbench takes ``+stuck_cell=NAME:ADDRESS:BIT:VALUE`` (the same form as
 the bench's) and puts the bit back at every falling edge of that macro's clock. ``make mbist-sim-fails`` runs solid,
 up at the slow corner with ``u_hist_a1:5a:17:1`` and requires bank 3 alone to fail with ``fail_bits`` 0x00020000 and
-``first_addr`` 0x5A, and the target to fail.
+``first_addr`` 0x5A, and the target to fail. On run 14's netlist it did (2,357 s of simulation):
+
+.. code-block:: text
+
+   stuck cell: bank 3 u_hist_a1 word 0000005a bit 17 stuck at 1
+   bank 2 u_hist_a0    solid        up             PASS bank_fail 0
+   bank 3 u_hist_a1    solid        up             FAIL bank_fail 1 failed 1 fail_bits 00020000 first_addr 5a
+   bank 4 u_hist_s0    solid        up             PASS bank_fail 0
+   MBIST GATE FAIL: 1 of 10 bank results failed, 0 other faults
+   MBIST SIM FAIL: slow: 9 of 10 bank results pass (10 bank lines)
+   mbist_sim rejects the stuck-at cell, as it must
 
 Not done
 --------
