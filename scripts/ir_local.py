@@ -2,30 +2,16 @@
 """Local IR drop: for each rail, the worst and mean drop in a region against the rest of the band, and the largest
 excess of a 25 um bin's worst drop over the mean of the 200 um around it, from make ir-check's voltage files."""
 import argparse
-import csv
 import sys
 
 import numpy
 
+from ir_map import read_drops
+
 
 def read(path, supply, ground):
-    xs, ys, drops = [], [], []
-    with open(path) as handle:
-        rows = csv.reader(handle)
-        if next(rows, None) is None:
-            sys.exit(f"ir_local: {path} is empty")
-        for row in rows:
-            if len(row) != 6:
-                sys.exit(f"ir_local: unparsed line in {path}: {row}")
-            if row[2] != "Metal1":
-                continue
-            volts = float(row[5])
-            xs.append(float(row[3]))
-            ys.append(float(row[4]))
-            drops.append((volts if ground else supply - volts) * 1e3)
-    if not drops:
-        sys.exit(f"ir_local: no Metal1 node in {path}")
-    return numpy.array(xs), numpy.array(ys), numpy.array(drops)
+    drops = read_drops(path, supply, ground, "Metal1")
+    return tuple(numpy.array(column) for column in list(zip(*drops))[1:])
 
 
 def main():

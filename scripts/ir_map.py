@@ -77,7 +77,7 @@ def read_grid(path):
     return die, macros
 
 
-def read_drops(path, supply, ground):
+def read_drops(path, supply, ground, layer=None):
     drops = []
     with open(path) as file:
         header = file.readline().strip()
@@ -88,7 +88,8 @@ def read_drops(path, supply, ground):
             try:
                 if len(fields) != 6:
                     raise ValueError
-                drops.append((fields[0], float(fields[3]), float(fields[4]), (float(fields[5]) if ground else supply - float(fields[5])) * 1e3))
+                if layer is None or fields[2] == layer:
+                    drops.append((fields[0], float(fields[3]), float(fields[4]), (float(fields[5]) if ground else supply - float(fields[5])) * 1e3))
             except ValueError:
                 sys.exit(f"{path} line {number}: '{line.strip()}' is no terminal row")
     if not drops:
