@@ -190,6 +190,7 @@ lies at the west end of the logic band, the part farthest from any supply pin.
 The kit's extra DRC rules are left out of the configuration above 10,000 cells. They were run once on this GDS on
 their own (``signoff run --only drc`` with ``extra_rules = true`` in a copy of the configuration, its own ``--out``,
 from 22:58): the decks extra 1, 2, 3 and 5 finished within 38 minutes with no marker, and extra 0 and 4, each flat on
-one thread, were still running after an hour when this record was written, so that run has no verdict.
+one thread, had not finished after 76 minutes and were stopped at the end of the session, so that run has no
+verdict.
 
 Not run: the DRC density rules, and a release run, since sign-off did not pass.

@@ -20,7 +20,8 @@ limits hold as a goal on `die_area_um2`. A later RTL change needs a reason from 
 
 The block is **not signed off**. The figures below come from run 14: the flow of commit 249e05f from synthesis to GDS
 and the whole sign-off run at commit 04c42f8 (whose flow files are 249e05f's), with the project's own checks on the
-same database, unless a row names another run. Sign-off's verdict is `SIGNOFF OPEN`: 28 checks passed, and setup at
+same database, unless a row names another run; the views (run 15) and the gate-level memory BIST (run 16) ran at commit 3946858 on
+run 14's database. Sign-off's verdict is `SIGNOFF OPEN`: 28 checks passed, and setup at
 the slow corner is the one open item, listed in `signoff/pending` with its figure and cause.
 
 Closed:
@@ -52,9 +53,12 @@ Open:
   which the latency budget allows (22 of 24 cycles);
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
-  kit's practice leaves them out above 10,000 cells. They have not been run on run 14's layout;
+  kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
+  3 and 5, and decks 0 and 4 were stopped unfinished after 76 minutes;
 - the virus power against the sustained workload's, by unit and for the SRAMs, has not been measured;
 - no release has been made, since sign-off has not passed.
+
+Not run: the DRC density rules, a release run of sign-off, and a top-level IR drop with the chip's own grid.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -71,9 +75,9 @@ Open:
 | scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,984 or 1,985 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 14 |
 | static IR drop at the virus power | 1.46% (17.6 mV) | 0.66% (7.89 mV) at 198.1 mW | sign-off, run 14 |
 | static IR drop at 1.25 times the virus power | 22 mV | 8.87 mV on VDD, 9.87 mV on VSS, every layer within its current limit | `make ir-check`, run 14 |
-| DRC and LVS | clean | clean (main decks; extra rules not run) | sign-off, run 14 |
-| line and branch coverage | at least 90% | passed | sign-off coverage, run 14 |
-| mutants caught | 26 of 30 and 14 of 20 | passed, survivors 93 and 97 as before | sign-off mutants, run 14 |
+| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 14; extra rules in a run of their own on run 14's GDS |
+| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 14 |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 14 |
 | virus power, typical corner | | 198.1 mW, of which the SRAMs take 22.3 mW | sign-off, run 14 |
 
 ## Known weaknesses
