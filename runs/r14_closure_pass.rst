@@ -102,6 +102,17 @@ Sign-off
      - +0.082
      - +0.031
 
+Lines from sign-off's output:
+
+.. code-block:: text
+
+   OPEN  slack        58 of 60 items passed, 927 s
+         fail setup/func/slow_1p08V_125C: -0.34957 ns (at least 0), u_update_a.round_re$_DFF_PN0_/Q to coeffs_a[0]$_DFF_PN0_/D; 313 of 26495 endpoints miss, by 33.97 ns in all
+   PASS  electrical   28 of 28 items passed, 920 s
+   PASS  drc          3 of 3 items passed, 1392 s
+   PASS  ir           2 of 2 items passed, 1733 s
+   SIGNOFF OPEN diveq (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
 Items by class, run 11 (old grid, merged flops) against run 14:
 
 .. list-table::
