@@ -3,8 +3,8 @@
 // At every slot start a sequence begins that applies the error of symbol n = slot - D_u + 1 to the C taps of lane
 // n mod LANES, one tap a cycle: the sample for tap j is selected in cycle j + 1 of the slot, multiplied by the error
 // in two stages (two-bit slices of the sample, then their weighted sum), shifted by the step size while the tap is
-// read, and added to the tap with the rounding carry in cycle j + 5. The FIR reads tap j in cycle j of each slot, so the result is first
-// used in slot n + D_u. A restore in the same slot, a cleared adapt_en, the first D_u - 1 slots and the slots still
+// read, added to the tap with the rounding carry and saturated in cycle j + 5, and written to the tap in cycle j + 6.
+// The FIR reads tap j in cycle j of each slot, so the result is first used in slot n + D_u. A restore in the same slot, a cleared adapt_en, the first D_u - 1 slots and the slots still
 // holding symbols from before a cadence restart make no update.
 module update_lane #(
   parameter  int LANES = 2,
@@ -187,8 +187,8 @@ module update_lane #(
     end
   end
 
-  // Step-size shift, and the tap read a cycle before it is written
-  // Nothing else writes that tap in between: the update writes and restore loads that end in the same cycle go to
+  // Step-size shift, and the tap read two cycles before it is written
+  // Nothing else writes that tap in between: the update writes and restore loads that end in those cycles go to
   // other taps, and a restore in this slot drops the whole sequence.
   logic [4:0]         mu;
   logic [4:0]         shift;
@@ -259,9 +259,33 @@ module update_lane #(
     end
   endfunction
 
-  assign update_en    = step_valid;
-  assign update_index = step_tap;
-  assign update_data  = {saturate24(sum_im), saturate24(sum_re)};
+  // Write stage: the saturated sum is registered, so that the adder and the write to the 24 taps are timed apart.
+  // Its valid follows step_valid without the cadence restart, so that the writes that a restart keeps are the same
+  // as without this stage, one cycle later.
+  logic write_clk;
+  logic write_valid;
+
+  clock_gate u_write_gate (.clk(clk), .enable(step_valid | ~rst_n), .scan_en(scan_en), .gclk(write_clk));
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_index <= '0;
+      update_data  <= '0;
+    end else begin
+      update_index <= step_tap;
+      update_data  <= {saturate24(sum_im), saturate24(sum_re)};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= step_valid;
+    end
+  end
+
+  assign update_en = write_valid;
 
   // Stage valids, cleared by a cadence restart
   always_ff @(posedge clk or negedge rst_n) begin
