@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -33,6 +33,7 @@ cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
+eco2: $(FLOW)/eco2.odb
 finish: $(FLOW)/final.gds
 
 $(FLOW):
@@ -96,14 +97,22 @@ $(FLOW)/droute.odb: $(FLOW)/droute.stamp
 	@cat $(FLOW)/droute_figures.txt
 
 $(FLOW)/eco.stamp: $(FLOW)/droute.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl $(FLOW_COMMON) $(FLOW)/droute.stamp
+	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(FLOW)/droute.stamp
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	rm -f $@
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco_figures.txt
 
-$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl flow/grid_repair.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco.stamp
+# A second ECO round on the first round's extraction, where its buffers have real wires
+$(FLOW)/eco2.stamp: $(FLOW)/eco.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
+$(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
+	rm -f $@
+	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
+	@cat $(FLOW)/eco2_figures.txt
+
+$(FLOW)/final.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/grid_repair.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco2.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl

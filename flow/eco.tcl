@@ -1,10 +1,14 @@
 # ECO on the routed database: slew, capacitance, setup and hold repaired on the extracted wires of the detailed
-# route, new and changed cells legalized with every other cell held, only the nets whose pins changed routed again,
-# then antennas. The timing figures before and after are on extracted wires.
+# route (setup by flow/eco_setup.tcl), new and changed cells legalized with every other cell held, only the nets
+# whose pins changed routed again, then antennas. The timing figures before and after are on extracted wires.
 source $::env(FLOW_DIR)/common.tcl
 
+# The first round starts from the detailed route, the second from the first round's extracted result
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "droute"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+
 read_corner_views $repair_corners
-read_db $build/droute.odb
+read_db $build/$eco_from.odb
 set ::clock_tree_built 1
 read_mode_sdc func
 set_layers
@@ -47,9 +51,9 @@ proc read_corner_spef {spef} {
 }
 
 # Extracted wires of the detailed route
-read_corner_spef $build/droute.spef
+read_corner_spef $build/$eco_from.spef
 set before [slack_figures $repair_corners]
-set report $build/eco_timing_before.txt
+set report $build/${eco_to}_timing_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
@@ -81,8 +85,9 @@ set pins_before [net_pins $cells_before]
 global_route -start_incremental
 # The wires are sign-off's extraction, so slew and capacitance are repaired to the kit's limits themselves
 repair_design
-repair_timing -setup -setup_margin $setup_margin(eco) -repair_tns $setup_repair_tns -sequence $repair_moves \
-  -max_utilization [expr {100 * $utilization_ceiling}]
+# Setup by upsizing on the extracted wires, then buffers at weak drivers of long nets (flow/eco_setup.tcl)
+source $::env(FLOW_DIR)/eco_setup.tcl
+lassign [eco_setup $build/${eco_to}_setup.txt $setup_margin(eco) $eco_setup_rounds] upsized buffered
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
 set_case_analysis 0 [get_ports scan_en]
@@ -133,15 +138,17 @@ set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets to route"
 global_route -end_incremental
 
-set route_args [list -output_drc $build/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1]
-detailed_route {*}$route_args
+set route_args [list -output_drc $build/${eco_to}_drc.rpt -droute_end_iter $droute_iterations -verbose 1]
+if {$rerouted} {
+  detailed_route {*}$route_args
+}
 set rounds 0
 while {[check_antennas] && $rounds < $droute_antenna_rounds} {
   repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
   detailed_route {*}$route_args
   incr rounds
 }
-set antennas [check_antennas -report_file $build/eco_antennas.txt]
+set antennas [check_antennas -report_file $build/${eco_to}_antennas.txt]
 
 set category [$block findMarkerCategory DRC]
 set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
@@ -152,16 +159,17 @@ foreach net [$block getNets] {
     incr open
   }
 }
-save eco
+save $eco_to
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-read_corner_spef $build/eco.spef
-set report $build/eco_timing.txt
+write_spef $build/$eco_to.spef
+read_corner_spef $build/$eco_to.spef
+set report $build/${eco_to}_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
-set figures "cells_added $added\ncells_removed $removed\ncells_resized $resized\ncells_moved $moved\nnets_rerouted $rerouted\n"
+set figures "setup_upsized $upsized\nsetup_buffers $buffered\n"
+append figures "cells_added $added\ncells_removed $removed\ncells_resized $resized\ncells_moved $moved\nnets_rerouted $rerouted\n"
 append figures "router_markers $markers\nunrouted_nets $open\nantenna_nets $antennas\nantenna_rounds $rounds\n"
 foreach line $before {
   append figures "before_$line\n"
@@ -170,7 +178,7 @@ foreach line [slack_figures $repair_corners] {
   append figures "$line\n"
 }
 puts -nonewline $figures
-set out [open $build/eco_figures.txt w]
+set out [open $build/${eco_to}_figures.txt w]
 puts -nonewline $out $figures
 close $out
 if {$markers || $open || $antennas} {
