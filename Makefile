@@ -279,7 +279,7 @@ clean-flow:
 FORCE:
 
 # Model, cases and own simulations
-.PHONY: cases model-test bench xcheck ci
+.PHONY: cases model-test bench virus-checks-fails xcheck ci
 cases:
 	python3 model/make_cases.py --out tests/cases
 
@@ -288,6 +288,11 @@ model-test:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The bench's power-virus checks must each fail on a bad input: a copy of the virus case with an edit, or a
+# +virus_fault run. The bench is built here in Verilator on two threads, about a minute and a half.
+virus-checks-fails:
+	scripts/virus_fails.sh build/virus_fails
 
 xcheck:
 	scripts/reset_xcheck.sh

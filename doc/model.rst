@@ -23,7 +23,9 @@ and by ``CONTROL.snap_force`` at the same symbol is stored once. ``CONTROL.track
 sets ``released``.
 
 The model applies the configuration from symbol 0 and has no register port. It does not cover a cadence restart,
-``CONTROL.pause``, BIST, or a register read that moves a snapshot by one symbol, so the cases avoid all four.
+``CONTROL.pause``, BIST, or a register read that moves a snapshot by one symbol, so the cases avoid all four. The
+bench's virus run sets ``pause`` only across the swap of window 0 and clears it before the case ends, which delays that
+window's clear pass and nothing that the model predicts, because the case ends before the next window closes.
 ``final_taps`` gives W(N) after the last symbol and ``status_words`` the register values in force for it.
 
 The self-test ``tests/test_model.py`` checks the arithmetic against hand-computed values, the two-symbol phase loop
@@ -106,6 +108,66 @@ about -1 degree at symbol 1152 (see *Known limitations*).
      - never released
 
 The cases hold 31,880 symbols, 382,560 clk_dsp cycles at C = 12.
+
+Power virus
+-----------
+
+The requirements ask the power-virus run for both branches at full scale with maximum-toggle samples, the largest
+step size with both phase trackers running, and a tap snapshot and an update of every histogram at each symbol. The
+``virus`` case sets ``CONTROL`` to 0x37 (``adapt_en``, ``track_force``, ``snap_force``) and ``mu_shift`` to 8, and
+``channel.toggle_samples`` complements the upper seven bits of every part at every sample and draws the lower three, so
+every part stays within 8 codes of full scale (504 to 511 or -512 to -505) and toggles at least 7 of its 10 bits.
+
+The bench checks each condition over its steady window, from the output of symbol 72 to that of symbol 1499, through
+the ports and the register port alone, so the same checks run on the netlists. The histograms and the tap banks cannot
+be seen at the ports, so the case carries two more files: ``bins.mem`` with the branch and sum histogram bins of every
+symbol, and ``tapbanks.mem`` with the four tap banks after the last symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - condition
+     - what the bench checks
+   * - samples
+     - Every pair that the block takes in the window is within 8 codes of full scale in all four parts, every part
+       toggles at least 7 bits from the pair before, and the pairs come every C/2 cycles up to the last one, which
+       the window's end follows by the latency.
+   * - step and trackers
+     - ``CONTROL``, ``LOOP`` and ``STATUS`` are read at the first symbol, every 128 symbols and after the window.
+       Every read shows ``adapt_en``, a ``mu_shift`` of at most 8 (so 8, the largest step) and ``track_force`` or
+       ``released``.
+   * - snapshots
+     - Every read above shows ``snap_force``. After the last symbol one word of every slot of every tap bank is read
+       and must equal ``tapbanks.mem``. With a snapshot at every symbol from reset, symbol n is stored in slot n mod
+       16, so one skipped or doubled snapshot anywhere in the case moves every slot of its branch. The bench also
+       checks that the words it reads tell every shift of 1 to 15 slots apart.
+   * - histograms
+     - ``pause`` is set 64 symbols before window 0 (symbols 64 to 1087) closes. Once ``STATUS.frozen`` is set, the
+       48 fullest bins of each histogram are read while the case still streams, and each must hold exactly the count
+       that ``bins.mem`` gives. The sum bins of ``bins.mem`` must also match the symbols seen at the port.
+
+The reads lengthen the virus run from 144.0 to 157.3 us of simulated time (0.47 to 0.51 s in sign-off's bench), most
+of it the 64 tap-bank reads after the last symbol, because a tap-bank read while the case streams would skip a
+snapshot. The checks are limited by what the register map shows within that time:
+
+- Window 0 is the only window that closes in the case, so the histogram updates of symbols 1088 to 1499 (412 of the
+  steady window's 1,428 symbols) are not checked. The next window closes at symbol 2112, which would make the case
+  41% longer.
+- The 48 bins read hold 982, 958 and 986 of the 1,024 symbols of window 0 in the a, b and sum histograms. From
+  symbol 228 on every symbol falls in a bin read, so one missed update there fails the check. Before that, while the
+  taps still move, up to 10, 17 and 7 symbols in a row fall in bins that are not read.
+- The tap banks hold the last 16 snapshots, so snapshots are counted modulo 16. A gap of a multiple of 16 symbols
+  that ends before symbol 1484 would pass.
+- The step size and the trackers are seen as register settings. That the trackers turn is shown only by the symbols,
+  which match a model whose trackers run at every symbol.
+- The pause and the reads add register-port activity to the power window, and window 0's clear pass runs after the
+  bin reads instead of just after the swap. Their effect on the virus power has not been measured.
+
+``make virus-checks-fails`` builds the bench in Verilator and shows each check failing on its own bad input: the last
+sample pair repeated, ``mu_shift`` 9 or ``track_force`` cleared at symbol 1300 (``+virus_fault=step`` and
+``+virus_fault=trackers``), one tap-bank read at symbol 700 that skips a snapshot of branch a
+(``+virus_fault=snapshot``), and the branch-b bin of symbol 1000 moved to its neighbour in a copy of ``bins.mem``.
 
 Known limitations
 -----------------

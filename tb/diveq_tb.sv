@@ -215,6 +215,8 @@ module diveq_tb;
   logic [63:0] case_expected [MaxSymbols];
   logic [63:0] case_taps [64];
   logic [63:0] case_status [8];
+  logic [63:0] case_bins [MaxSymbols];
+  logic [63:0] case_tapbanks [1024];
   int case_sample_count = 0;
   int case_symbol_count = 0;
   int case_config_count = 0;
@@ -1238,6 +1240,11 @@ module diveq_tb;
     return 1'b1;
   endfunction
 
+  // Every tap bank word that a snapshot writes: 2 LANES banks of 16 slots
+  function automatic int tapbank_words();
+    return 2 * lanes * 16 * cycles_per_symbol;
+  endfunction
+
   task automatic load_case(input string name, output bit loaded);
     string directory;
     loaded = 1'b0;
@@ -1293,6 +1300,22 @@ module diveq_tb;
     if (case_flags[1] && case_status[3][63:32] != 0) begin
       fail({directory, "status.mem: fewer than 4 words"});
       return;
+    end
+    if (case_flags[2]) begin
+      foreach (case_bins[i]) case_bins[i] = '1;
+      foreach (case_tapbanks[i]) case_tapbanks[i] = '1;
+      if (!file_present({directory, "bins.mem"}) || !file_present({directory, "tapbanks.mem"})) return;
+      $readmemh({directory, "bins.mem"}, case_bins);
+      $readmemh({directory, "tapbanks.mem"}, case_tapbanks);
+      if (case_bins[case_symbol_count - 1][63:24] != 0
+          || (case_symbol_count < MaxSymbols && case_bins[case_symbol_count][63:24] == 0)) begin
+        fail({directory, "bins.mem: not one word per symbol"});
+        return;
+      end
+      if (case_tapbanks[tapbank_words() - 1][63:32] != 0 || case_tapbanks[tapbank_words()][63:32] == 0) begin
+        fail($sformatf("%stapbanks.mem: not %0d words", directory, tapbank_words()));
+        return;
+      end
     end
     loaded = 1'b1;
     say($sformatf("case %s: %0d symbols, %0d config writes, flags %0d", name, case_symbol_count, case_config_count,
@@ -1379,8 +1402,11 @@ module diveq_tb;
     end
   endtask
 
-  // Runs one model case; the block is fresh from rst_dsp_n on entry
+  // Runs one model case; the block is fresh from rst_dsp_n on entry. A
+  // process that reads registers while the case streams holds side_reads_busy
+  // until its last access, so that the reads after the case do not overlap it.
   bit case_ended = 1'b0;
+  bit side_reads_busy = 1'b0;
 
   task automatic run_case(input string name, output bit ran);
     bit loaded;
@@ -1398,6 +1424,7 @@ module diveq_tb;
     errors_before = value_errors;
     run_stream(case_sample_count);
     wait_symbols_out();
+    wait (!side_reads_busy);
     case_ended = 1'b1;
     if (stream_symbols != case_symbol_count) begin
       fail($sformatf("%s: %0d symbols presented, the case holds %0d", name, stream_symbols, case_symbol_count));
@@ -1429,6 +1456,393 @@ module diveq_tb;
     $display("FIGURE latency_cycles %0d", latency_measured);
   endtask
 
+  // ------------------------------------------------------------------
+  // Power virus
+
+  // The virus case complements the upper seven bits of every part at every
+  // sample and draws the lower three, so each part stays within eight codes of
+  // full scale and toggles at least seven of its ten bits.
+  localparam int VirusFullScale = 504;
+  localparam int VirusToggleBits = 7;
+  localparam int VirusLargestStep = 8;
+  localparam int VirusPollSymbols = 128;
+  localparam int VirusBinsRead = 48;
+
+  // +virus_fault runs: a register write after window 0 has closed, or one
+  // tap-bank read in mid-window
+  localparam int VirusFaultSymbol = 1300;
+  localparam int VirusSkipSymbol = 700;
+
+  typedef struct {
+    real start_ns;
+    real end_ns;
+    logic [31:0] control;
+    logic [31:0] loop;
+    logic [31:0] status;
+  } virus_poll_t;
+
+  string virus_fault = "";
+  bit virus_fault_done = 1'b0;
+  bit virus_recording = 1'b0;
+  int virus_sample_count = 0;
+  real virus_sample_time [MaxSamples];
+  logic [39:0] virus_sample_word [MaxSamples];
+  virus_poll_t virus_polls [$];
+  int virus_next_poll = 0;
+  logic [31:0] virus_control = ControlReset;
+  logic [31:0] virus_pause = '0;
+  logic [31:0] virus_loop = LoopReset;
+
+  // histogram results of window 0, kept for the summary after the case
+  bit virus_frozen = 1'b0;
+  int virus_bin_reads = 0;
+  int virus_bin_mismatches = 0;
+  int virus_port_bin_mismatches = 0;
+  int virus_covered [3];
+  int virus_uncovered_run [3];
+
+  // Samples as the block takes them
+  always @(posedge clk_dsp) begin
+    if (virus_recording && smp_valid === 1'b1 && virus_sample_count < MaxSamples) begin
+      virus_sample_time[virus_sample_count] = $realtime;
+      virus_sample_word[virus_sample_count] = {smp_a_i, smp_a_q, smp_b_i, smp_b_q};
+      virus_sample_count++;
+    end
+  end
+
+  function automatic logic [31:0] case_register(input logic [11:0] address, input logic [31:0] reset_value);
+    logic [31:0] value;
+    value = reset_value;
+    for (int i = 0; i < case_config_count; i++) begin
+      if (case_config[i][43:32] == address) value = case_config[i][31:0];
+    end
+    return value;
+  endfunction
+
+  function automatic bit full_scale(input logic [9:0] part);
+    int value;
+    value = int'($signed(part));
+    return value >= VirusFullScale || value < -VirusFullScale;
+  endfunction
+
+  function automatic int sum_bin(input logic [11:0] zi, input logic [11:0] zq);
+    longint rho;
+    rho = longint'($signed(zi)) * longint'($signed(zi)) + longint'($signed(zq)) * longint'($signed(zq));
+    return rho >> 12 > 255 ? 255 : int'(rho >> 12);
+  endfunction
+
+  task automatic virus_poll();
+    virus_poll_t poll;
+    poll.start_ns = $realtime;
+    reg_read(AddrControl, poll.control);
+    reg_read(AddrLoop, poll.loop);
+    read_status(poll.status);
+    poll.end_ns = $realtime;
+    virus_polls.push_back(poll);
+  endtask
+
+  // Polls of CONTROL, LOOP and STATUS, and the register writes or reads of a
+  // +virus_fault run, between the other reads of the case
+  task automatic virus_due_actions();
+    logic [31:0] data;
+    if (stream_symbols >= virus_next_poll) begin
+      virus_poll();
+      virus_next_poll = stream_symbols + VirusPollSymbols;
+    end
+    if (virus_fault_done) return;
+    if (virus_fault == "step" && stream_symbols >= VirusFaultSymbol) begin
+      virus_loop = {virus_loop[31:5], 5'(VirusLargestStep + 1)};
+      reg_write(AddrLoop, virus_loop);
+      virus_fault_done = 1'b1;
+    end
+    if (virus_fault == "trackers" && stream_symbols >= VirusFaultSymbol) begin
+      virus_control = virus_control & ~32'h2;
+      reg_write(AddrControl, virus_control | virus_pause);
+      virus_fault_done = 1'b1;
+    end
+    // by the specification a tap-bank read while snapshots run skips one snapshot of that branch
+    if (virus_fault == "snapshot" && stream_symbols >= VirusSkipSymbol) begin
+      reg_read(AddrTapBank, data);
+      virus_fault_done = 1'b1;
+    end
+  endtask
+
+  task automatic virus_idle_until(input int symbol);
+    while (stream_symbols < symbol && stream_running) begin
+      virus_due_actions();
+      @(negedge clk_reg);
+    end
+  endtask
+
+  // Window 0 is frozen with pause and its fullest bins are read while the case
+  // still streams, because reading all 768 bins would double the run.
+  task automatic virus_histograms();
+    int window_end;
+    int expected [3][256];
+    int order [3][VirusBinsRead];
+    bit chosen [3][256];
+    int best;
+    int bin;
+    int run;
+    logic [31:0] data;
+    logic [31:0] status;
+    window_end = FirstWindowStart + (1 << window_k);
+    foreach (expected[h, j]) expected[h][j] = 0;
+    foreach (chosen[h, j]) chosen[h][j] = 1'b0;
+    for (int n = FirstWindowStart; n < window_end; n++) begin
+      for (int h = 0; h < 3; h++) expected[h][int'(case_bins[n][23 - 8 * h -: 8])]++;
+    end
+    for (int h = 0; h < 3; h++) begin
+      for (int r = 0; r < VirusBinsRead; r++) begin
+        best = -1;
+        for (int j = 0; j < 256; j++) begin
+          if (!chosen[h][j] && (best < 0 || expected[h][j] > expected[h][best])) best = j;
+        end
+        chosen[h][best] = 1'b1;
+        order[h][r] = best;
+      end
+    end
+    virus_idle_until(window_end - 64);
+    virus_pause = ControlPause;
+    reg_write(AddrControl, virus_control | virus_pause);
+    virus_idle_until(window_end + 4);
+    while (!virus_frozen && stream_running) begin
+      virus_due_actions();
+      read_status(status);
+      virus_frozen = status[StatusFrozen];
+    end
+    if (!virus_frozen) begin
+      fail("virus: window 0 was not frozen by pause before the case ended");
+    end else begin
+      for (int r = 0; r < VirusBinsRead; r++) begin
+        for (int h = 0; h < 3; h++) begin
+          virus_due_actions();
+          bin = order[h][r];
+          reg_read(AddrHist + 12'(256 * h + bin), data);
+          virus_bin_reads++;
+          if (data != 32'(expected[h][bin])) begin
+            virus_bin_mismatches++;
+            fail($sformatf("virus: histogram %0d bin %0d of window 0 holds %0d, the case gives %0d", h, bin, data,
+                           expected[h][bin]));
+          end
+        end
+      end
+      read_status(status);
+      if (!status[StatusFrozen]) fail("virus: STATUS.frozen fell while pause was set");
+      virus_frozen = status[StatusFrozen];
+    end
+    virus_pause = '0;
+    reg_write(AddrControl, virus_control);
+
+    // which symbols of the window the bins read account for
+    for (int h = 0; h < 3; h++) begin
+      virus_covered[h] = 0;
+      virus_uncovered_run[h] = 0;
+      run = 0;
+      for (int n = FirstWindowStart; n < window_end; n++) begin
+        if (chosen[h][int'(case_bins[n][23 - 8 * h -: 8])]) begin
+          virus_covered[h]++;
+          run = 0;
+        end else begin
+          run++;
+          if (run > virus_uncovered_run[h]) virus_uncovered_run[h] = run;
+        end
+      end
+    end
+    for (int n = FirstWindowStart; n < window_end; n++) begin
+      if (sum_bin(seen_i[n], seen_q[n]) != int'(case_bins[n][7:0])) virus_port_bin_mismatches++;
+    end
+  endtask
+
+  // Runs beside run_case from the first sample to the last
+  task automatic virus_observer();
+    side_reads_busy = 1'b1;
+    wait (stream_running || case_ended);
+    if (stream_running && case_flags[2]) begin
+      virus_control = case_register(AddrControl, ControlReset);
+      virus_loop = case_register(AddrLoop, LoopReset);
+      virus_histograms();
+      virus_idle_until(case_symbol_count);
+    end
+    side_reads_busy = 1'b0;
+  endtask
+
+  task automatic check_virus_samples(input real start_ns, input real end_ns);
+    int first;
+    int last;
+    int scale_errors;
+    int toggle_errors;
+    int gap_errors;
+    int gap;
+    longint toggled;
+    real lead_cycles;
+    real tail_cycles;
+    logic [39:0] flips;
+    check_count++;
+    first = -1;
+    last = -1;
+    for (int i = 0; i < virus_sample_count; i++) begin
+      if (virus_sample_time[i] >= start_ns && virus_sample_time[i] <= end_ns) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    end
+    if (first <= 0) begin
+      fail("virus: samples: none taken in the steady window, or none before it");
+      return;
+    end
+    scale_errors = 0;
+    toggle_errors = 0;
+    gap_errors = 0;
+    toggled = 0;
+    for (int i = first; i <= last; i++) begin
+      flips = virus_sample_word[i] ^ virus_sample_word[i - 1];
+      for (int p = 0; p < 4; p++) begin
+        if (!full_scale(virus_sample_word[i][39 - 10 * p -: 10])) begin
+          scale_errors++;
+          if (scale_errors <= 4) fail($sformatf("virus: sample %0d part %0d is %0d, not within 8 codes of full scale",
+                                                i, p, $signed(virus_sample_word[i][39 - 10 * p -: 10])));
+        end
+        if ($countones(flips[39 - 10 * p -: 10]) < VirusToggleBits) begin
+          toggle_errors++;
+          if (toggle_errors <= 4) fail($sformatf("virus: sample %0d part %0d toggles %0d bits, fewer than %0d", i, p,
+                                                 $countones(flips[39 - 10 * p -: 10]), VirusToggleBits));
+        end
+      end
+      toggled += $countones(flips);
+      gap = int'((virus_sample_time[i] - virus_sample_time[i - 1]) / period_ns + 0.5);
+      if (gap != half_symbol) begin
+        gap_errors++;
+        if (gap_errors <= 4) fail($sformatf("virus: sample %0d came %0d cycles after the one before, not %0d", i, gap,
+                                            half_symbol));
+      end
+    end
+    lead_cycles = (virus_sample_time[first] - start_ns) / period_ns;
+    tail_cycles = (end_ns - virus_sample_time[last]) / period_ns;
+    if (lead_cycles > half_symbol || tail_cycles > cycles_per_symbol + 12) begin
+      fail($sformatf("virus: samples: the stream leaves %0.1f cycles at the start of the window and %0.1f at its end",
+                     lead_cycles, tail_cycles));
+    end
+    say({$sformatf("samples: %0d pairs in the steady window, %0d parts not within 8 codes of full scale, ",
+                   last - first + 1, scale_errors),
+         $sformatf("%0d toggling fewer than %0d of their 10 bits (mean %0.1f of 40 bits a pair), ", toggle_errors,
+                   VirusToggleBits, real'(toggled) / real'(last - first + 1)),
+         $sformatf("%0d gaps other than %0d cycles, the last pair %0.1f cycles before the window ends", gap_errors,
+                   half_symbol, tail_cycles)});
+  endtask
+
+  task automatic check_virus_settings(input real start_ns, input real end_ns);
+    int polls_before;
+    int polls_after;
+    int errors;
+    real gap_ns;
+    real widest_ns;
+    virus_poll_t poll;
+    check_count++;
+    polls_before = 0;
+    polls_after = 0;
+    errors = 0;
+    widest_ns = 0.0;
+    foreach (virus_polls[i]) begin
+      poll = virus_polls[i];
+      if (poll.end_ns <= start_ns) polls_before++;
+      if (poll.start_ns >= end_ns) polls_after++;
+      if (i > 0) begin
+        gap_ns = poll.start_ns - virus_polls[i - 1].end_ns;
+        if (gap_ns > widest_ns) widest_ns = gap_ns;
+      end
+      if (!poll.control[0] || poll.loop[4:0] > VirusLargestStep || !(poll.control[1] || poll.status[1])) begin
+        errors++;
+        fail($sformatf("virus: CONTROL %02h, LOOP.mu_shift %0d and STATUS.released %b at %0.0f ns %s",
+                       poll.control[5:0], poll.loop[4:0], poll.status[1], poll.start_ns,
+                       "do not adapt at the largest step with both trackers running"));
+      end
+    end
+    if (polls_before == 0 || polls_after == 0) begin
+      fail($sformatf("virus: %0d register polls before the steady window and %0d after it, one of each needed",
+                     polls_before, polls_after));
+    end
+    if (widest_ns > (VirusPollSymbols + 32) * cycles_per_symbol * period_ns) begin
+      fail($sformatf("virus: register polls %0.0f ns apart", widest_ns));
+    end
+    say({$sformatf("step and trackers: %0d polls of CONTROL, LOOP and STATUS from before the steady window to ",
+                   virus_polls.size()),
+         $sformatf("after it, at most %0.1f us apart, %0d of them not adapting with mu_shift %0d or below ",
+                   widest_ns / 1000.0, errors, VirusLargestStep),
+         "(the largest step) and track_force or released set"});
+  endtask
+
+  // The last 16 snapshots of each branch are in slots n mod 16, so a skipped
+  // or doubled snapshot anywhere in the case shifts every slot. One word a
+  // slot and bank is read, as long as each shift of 1 to 15 slots changes one
+  // of them.
+  task automatic check_virus_snapshots();
+    int banks;
+    int errors;
+    int forced;
+    int blind;
+    int tap;
+    bit seen;
+    logic [31:0] data;
+    logic [31:0] expected [8][16];
+    check_count++;
+    banks = 2 * lanes;
+    errors = 0;
+    blind = 0;
+    for (int t = 0; t < banks; t++) begin
+      for (int s = 0; s < 16; s++) begin
+        tap = s % cycles_per_symbol;
+        expected[t][s] = case_tapbanks[(16 * t + s) * cycles_per_symbol + tap][31:0];
+        reg_read(AddrTapBank + 12'(256 * t + 16 * s + tap), data);
+        if (data !== expected[t][s]) begin
+          errors++;
+          if (errors <= 8) fail($sformatf("virus: tap bank %0d slot %0d tap %0d holds %08h, the case gives %08h", t, s,
+                                          tap, data, expected[t][s]));
+        end
+      end
+      for (int shift = 1; shift < 16; shift++) begin
+        seen = 1'b0;
+        for (int s = 0; s < 16; s++) begin
+          if (expected[t][s] != expected[t][(s + shift) % 16]) seen = 1'b1;
+        end
+        if (!seen) blind++;
+      end
+    end
+    if (blind > 0) fail($sformatf("virus: the words read cannot show %0d slot shifts", blind));
+    forced = 0;
+    foreach (virus_polls[i]) begin
+      if (virus_polls[i].control[2]) forced++;
+    end
+    if (forced != virus_polls.size()) begin
+      fail($sformatf("virus: snap_force clear in %0d of %0d register polls", virus_polls.size() - forced,
+                     virus_polls.size()));
+    end
+    say({$sformatf("snapshots: snap_force set in %0d of %0d polls, %0d of %0d tap-bank words (one a slot and bank) ",
+                   forced, virus_polls.size(), errors, 16 * banks),
+         "differ from the case's last 16 snapshots of each branch, which are in slots n mod 16 when every ",
+         $sformatf("symbol from 0 to %0d stores one", case_symbol_count - 1)});
+  endtask
+
+  task automatic report_virus_histograms();
+    int window;
+    check_count++;
+    window = 1 << window_k;
+    if (virus_bin_reads != 3 * VirusBinsRead) begin
+      fail($sformatf("virus: %0d histogram bins read, %0d planned", virus_bin_reads, 3 * VirusBinsRead));
+    end
+    if (virus_port_bin_mismatches != 0) begin
+      fail($sformatf("virus: bins.mem gives another sum bin than the port symbols for %0d symbols of window 0",
+                     virus_port_bin_mismatches));
+    end
+    say({$sformatf("histograms: window 0 (symbols %0d to %0d) frozen by pause %0d, %0d of %0d bins read differ ",
+                   FirstWindowStart, FirstWindowStart + window - 1, virus_frozen, virus_bin_mismatches,
+                   virus_bin_reads),
+         $sformatf("from the case. The %0d fullest bins of the a, b and sum histograms hold %0d, %0d and %0d of ",
+                   VirusBinsRead, virus_covered[0], virus_covered[1], virus_covered[2]),
+         $sformatf("its %0d symbols, and at most %0d, %0d and %0d symbols in a row fall outside them", window,
+                   virus_uncovered_run[0], virus_uncovered_run[1], virus_uncovered_run[2])});
+  endtask
+
   // The steady window starts once the first histogram window runs and every
   // symbol stores a snapshot, and ends with the last symbol.
   task automatic test_virus();
@@ -1437,14 +1851,32 @@ module diveq_tb;
     int last;
     deadline_ns = 1.0e6;
     idle_junk = 1'b0;
-    run_case("virus", ran);
+    void'($value$plusargs("virus_fault=%s", virus_fault));
+    if (!(virus_fault inside {"", "step", "trackers", "snapshot"})) begin
+      fail($sformatf("unknown +virus_fault=%s", virus_fault));
+      return;
+    end
+    virus_recording = 1'b1;
+    fork
+      run_case("virus", ran);
+      virus_observer();
+    join
     if (!ran) return;
+    if (!case_flags[2]) begin
+      fail("virus: the case holds no bins.mem and tapbanks.mem");
+      return;
+    end
     first = FirstWindowStart + 8;
     last = case_symbol_count - 1;
     if (last <= first) begin
       fail("virus case too short for a steady window");
       return;
     end
+    virus_poll();
+    check_virus_samples(symbol_time[first], symbol_time[last]);
+    check_virus_settings(symbol_time[first], symbol_time[last]);
+    check_virus_snapshots();
+    report_virus_histograms();
     $display("FIGURE virus_start_ns %0.1f", symbol_time[first]);
     $display("FIGURE virus_end_ns %0.1f", symbol_time[last]);
   endtask

@@ -31,7 +31,8 @@ Closed:
 - the RTL of every unit of the plan at `LANES` = 2, with clock gating throughout and the ten SRAMs behind BIST collars;
 - the self-checking bench: twelve runs, every model case bit for bit, memory BIST through the TAP on every bank with a
   TAP reset mid-run, an injected fault and a stuck-at cell, each reset alone in mid-traffic, pause and register
-  ordering;
+  ordering, and the power virus checked for its three conditions over its steady window (`doc/model.rst`, *Power
+  virus*, with their limits);
 - in run 14's sign-off: hold at every mode and corner, slew, capacitance and fanout, antennas, routing, DRC (the main
   decks) and LVS, the grid, IR drop, the comparison with the RTL (`rtl`) and with the synthesized netlist (`equiv`),
   crossings, gate-level simulation of every bench run, coverage and mutants;
@@ -91,6 +92,9 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
   gate is open while the synchronized reset is low, so the flop loads its reset-cleared input anyway. The resets run
   therefore pulses `rst_dsp_n` once with `test_mode` high and the stream stopped, which the interface's static
   `test_mode` does not otherwise allow.
+- The power-virus run checks its histograms only over window 0 (symbols 64 to 1087) and in the 48 fullest bins of
+  each, since no other window closes in the case and reading every bin would double the run. Its snapshots are
+  counted modulo 16, the slots of a tap bank, and its step size and trackers are seen as register settings.
 - The pause run times the clear pass coarsely. It compares the swap that waits for a clear pass with eight histogram
   reads in it against the same swap with none, with pause lowered at one fixed phase of clk_reg and the symbols, and
   allows one symbol of difference. A read that costs the pass three cycles instead of one is always caught, one that
@@ -180,5 +184,6 @@ views. `doc/integration.rst` describes them.
 `make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP on the finished netlist
 in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
 shows it failing on a stuck-at cell. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
-runs the bench alone and `make cases` regenerates `tests/cases` from the model. `build/` holds every result and can be
+runs the bench alone and `make cases` regenerates `tests/cases` from the model. `make virus-checks-fails` builds the
+bench in Verilator and shows each check of the power-virus run failing on its own bad input. `build/` holds every result and can be
 a link to a cache folder.
