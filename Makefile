@@ -411,3 +411,46 @@ mbist-sim-fails:
 	grep -q '^MBIST SIM FAIL: slow: 9 of 10 bank results pass' $(MBIST_OUT)/fails.log || \
 	{ echo "mbist_sim failed, but not on bank 3 word 5a bit 17 alone"; exit 1; }
 	@echo "mbist_sim rejects the stuck-at cell, as it must"
+
+# Power by unit of the sustained workload and the power virus on the final database, typical corner: the RTL bench's
+# register, clock gate, SRAM and port activity over each run's steady window, propagated through the logic in
+# OpenROAD. The workload's window runs from symbol 2176, where it locks, to its last symbol. POWER_SOURCE names a
+# checkout of the database's own commit when it is not this one (git archive COMMIT design.json rtl tb tests/cases).
+# Outside CI; about four minutes.
+POWER_SOURCE ?= .
+POWER_DB ?= $(FLOW)/final.odb
+POWER_NETLIST ?= $(FLOW)/final.v
+POWER_SPEF ?= $(FLOW)/eco.spef
+POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
+POWER_WORKLOAD_WINDOW ?= 2176 -1
+POWER_OUT ?= build/power_units
+POWER_LIBS = --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+.PHONY: power-units power-units-fails
+power-units:
+	scripts/power_units.sh --db $(POWER_DB) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --out $(POWER_OUT) \
+	  --source $(POWER_SOURCE) --workload-window "$(POWER_WORKLOAD_WINDOW)" $(if $(POWER_SIGNOFF),--signoff $(POWER_SIGNOFF))
+
+# The table must fail with the two runs swapped, on a tap-bank SRAM and a FIR lane, and the annotation must fail on a
+# virus run without u_update_a's activity. Both read the results of make power-units.
+POWER_BAD := $(POWER_OUT)/fails
+POWER_START = $$(awk '/^POWER WINDOW start_ns/ {print $$4}' $(POWER_OUT)/$(1)_saif.log)
+power-units-fails:
+	@mkdir -p $(POWER_BAD)/annotate
+	@python3 scripts/power_units.py table --netlist $(POWER_NETLIST) $(POWER_LIBS) --owners $(POWER_OUT)/owners.json \
+	  --workload $(POWER_OUT)/virus.instances.tsv --virus $(POWER_OUT)/workload.instances.tsv \
+	  --toggles $(POWER_OUT)/flop_toggles.tsv --out $(POWER_BAD)/swapped.txt > $(POWER_BAD)/swapped.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "power_units passed the two runs swapped"; exit 1; fi; \
+	grep -E '^(SRAM u_tapbank_a0|g_lane_a\[0\]\.u_fir) .* FAIL$$' $(POWER_BAD)/swapped.log | grep -c FAIL | grep -qx 2 \
+	  || { tail -5 $(POWER_BAD)/swapped.log; echo "power_units failed, but not on the SRAM and the lane"; exit 1; }
+	@grep -E '^(SRAM u_tapbank_a0|g_lane_a\[0\]\.u_fir|POWER UNITS) ' $(POWER_BAD)/swapped.log
+	@awk '/^ *\(INSTANCE u_update_a$$/ {indent = substr($$0, 1, index($$0, "(") - 1); skip = 1; next} \
+	  skip && $$0 == indent ")" {skip = 0; next} !skip' $(POWER_OUT)/virus.saif > $(POWER_BAD)/no_update_a.saif
+	@python3 scripts/power_units.py annotate --netlist $(POWER_NETLIST) $(POWER_LIBS) --owners $(POWER_OUT)/owners.json \
+	  --out $(POWER_BAD)/annotate --run workload $(POWER_OUT)/workload.saif $(call POWER_START,workload) \
+	  --run virus $(POWER_BAD)/no_update_a.saif $(call POWER_START,virus) > $(POWER_BAD)/annotate.log 2>&1; \
+	status=$$?; cat $(POWER_BAD)/annotate.log; \
+	if [ $$status -eq 0 ]; then echo "power_units passed a run without u_update_a's activity"; exit 1; fi; \
+	grep -q '^FAIL annotated/flop' $(POWER_BAD)/annotate.log \
+	  || { echo "power_units failed, but not on the flops' annotation"; exit 1; }
+	@echo "power_units rejects both bad cases, as it must"

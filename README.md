@@ -55,7 +55,11 @@ Open:
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
   3 and 5, and decks 0 and 4 were stopped unfinished after 76 minutes;
-- the virus power against the sustained workload's, by unit and for the SRAMs, has not been measured;
+- the power virus is not the worst case everywhere. On run 14's database it draws 1.52 times the sustained workload's
+  power (an estimate from the RTL's register activity, `make power-units`), more in every large unit and in seven of
+  the ten SRAMs, but less in fourteen small units (trackers, radius error, combiner, slicer, sample input, histogram
+  logic, the second histogram collar of each pair, and two ring monitors by less than 1%) and in the three SRAMs
+  `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/power_units.rst`);
 - no release has been made, since sign-off has not passed.
 
 Not run: the DRC density rules, a release run of sign-off, and a top-level IR drop with the chip's own grid.
@@ -176,6 +180,12 @@ GDS, abstract LEF, a timing model and SPEF for each corner, the netlist with and
 SDC. `VIEWS_DB=...` names another database. `make views-check` reads the views back as a chip would and compares the
 model's port arcs with the block's own timing at every corner, and `make views-check-fails` shows it rejecting bad
 views. `doc/integration.rst` describes them.
+
+`make power-units` (outside CI, about four minutes) compares the power of the sustained workload and the power virus
+by unit and for each SRAM on the finished database at the typical corner, from the RTL bench's activity over each
+run's steady window, and fails where the virus draws less; `make power-units-fails` shows it failing on the two runs
+swapped and on a run with a unit's activity missing. `POWER_DB`, `POWER_NETLIST`, `POWER_SPEF` and `POWER_SOURCE` name
+another database and the checkout of its commit.
 
 `make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP on the finished netlist
 in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
