@@ -180,3 +180,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r16_mbist_gate_sim.rst
+   * - 18
+     - b797eb4
+     - power by unit on run 14's database, workload against virus (``make power-units``): the virus draws 1.52 times
+       the workload's power but less in fourteen small units and three SRAMs (fails)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_power_units.rst

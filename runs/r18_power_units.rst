@@ -1,5 +1,5 @@
-Power by unit: the sustained workload against the power virus
-===============================================================
+Run 18: power by unit, the sustained workload against the power virus
+=====================================================================
 
 ``make power-units`` and ``make power-units-fails`` on run 14's finished database (flow commit 249e05f), typical
 corner. The RTL, bench and cases are that commit's (``git archive 249e05f``, named by ``POWER_SOURCE``), and the

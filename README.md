@@ -60,7 +60,7 @@ Open:
   power (an estimate from the RTL's register activity, `make power-units`), more in every large unit and in seven of
   the ten SRAMs, but less in fourteen small units (trackers, radius error, combiner, slicer, sample input, histogram
   logic, the second histogram collar of each pair, and two ring monitors by less than 1%) and in the three SRAMs
-  `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/power_units.rst`);
+  `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/r18_power_units.rst`);
 - no release has been made, since sign-off has not passed.
 
 Not run: the DRC density rules, a release run of sign-off, and a top-level IR drop with the chip's own grid.
