@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 skew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -34,6 +34,7 @@ route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
+skew: $(FLOW)/skew.odb
 finish: $(FLOW)/final.gds
 
 $(FLOW):
@@ -111,8 +112,16 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
 	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco2_figures.txt
 
-$(FLOW)/final.stamp: $(FLOW)/eco2.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl flow/grid_repair.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco2.stamp
+# Useful skew for the registers still short of setup, where the paths that they launch give up the time
+$(FLOW)/skew.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/skew.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
+$(FLOW)/skew.odb: $(FLOW)/skew.stamp
+	rm -f $@
+	$(RUN) skew $(OPENROAD) flow/skew.tcl
+	@cat $(FLOW)/skew_figures.txt
+
+$(FLOW)/final.stamp: $(FLOW)/skew.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/grid_repair.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/skew.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
