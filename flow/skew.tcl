@@ -1,5 +1,6 @@
-# Useful skew on the routed database: a register that still misses setup after the ECO rounds gets its clock pin
-# behind a few buffers, where the paths that it launches can give up that time. Run 17's ECO rounds left only the
+# Useful skew and the last slew and capacitance misses on the routed database. A register that still misses setup
+# after the ECO rounds gets its clock pin behind a few buffers, where the paths that it launches can give up that
+# time. Run 17's ECO rounds left only the
 # squared radius (24 registers behind two 12-bit squares and their sum, 22 gates deep) short, by up to 0.29 ns, while
 # the ring lookup after it had 0.45 ns or more from each failing bit. Hold from these registers, which the delay
 # makes worse, is repaired after, and the changed nets are routed again as in the ECO stage.
@@ -137,12 +138,70 @@ foreach end [end_slacks -path_delay max -scenes slow -group_path_count 200 -endp
   }
 }
 puts $log "$delayed registers delayed, $inserted buffers"
-close $log
+
+# Slew and capacitance misses on the extracted wires, which repair_design misses here since it times a net without
+# its parasitics (run 17: three SRAM A_DOUT nets at up to 71 fF and one A_MEN net at 0.618 ns, all from the first
+# ECO round on). A buffer goes beside the driver and takes the net, so that only the buffer's input is on the
+# driving pin: a buf_4 where the driver is over its capacitance limit, a buf_8 where a load is over its slew limit.
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set misses {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} continue
+    if {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      lappend misses [list $kind $pin]
+    } elseif {$kind ne "" && [regexp {VIOLATED} $line]} {
+      error "skew: the slew and capacitance report could not be parsed: '$line'"
+    }
+  }
+  return [lsort -unique $misses]
+}
+proc pin_location {pin} {
+  global dbu
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set electrical 0
+foreach miss [electrical_misses] {
+  lassign $miss kind name
+  set pin ""
+  foreach candidate [get_pins -of_objects [eco_find_cell [file dirname $name]]] {
+    if {[get_property $candidate name] eq [file tail $name]} {
+      set pin $candidate
+    }
+  }
+  if {$pin eq ""} {
+    error "skew: pin $name not found"
+  }
+  set net [get_nets -of_objects $pin]
+  if {$kind eq "capacitance"} {
+    set driver $pin
+  } else {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction != input"] 0]
+  }
+  if {$driver eq ""} {
+    puts $log "$kind at $name: no driving pin, left"
+    continue
+  }
+  set buffer [expr {$kind eq "slew" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  insert_buffer -buffer_cell $buffer -net $net -location [pin_location $driver] \
+    -buffer_name electrical_buf -net_name electrical_net
+  puts $log "$kind at $name: $buffer beside [get_full_name $driver] on [get_full_name $net]"
+  incr electrical
+}
+puts $log "$electrical slew and capacitance misses repaired"
 
 # Hold, which the delayed registers' launched paths lose, with scan_en free as in the ECO stage
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
 set_case_analysis 0 [get_ports scan_en]
+close $log
 
 # New cells legal with every other cell held, and the nets whose pins changed routed again
 set held {}
@@ -207,7 +266,7 @@ set report $build/skew_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
-set figures "registers_delayed $delayed\nclock_buffers $inserted\ncells_added $added\nnets_rerouted $rerouted\n"
+set figures "registers_delayed $delayed\nclock_buffers $inserted\nelectrical_repairs $electrical\ncells_added $added\nnets_rerouted $rerouted\n"
 append figures "router_markers $markers\nunrouted_nets $open\nantenna_nets $antennas\nantenna_rounds $rounds\n"
 foreach line $before {
   append figures "before_$line\n"
