@@ -141,8 +141,9 @@ puts $log "$delayed registers delayed, $inserted buffers"
 
 # Slew and capacitance misses on the extracted wires, which repair_design misses here since it times a net without
 # its parasitics (run 17: three SRAM A_DOUT nets at up to 71 fF and one A_MEN net at 0.618 ns, all from the first
-# ECO round on). A buffer goes beside the driver and takes the net, so that only the buffer's input is on the
-# driving pin: a buf_4 where the driver is over its capacitance limit, a buf_8 where a load is over its slew limit.
+# ECO round on), and SRAM outputs within 10% of their 64 fF. A buffer goes beside the driver and takes the net, so
+# that only the buffer's input is on the driving pin: a buf_4 where the driver is near or over its capacitance limit,
+# a buf_8 where a load is over its slew limit.
 proc electrical_misses {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 4
@@ -155,6 +156,23 @@ proc electrical_misses {} {
       lappend misses [list $kind $pin]
     } elseif {$kind ne "" && [regexp {VIOLATED} $line]} {
       error "skew: the slew and capacitance report could not be parsed: '$line'"
+    }
+  }
+  # SRAM outputs within 10% of their limit too, since the new wires beside a net can raise its capacitance (run 17:
+  # A_DOUT[2] of u_tapbank_a1 went from under its 64 fF to 64.55 fF when its neighbours were buffered)
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction != input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} continue
+      sta::redirect_string_begin
+      report_net -digits 5 [get_full_name $net]
+      set said [sta::redirect_string_end]
+      if {![regexp {Total capacitance: *[\d.]+-([\d.]+)} $said -> total]} {
+        error "skew: no capacitance for net [get_full_name $net]"
+      }
+      if {$total > 0.9 * 0.064} {
+        lappend misses [list capacitance [get_full_name $pin]]
+      }
     }
   }
   return [lsort -unique $misses]
