@@ -73,7 +73,7 @@ the block's insertion delay, which is the mean arrival of the clock at the block
 corner.
 
 .. list-table:: Clock insertion delay from the pin to the block's registers and SRAM clock pins (ns), from the logs
-   of ``make check-clock`` on run 14's finished layout (commit 249e05f), with extracted parasitics and the SDC's
+   of ``make check-clock`` on run 17's finished layout (commit de76bbf), with extracted parasitics and the SDC's
    derates
    :header-rows: 1
 
@@ -84,19 +84,19 @@ corner.
      - latest
    * - clk_dsp
      - slow
-     - 1.666
+     - 1.699
      - 1.586
-     - 1.904
+     - 2.108
    * - clk_dsp
      - typical
-     - 1.063
+     - 1.084
      - 1.012
-     - 1.214
+     - 1.341
    * - clk_dsp
      - fast
-     - 0.729
+     - 0.744
      - 0.694
-     - 0.834
+     - 0.920
    * - clk_reg
      - slow
      - 0.812
@@ -114,22 +114,24 @@ corner.
      - 0.406
    * - tck
      - slow
-     - 0.899
-     - 0.828
-     - 0.911
+     - 0.950
+     - 0.942
+     - 0.965
    * - tck
      - typical
-     - 0.578
-     - 0.529
-     - 0.587
+     - 0.608
+     - 0.603
+     - 0.613
    * - tck
      - fast
-     - 0.391
-     - 0.363
-     - 0.396
+     - 0.414
+     - 0.411
+     - 0.424
 
-The same run's models also carry the earliest and latest insertion of each clock, as the clock tree arcs of its clock
-pin.
+The latest clk_dsp arrival is at the squared-radius register, whose clock pins stand behind up to four buffers for
+useful skew (``flow/skew.tcl``), so clk_dsp's spread is 0.523 ns at the slow corner against 0.318 ns in run 14. The
+timing models carry the earliest and latest insertion of each clock as the clock tree arcs of its clock pin. The
+models of run 15 were written from run 14's layout and have not been written again from run 17's.
 
 Port budgets
 ------------
@@ -333,7 +335,7 @@ Scan
 Every flop is a scan flop, and eight chains are stitched, each within one clock domain so that no lockup latch is
 needed. Every flop shifts on the rising edge of its clock.
 
-.. list-table:: Chains of run 14's netlist, from ``make scan-shift``
+.. list-table:: Chains of run 17's netlist, from ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -341,7 +343,7 @@ needed. Every flop shifts on the rising edge of its clock.
      - flops each
    * - 0 to 5
      - clk_dsp
-     - 1,984 or 1,985
+     - 2,027
    * - 6
      - clk_reg
      - 77
@@ -402,9 +404,11 @@ With the power grid of the current flow the taps are 56 um wide:
 Run 11's layout predates that grid, and its taps are 5 um wide, ending at the same inner edges (519.00 to 524.00 um
 for VDD at 1/6). ``make views-check`` prints the taps of the abstract it reads.
 
-The block's static IR budget is 22 mV at 1.25 times its power-virus power, measured from its own taps. The drop of the
-chip's grid up to the taps comes on top of it, so the chip must budget its ring and TopMetal2 for the sum to stay
-within the chip's limit. The virus power of run 10, an estimate from a design that still missed timing, was 199.6 mW
+The block's static IR budget is 22 mV at 1.25 times its power-virus power, measured from its own taps. On run 17's
+layout the block itself drops 8.98 mV on VDD and 10.12 mV on VSS at 1.25 times its virus power (``make ir-check``),
+and 7.19 and 8.10 mV at the virus power, 200.9 mW at the typical corner (sign-off). The drop of the chip's grid up to
+the taps comes on top of it, so the chip must budget its ring and TopMetal2 for the sum to stay within the chip's
+limit. The virus power of run 10, an estimate from a design that still missed timing, was 199.6 mW
 at the typical corner, so about 208 mA a rail at 1.25 times, about 42 mA a tap on average.
 
 Keep-outs

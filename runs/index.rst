@@ -191,3 +191,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r18_power_units.rst
+   * - 17
+     - de76bbf (RTL bdd1e9b)
+     - GDS and the whole sign-off: SIGNOFF FAIL on one SRAM output's capacitance (64.55 fF against 64); setup, hold and
+       every other check pass
+     - +0.006
+     - 0
+     - +0.037
+     - 0
+     - clean
+     - 2.182
+     - r17_write_stage_and_eco.rst

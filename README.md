@@ -7,22 +7,26 @@ one 1024-QAM symbol stream. It is one flat block, `diveq`, in IHP SG13G2 at 137.
 SRAMs for tap snapshots and ping-pong radius histograms, a four-phase register port (clk_reg, 50 MHz) and memory BIST
 driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
-![finished layout](runs/r14_layout.png)
+![finished layout](runs/r17_layout.png)
 
-*Finished layout of run 14 (commit 249e05f), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber, Metal5
+*Finished layout of run 17 (commit de76bbf), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber, Metal5
 red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
 
-**RTL freeze.** The RTL is frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
+**RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
 design in commit 38a5b45: core 3,115.68 x 1,391.04 um, die 3,156.00 x 1,436.40 um (4,533,278 um2), which the locked
-limits hold as a goal on `die_area_um2`. A later RTL change needs a reason from a report, a review or a failing test.
+limits hold as a goal on `die_area_um2`. One RTL change has been made since, with run 14's sign-off setup report as
+its reason: commit bdd1e9b registers the update lane's saturated tap sum before it is written to the taps (cycle
+j + 6 of the slot instead of j + 5), and holds a restore's word a cycle to match. Every symbol sees the same taps as
+before, the bench matches the model on every case and the latency stays at 22 cycles.
 
-The block is **not signed off**. The figures below come from run 14: the flow of commit 249e05f from synthesis to GDS
-and the whole sign-off run at commit 04c42f8 (whose flow files are 249e05f's), with the project's own checks on the
-same database, unless a row names another run; the views (run 15) and the gate-level memory BIST (run 16) ran at commit 3946858 on
-run 14's database. Sign-off's verdict is `SIGNOFF OPEN`: 28 checks passed, and setup at
-the slow corner is the one open item, listed in `signoff/pending` with its figure and cause.
+The block is **not signed off**. The figures below come from run 17: the RTL of commit bdd1e9b and the flow of commit
+de76bbf from synthesis to GDS, the whole sign-off run on that database, and the project's own checks on the same
+database, unless a row names another run. Sign-off's verdict is `SIGNOFF FAIL`: 28 checks passed, and `electrical`
+failed on one pin, the output `A_DOUT[2]` of `u_tapbank_a1`'s SRAM at 64.55 fF against 64 fF at the slow corner.
+Setup and hold are met at every mode and corner. `signoff/pending` lists the one miss with its cause. Commit 0c6a870
+changes the last flow stage to repair it, and no run of that commit has finished.
 
 Closed:
 
@@ -33,25 +37,27 @@ Closed:
   TAP reset mid-run, an injected fault and a stuck-at cell, each reset alone in mid-traffic, pause and register
   ordering, and the power virus checked for its three conditions over its steady window (`doc/model.rst`, *Power
   virus*, with their limits);
-- in run 14's sign-off: hold at every mode and corner, slew, capacitance and fanout, antennas, routing, DRC (the main
-  decks) and LVS, the grid, IR drop, the comparison with the RTL (`rtl`) and with the synthesized netlist (`equiv`),
-  crossings, gate-level simulation of every bench run, coverage and mutants;
+- in run 17's sign-off: setup and hold at every mode and corner, slew and fanout, antennas, routing, DRC (the main
+  decks) and LVS, the grid, IR drop, power, clocks, the comparison with the RTL (`rtl`) and with the synthesized
+  netlist (`equiv`), crossings, gate-level simulation of every bench run, coverage and mutants;
 - the project's own checks on the same database: clock insertion and skew, scan shift through all eight chains, IR
   drop at 1.25 times the virus power with the grid's current density, floorplan and scan targets, and the four-state
-  reset simulation.
+  reset simulation;
+- the IR maps of both rails before (run 06) and after (runs 14 and 17), with the drop at the FIR lanes against the
+  band around them on run 14 (`doc/plan.rst`, *Power grid and IR budget*);
 - the hand-off views of run 14's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
-  mode's SDC), read back as a chip reads them (run 15), and the IR maps of both rails with the drop at the FIR lanes
-  against the band around them (`doc/plan.rst`, *Power grid and IR budget*).
+  mode's SDC), read back as a chip reads them (run 15);
 - the memory BIST through the TAP on run 14's routed netlist in Icarus with its SDF at the slow and fast corners: all
-  ten banks pass four runs that cover every data pattern and address order (run 16);
+  ten banks pass four runs that cover every data pattern and address order (run 16).
 
 Open:
 
-- setup at the slow corner in func and mbist: -0.350 ns, TNS -33.97 ns on 313 endpoints. 283 are tap registers of
-  branch a behind the update lane's coefficient adder (17 gates, then buffers to the tap register), the rest rotator and
-  squared-radius registers. Repair at placement and after the tree with 0.3 ns of margin and two kinds of ECO repair on
-  the routed database (run 14's record) did not reach it. The next step is a register stage in the adaptation path,
-  which the latency budget allows (22 of 24 cycles);
+- the capacitance of `u_tapbank_a1.u_sram.u_macro/A_DOUT[2]`, 64.55 fF against 64 fF at the slow corner in every mode
+  (run 17). The last flow stage buffered three SRAM outputs that were over the limit, and this neighbouring net, which
+  it did not route again and which was under the limit before, rose past it. Commit 0c6a870 buffers every SRAM output
+  within 10% of the limit as well (seven pins on run 17's database); its run has not finished;
+- release 1.0, which waits for `SIGNOFF PASS`;
+- the views and the gate-level memory BIST were made on run 14's database and not again on run 17's;
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
@@ -60,30 +66,30 @@ Open:
   power (an estimate from the RTL's register activity, `make power-units`), more in every large unit and in seven of
   the ten SRAMs, but less in fourteen small units (trackers, radius error, combiner, slicer, sample input, histogram
   logic, the second histogram collar of each pair, and two ring monitors by less than 1%) and in the three SRAMs
-  `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/r18_power_units.rst`);
-- no release has been made, since sign-off has not passed.
+  `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/r18_power_units.rst`).
 
 Not run: the DRC density rules, a release run of sign-off, and a top-level IR drop with the chip's own grid.
 
 | target | limit | result | from |
 |---|---|---|---|
-| cycles per symbol | at most 12 | 12 | bench `+test=workload`, run 14 |
-| latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload`, run 14 |
-| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 14 |
-| size | 34,000 planned, 102,000 logic cells ceiling | 96,445 logic cells, 12,098 flops | run 14 |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.032 ns | run 14 |
-| utilization, cells and SRAMs over core | 52% | 53.6% after placement, 61.1% finished with the tree and repairs | run 14 |
-| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | run 14 |
-| setup after routing, every mode and corner | no violation | -0.350 ns, TNS -33.97 ns (func and mbist, slow); shift and the typical and fast corners met | sign-off, run 14 |
-| hold after routing, every mode and corner | no violation | met; +0.031 ns worst, fast corner | sign-off, run 14 |
-| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 1.904 ns and 0.318 ns at the slow corner | `make check-clock`, run 14 |
-| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (1,984 or 1,985 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 14 |
-| static IR drop at the virus power | 1.46% (17.6 mV) | 0.66% (7.89 mV) at 198.1 mW | sign-off, run 14 |
-| static IR drop at 1.25 times the virus power | 22 mV | 8.87 mV on VDD, 9.87 mV on VSS, every layer within its current limit | `make ir-check`, run 14 |
-| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 14; extra rules in a run of their own on run 14's GDS |
-| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 14 |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 14 |
-| virus power, typical corner | | 198.1 mW, of which the SRAMs take 22.3 mW | sign-off, run 14 |
+| cycles per symbol | at most 12 | 12 | bench `+test=workload`, run 17 |
+| latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload`, run 17 |
+| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 17 |
+| size | 34,000 planned, 102,000 logic cells ceiling | 96,158 logic cells, 12,354 flops | synthesis, run 17 |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | run 17 |
+| utilization, cells and SRAMs over core | 52% | 54.0% after placement | run 17 |
+| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | run 17 |
+| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 17 |
+| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 17 |
+| slew, capacitance, fanout | kit's and SDC's limits | one SRAM output at 64.55 fF against 64 fF, slow corner; slew and fanout met | sign-off, run 17 |
+| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 17 |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 17 |
+| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 17 |
+| static IR drop at 1.25 times the virus power | 22 mV | 8.98 mV on VDD, 10.12 mV on VSS, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 17 |
+| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 17; extra rules in a run of their own on run 14's GDS |
+| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 17 |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 17 |
+| virus power, typical corner | | 200.9 mW | sign-off, run 17 |
 
 ## Known weaknesses
 
@@ -115,10 +121,20 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
 - Placement repair builds chains of buf_1 repeaters on the high-fanout control nets (the lanes' slot counters,
   `bist_hold`), up to eight in series on one path in run 14, and timing repair leaves them as they are, since
   rebuffering is left out of its moves.
-- The ECO stage routes the whole design again (about 40 minutes), however few nets changed, and its resizer has no
-  parasitics for the nets it changes (EST-0027), so its setup repair stops early.
+- Each stage after detailed route (two ECO rounds and the skew stage) runs the router over the whole design again,
+  however few nets changed: 46, 25 and 24 minutes in run 17.
+- The ECO's buffers at weak gates are placed by rule and judged only by the next extraction, because the timer keeps
+  the old wire on the driver's side of a new buffer. Only upsizing is timed on the real wires before it is kept.
+- The ECO's `repair_design` does not see slew or capacitance misses on the extracted wires, for the same reason as
+  repair_timing, so the skew stage repairs them from the extracted report; its margin rule for SRAM outputs (commit
+  0c6a870) has not been through a run yet.
+- Setup is met by 6 ps at the slow corner, and only with useful skew: the squared-radius register's clock pins stand
+  behind up to four buffers (`flow/skew.tcl`), because its logic (two 12-bit squares and their sum, 22 gates) is too
+  deep for the period once placed. This raises clk_dsp's spread to 0.523 ns at the slow corner against the 0.6 ns
+  limit. A shallower square in the RTL would remove the need, and has not been tried in a layout.
 - The flow's own figures after detailed route (`droute_figures.txt`) read the kit's nominal extraction, which is
-  0.35 ns more optimistic than sign-off at the slow corner; the ECO stage's figures use sign-off's scaling.
+  0.26 ns more optimistic than sign-off at the slow corner in run 17 (-0.154 against -0.410 ns); the ECO and skew
+  stages' figures use sign-off's scaling and equalled sign-off's in run 17 (+0.006 ns).
 - The grid's TopVia1 overlaps and off-grid feeders are repaired in the finish stage rather than where the grid is
   built, so the databases before finish still hold them.
 - The scan shift simulation checks connections, order and clocks with no cell delays, so it says nothing of shift
@@ -126,7 +142,7 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
 - The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
   kit's via current limits as per cut.
 - With two whole sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time;
-  it took 31 minutes on run 14 with the extra DRC rules left out.
+  it took 29 minutes on run 17 with the extra DRC rules left out.
 - The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.134 ns of
   setup and 0.129 ns of hold at `smp_a_i[0]`, slow corner, run 14's layout), and give each output one clock-to-output
   for both checks. `doc/integration.rst` tells the chip how much to add.
@@ -136,7 +152,8 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the top level's port list in the bench, the
   four-state, scan-shift and memory BIST testbenches; the antenna rounds and router counts of `flow/droute.tcl` and
-  `flow/eco.tcl`; the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`; the figures files written by each
+  `flow/eco.tcl`; the corner-scaled SPEF reading, cell and net snapshots, legalization and routing of `flow/eco.tcl`
+  and `flow/skew.tcl`; the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`; the figures files written by each
   stage.
 
 ## Documents
@@ -170,14 +187,15 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
    (`make check-floorplan-fails`).
 
 `make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`route`, `droute`, `eco`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
+`route`, `droute`, `eco`, `eco2`, `skew`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
 signoff/diveq.toml` whole with `--record`, and then the project's own checks of what sign-off does not measure:
 `make check-clock` (insertion and skew of every clock at every corner), `make scan-shift` (a pattern through every
 chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 times the virus power and the grid's
 current density), `make check-floorplan` (utilization, keep-outs, pin sides, orientation, chains, layers) and `make
 xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
 four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
-It takes about three and a half hours at 8 threads (run 14: detailed route 67 minutes, ECO 42, sign-off 31).
+It takes about four and a half hours at 8 threads (run 17: detailed route 72 minutes, the two ECO rounds and the skew
+stage 95, sign-off 29).
 
 `make views` writes the hand-off views of the final database into `build/views` in about eight minutes on two threads:
 GDS, abstract LEF, a timing model and SPEF for each corner, the netlist with and without supply pins, and each mode's
