@@ -3,8 +3,8 @@ Run 17: the update lane's write stage, an ECO timed on extracted wires, and usef
 
 The flow from synthesis to GDS at 8 threads (``make finish``), then the whole sign-off (``make signoff-run``) and the
 project's own checks on the same database. The RTL is that of commit bdd1e9b and the flow that of commit de76bbf. The
-stages up to detailed route are run 14's, so they ran while the ECO and skew scripts were written, and their stamps
-equal those of de76bbf.
+scripts of the stages up to detailed route are unchanged since run 14, so those stages ran while the ECO and skew
+scripts were being written, and their stamps equal those of de76bbf.
 
 What changed against run 14, each for a cause that run 14 showed:
 
