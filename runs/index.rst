@@ -202,3 +202,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean
      - 2.182
      - r17_write_stage_and_eco.rst
+   * - 19
+     - 0c6a870 (RTL bdd1e9b)
+     - run 17's database from eco2: skew stage with SRAM outputs buffered within 10% of their limit, finish and the
+       whole sign-off; every check passes but the stale pending row
+     - +0.006
+     - 0
+     - +0.037
+     - 0
+     - clean
+     - 
+     - r19_sram_output_margin.rst

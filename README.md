@@ -7,9 +7,9 @@ one 1024-QAM symbol stream. It is one flat block, `diveq`, in IHP SG13G2 at 137.
 SRAMs for tap snapshots and ping-pong radius histograms, a four-phase register port (clk_reg, 50 MHz) and memory BIST
 driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
-![finished layout](runs/r17_layout.png)
+![finished layout](runs/r19_layout.png)
 
-*Finished layout of run 17 (commit de76bbf), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber, Metal5
+*Finished layout of run 19 (commit 0c6a870), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber, Metal5
 red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
@@ -21,12 +21,14 @@ its reason: commit bdd1e9b registers the update lane's saturated tap sum before 
 j + 6 of the slot instead of j + 5), and holds a restore's word a cycle to match. Every symbol sees the same taps as
 before, the bench matches the model on every case and the latency stays at 22 cycles.
 
-The block is **not signed off**. The figures below come from run 17: the RTL of commit bdd1e9b and the flow of commit
-de76bbf from synthesis to GDS, the whole sign-off run on that database, and the project's own checks on the same
-database, unless a row names another run. Sign-off's verdict is `SIGNOFF FAIL`: 28 checks passed, and `electrical`
-failed on one pin, the output `A_DOUT[2]` of `u_tapbank_a1`'s SRAM at 64.55 fF against 64 fF at the slow corner.
-Setup and hold are met at every mode and corner. `signoff/pending` lists the one miss with its cause. Commit 0c6a870
-changes the last flow stage to repair it, and no run of that commit has finished.
+The block is **not signed off**, though every check passed on the last database. Run 19 (flow of commit 0c6a870,
+run 17's database from its second ECO round) buffered the SRAM outputs near their capacitance limit, and its whole
+sign-off passed every check but one item: `electrical` failed only because `signoff/pending` still listed the
+capacitance miss that run 19 repaired ("nothing fails under the pending row: remove the row"), so the verdict is
+`SIGNOFF FAIL`. The row is removed in the commit that records run 19, and a sign-off run with the empty list, which
+should give `SIGNOFF PASS`, has not been made. The figures below come from run 17 (RTL bdd1e9b, flow de76bbf, its
+whole sign-off and the own checks on that database) unless a row names run 19; the two layouts differ by eleven
+buffers.
 
 Closed:
 
@@ -52,10 +54,9 @@ Closed:
 
 Open:
 
-- the capacitance of `u_tapbank_a1.u_sram.u_macro/A_DOUT[2]`, 64.55 fF against 64 fF at the slow corner in every mode
-  (run 17). The last flow stage buffered three SRAM outputs that were over the limit, and this neighbouring net, which
-  it did not route again and which was under the limit before, rose past it. Commit 0c6a870 buffers every SRAM output
-  within 10% of the limit as well (seven pins on run 17's database); its run has not finished;
+- a sign-off run of run 19's database with the empty pending list, and `make ir-check` on that database (it needs
+  the power table of that run). Run 17's database failed on one SRAM output's capacitance (64.55 fF against 64 fF),
+  which run 19 repaired;
 - release 1.0, which waits for `SIGNOFF PASS`;
 - the views and the gate-level memory BIST were made on run 14's database and not again on run 17's;
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
@@ -81,7 +82,7 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
 | outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | run 17 |
 | setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 17 |
 | hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 17 |
-| slew, capacitance, fanout | kit's and SDC's limits | one SRAM output at 64.55 fF against 64 fF, slow corner; slew and fanout met | sign-off, run 17 |
+| slew, capacitance, fanout | kit's and SDC's limits | met in run 19 (run 17: one SRAM output at 64.55 fF against 64 fF) | sign-off, run 19 |
 | clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 17 |
 | scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 17 |
 | static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 17 |
@@ -126,8 +127,8 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
 - The ECO's buffers at weak gates are placed by rule and judged only by the next extraction, because the timer keeps
   the old wire on the driver's side of a new buffer. Only upsizing is timed on the real wires before it is kept.
 - The ECO's `repair_design` does not see slew or capacitance misses on the extracted wires, for the same reason as
-  repair_timing, so the skew stage repairs them from the extracted report; its margin rule for SRAM outputs (commit
-  0c6a870) has not been through a run yet.
+  repair_timing, so the skew stage repairs them from the extracted report, with a 10% margin on SRAM outputs only
+  (run 19). Other nets near a limit are not buffered ahead.
 - Setup is met by 6 ps at the slow corner, and only with useful skew: the squared-radius register's clock pins stand
   behind up to four buffers (`flow/skew.tcl`), because its logic (two 12-bit squares and their sum, 22 gates) is too
   deep for the period once placed. This raises clk_dsp's spread to 0.523 ns at the slow corner against the 0.6 ns
