@@ -28,9 +28,9 @@ Every check printed PASS but one, and that one failed only on the pending row th
    PASS  clocks       33 of 33 items passed, 1636 s
    PASS  ir           2 of 2 items passed, 1739 s
 
-So the SRAM output capacitance is repaired and the verdict is ``SIGNOFF FAIL`` for the stale row alone. The run's
-last lines (verdict, figures and ``--record``) had not been printed when this record was written, so
-``runs/signoff.csv`` stays run 17's. The pending list is now empty, and a sign-off run with it has not been made.
+So the SRAM output capacitance is repaired and the verdict is ``SIGNOFF FAIL`` for the stale row alone. Its last
+line reads ``SIGNOFF FAIL diveq (not signed off): 28 passed; failed: electrical``. It left ``runs/signoff.csv``
+unchanged, so that file still holds run 17's figures. The pending list is now empty, and a sign-off run with it has not been made.
 
 The project's own checks on the same database: ``make check-clock`` and ``make scan-shift`` passed (all eight chains
 exact). ``make ir-check`` needs the power table that this sign-off writes and was not run on this database before
