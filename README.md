@@ -69,28 +69,30 @@ Open:
   logic, the second histogram collar of each pair, and two ring monitors by less than 1%) and in the three SRAMs
   `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/r18_power_units.rst`).
 
-Not run: the DRC density rules, a release run of sign-off, and a top-level IR drop with the chip's own grid.
+Not run: a sign-off of run 19's database with the empty pending list, `make ir-check` on run 19's database, a release
+run of sign-off, the views, the gate-level memory BIST and `make power-units` on run 17's or run 19's database, the
+kit's extra DRC rules on run 17's GDS, the DRC density rules, and a top-level IR drop with the chip's own grid.
 
 | target | limit | result | from |
 |---|---|---|---|
-| cycles per symbol | at most 12 | 12 | bench `+test=workload`, run 17 |
-| latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload`, run 17 |
-| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 17 |
-| size | 34,000 planned, 102,000 logic cells ceiling | 96,158 logic cells, 12,354 flops | synthesis, run 17 |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | run 17 |
-| utilization, cells and SRAMs over core | 52% | 54.0% after placement | run 17 |
-| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | run 17 |
-| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 17 |
-| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 17 |
-| slew, capacitance, fanout | kit's and SDC's limits | met in run 19 (run 17: one SRAM output at 64.55 fF against 64 fF) | sign-off, run 19 |
-| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 17 |
-| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 17 |
-| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 17 |
-| static IR drop at 1.25 times the virus power | 22 mV | 8.98 mV on VDD, 10.12 mV on VSS, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 17 |
-| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 17; extra rules in a run of their own on run 14's GDS |
-| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 17 |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 17 |
-| virus power, typical corner | | 200.9 mW | sign-off, run 17 |
+| cycles per symbol | at most 12 | 12 | bench `+test=workload`, run 17 (flow de76bbf, RTL bdd1e9b) |
+| latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload`, run 17 (flow de76bbf, RTL bdd1e9b) |
+| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 17 (flow de76bbf, RTL bdd1e9b) |
+| size | 34,000 planned, 102,000 logic cells ceiling | 96,158 logic cells, 12,354 flops | synthesis, run 17 (flow de76bbf, RTL bdd1e9b) |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b) |
+| utilization, cells and SRAMs over core | 52% | 54.0% after placement | placement, run 17 (flow de76bbf, RTL bdd1e9b) |
+| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | placement, run 17 (flow de76bbf, RTL bdd1e9b) |
+| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
+| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
+| slew, capacitance, fanout | kit's and SDC's limits | met in run 19 (run 17: one SRAM output at 64.55 fF against 64 fF) | sign-off, run 19 (flow 0c6a870) |
+| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 17 (flow de76bbf, RTL bdd1e9b) |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 17 (flow de76bbf, RTL bdd1e9b) |
+| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
+| static IR drop at 1.25 times the virus power | 22 mV | 8.98 mV on VDD, 10.12 mV on VSS, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 17 (flow de76bbf, RTL bdd1e9b) |
+| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 17 (flow de76bbf); extra rules in a run of their own on run 14's GDS (flow 249e05f) |
+| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 17 (flow de76bbf, RTL bdd1e9b) |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 17 (flow de76bbf, RTL bdd1e9b) |
+| virus power, typical corner | | 200.9 mW | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
 
 ## Known weaknesses
 
@@ -133,6 +135,10 @@ Not run: the DRC density rules, a release run of sign-off, and a top-level IR dr
   behind up to four buffers (`flow/skew.tcl`), because its logic (two 12-bit squares and their sum, 22 gates) is too
   deep for the period once placed. This raises clk_dsp's spread to 0.523 ns at the slow corner against the 0.6 ns
   limit. A shallower square in the RTL would remove the need, and has not been tried in a layout.
+- The slew and capacitance repair on the extracted wires sits in the skew stage, though its cause is the ECO stage's
+  `repair_design`, which leaves those misses from the first round on. It belongs in `flow/eco.tcl`, where it would
+  also replace `repair_design`. The SRAM outputs' 10% margin uses the 64 fF of the kit's Liberty written into the
+  script rather than read from the pin.
 - The flow's own figures after detailed route (`droute_figures.txt`) read the kit's nominal extraction, which is
   0.26 ns more optimistic than sign-off at the slow corner in run 17 (-0.154 against -0.410 ns); the ECO and skew
   stages' figures use sign-off's scaling and equalled sign-off's in run 17 (+0.006 ns).
