@@ -209,8 +209,8 @@ The project's own checks on the same database:
   The maps are ``r17_ir_drop_vdd.png`` and ``r17_ir_drop_vss.png``, on run 14's scale of 0 to 42.5 mV.
 
 After this sign-off, commit 0c6a870 makes the skew stage buffer every SRAM output within 10% of its limit as well
-(seven pins on this database, A_DOUT[2] among them), and the skew stage, finish and sign-off were started again on it.
-That run had not ended when these records were written, and nothing here comes from it.
+(seven pins on this database, A_DOUT[2] among them), and the skew stage, finish and sign-off ran again on it as run
+19 (``r19_sram_output_margin.rst``). Nothing in this record comes from that run.
 
 What was not done on this database: the hand-off views and the gate-level memory BIST (runs 15 and 16 used run 14's
 database), the power by unit (run 18 used run 14's) and the kit's extra DRC rules.
