@@ -213,3 +213,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean
      - 
      - r19_sram_output_margin.rst
+   * - 20
+     - 0c6a870 (RTL bdd1e9b)
+     - run 19's database unchanged: the whole sign-off with the pending list empty gives SIGNOFF PASS, and so does
+       the release run; the own checks, the views and the memory BIST of the routed netlist pass on it
+     - +0.006
+     - 0
+     - +0.037
+     - 0
+     - clean
+     - 2.182
+     - r20_signoff_pass.rst
