@@ -9,10 +9,16 @@ driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
 ![finished layout](runs/r19_layout.png)
 
-*Finished layout of run 19 (commit 0c6a870), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber, Metal5
-red, TopMetal1 grey, SRAM rows along the north and south edges.*
+*Finished layout of runs 19 and 20 (commit 0c6a870), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber,
+Metal5 red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
+
+**Signed off.** Run 20 ran the whole sign-off on the finished database of run 19 (RTL bdd1e9b, flow 0c6a870) and
+gave `SIGNOFF PASS diveq: 29 passed`. The release run (`signoff run signoff/diveq.toml --release`) on the same
+database passed too (30 checks, with `runs/signoff.csv` compared), and the project's own checks pass on that
+database. **Release 1.0 is commit 52a0473**, whose design files are those that run 20 signed off. The figures below
+are run 20's unless a row names another run.
 
 **RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
 design in commit 38a5b45: core 3,115.68 x 1,391.04 um, die 3,156.00 x 1,436.40 um (4,533,278 um2), which the locked
@@ -20,15 +26,6 @@ limits hold as a goal on `die_area_um2`. One RTL change has been made since, wit
 its reason: commit bdd1e9b registers the update lane's saturated tap sum before it is written to the taps (cycle
 j + 6 of the slot instead of j + 5), and holds a restore's word a cycle to match. Every symbol sees the same taps as
 before, the bench matches the model on every case and the latency stays at 22 cycles.
-
-The block is **not signed off**, though every check passed on the last database. Run 19 (flow of commit 0c6a870,
-run 17's database from its second ECO round) buffered the SRAM outputs near their capacitance limit, and its whole
-sign-off passed every check but one item: `electrical` failed only because `signoff/pending` still listed the
-capacitance miss that run 19 repaired ("nothing fails under the pending row: remove the row"), so the verdict is
-`SIGNOFF FAIL`. The row is removed in the commit that records run 19, and a sign-off run with the empty list, which
-should give `SIGNOFF PASS`, has not been made. The figures below come from run 17 (RTL bdd1e9b, flow de76bbf, its
-whole sign-off and the own checks on that database) unless a row names run 19; the two layouts differ by eleven
-buffers.
 
 Closed:
 
@@ -39,60 +36,57 @@ Closed:
   TAP reset mid-run, an injected fault and a stuck-at cell, each reset alone in mid-traffic, pause and register
   ordering, and the power virus checked for its three conditions over its steady window (`doc/model.rst`, *Power
   virus*, with their limits);
-- in run 17's sign-off: setup and hold at every mode and corner, slew and fanout, antennas, routing, DRC (the main
-  decks) and LVS, the grid, IR drop, power, clocks, the comparison with the RTL (`rtl`) and with the synthesized
-  netlist (`equiv`), crossings, gate-level simulation of every bench run, coverage and mutants;
+- sign-off, run 20: every check, that is setup and hold at every mode and corner, slew, capacitance and fanout,
+  antennas, routing, DRC (the main decks) and LVS, the grid, IR drop, power, clocks, the comparison with the RTL
+  (`rtl`) and with the synthesized netlist (`equiv`), crossings, gate-level simulation of every bench run, coverage and
+  mutants, and the release run;
 - the project's own checks on the same database: clock insertion and skew, scan shift through all eight chains, IR
   drop at 1.25 times the virus power with the grid's current density, floorplan and scan targets, and the four-state
   reset simulation;
-- the IR maps of both rails before (run 06) and after (runs 14 and 17), with the drop at the FIR lanes against the
-  band around them on run 14 (`doc/plan.rst`, *Power grid and IR budget*);
-- the hand-off views of run 14's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
-  mode's SDC), read back as a chip reads them (run 15);
-- the memory BIST through the TAP on run 14's routed netlist in Icarus with its SDF at the slow and fast corners: all
-  ten banks pass four runs that cover every data pattern and address order (run 16).
+- the IR maps of both rails before (run 06) and after (runs 14 and 17, whose grid and drop run 20 repeats), with the
+  drop at the FIR lanes against the band around them (`doc/plan.rst`, *Power grid and IR budget*);
+- the hand-off views of run 20's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
+  mode's SDC), read back as a chip reads them;
+- the memory BIST through the TAP on run 20's routed netlist in Icarus with its SDF at the slow and fast corners: all
+  ten banks pass four runs that cover every data pattern and address order.
 
 Open:
 
-- a sign-off run of run 19's database with the empty pending list, and `make ir-check` on that database (it needs
-  the power table of that run). Run 17's database failed on one SRAM output's capacitance (64.55 fF against 64 fF),
-  which run 19 repaired;
-- release 1.0, which waits for `SIGNOFF PASS`;
-- the views and the gate-level memory BIST were made on run 14's database and not again on run 17's;
+- the power virus is not the worst case everywhere. On run 20's database it draws 1.44 times the sustained workload's
+  power (an estimate from the RTL's register activity, `make power-units`), more in every large unit and in seven of
+  the ten SRAMs, but less in fourteen small units (trackers, radius error, combiner, slicer, sample input, histogram
+  logic, the second histogram collar of each pair, one ring monitor and the idle BIST controller, which draws the
+  same) and in the three SRAMs `u_hist_a1`, `b1` and `s1` (0.70 times), about 2 mW in all (`runs/r18_power_units.rst`
+  for the method, run 21 for the figures on this database);
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
-  3 and 5, and decks 0 and 4 were stopped unfinished after 76 minutes;
-- the power virus is not the worst case everywhere. On run 14's database it draws 1.52 times the sustained workload's
-  power (an estimate from the RTL's register activity, `make power-units`), more in every large unit and in seven of
-  the ten SRAMs, but less in fourteen small units (trackers, radius error, combiner, slicer, sample input, histogram
-  logic, the second histogram collar of each pair, and two ring monitors by less than 1%) and in the three SRAMs
-  `u_hist_a1`, `b1` and `s1` (0.70 times), 2.2 mW in all (`runs/r18_power_units.rst`).
+  3 and 5, and decks 0 and 4 were stopped unfinished after 76 minutes.
 
-Not run: a sign-off of run 19's database with the empty pending list, `make ir-check` on run 19's database, a release
-run of sign-off, the views, the gate-level memory BIST and `make power-units` on run 17's or run 19's database, the
-kit's extra DRC rules on run 17's GDS, the DRC density rules, and a top-level IR drop with the chip's own grid.
+Not run: the kit's extra DRC rules on run 20's GDS, the DRC density rules, and a top-level IR drop with the chip's own
+grid.
 
 | target | limit | result | from |
 |---|---|---|---|
-| cycles per symbol | at most 12 | 12 | bench `+test=workload`, run 17 (flow de76bbf, RTL bdd1e9b) |
-| latency | at most C + 12 = 24 cycles | 22 | bench `+test=workload`, run 17 (flow de76bbf, RTL bdd1e9b) |
-| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 17 (flow de76bbf, RTL bdd1e9b) |
-| size | 34,000 planned, 102,000 logic cells ceiling | 96,158 logic cells, 12,354 flops | synthesis, run 17 (flow de76bbf, RTL bdd1e9b) |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b) |
-| utilization, cells and SRAMs over core | 52% | 54.0% after placement | placement, run 17 (flow de76bbf, RTL bdd1e9b) |
-| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | placement, run 17 (flow de76bbf, RTL bdd1e9b) |
-| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
-| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
-| slew, capacitance, fanout | kit's and SDC's limits | met in run 19 (run 17: one SRAM output at 64.55 fF against 64 fF) | sign-off, run 19 (flow 0c6a870) |
-| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 17 (flow de76bbf, RTL bdd1e9b) |
-| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 17 (flow de76bbf, RTL bdd1e9b) |
-| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
-| static IR drop at 1.25 times the virus power | 22 mV | 8.98 mV on VDD, 10.12 mV on VSS, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 17 (flow de76bbf, RTL bdd1e9b) |
-| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 17 (flow de76bbf); extra rules in a run of their own on run 14's GDS (flow 249e05f) |
-| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 17 (flow de76bbf, RTL bdd1e9b) |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 17 (flow de76bbf, RTL bdd1e9b) |
-| virus power, typical corner | | 200.9 mW | sign-off, run 17 (flow de76bbf, RTL bdd1e9b) |
+| cycles per symbol | at most 12 | 12 | sign-off bench `+test=workload`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| latency | at most C + 12 = 24 cycles | 22 | sign-off bench `+test=workload`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| size | 34,000 planned, 102,000 logic cells ceiling | 96,148 cells with buffers and ties aside, 12,354 flops | sign-off size, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b), the placement of run 20 |
+| utilization, cells and SRAMs over core | 52% | 54.0% after placement | `make check-floorplan`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | sign-off goals, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| slew, capacitance, fanout | kit's and SDC's limits | met; worst capacitance 56.62 fF of 64, worst slew 0.558 ns of 0.595 | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| static IR drop at 1.25 times the virus power | 22 mV | 8.98 mV on VDD, 10.12 mV on VSS, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 20 (flow 0c6a870); extra rules in a run of their own on run 14's GDS (flow 249e05f) |
+| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners | `make mbist-sim`, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| virus power, typical corner | | 200.9 mW | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
 
 ## Known weaknesses
 
@@ -148,11 +142,13 @@ kit's extra DRC rules on run 17's GDS, the DRC density rules, and a top-level IR
   timing, which sign-off's shift mode covers. Capture is not simulated.
 - The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
   kit's via current limits as per cut.
+- Sign-off's `rtl` check passes, but 469 of its 38,663 compare points rest on 20,000 random cycles rather than a
+  proof (run 20), and it compares only with `scan_en` and `test_mode` low.
 - With two whole sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time;
-  it took 29 minutes on run 17 with the extra DRC rules left out.
-- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.134 ns of
-  setup and 0.129 ns of hold at `smp_a_i[0]`, slow corner, run 14's layout), and give each output one clock-to-output
-  for both checks. `doc/integration.rst` tells the chip how much to add.
+  it took 30 minutes on run 20 with the extra DRC rules left out, and the release run 34.
+- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.139 ns of
+  setup and 0.136 ns of hold at `smp_a_i[0]`, slow corner, run 20), and give each output one clock-to-output for both
+  checks (the earliest `sym_i[0]` is 0.19 ns below the model's at the slow corner). `doc/integration.rst` tells the chip how much to add.
 - The views' SPEF and timing models come from the kit's nominal extraction at every corner, while sign-off times the
   slow corner with 12% more capacitance and the fast corner with 12% less.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
