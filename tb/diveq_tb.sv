@@ -245,6 +245,7 @@ module diveq_tb;
   bit restart_next = 1'b0;
   logic [39:0] sample_history [64];
   bit idle_junk = 1'b1;
+  bit idle_toggle = 1'b0;
   bit stream_stop = 1'b0;
   bit stream_running = 1'b0;
   longint next_due = 0;
@@ -362,6 +363,8 @@ module diveq_tb;
     smp_valid <= 1'b0;
     if (idle_junk) begin
       {smp_a_i, smp_a_q, smp_b_i, smp_b_q} <= random_sample();
+    end else if (idle_toggle) begin
+      {smp_a_i, smp_a_q, smp_b_i, smp_b_q} <= ~{smp_a_i, smp_a_q, smp_b_i, smp_b_q};
     end
   end
 
@@ -1461,7 +1464,8 @@ module diveq_tb;
 
   // The virus case complements the upper seven bits of every part at every
   // sample and draws the lower three, so each part stays within eight codes of
-  // full scale and toggles at least seven of its ten bits.
+  // full scale and toggles at least seven of its ten bits. Between samples the
+  // bench complements every sample port at each clk_dsp cycle.
   localparam int VirusFullScale = 504;
   localparam int VirusToggleBits = 7;
   localparam int VirusLargestStep = 8;
@@ -1851,6 +1855,7 @@ module diveq_tb;
     int last;
     deadline_ns = 1.0e6;
     idle_junk = 1'b0;
+    idle_toggle = 1'b1;
     void'($value$plusargs("virus_fault=%s", virus_fault));
     if (!(virus_fault inside {"", "step", "trackers", "snapshot"})) begin
       fail($sformatf("unknown +virus_fault=%s", virus_fault));
