@@ -69,14 +69,18 @@ expect trackers 'CONTROL 3[5d], LOOP.mu_shift 8 and STATUS.released 0 .* both tr
 prepare snapshot
 expect snapshot 'virus: tap bank [01] slot' 'virus: tap bank [01] slot' +virus_fault=snapshot
 
-# symbol 1000's branch-b bin moves to its neighbour, which the block did not count
+# symbol 1000's branch-b bin moves to the fullest other bin of window 0, which the bench always reads
 prepare histogram
 python3 - $out/histogram/tests/cases/virus/bins.mem <<'SCRIPT'
 import sys
+from collections import Counter
 path = sys.argv[1]
 lines = open(path).read().split("\n")
 words = [index for index, line in enumerate(lines) if line and not line.startswith("//")]
-lines[words[1000]] = "%06x" % (int(lines[words[1000]], 16) ^ 0x100)
+word = int(lines[words[1000]], 16)
+counts = Counter((int(lines[index], 16) >> 8) & 0xFF for index in words[64:1088])
+target = next(b for b, _ in counts.most_common() if b != (word >> 8) & 0xFF)
+lines[words[1000]] = "%06x" % (word & 0xFF00FF | target << 8)
 open(path, "w").write("\n".join(lines))
 SCRIPT
 expect histogram 'virus: histogram 1 bin [0-9]+ of window 0 holds' 'virus: histogram 1 bin'
