@@ -95,7 +95,7 @@ about -1 degree at symbol 1152 (see *Known limitations*).
      - released and locked at 1152, the verdict that releases
    * - ``virus``
      - 1,500
-     - toggling full-scale samples with ``mu_shift`` 8, loop gains ``kp`` and ``ki`` of 13, ``track_force`` and
+     - toggling full-scale samples with ``mu_shift`` 8, loop gains ``kp`` 13 and ``ki`` 10, ``track_force`` and
        ``snap_force``, for power
      - never released, 3,000 snapshots
    * - ``rail``
@@ -115,8 +115,8 @@ Power virus
 
 The requirements ask the power-virus run for both branches at full scale with maximum-toggle samples, the largest
 step size with both phase trackers running, and a tap snapshot and an update of every histogram at each symbol. The
-``virus`` case sets ``CONTROL`` to 0x37 (``adapt_en``, ``track_force``, ``snap_force``) and ``LOOP`` to 0x000D0D08
-(``mu_shift`` 8, ``kp`` and ``ki`` 13), and ``channel.toggle_samples`` complements the upper seven bits of every part
+``virus`` case sets ``CONTROL`` to 0x37 (``adapt_en``, ``track_force``, ``snap_force``) and ``LOOP`` to 0x000A0D08
+(``mu_shift`` 8, ``kp`` 13, ``ki`` 10), and ``channel.toggle_samples`` complements the upper seven bits of every part
 at every sample and draws the lower three, so every part stays within 8 codes of full scale (504 to 511 or -512 to
 -505) and toggles at least 7 of its 10 bits. Between samples the bench complements every sample port at each clk_dsp
 cycle.
@@ -125,10 +125,11 @@ Because every part changes sign at every sample, each symbol's 24 samples have t
 every FIR output would be the same but for the lower three bits. Only the taps and the trackers make the symbols
 differ. With the reset loop gains (``kp`` 10, ``ki`` 4) the trackers turned by about one of the 1,024 table steps a
 symbol, so the combined symbol took 74 decisions over the steady window and fell into 112 sum bins, and the trackers,
-combiner, slicer, radius error and histogram logic drew less than in the workload. With gains of 13 each tracker's
-phase moves by a large and irregular step at every symbol, the branches add at a new angle each time, and the combined
-symbol takes 393 decisions and 176 sum bins. The gains are the best of the pairs we tried on the model for the
-activity of the combined symbol and the histogram bins together.
+combiner, slicer, radius error and histogram logic drew less than in the workload. With ``kp`` 13 and ``ki`` 10 each
+tracker's phase moves by 277 table steps a symbol on average, in irregular steps, so the branches add at a new angle
+each time and the combined symbol takes 539 decisions and 229 sum bins. The gains and the seed of the lower bits (46)
+were chosen on the model, from all 256 pairs of gains at one seed and then 100 seeds for each of the nine pairs around
+the best, for the activity of the combined symbol and of the histogram bins together.
 
 The bench checks each condition over its steady window, from the output of symbol 72 to that of symbol 1499, through
 the ports and the register port alone, so the same checks run on the netlists. The histograms and the tap banks cannot
@@ -166,9 +167,9 @@ snapshot. The checks are limited by what the register map shows within that time
 - Window 0 is the only window that closes in the case, so the histogram updates of symbols 1088 to 1499 (412 of the
   steady window's 1,428 symbols) are not checked. The next window closes at symbol 2112, which would make the case
   41% longer.
-- The 48 bins read hold 835, 542 and 705 of the 1,024 symbols of window 0 in the a, b and sum histograms, and up to
-  57, 71 and 23 symbols in a row fall in bins that are not read, so a missed update is caught only where its bin is
-  read. The trackers spread the symbols over 146, 213 and 159 bins. Reading more bins would hold window 0 frozen
+- The 48 bins read hold 608, 727 and 593 of the 1,024 symbols of window 0 in the a, b and sum histograms, and up to
+  45, 38 and 55 symbols in a row fall in bins that are not read, so a missed update is caught only where its bin is
+  read. The trackers spread the symbols over 222, 186 and 208 bins. Reading more bins would hold window 0 frozen
   past the end of the steady window, which keeps ``A_REN`` of the ``u_hist_a0``, ``b0`` and ``s0`` SRAMs high and
   lowers their estimated power below the workload's (0.508 against 0.514 mW with 128 bins a histogram).
 - The tap banks hold the last 16 snapshots, so snapshots are counted modulo 16. A gap of a multiple of 16 symbols
