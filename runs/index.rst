@@ -214,10 +214,10 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - r19_sram_output_margin.rst
    * - 21
-     - 95c06ef (RTL bdd1e9b)
-     - power by unit on the finished database of dd0d21c with the new virus (loop gains 13, toggling idle sample
-       ports): trackers, sample input and branch-b histogram pass, radius error, combiner, slicer and sum monitor at
-       0.99, the second histogram SRAM of each pair at 0.70 (fails)
+     - a88ad09 (RTL bdd1e9b)
+     - power by unit on the finished database of dd0d21c with the new virus (loop gains kp 13 and ki 10, toggling
+       idle sample ports): trackers, sample input, combiner, slicer and branch-b histogram pass; radius error and sum
+       monitor within 1%, the second histogram SRAM of each pair at 0.70 (fails)
      - 
      - 
      - 
