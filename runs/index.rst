@@ -224,3 +224,15 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean
      - 2.182
      - r20_signoff_pass.rst
+   * - 21
+     - a88ad09 (RTL bdd1e9b)
+     - power by unit on the finished database of dd0d21c with the new virus (loop gains kp 13 and ki 10, toggling
+       idle sample ports): trackers, sample input, combiner, slicer and branch-b histogram pass; radius error and sum
+       monitor within 1%, the second histogram SRAM of each pair at 0.70 (fails)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r21_virus_worst_case.rst
