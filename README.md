@@ -52,12 +52,17 @@ Closed:
 
 Open:
 
-- the power virus is not the worst case everywhere. On run 20's database it draws 1.44 times the sustained workload's
-  power (an estimate from the RTL's register activity, `make power-units`), more in every large unit and in seven of
-  the ten SRAMs, but less in fourteen small units (trackers, radius error, combiner, slicer, sample input, histogram
-  logic, the second histogram collar of each pair, one ring monitor and the idle BIST controller, which draws the
-  same) and in the three SRAMs `u_hist_a1`, `b1` and `s1` (0.70 times), about 2 mW in all (`runs/r18_power_units.rst`
-  for the method, run 21 for the figures on this database);
+- the power virus is not the worst case everywhere. After release 1.0 the virus case was strengthened (run 21,
+  commit a88ad09): the sample ports toggle between samples and the trackers run at loop gains of 13 and 10. On run 20's
+  database it draws 1.45 times the sustained workload's power (346.8 against 239.1 mW, an estimate from the RTL's
+  register activity, `make power-units`), more in every large unit, the trackers, the sample input, the combiner and
+  the slicer, but still less in the radius error (0.997), the branch-a and sum histogram logic (0.88 and 0.97), the
+  second histogram collar of each pair (0.97), the sum monitor (0.99) and the three SRAMs `u_hist_a1`, `b1` and `s1`
+  (0.70). The SRAMs' shortfall is structural: a histogram pair makes the same accesses per symbol in both runs, and no
+  length of the virus case puts both of its banks at or above the workload (`runs/r21_virus_worst_case.rst`). The
+  virus of release 1.0 fell short in fourteen small units;
+- the new virus case has not been through sign-off: sign-off's power and IR figures above are run 20's, with the
+  virus of release 1.0;
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
