@@ -105,7 +105,10 @@ grid.
   therefore pulses `rst_dsp_n` once with `test_mode` high and the stream stopped, which the interface's static
   `test_mode` does not otherwise allow.
 - The power-virus run checks its histograms only over window 0 (symbols 64 to 1087) and in the 48 fullest bins of
-  each, since no other window closes in the case and reading every bin would double the run. Its snapshots are
+  each, since no other window closes in the case and reading every bin would double the run. With the virus case of
+  run 21 those bins hold 608, 727 and 593 of the window's 1,024 symbols (982, 958 and 986 before), so up to 55
+  symbols in a row fall outside the bins read. Reading 128 bins keeps window 0 frozen past the end of the steady
+  window and lowers the first histogram SRAMs' power, so 48 were kept. Its snapshots are
   counted modulo 16, the slots of a tap bank, and its step size and trackers are seen as register settings.
 - The pause run times the clear pass coarsely. It compares the swap that waits for a clear pass with eight histogram
   reads in it against the same swap with none, with pause lowered at one fixed phase of clk_reg and the symbols, and
