@@ -220,3 +220,13 @@ both corners:
 The SRAM timing is the kit's model with the SDF's clock-to-output written into its path, the standard cells take the
 SDF's IOPATH delays, and wire delays, conditional arcs and timing checks are left out, as described in run 16's
 record. The SDF comes from the nominal extraction, not sign-off's corner scaling.
+
+``make mbist-sim-fails`` ran solid, up at the slow corner with ``u_hist_a1:5a:17:1`` on the same netlist (2,196 s).
+Bank 3 alone failed, at its word and bit, and the target failed as it must:
+
+.. code-block:: text
+
+   stuck cell: bank 3 u_hist_a1 word 0000005a bit 17 stuck at 1
+   bank 3 u_hist_a1    solid        up             FAIL bank_fail 1 failed 1 fail_bits 00020000 first_addr 5a
+   MBIST SIM FAIL: slow: 9 of 10 bank results pass (10 bank lines)
+   mbist_sim rejects the stuck-at cell, as it must
