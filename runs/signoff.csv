@@ -12,7 +12,7 @@ diveq,hold_slack_ns,0.036904
 diveq,latency_margin_cycles,2
 diveq,max_delays_ns,7.2727
 diveq,period_ns,7.2727
-diveq,power_mw,200.912
+diveq,power_mw,201.774
 diveq,setup_slack_ns,0.006226
 diveq,synth_cells,96171
 diveq,timed_endpoints,112275
