@@ -236,3 +236,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r21_virus_worst_case.rst
+   * - 22
+     - a72cb0f (RTL bdd1e9b)
+     - eco to finish again with the folded ECO scripts (a layout byte-identical to run 19's) and ``make signoff`` with
+       the run 21 virus: SIGNOFF PASS, 201.8 mW, every own check passes
+     - +0.006
+     - 0
+     - +0.037
+     - 0
+     - clean
+     - 2.182
+     - r22_folded_eco_and_virus.rst
