@@ -55,12 +55,12 @@ netlist and SPEF, or against the budgets under *Scan*.
 
 Two limits of the models must be allowed for:
 
-* The setup and hold arcs leave out the block's 5% on-chip variation. On run 14's layout at the slow corner the model
-  asks 0.134 ns less setup and 0.129 ns less hold at ``smp_a_i[0]`` than the block's own timing with its derates. A
+* The setup and hold arcs leave out the block's 5% on-chip variation. On run 20's layout at the slow corner the model
+  asks 0.139 ns less setup and 0.136 ns less hold at ``smp_a_i[0]`` than the block's own timing with its derates. A
   chip that times the block by its model should add 5% of the block's insertion delay plus the port's internal path
   to each setup and hold arc, which is about 0.14 ns at the slow corner.
 * Each output has a single clock-to-output, which serves both the late and the early check. The earliest
-  clock-to-output of ``sym_i[0]`` was 0.20 ns below the model's figure at the slow corner on run 14's layout, so the
+  clock-to-output of ``sym_i[0]`` was 0.19 ns below the model's figure at the slow corner on run 20's layout, so the
   chip's hold checks on the block's outputs should carry that much margin.
 
 Clocks
@@ -73,7 +73,7 @@ the block's insertion delay, which is the mean arrival of the clock at the block
 corner.
 
 .. list-table:: Clock insertion delay from the pin to the block's registers and SRAM clock pins (ns), from the logs
-   of ``make check-clock`` on run 17's finished layout (commit de76bbf), with extracted parasitics and the SDC's
+   of ``make check-clock`` on run 22's signed-off layout (commit a72cb0f), with extracted parasitics and the SDC's
    derates
    :header-rows: 1
 
@@ -131,7 +131,7 @@ corner.
 The latest clk_dsp arrival is at the squared-radius register, whose clock pins stand behind up to four buffers for
 useful skew (``flow/skew.tcl``), so clk_dsp's spread is 0.523 ns at the slow corner against 0.318 ns in run 14. The
 timing models carry the earliest and latest insertion of each clock as the clock tree arcs of its clock pin. The
-models of run 15 were written from run 14's layout and have not been written again from run 17's.
+models were written again from the signed-off layout in run 20.
 
 Port budgets
 ------------
@@ -335,7 +335,7 @@ Scan
 Every flop is a scan flop, and eight chains are stitched, each within one clock domain so that no lockup latch is
 needed. Every flop shifts on the rising edge of its clock.
 
-.. list-table:: Chains of run 17's netlist, from ``make scan-shift``
+.. list-table:: Chains of run 22's netlist, from ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -404,12 +404,11 @@ With the power grid of the current flow the taps are 56 um wide:
 Run 11's layout predates that grid, and its taps are 5 um wide, ending at the same inner edges (519.00 to 524.00 um
 for VDD at 1/6). ``make views-check`` prints the taps of the abstract it reads.
 
-The block's static IR budget is 22 mV at 1.25 times its power-virus power, measured from its own taps. On run 17's
-layout the block itself drops 8.98 mV on VDD and 10.12 mV on VSS at 1.25 times its virus power (``make ir-check``),
-and 7.19 and 8.10 mV at the virus power, 200.9 mW at the typical corner (sign-off). The drop of the chip's grid up to
-the taps comes on top of it, so the chip must budget its ring and TopMetal2 for the sum to stay within the chip's
-limit. The virus power of run 10, an estimate from a design that still missed timing, was 199.6 mW
-at the typical corner, so about 208 mA a rail at 1.25 times, about 42 mA a tap on average.
+The block's static IR budget is 22 mV at 1.25 times its power-virus power, measured from its own taps. On run 22's
+signed-off layout the block itself drops 9.03 mV on VDD and 10.20 mV on VSS at 1.25 times its virus power (``make
+ir-check``, 252.2 mW), and 7.22 and 8.14 mV at the virus power, 201.8 mW at the typical corner (sign-off). The drop of
+the chip's grid up to the taps comes on top of it, so the chip must budget its ring and TopMetal2 for the sum to stay
+within the chip's limit. At 1.25 times the virus power each rail carries about 210 mA, about 42 mA a tap on average.
 
 Keep-outs
 ---------
