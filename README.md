@@ -9,16 +9,20 @@ driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
 ![finished layout](runs/r19_layout.png)
 
-*Finished layout of runs 19 and 20 (commit 0c6a870), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber,
+*Finished layout of runs 19, 20 and 22 (commits 0c6a870 and a72cb0f), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber,
 Metal5 red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
 
-**Signed off.** Run 20 ran the whole sign-off on the finished database of run 19 (RTL bdd1e9b, flow 0c6a870) and
-gave `SIGNOFF PASS diveq: 29 passed`. The release run (`signoff run signoff/diveq.toml --release`) on the same
-database passed too (30 checks, with `runs/signoff.csv` compared), and the project's own checks pass on that
-database. **Release 1.0 is commit 52a0473**, whose design files are those that run 20 signed off. The figures below
-are run 20's unless a row names another run.
+**Signed off.** Run 22 ran `make signoff` on commit a72cb0f: the flow's ECO, skew and finish stages again with
+their shared steps folded into one file, which gave a layout byte-identical to that of runs 19 and 20, then the whole
+sign-off with the virus case of run 21 and the project's own checks. Sign-off gave `SIGNOFF PASS diveq: 29 passed`
+and every own check passed. Run 20 had signed off the same layout with the virus of release 1.0, and its release run
+passed too.
+
+**Release 1.0 is commit 52a0473** (run 20). **Release 1.1 is commit a0169ef** (run 22), the hand-off: its design
+files are those that run 22 signed off, and the verdict of its release run (`signoff run signoff/diveq.toml
+--release`) is given below the table. The figures below are run 22's unless a row names another run.
 
 **RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
 design in commit 38a5b45: core 3,115.68 x 1,391.04 um, die 3,156.00 x 1,436.40 um (4,533,278 um2), which the locked
@@ -36,15 +40,15 @@ Closed:
   TAP reset mid-run, an injected fault and a stuck-at cell, each reset alone in mid-traffic, pause and register
   ordering, and the power virus checked for its three conditions over its steady window (`doc/model.rst`, *Power
   virus*, with their limits);
-- sign-off, run 20: every check, that is setup and hold at every mode and corner, slew, capacitance and fanout,
+- sign-off, runs 20 and 22: every check, that is setup and hold at every mode and corner, slew, capacitance and fanout,
   antennas, routing, DRC (the main decks) and LVS, the grid, IR drop, power, clocks, the comparison with the RTL
   (`rtl`) and with the synthesized netlist (`equiv`), crossings, gate-level simulation of every bench run, coverage and
   mutants, and the release run;
 - the project's own checks on the same database: clock insertion and skew, scan shift through all eight chains, IR
   drop at 1.25 times the virus power with the grid's current density, floorplan and scan targets, and the four-state
   reset simulation;
-- the IR maps of both rails before (run 06) and after (runs 14 and 17, whose grid and drop run 20 repeats), with the
-  drop at the FIR lanes against the band around them (`doc/plan.rst`, *Power grid and IR budget*);
+- the IR maps of both rails before (run 06) and after (run 22, the signed-off layout), with the drop at the FIR lanes
+  against the band around them (`doc/plan.rst`, *Power grid and IR budget*);
 - the hand-off views of run 20's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
   mode's SDC), read back as a chip reads them;
 - the memory BIST through the TAP on run 20's routed netlist in Icarus with its SDF at the slow and fast corners: all
@@ -52,7 +56,7 @@ Closed:
 
 Open:
 
-- the power virus is not the worst case everywhere. After release 1.0 the virus case was strengthened (run 21,
+- the power virus is not the worst case everywhere. In release 1.1 the virus case is stronger (run 21,
   commit a88ad09): the sample ports toggle between samples and the trackers run at loop gains of 13 and 10. On run 20's
   database it draws 1.45 times the sustained workload's power (346.8 against 239.1 mW, an estimate from the RTL's
   register activity, `make power-units`), more in every large unit, the trackers, the sample input, the combiner and
@@ -61,37 +65,36 @@ Open:
   (0.70). The SRAMs' shortfall is structural: a histogram pair makes the same accesses per symbol in both runs, and no
   length of the virus case puts both of its banks at or above the workload (`runs/r21_virus_worst_case.rst`). The
   virus of release 1.0 fell short in fourteen small units;
-- the new virus case has not been through sign-off: sign-off's power and IR figures above are run 20's, with the
-  virus of release 1.0;
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
   3 and 5, and decks 0 and 4 were stopped unfinished after 76 minutes.
 
-Not run: the kit's extra DRC rules on run 20's GDS, the DRC density rules, and a top-level IR drop with the chip's own
+Not run: the views and the memory BIST on run 22's database (its layout is run 20's, byte for byte), the kit's
+extra DRC rules on the signed-off GDS, the DRC density rules, and a top-level IR drop with the chip's own
 grid.
 
 | target | limit | result | from |
 |---|---|---|---|
-| cycles per symbol | at most 12 | 12 | sign-off bench `+test=workload`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| latency | at most C + 12 = 24 cycles | 22 | sign-off bench `+test=workload`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| size | 34,000 planned, 102,000 logic cells ceiling | 96,148 cells with buffers and ties aside, 12,354 flops | sign-off size, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b), the placement of run 20 |
-| utilization, cells and SRAMs over core | 52% | 54.0% after placement | `make check-floorplan`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | sign-off goals, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| slew, capacitance, fanout | kit's and SDC's limits | met; worst capacitance 56.62 fF of 64, worst slew 0.558 ns of 0.595 | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.19 mV) on VDD, 0.67% (8.10 mV) on VSS at 200.9 mW | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| static IR drop at 1.25 times the virus power | 22 mV | 8.98 mV on VDD, 10.12 mV on VSS, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 20 (flow 0c6a870); extra rules in a run of their own on run 14's GDS (flow 249e05f) |
-| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners | `make mbist-sim`, run 20 (flow 0c6a870, RTL bdd1e9b) |
-| virus power, typical corner | | 200.9 mW | sign-off, run 20 (flow 0c6a870, RTL bdd1e9b) |
+| cycles per symbol | at most 12 | 12 | sign-off bench `+test=workload`, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| latency | at most C + 12 = 24 cycles | 22 | sign-off bench `+test=workload`, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| size | 34,000 planned, 102,000 logic cells ceiling | 96,148 cells with buffers and ties aside, 12,354 flops | sign-off size, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b), the placement of runs 20 and 22 |
+| utilization, cells and SRAMs over core | 52% | 54.0% after placement | `make check-floorplan`, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | sign-off goals, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| slew, capacitance, fanout | kit's and SDC's limits | met; worst capacitance 56.62 fF of 64, worst slew 0.558 ns of 0.595 | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.22 mV) on VDD, 0.68% (8.14 mV) on VSS at 201.8 mW | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| static IR drop at 1.25 times the virus power | 22 mV | 9.03 mV on VDD, 10.20 mV on VSS at 252.2 mW, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 22 (flow a72cb0f); extra rules in a run of their own on run 14's GDS (flow 249e05f) |
+| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 20 (flow 0c6a870, RTL bdd1e9b), the same layout |
+| virus power, typical corner | | 201.8 mW (run 20, virus of release 1.0: 200.9 mW) | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
 
 ## Known weaknesses
 
@@ -138,9 +141,8 @@ grid.
   deep for the period once placed. This raises clk_dsp's spread to 0.523 ns at the slow corner against the 0.6 ns
   limit. A shallower square in the RTL would remove the need, and has not been tried in a layout.
 - The slew and capacitance repair on the extracted wires sits in the skew stage, though its cause is the ECO stage's
-  `repair_design`, which leaves those misses from the first round on. It belongs in `flow/eco.tcl`, where it would
-  also replace `repair_design`. The SRAM outputs' 10% margin uses the 64 fF of the kit's Liberty written into the
-  script rather than read from the pin.
+  `repair_design`, which leaves those misses from the first round on. It belongs in the ECO rounds, where it would
+  also replace `repair_design`.
 - The flow's own figures after detailed route (`droute_figures.txt`) read the kit's nominal extraction, which is
   0.26 ns more optimistic than sign-off at the slow corner in run 17 (-0.154 against -0.410 ns); the ECO and skew
   stages' figures use sign-off's scaling and equalled sign-off's in run 17 (+0.006 ns).
@@ -161,11 +163,11 @@ grid.
   slow corner with 12% more capacitance and the fast corner with 12% less.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
-- Repeated code that `duplicates` lists and that has not been folded yet: the top level's port list in the bench, the
-  four-state, scan-shift and memory BIST testbenches; the antenna rounds and router counts of `flow/droute.tcl` and
-  `flow/eco.tcl`; the corner-scaled SPEF reading, cell and net snapshots, legalization and routing of `flow/eco.tcl`
-  and `flow/skew.tcl`; the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`; the figures files written by each
-  stage.
+- Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
+  level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
+  four-state, scan-shift and memory BIST testbenches, the antenna rounds and router counts of `flow/droute.tcl` and
+  `flow/eco_round.tcl`, the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
+  by each stage.
 
 ## Documents
 
