@@ -98,7 +98,7 @@ $(FLOW)/droute.odb: $(FLOW)/droute.stamp
 	@cat $(FLOW)/droute_figures.txt
 
 $(FLOW)/eco.stamp: $(FLOW)/droute.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(FLOW)/droute.stamp
+	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/droute.stamp
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	rm -f $@
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
@@ -106,7 +106,7 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 
 # A second ECO round on the first round's extraction, where its buffers have real wires
 $(FLOW)/eco2.stamp: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
+	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
 	rm -f $@
 	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
@@ -114,7 +114,7 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
 
 # Useful skew for the registers still short of setup, where the paths that they launch give up the time
 $(FLOW)/skew.stamp: $(FLOW)/eco2.odb FORCE
-	@$(STAMP) $@ flow/skew.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
+	@$(STAMP) $@ flow/skew.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
 $(FLOW)/skew.odb: $(FLOW)/skew.stamp
 	rm -f $@
 	$(RUN) skew $(OPENROAD) flow/skew.tcl

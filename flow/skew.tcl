@@ -1,11 +1,12 @@
 # Useful skew and the last slew and capacitance misses on the routed database. A register that still misses setup
 # after the ECO rounds gets its clock pin behind a few buffers, where the paths that it launches can give up that
-# time. Run 17's ECO rounds left only the
-# squared radius (24 registers behind two 12-bit squares and their sum, 22 gates deep) short, by up to 0.29 ns, while
-# the ring lookup after it had 0.45 ns or more from each failing bit. Hold from these registers, which the delay
-# makes worse, is repaired after, and the changed nets are routed again as in the ECO stage.
+# time. Run 17's ECO rounds left only the squared radius (24 registers behind two 12-bit squares and their sum, 22
+# gates deep) short, by up to 0.29 ns, while the ring lookup after it had 0.45 ns or more from each failing bit. Hold
+# from these registers, which the delay makes worse, is repaired after, and the changed nets are routed again as in
+# the ECO stage.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_setup.tcl
+source $::env(FLOW_DIR)/eco_round.tcl
 
 read_corner_views $repair_corners
 read_db $build/eco2.odb
@@ -17,61 +18,10 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sign-off's corner scaling of the nominal extraction, as in the ECO stage
-set capacitance_scale(slow) 1.12
-set capacitance_scale(fast) 0.88
-proc read_scaled_spef {spef} {
-  global repair_corners capacitance_scale
-  foreach corner $repair_corners {
-    set copy [file rootname $spef]_$corner.spef
-    set in [open $spef]
-    set out [open $copy.partial w]
-    set header 1
-    while {[gets $in line] >= 0} {
-      if {$header && [string match {\*C_UNIT *} $line]} {
-        if {$line ne "*C_UNIT 1 PF"} {
-          error "$spef: unexpected capacitance unit '$line'"
-        }
-        puts $out "*C_UNIT $capacitance_scale($corner) PF"
-        set header 0
-        fcopy $in $out
-        break
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if {$header} {
-      error "$spef has no capacitance unit"
-    }
-    file rename -force $copy.partial $copy
-    read_spef -corner $corner $copy
-  }
-}
+# Extracted wires of the second ECO round
 read_scaled_spef $build/eco2.spef
 set before [slack_figures $repair_corners]
 
-# Each cell's master and place, and each signal net's pins with their cells' places, before the edits
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-proc net_pins {states} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getName]
-      lappend list [list $cell [[$iterm getMTerm] getName] [dict get $states $cell]]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
 set cells_before [cell_states]
 set pins_before [net_pins $cells_before]
 global_route -start_incremental
@@ -141,10 +91,12 @@ puts $log "$delayed registers delayed, $inserted buffers"
 
 # Slew and capacitance misses on the extracted wires, which repair_design misses here since it times a net without
 # its parasitics (run 17: three SRAM A_DOUT nets at up to 71 fF and one A_MEN net at 0.618 ns, all from the first
-# ECO round on), and SRAM outputs within 10% of their 64 fF. A buffer goes beside the driver and takes the net, so
-# that only the buffer's input is on the driving pin: a buf_4 where the driver is near or over its capacitance limit,
-# a buf_8 where a load is over its slew limit.
+# ECO round on), and SRAM outputs within 10% of their slow-corner limit. A buffer goes beside the driver and takes
+# the net, so that only the buffer's input is on the driving pin: a buf_4 where the driver is near or over its
+# capacitance limit, a buf_8 where a load is over its slew limit.
+set sram_output_limit [liberty_max_capacitance $sram_lib(slow) A_DOUT]
 proc electrical_misses {} {
+  global sram_output_limit
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 4
   set text [sta::redirect_string_end]
@@ -170,7 +122,7 @@ proc electrical_misses {} {
       if {![regexp {Total capacitance: *[\d.]+-([\d.]+)} $said -> total]} {
         error "skew: no capacitance for net [get_full_name $net]"
       }
-      if {$total > 0.9 * 0.064} {
+      if {$total > 0.9 * $sram_output_limit} {
         lappend misses [list capacitance [get_full_name $pin]]
       }
     }
@@ -222,80 +174,22 @@ set_case_analysis 0 [get_ports scan_en]
 close $log
 
 # New cells legal with every other cell held, and the nets whose pins changed routed again
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supplies
+legalize_changed $cells_before
 
 set cells_after [cell_states]
 set pins_after [net_pins $cells_after]
-set rerouted 0
-dict for {name list} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [unroute_changed $pins_before $pins_after]
 set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
 puts "skew: $added cells added, $rerouted nets to route"
 global_route -end_incremental
 
-set route_args [list -output_drc $build/skew_drc.rpt -droute_end_iter $droute_iterations -verbose 1]
-if {$rerouted} {
-  detailed_route {*}$route_args
-}
-set rounds 0
-while {[check_antennas] && $rounds < $droute_antenna_rounds} {
-  repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-  detailed_route {*}$route_args
-  incr rounds
-}
-set antennas [check_antennas -report_file $build/skew_antennas.txt]
-set category [$block findMarkerCategory DRC]
-set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-set open 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr open
-  }
-}
+lassign [route_changed skew $rerouted] antennas markers open rounds
 save skew
 
 # Timing on the new extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/skew.spef
-read_scaled_spef $build/skew.spef
-set report $build/skew_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
 set figures "registers_delayed $delayed\nclock_buffers $inserted\nelectrical_repairs $electrical\ncells_added $added\nnets_rerouted $rerouted\n"
 append figures "router_markers $markers\nunrouted_nets $open\nantenna_nets $antennas\nantenna_rounds $rounds\n"
-foreach line $before {
-  append figures "before_$line\n"
-}
-foreach line [slack_figures $repair_corners] {
-  append figures "$line\n"
-}
-puts -nonewline $figures
-set out [open $build/skew_figures.txt w]
-puts -nonewline $out $figures
-close $out
+extract_and_report skew $figures $before
 if {$markers || $open || $antennas} {
   puts "WARNING: the skew stage's route leaves $markers markers, $open unrouted nets and $antennas antenna nets"
 }
