@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(VIEWS_THREADS)
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_OUT)
+source scripts/corner_spef.tcl
 
 proc publish {file} {
   file rename -force $file.partial $file
@@ -13,16 +14,13 @@ proc publish {file} {
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $cell_lib($corner)
-read_liberty $sram_lib($corner)
+define_corners $corner
+read_liberty -corner $corner $cell_lib($corner)
+read_liberty -corner $corner $sram_lib($corner)
 read_db $::env(VIEWS_DB)
 
-# Parasitics. The kit's OpenRCX rules have a single corner, so every corner gets the same SPEF.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views/spef/diveq_$corner.spef.partial
-publish $views/spef/diveq_$corner.spef
-read_spef $views/spef/diveq_$corner.spef
+# Parasitics with this corner's capacitance scale, written as the corner's SPEF and read back for the model
+extract_corner_spef $views/spef/diveq.spef $corner
 
 # Timing model from the functional constraints without the port drivers: write_timing_model counts an input's
 # driving cell into every arc of that input, the clock inputs' too, and the chip brings its own drivers.
