@@ -365,7 +365,7 @@ views-check:
 	for corner in $(VIEWS_CORNERS); do \
 	  $(VIEWS_CHECK_ENV) VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/model_$$corner.txt $(OPENROAD) scripts/views_check.tcl \
 	    > $(VIEWS_CHECK)/model_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(lef:|model|FAIL|Error|views_check)' $(VIEWS_CHECK)/model_$$corner.log; \
+	  grep -E '^(spef:|lef:|model|FAIL|Error|views_check)' $(VIEWS_CHECK)/model_$$corner.log; \
 	  $(VIEWS_CHECK_ENV) VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/model_$$corner.txt $(STA) scripts/views_block.tcl \
 	    > $(VIEWS_CHECK)/block_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(figure|note|FAIL|Error|views_block)' $(VIEWS_CHECK)/block_$$corner.log; \
@@ -378,10 +378,11 @@ views-check:
 	if [ $$status -eq 0 ]; then echo "VIEWS CHECK PASS"; else echo "VIEWS CHECK FAIL"; fi; exit $$status
 
 # The check must reject an abstract without VDD's taps, the fast model in the slow model's place (its header
-# rewritten, so that only the timing shows it), and the typical model under the slow model's name
+# rewritten, so that only the timing shows it), the typical model under the slow model's name, and the nominal
+# parasitics (the typical SPEF) given as the slow SPEF
 VIEWS_BAD := $(VIEWS_CHECK)/fails
 views-check-fails:
-	@rm -rf $(VIEWS_BAD); for case in no_taps fast_as_slow typical_as_slow; do \
+	@rm -rf $(VIEWS_BAD); for case in no_taps fast_as_slow typical_as_slow nominal_spef_as_slow; do \
 	  mkdir -p $(VIEWS_BAD)/$$case/lib $(VIEWS_BAD)/$$case/spef $(VIEWS_BAD)/$$case/sdc; \
 	  for file in diveq.gds diveq.lef diveq.v diveq_supplies.v lib/diveq_slow.lib spef/diveq_slow.spef sdc/diveq_func.sdc sdc/diveq_shift.sdc sdc/diveq_mbist.sdc; do \
 	    ln -s $(abspath $(VIEWS))/$$file $(VIEWS_BAD)/$$case/$$file; \
@@ -395,7 +396,8 @@ views-check-fails:
 	  -e "s/^\( *nom_temperature *: *\).*/\1$$(awk '$$1 == "nom_temperature" {print $$3}' $(VIEWS)/lib/diveq_slow.lib)/" \
 	  $(VIEWS)/lib/diveq_fast.lib > $(VIEWS_BAD)/fast_as_slow/lib/diveq_slow.lib
 	@sed 's/^library (diveq_typical)/library (diveq_slow)/' $(VIEWS)/lib/diveq_typical.lib > $(VIEWS_BAD)/typical_as_slow/lib/diveq_slow.lib
-	@for case in no_taps fast_as_slow typical_as_slow; do \
+	@ln -sf $(abspath $(VIEWS))/spef/diveq_typical.spef $(VIEWS_BAD)/nominal_spef_as_slow/spef/diveq_slow.spef
+	@for case in no_taps fast_as_slow typical_as_slow nominal_spef_as_slow; do \
 	  VIEWS_OUT=$(VIEWS_BAD)/$$case VIEWS_CORNER=slow VIEWS_FIGURES=$(VIEWS_BAD)/$$case/model_slow.txt $(OPENROAD) scripts/views_check.tcl \
 	    > $(VIEWS_BAD)/$$case/model.log 2>&1; echo "model $$? " > $(VIEWS_BAD)/$$case/status.txt; \
 	  VIEWS_OUT=$(VIEWS_BAD)/$$case VIEWS_CORNER=slow VIEWS_FIGURES=$(VIEWS_BAD)/$$case/model_slow.txt $(STA) scripts/views_block.tcl \
@@ -410,6 +412,9 @@ views-check-fails:
 	  || { echo "views_check did not reject the fast model by its timing alone"; exit 1; }
 	@grep -q '^model [1-9]' $(VIEWS_BAD)/typical_as_slow/status.txt && grep -q '^FAIL lib/slow/nom_voltage' $(VIEWS_BAD)/typical_as_slow/model.log \
 	  || { echo "views_check passed the typical model as the slow one"; exit 1; }
+	@grep -q '^model [1-9]' $(VIEWS_BAD)/nominal_spef_as_slow/status.txt \
+	  && grep -q '^FAIL spef/slow/unit: capacitance unit 1.00 PF' $(VIEWS_BAD)/nominal_spef_as_slow/model.log \
+	  || { echo "views_check passed the nominal SPEF as the slow one"; exit 1; }
 	@echo "views_check rejects every bad case, as it must"
 
 # Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners,

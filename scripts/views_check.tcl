@@ -25,6 +25,29 @@ if {$faults} {
   error "views_check: $faults views missing"
 }
 
+# Parasitics: each corner's SPEF must carry that corner's capacitance scale in its unit, as sign-off times it
+source scripts/corner_spef.tcl
+set spef $views/spef/diveq_$corner.spef
+set in [open $spef]
+set unit ""
+for {set count 0} {$count < 50 && [gets $in line] >= 0} {incr count} {
+  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value scale_unit]} {
+    set unit "$value $scale_unit"
+    break
+  }
+}
+close $in
+if {$unit eq ""} {
+  fail spef/$corner/unit "no *C_UNIT in the head of $spef"
+} elseif {![string is double -strict $value] || $scale_unit ne "PF"} {
+  fail spef/$corner/unit "unparsed *C_UNIT $unit in $spef"
+} else {
+  puts "spef: $corner *C_UNIT $unit, corner scale $capacitance_scale($corner)"
+  if {abs($value - $capacitance_scale($corner)) > 1e-6} {
+    fail spef/$corner/unit "capacitance unit $unit, the $corner corner needs $capacitance_scale($corner) PF"
+  }
+}
+
 # abstract
 read_lef $tech_lef
 read_lef $cell_lef
