@@ -32,7 +32,7 @@ srams=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for tool in openroad iverilog vvp python3 timeout awk md5sum; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
 done
-for file in "$db" scripts/write_sdf.tcl scripts/icarus_sdf.py tests/mbist_gate_tb.sv constraints/mbist.sdc \
+for file in "$db" scripts/write_sdf.tcl scripts/corner_spef.tcl flow/eco_round.tcl scripts/icarus_sdf.py tests/mbist_gate_tb.sv constraints/mbist.sdc \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v; do
   [ -s "$file" ] || fail "missing $file"
@@ -44,7 +44,7 @@ plusargs="+runs=$runs${stuck:+ +stuck_cell=$stuck}"
 
 # Views of each corner
 # The SDF and netlist are written again only when the database or the scripts that make them change.
-stamp="$(realpath "$db") $(stat -c '%s %Y' "$db") $(cat scripts/write_sdf.tcl scripts/icarus_sdf.py constraints/*.sdc constraints/*.tcl flow/setup.tcl | md5sum)"
+stamp="$(realpath "$db") $(stat -c '%s %Y' "$db") $(cat scripts/write_sdf.tcl scripts/corner_spef.tcl flow/eco_round.tcl scripts/icarus_sdf.py constraints/*.sdc constraints/*.tcl flow/setup.tcl | md5sum)"
 for corner in $corners; do
   case $corner in
     slow) pick=max ;;

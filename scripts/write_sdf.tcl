@@ -4,18 +4,19 @@ set_thread_count $::env(SDF_THREADS)
 set corner $::env(SDF_CORNER)
 set out $::env(SDF_OUT)
 
+source scripts/corner_spef.tcl
+
 # One corner a session, because in-session extraction annotates a second corner wrongly
-read_liberty $cell_lib($corner)
-read_liberty $sram_lib($corner)
+define_corners $corner
+read_liberty -corner $corner $cell_lib($corner)
+read_liberty -corner $corner $sram_lib($corner)
 read_db $::env(SDF_DB)
 set ::clock_tree_built 1
 read_mode_sdc mbist
 
-# Wires through a SPEF, so that the annotation report below counts what the timing graph really uses
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out.spef
-read_spef $out.spef
-file delete $out.spef
+# Wires through this corner's scaled SPEF, so that the annotation report below counts what the timing graph really
+# uses
+file delete [extract_corner_spef [file rootname $out].spef $corner]
 
 # A driver without parasitics is accepted only when its net reaches no pin: the tree's dummy loads and unused ports
 sta::redirect_string_begin
