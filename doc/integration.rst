@@ -30,7 +30,7 @@ database), and ``make views-check`` reads them back as described under *Reading 
    * - ``diveq.v``, ``diveq_supplies.v``
      - the netlist without and with supply pins, fill cells left out
    * - ``spef/diveq_slow.spef`` and so on
-     - parasitics of the finished layout, one file a corner
+     - parasitics of the finished layout, one file a corner, each with its corner's capacitance scale
    * - ``sdc/diveq_func.sdc``, ``sdc/diveq_shift.sdc``, ``sdc/diveq_mbist.sdc``
      - each mode's constraints as sign-off reads them, written out with every value resolved
 
@@ -44,7 +44,11 @@ views are the block's assumptions and are replaced by the chip's paths.
 
 Each model is written in a session that has only its own corner loaded, because with several corners loaded a model
 takes clock-to-output delays from another corner. The kit's extraction rules for OpenRCX have a single corner, so the
-three SPEF files hold the same parasitics and the corners differ only by their Liberty.
+block is timed as sign-off times it: the nominal extraction with every capacitance scaled by 1.12 at the slow corner,
+1.00 at typical and 0.88 at fast, and resistance as extracted. Each corner's SPEF carries its scale in the header
+(``*C_UNIT 1.12 PF`` in ``diveq_slow.spef``), and its model is written from that SPEF. The values in the three files are
+the same, so a reader must honour the unit's factor, as OpenSTA does. A tool that takes only 1 PF as the unit would
+time every corner at the nominal capacitance.
 
 The models come from the ``func`` constraints with the port drivers left out, because ``write_timing_model`` would
 otherwise count the driver into every arc of the port. They give setup and hold on each input against its clock,
@@ -55,12 +59,12 @@ netlist and SPEF, or against the budgets under *Scan*.
 
 Two limits of the models must be allowed for:
 
-* The setup and hold arcs leave out the block's 5% on-chip variation. On run 14's layout at the slow corner the model
-  asks 0.134 ns less setup and 0.129 ns less hold at ``smp_a_i[0]`` than the block's own timing with its derates. A
+* The setup and hold arcs leave out the block's 5% on-chip variation. In run 23's views at the slow corner the model
+  asks 0.144 ns less setup and 0.139 ns less hold at ``smp_a_i[0]`` than the block's own timing with its derates. A
   chip that times the block by its model should add 5% of the block's insertion delay plus the port's internal path
   to each setup and hold arc, which is about 0.14 ns at the slow corner.
 * Each output has a single clock-to-output, which serves both the late and the early check. The earliest
-  clock-to-output of ``sym_i[0]`` was 0.20 ns below the model's figure at the slow corner on run 14's layout, so the
+  clock-to-output of ``sym_i[0]`` was 0.20 ns below the model's figure at the slow corner in run 23's views, so the
   chip's hold checks on the block's outputs should carry that much margin.
 
 Clocks
@@ -131,7 +135,7 @@ corner.
 The latest clk_dsp arrival is at the squared-radius register, whose clock pins stand behind up to four buffers for
 useful skew (``flow/skew.tcl``), so clk_dsp's spread is 0.523 ns at the slow corner against 0.318 ns in run 14. The
 timing models carry the earliest and latest insertion of each clock as the clock tree arcs of its clock pin. The
-models of run 15 were written from run 14's layout and have not been written again from run 17's.
+models of run 23 were written from run 19's layout, which differs from run 17's by eleven buffers.
 
 Port budgets
 ------------
@@ -204,8 +208,8 @@ JTAG
 on the following falling edge. Half a period outside the block would leave nothing for a launch on the falling edge
 at 20 MHz. The chip's TDO pad stage must therefore retime both to the falling edge with a flop on the inverted
 ``tck``, and drive the TDO pad and its enable from that flop. The path from the block's pin to that flop then has
-half a period (25 ns) less the block's clock-to-output, which the slow model of run 14's layout gives as 2.0 to
-2.4 ns from the ``tck`` pin for loads up to 94 fF. Its hold is checked against the falling edge before the launch,
+half a period (25 ns) less the block's clock-to-output, which the slow model of run 23 gives as 2.7 to
+3.0 ns from the ``tck`` pin for loads up to 94 fF. Its hold is checked against the falling edge before the launch,
 which is met with half a period to spare. The pad changes after the falling edge and the tester samples it on
 the next rising edge, as the standard requires.
 
@@ -435,11 +439,12 @@ Reading the views back
 ----------------------
 
 ``make views-check`` reads the GDS in KLayout (one top cell ``diveq`` of the abstract's size) and each mode's SDC on
-the netlist, where every name must be found. At each corner it reads the abstract and the model in OpenROAD with a
-small top (``tests/cases/views_top.v``) and checks the pins' edges, the taps' places, the obstructions and the
-model's corner. It then times ``smp_a_i[0]`` (setup and hold to clk_dsp) and ``sym_i[0]`` (clock-to-output) in that
-top twice, once through the model and once through the netlist with its SPEF and the block's derates, in OpenSTA.
-The two may part by at most 5% of the block's clock and data delays on that path, the share of the derates that the
-model leaves out, plus 20 ps for the model's table lookups at the top's pins. ``make views-check-fails`` shows the
-check rejecting an abstract without VDD's taps, the fast model put in the slow one's place with its header rewritten,
-and the typical model under the slow one's name.
+the netlist, where every name must be found. At each corner it checks that the corner's SPEF carries that corner's
+capacitance scale, reads the abstract and the model in OpenROAD with a small top (``tests/cases/views_top.v``) and
+checks the pins' edges, the taps' places, the obstructions and the model's corner. It then times ``smp_a_i[0]``
+(setup and hold to clk_dsp) and ``sym_i[0]`` (clock-to-output) in that top twice, once through the model and once
+through the netlist with its corner's SPEF and the block's derates, in OpenSTA. The two may part by at most 5% of the
+block's clock and data delays on that path, the share of the derates that the model leaves out, plus 20 ps for the
+model's table lookups at the top's pins. ``make views-check-fails`` shows the check rejecting an abstract without
+VDD's taps, the fast model put in the slow one's place with its header rewritten, the typical model under the slow
+one's name, and the nominal SPEF (the typical one) under the slow one's name.
