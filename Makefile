@@ -319,8 +319,9 @@ xcheck:
 ci:
 	scripts/ci.sh
 
-# Hand-off views of the final database: GDS, abstract, timing model and SPEF of each corner (one session a corner),
-# netlists and each mode's SDC. The database is not rebuilt here: run make finish first, or name another one.
+# Hand-off views of the final database: GDS, abstract, timing model and SPEF of each corner (one session a corner,
+# capacitance scaled as sign-off's), netlists and each mode's SDC. The database is not rebuilt here: run make finish
+# first, or name another one.
 VIEWS_DB ?= $(FLOW)/final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS ?= build/views
@@ -417,8 +418,8 @@ views-check-fails:
 	  || { echo "views_check passed the nominal SPEF as the slow one"; exit 1; }
 	@echo "views_check rejects every bad case, as it must"
 
-# Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners,
-# through the TAP at 20 MHz with clk_dsp at 137.5 MHz. Outside CI; about an hour.
+# Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners, each
+# from its scaled extraction, through the TAP at 20 MHz with clk_dsp at 137.5 MHz. Outside CI; about an hour.
 MBIST_DB ?= $(FLOW)/final.odb
 MBIST_OUT ?= build/mbist
 MBIST_CORNERS ?= slow fast
