@@ -225,3 +225,15 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r21_virus_worst_case.rst
+   * - 23
+     - 1891b13 (RTL bdd1e9b)
+     - hand-off views and memory BIST SDF of run 20's database with each corner's capacitance scale (slow 1.12, fast
+       0.88): views and their read-back pass, the slow model's clock-to-output 60 ps later than run 20's; memory BIST
+       passes on every bank at both corners
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r23_corner_scaled_views.rst
