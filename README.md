@@ -49,8 +49,9 @@ Closed:
   reset simulation;
 - the IR maps of both rails before (run 06) and after (run 22, the signed-off layout), with the drop at the FIR lanes
   against the band around them (`doc/plan.rst`, *Power grid and IR budget*);
-- the hand-off views of run 20's database (GDS, abstract, a timing model and SPEF for each corner, netlists, each
-  mode's SDC), read back as a chip reads them;
+- the hand-off views of the signed-off layout (GDS, abstract, a timing model and SPEF for each corner, netlists, each
+  mode's SDC), read back as a chip reads them, with each corner's capacitance scaled as sign-off scales it (run 23,
+  after release 1.1; run 20 made them at nominal capacitance);
 - the memory BIST through the TAP on run 20's routed netlist in Icarus with its SDF at the slow and fast corners: all
   ten banks pass four runs that cover every data pattern and address order.
 
@@ -156,11 +157,12 @@ grid.
   proof (run 20), and it compares only with `scan_en` and `test_mode` low.
 - With two whole sign-off runs side by side the machine ran out of memory (run 06). Run one whole sign-off at a time;
   it took 30 minutes on run 20 with the extra DRC rules left out, and the release run 34.
-- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.139 ns of
-  setup and 0.136 ns of hold at `smp_a_i[0]`, slow corner, run 20), and give each output one clock-to-output for both
-  checks (the earliest `sym_i[0]` is 0.19 ns below the model's at the slow corner). `doc/integration.rst` tells the chip how much to add.
-- The views' SPEF and timing models come from the kit's nominal extraction at every corner, while sign-off times the
-  slow corner with 12% more capacitance and the fast corner with 12% less.
+- The timing models that `make views` writes leave the block's 5% OCV out of their setup and hold arcs (0.144 ns of
+  setup and 0.139 ns of hold at `smp_a_i[0]`, slow corner, run 23), and give each output one clock-to-output for both
+  checks (the earliest `sym_i[0]` is 0.20 ns below the model's at the slow corner). `doc/integration.rst` tells the chip how much to add.
+- The views' SPEF files carry each corner's capacitance scale (1.12, 1.00, 0.88) in their `*C_UNIT` line, as sign-off
+  scales the kit's nominal extraction (run 23). A reader that takes only `*C_UNIT 1 PF` would time every corner at
+  nominal capacitance; only OpenROAD and OpenSTA have read them. Resistance is not scaled, as in sign-off.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
