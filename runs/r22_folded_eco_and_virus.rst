@@ -62,7 +62,13 @@ spot, and none was spread. The lanes' higher mean follows from their distance to
 Release run
 -----------
 
-See the README for the verdict of ``signoff run signoff/diveq.toml --release`` on this checkout.
+``signoff run signoff/diveq.toml --release -j 8`` on commit a0169ef, its own ``--out``, 30 minutes, with the kit's
+extra DRC rules left out as the release bar does above 10,000 cells:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS diveq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run on this database: ``make views`` and ``make mbist-sim``. The layout is byte-identical to run 20's, where both
 passed.

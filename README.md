@@ -21,8 +21,9 @@ and every own check passed. Run 20 had signed off the same layout with the virus
 passed too.
 
 **Release 1.0 is commit 52a0473** (run 20). **Release 1.1 is commit a0169ef** (run 22), the hand-off: its design
-files are those that run 22 signed off, and the verdict of its release run (`signoff run signoff/diveq.toml
---release`) is given below the table. The figures below are run 22's unless a row names another run.
+files are those that run 22 signed off, and its release run (`signoff run signoff/diveq.toml --release`) gave
+`SIGNOFF PASS diveq: 30 passed`. Later commits change only the hand-off views' and memory BIST SDF's scripts (run 23)
+and the documents. The figures below are run 22's unless a row names another run.
 
 **RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
 design in commit 38a5b45: core 3,115.68 x 1,391.04 um, die 3,156.00 x 1,436.40 um (4,533,278 um2), which the locked
