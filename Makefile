@@ -91,7 +91,7 @@ $(FLOW)/route.odb: $(FLOW)/route.stamp
 	@cat $(FLOW)/route_figures.txt
 
 $(FLOW)/droute.stamp: $(FLOW)/route.odb FORCE
-	@$(STAMP) $@ flow/droute.tcl $(FLOW_COMMON) $(FLOW)/route.stamp
+	@$(STAMP) $@ flow/droute.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/route.stamp
 $(FLOW)/droute.odb: $(FLOW)/droute.stamp
 	rm -f $@
 	$(RUN) droute $(OPENROAD) flow/droute.tcl
@@ -449,7 +449,7 @@ mbist-sim-fails:
 POWER_SOURCE ?= .
 POWER_DB ?= $(FLOW)/final.odb
 POWER_NETLIST ?= $(FLOW)/final.v
-POWER_SPEF ?= $(FLOW)/eco.spef
+POWER_SPEF ?= $(FLOW)/skew.spef
 POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
 POWER_WORKLOAD_WINDOW ?= 2176 -1
 POWER_OUT ?= build/power_units

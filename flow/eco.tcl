@@ -19,7 +19,7 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Extracted wires of the detailed route
-read_scaled_spef $build/$eco_from.spef
+read_scaled_spef $build/$eco_from.spef $repair_corners
 set before [slack_figures $repair_corners]
 report_timing_to $build/${eco_to}_timing_before.txt
 

@@ -1,12 +1,12 @@
-# Steps shared by the ECO and skew stages on the routed database
+# Steps shared by the detailed route, ECO and skew stages on the routed database
 
 # The kit's extraction rules are nominal. Sign-off times the slow corner with 12% more capacitance and the fast corner
 # with 12% less, so each corner reads a copy of the SPEF whose capacitance unit is scaled so.
 set capacitance_scale(slow) 1.12
 set capacitance_scale(fast) 0.88
-proc read_scaled_spef {spef} {
-  global repair_corners capacitance_scale
-  foreach corner $repair_corners {
+proc read_scaled_spef {spef corners} {
+  global capacitance_scale
+  foreach corner $corners {
     set copy [file rootname $spef]_$corner.spef
     set in [open $spef]
     set out [open $copy.partial w]
@@ -132,7 +132,7 @@ proc extract_and_report {stage figures before} {
   global build platform_dir repair_corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/$stage.spef
-  read_scaled_spef $build/$stage.spef
+  read_scaled_spef $build/$stage.spef $repair_corners
   report_timing_to $build/${stage}_timing.txt
   foreach line $before {
     append figures "before_$line\n"

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Extracted wires of the second ECO round
-read_scaled_spef $build/eco2.spef
+read_scaled_spef $build/eco2.spef $repair_corners
 set before [slack_figures $repair_corners]
 
 set cells_before [cell_states]

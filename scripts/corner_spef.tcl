@@ -5,13 +5,12 @@ source $::env(FLOW_DIR)/eco_round.tcl
 set capacitance_scale(typical) 1.00
 
 # Extracts the wires, then writes and reads this session's one corner with its capacitance scaled, as spef_CORNER.spef
-# beside the nominal file, which is deleted. read_scaled_spef reads one copy for each of repair_corners.
+# beside the nominal file, which is deleted.
 proc extract_corner_spef {spef corner} {
-  global repair_corners
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  set repair_corners [list $corner]
-  read_scaled_spef $spef
+  read_scaled_spef $spef [list $corner]
   file delete $spef
   return [file rootname $spef]_$corner.spef
 }
