@@ -443,7 +443,8 @@ mbist-sim-fails:
 
 # Power by unit of the sustained workload and the power virus on the final database, typical corner: the RTL bench's
 # register, clock gate, SRAM and port activity over each run's steady window, propagated through the logic in
-# OpenROAD. The workload's window runs from symbol 2176, where it locks, to its last symbol. POWER_SOURCE names a
+# OpenROAD. The workload's window runs from symbol 2176, where it locks, to its last symbol, and the virus's is the
+# bench's own steady window (symbols 576 to 3167; 72 to the last symbol in benches before run 24). POWER_SOURCE names a
 # checkout of the database's own commit when it is not this one (git archive COMMIT design.json rtl tb tests/cases).
 # Outside CI; about four minutes.
 POWER_SOURCE ?= .
@@ -452,13 +453,15 @@ POWER_NETLIST ?= $(FLOW)/final.v
 POWER_SPEF ?= $(FLOW)/eco.spef
 POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
 POWER_WORKLOAD_WINDOW ?= 2176 -1
+POWER_VIRUS_WINDOW ?= 576 3167
 POWER_OUT ?= build/power_units
 POWER_LIBS = --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 .PHONY: power-units power-units-fails
 power-units:
 	scripts/power_units.sh --db $(POWER_DB) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --out $(POWER_OUT) \
-	  --source $(POWER_SOURCE) --workload-window "$(POWER_WORKLOAD_WINDOW)" $(if $(POWER_SIGNOFF),--signoff $(POWER_SIGNOFF))
+	  --source $(POWER_SOURCE) --workload-window "$(POWER_WORKLOAD_WINDOW)" --virus-window "$(POWER_VIRUS_WINDOW)" \
+	  $(if $(POWER_SIGNOFF),--signoff $(POWER_SIGNOFF))
 
 # The table must fail with the two runs swapped, on a tap-bank SRAM and a FIR lane, and the annotation must fail on a
 # virus run without u_update_a's activity. Both read the results of make power-units.

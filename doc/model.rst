@@ -24,7 +24,7 @@ sets ``released``.
 
 The model applies the configuration from symbol 0 and has no register port. It does not cover a cadence restart,
 ``CONTROL.pause``, BIST, or a register read that moves a snapshot by one symbol, so the cases avoid all four. The
-bench's virus run sets ``pause`` only across the swap of window 0 and clears it before the case ends, which delays that
+bench's virus run sets ``pause`` only across the swap of window 2 and clears it before the case ends, which delays that
 window's clear pass and nothing that the model predicts, because the case ends before the next window closes.
 ``final_taps`` gives W(N) after the last symbol and ``status_words`` the register values in force for it.
 
@@ -94,10 +94,10 @@ about -1 degree at symbol 1152 (see *Known limitations*).
        the sum alone gates the snapshots
      - released and locked at 1152, the verdict that releases
    * - ``virus``
-     - 1,500
-     - toggling full-scale samples with ``mu_shift`` 8, loop gains ``kp`` 13 and ``ki`` 10, ``track_force`` and
-       ``snap_force``, for power
-     - never released, 3,000 snapshots
+     - 3,450
+     - toggling full-scale samples with ``mu_shift`` 8, loop gains ``kp`` 13 and ``ki`` 10, ``track_force``,
+       ``snap_force`` and ``snap_en``, for power over three histogram swaps
+     - released at 3200 by a settled sum histogram, never locked, 6,900 snapshots
    * - ``rail``
      - 7,680
      - pulses instead of a channel, from ``channel.rail_samples``. In each pulse tap 11 of both branches takes
@@ -108,33 +108,51 @@ about -1 degree at symbol 1152 (see *Known limitations*).
        with ``adapt_en`` alone, ``mu_shift`` 8 and ``ring_thr`` 255 over all bins.
      - never released
 
-The cases hold 31,880 symbols, 382,560 clk_dsp cycles at C = 12.
+The cases hold 33,830 symbols, 405,960 clk_dsp cycles at C = 12.
 
 Power virus
 -----------
 
 The requirements ask the power-virus run for both branches at full scale with maximum-toggle samples, the largest
 step size with both phase trackers running, and a tap snapshot and an update of every histogram at each symbol. The
-``virus`` case sets ``CONTROL`` to 0x37 (``adapt_en``, ``track_force``, ``snap_force``) and ``LOOP`` to 0x000A0D08
-(``mu_shift`` 8, ``kp`` 13, ``ki`` 10), and ``channel.toggle_samples`` complements the upper seven bits of every part
-at every sample and draws the lower three, so every part stays within 8 codes of full scale (504 to 511 or -512 to
--505) and toggles at least 7 of its 10 bits. Between samples the bench complements every sample port at each clk_dsp
-cycle.
+``virus`` case sets ``CONTROL`` to 0x17 (``adapt_en``, ``track_force``, ``snap_force``, ``snap_en``) and ``LOOP`` to
+0x000A0D08 (``mu_shift`` 8, ``kp`` 13, ``ki`` 10), and ``channel.toggle_samples`` complements the upper seven bits of
+every part at every sample and draws the lower three, so every part stays within 8 codes of full scale (504 to 511 or
+-512 to -505) and toggles at least 7 of its 10 bits. Between samples the bench complements every sample port at each
+clk_dsp cycle. ``restore_en`` is clear, because a restore would reload the taps of the symbol before and skip that
+symbol's snapshot, which the third condition forbids. The case runs 3,450 symbols, so that three histogram windows
+close in it.
 
 Because every part changes sign at every sample, each symbol's 24 samples have the same signs, and with fixed taps
 every FIR output would be the same but for the lower three bits. Only the taps and the trackers make the symbols
 differ. With the reset loop gains (``kp`` 10, ``ki`` 4) the trackers turned by about one of the 1,024 table steps a
-symbol, so the combined symbol took 74 decisions over the steady window and fell into 112 sum bins, and the trackers,
-combiner, slicer, radius error and histogram logic drew less than in the workload. With ``kp`` 13 and ``ki`` 10 each
-tracker's phase moves by 277 table steps a symbol on average, in irregular steps, so the branches add at a new angle
-each time and the combined symbol takes 539 decisions and 229 sum bins. The gains and the seed of the lower bits (46)
-were chosen on the model, from all 256 pairs of gains at one seed and then 100 seeds for each of the nine pairs around
-the best, for the activity of the combined symbol and of the histogram bins together.
+symbol, so the combined symbol took few decisions and bins. With ``kp`` 13 and ``ki`` 10 each tracker's phase moves by
+about 260 table steps a symbol, so the branches add at a new angle each time. The gains and the seed of the lower bits
+(46) were chosen on the model in run 21, for the activity of the combined symbol and of the histogram bins.
 
-The bench checks each condition over its steady window, from the output of symbol 72 to that of symbol 1499, through
-the ports and the register port alone, so the same checks run on the netlists. The histograms and the tap banks cannot
-be seen at the ports, so the case carries two more files: ``bins.mem`` with the branch and sum histogram bins of every
-symbol, and ``tapbanks.mem`` with the four tap banks after the last symbol.
+The same samples also decide how large the combined symbol stays. Every tap sees the full-scale alternating pattern, so
+one update at the largest step moves a branch output by about 0.011 times the radius error e, that is by about
+2.3 x 10\ :sup:`-5` ``|z|``\ :sup:`2` times the symbol's distance to the nearest ring. Above ``|z|`` of about 200 an
+update overshoots that distance, and the combined symbol wanders over many rings. Once it comes down to an inner ring,
+where the loop is stable, it mostly stays there, with the trackers turning by a quarter turn a symbol. In this case that
+happens at about symbol 2,200, and from there the 256-symbol means of ``|z|`` lie between 72 and 99 codes, against a
+mean of 792 in the workload. Over seeds 0 to 149 of the lower bits at the same gains, the mean ``|z|`` over the steady
+window is at most 318 (296 for seed 46), and no seed keeps every 256-symbol mean above 200 across it. Other loop gains
+and sign patterns of the four parts behave alike on the model.
+
+The steady window runs from the output of symbol 576 to that of symbol 3167, half a histogram window before the
+first swap to 32 symbols after the third. Each histogram SRAM's power follows its share of the window's accesses and
+the level of ``A_WEN`` and ``A_REN`` between them: the active bank takes one read and one write a symbol, and the
+frozen bank one monitor pass of 256 reads and one clear pass of 256 writes after each swap. With one or two swaps in
+a window the two banks of a pair can at best tie with the workload's window, which holds two swaps, with bank 0
+active for 1,700 symbols and bank 1 for 1,024 and one pass each. With three, bank 0 is active for 1,536 of the 2,592
+symbols and gets the whole pass after the first swap and the monitor pass after the third, and bank 1 is active for
+1,056 symbols and gets the whole pass after the second.
+
+The bench checks each condition over the steady window through the ports and the register port alone, so the same
+checks run on the netlists. The histograms and the tap banks cannot be seen at the ports, so the case carries two
+more files: ``bins.mem`` with the branch and sum histogram bins of every symbol, and ``tapbanks.mem`` with the four
+tap banks after the last symbol.
 
 .. list-table::
    :header-rows: 1
@@ -147,43 +165,39 @@ symbol, and ``tapbanks.mem`` with the four tap banks after the last symbol.
        toggles at least 7 bits from the pair before, and the pairs come every C/2 cycles up to the last one, which
        the window's end follows by the latency.
    * - step and trackers
-     - ``CONTROL``, ``LOOP`` and ``STATUS`` are read at the first symbol, every 128 symbols and after the window.
-       Every read shows ``adapt_en``, a ``mu_shift`` of at most 8 (so 8, the largest step) and ``track_force`` or
-       ``released``.
+     - ``CONTROL``, ``LOOP`` and ``STATUS`` are read at the first symbol, every 128 symbols, at the last sample and
+       after the case. Every read shows ``adapt_en``, a ``mu_shift`` of at most 8 (so 8, the largest step) and
+       ``track_force`` or ``released``.
    * - snapshots
      - Every read above shows ``snap_force``. After the last symbol one word of every slot of every tap bank is read
        and must equal ``tapbanks.mem``. With a snapshot at every symbol from reset, symbol n is stored in slot n mod
        16, so one skipped or doubled snapshot anywhere in the case moves every slot of its branch. The bench also
        checks that the words it reads tell every shift of 1 to 15 slots apart.
    * - histograms
-     - ``pause`` is set 64 symbols before window 0 (symbols 64 to 1087) closes. Once ``STATUS.frozen`` is set, the
-       48 fullest bins of each histogram are read while the case still streams, and each must hold exactly the count
-       that ``bins.mem`` gives. The sum bins of ``bins.mem`` must also match the symbols seen at the port.
+     - ``pause`` is set 64 symbols before window 2 (symbols 2112 to 3135) closes. Once ``STATUS.frozen`` is set, the
+       fullest bins of each histogram are read while the case still streams, until they hold every symbol of the
+       window or 48 bins have been read, and each must hold exactly the count that ``bins.mem`` gives. The sum bins
+       of ``bins.mem`` must also match the symbols seen at the port.
 
-The reads lengthen the virus run from 144.0 to 157.3 us of simulated time (0.47 to 0.51 s in sign-off's bench), most
-of it the 64 tap-bank reads after the last symbol, because a tap-bank read while the case streams would skip a
-snapshot. The checks are limited by what the register map shows within that time:
+Window 2 lies on the inner rings, so 22, 36 and 32 bins hold all of its 1,024 symbols in the a, b and sum histograms.
+The pause holds window 2 after its monitor pass with ``A_REN`` high, and the reads take about 220 symbols, so both
+come after the steady window, and the case runs on to symbol 3449 for them and for the verdict of window 2 at 3200.
+The virus run takes 327.8 us of simulated time (1.13 s in sign-off's bench in run 24). The checks are limited by
+what the register map shows within that time:
 
-- Window 0 is the only window that closes in the case, so the histogram updates of symbols 1088 to 1499 (412 of the
-  steady window's 1,428 symbols) are not checked. The next window closes at symbol 2112, which would make the case
-  41% longer.
-- The 48 bins read hold 608, 727 and 593 of the 1,024 symbols of window 0 in the a, b and sum histograms, and up to
-  45, 38 and 55 symbols in a row fall in bins that are not read, so a missed update is caught only where its bin is
-  read. The trackers spread the symbols over 222, 186 and 208 bins. Reading more bins would hold window 0 frozen
-  past the end of the steady window, which keeps ``A_REN`` of the ``u_hist_a0``, ``b0`` and ``s0`` SRAMs high and
-  lowers their estimated power below the workload's (0.508 against 0.514 mW with 128 bins a histogram).
+- Only window 2 is read, so the histogram updates of symbols 576 to 2111 and 3136 to 3167 (1,568 of the steady
+  window's 2,592 symbols) are not checked. Window 0 and 1 lie in the part of the case where the combined symbol
+  wanders, and 48 bins held only about 60 to 70% of their symbols.
 - The tap banks hold the last 16 snapshots, so snapshots are counted modulo 16. A gap of a multiple of 16 symbols
-  that ends before symbol 1484 would pass.
+  that ends before symbol 3434 would pass.
 - The step size and the trackers are seen as register settings. That the trackers turn is shown only by the symbols,
   which match a model whose trackers run at every symbol.
-- The pause and the reads add register-port activity to the power window, and window 0's clear pass runs after the
-  bin reads instead of just after the swap. Their effect on the virus power has not been measured.
 
-``make virus-checks-fails`` builds the bench in Verilator and shows each check failing on its own bad input: the last
-sample pair repeated, ``mu_shift`` 9 or ``track_force`` cleared at symbol 1300 (``+virus_fault=step`` and
-``+virus_fault=trackers``), one tap-bank read at symbol 700 that skips a snapshot of branch a
-(``+virus_fault=snapshot``), and the branch-b bin of symbol 1000 moved to the fullest other bin of window 0 in a copy
-of ``bins.mem``.
+``make virus-checks-fails`` builds the bench in Verilator and shows each check failing on its own bad input: the
+second sample pair of symbol 3167 repeating the first, ``mu_shift`` 9 or ``track_force`` cleared at symbol 3140
+(``+virus_fault=step`` and ``+virus_fault=trackers``), one tap-bank read at symbol 700 that skips a snapshot of
+branch a (``+virus_fault=snapshot``), and the branch-b bin of symbol 3000 moved to the fullest other bin of window 2
+in a copy of ``bins.mem``.
 
 Known limitations
 -----------------

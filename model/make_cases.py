@@ -110,9 +110,10 @@ CASES = [
          symbols=1600, seed=1006,
          branches=(channel.Branch({0: 1.0, 2: 0.5}, 16, 0, 55),
                    channel.Branch({0: 1.0, 2: -0.5}, 16, 0, 55))),
-    Case("virus", "power virus with full-scale toggling samples, mu_shift 8, loop gains kp 13 and ki 10, track_force and snap_force",
-         symbols=1500, seed=46, virus=True,
-         registers={CONTROL: 0x0000_0037, LOOP: 0x000A_0D08}),
+    Case("virus", "power virus with full-scale toggling samples, mu_shift 8, loop gains kp 13 and ki 10, track_force and "
+                  "snap_force, over three histogram swaps",
+         symbols=3450, seed=46, virus=True,
+         registers={CONTROL: 0x0000_0017, LOOP: 0x000A_0D08}),
     Case("rail", "pulses that grow four taps of each branch to -3.8, then branch a's FIR output beyond +8191 and "
                  "branch b's beyond -8192 in one symbol, adapt_en alone, mu_shift 8, ring_thr 255 over all bins",
          symbols=7680, seed=1009, rail=True,
@@ -273,6 +274,7 @@ def check(case, diveq, outputs, trace):
         expect(len(diveq.snapshots) == 2 * len(outputs), "not one snapshot per branch and symbol")
         expect(all(t.running for t in trace), "the trackers did not run at every symbol")
         expect(diveq.acquisition.windows_judged >= 1, "no verdict in the run")
+        expect(diveq.acquisition.window_index >= 3, "fewer than three histogram swaps in the run")
     if history:
         verdict_symbol = history[-1][0]
         window_end = model.FIRST_WINDOW_START + (history[-1][1].index + 2) * diveq.acquisition.window_length()

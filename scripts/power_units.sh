@@ -9,7 +9,7 @@ out=build/power_units
 source_dir=.
 signoff_table=""
 workload_window="2176 -1"
-virus_window="72 -1"
+virus_window="576 3167"
 while [ $# -gt 0 ]; do
   case $1 in
     --db) database=$2; shift 2 ;;
@@ -19,8 +19,10 @@ while [ $# -gt 0 ]; do
     --source) source_dir=$2; shift 2 ;;
     --signoff) signoff_table=$2; shift 2 ;;
     --workload-window) workload_window=$2; shift 2 ;;
+    --virus-window) virus_window=$2; shift 2 ;;
     *) echo "usage: $0 [--db FILE] [--netlist FILE] [--spef FILE] [--out DIR] [--source DIR] [--signoff instances.tsv]"
-       echo "         [--workload-window 'FIRST LAST' (symbol indices, LAST -1 for the case's last)]"
+       echo "         [--workload-window 'FIRST LAST'] [--virus-window 'FIRST LAST'] (symbol indices, LAST -1 for the"
+       echo "         case's last; the virus window must be the bench's own)"
        echo "POWER UNITS FAIL: unknown argument $1"; exit 1 ;;
   esac
 done

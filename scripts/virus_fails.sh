@@ -52,24 +52,30 @@ else
   echo "clean: the unedited case does not pass with four check lines"; failures=$((failures + 1))
 fi
 
-# the last pair repeats the one before it, so its upper bits do not toggle
+# the second pair of symbol 3167, the last of the steady window, repeats the first, so its upper bits do not
+# toggle; the symbols, taps and snapshots from there on differ from the case too
 prepare samples
-samples=$out/samples/tests/cases/virus/samples.mem
-tail -n 2 $samples | head -n 1 > $out/samples/pair
-head -n -1 $samples > $samples.new && cat $out/samples/pair >> $samples.new && mv $samples.new $samples
-expect samples 'virus: sample [0-9]+ part [0-3] toggles [0-9] bits' 'virus: sample 2999 |symbol 1499:'
+python3 - $out/samples/tests/cases/virus/samples.mem <<'SCRIPT'
+import sys
+path = sys.argv[1]
+lines = open(path).read().split("\n")
+words = [index for index, line in enumerate(lines) if line and not line.startswith("//")]
+lines[words[6335]] = lines[words[6334]]
+open(path, "w").write("\n".join(lines))
+SCRIPT
+expect samples 'virus: sample 6335 part [0-3] toggles [0-9] bits' ''
 
 prepare step
 expect step 'LOOP.mu_shift 9 .* do not adapt at the largest step' '' +virus_fault=step
 
 prepare trackers
-expect trackers 'CONTROL 3[5d], LOOP.mu_shift 8 and STATUS.released 0 .* both trackers running' '' +virus_fault=trackers
+expect trackers 'CONTROL 1[5d], LOOP.mu_shift 8 and STATUS.released 0 .* both trackers running' '' +virus_fault=trackers
 
 # one skipped snapshot of branch a shifts its slots and nothing else
 prepare snapshot
 expect snapshot 'virus: tap bank [01] slot' 'virus: tap bank [01] slot' +virus_fault=snapshot
 
-# symbol 1000's branch-b bin moves to the fullest other bin of window 0, which the bench always reads
+# symbol 3000's branch-b bin moves to the fullest other bin of window 2, which the bench always reads
 prepare histogram
 python3 - $out/histogram/tests/cases/virus/bins.mem <<'SCRIPT'
 import sys
@@ -77,13 +83,13 @@ from collections import Counter
 path = sys.argv[1]
 lines = open(path).read().split("\n")
 words = [index for index, line in enumerate(lines) if line and not line.startswith("//")]
-word = int(lines[words[1000]], 16)
-counts = Counter((int(lines[index], 16) >> 8) & 0xFF for index in words[64:1088])
+word = int(lines[words[3000]], 16)
+counts = Counter((int(lines[index], 16) >> 8) & 0xFF for index in words[2112:3136])
 target = next(b for b, _ in counts.most_common() if b != (word >> 8) & 0xFF)
-lines[words[1000]] = "%06x" % (word & 0xFF00FF | target << 8)
+lines[words[3000]] = "%06x" % (word & 0xFF00FF | target << 8)
 open(path, "w").write("\n".join(lines))
 SCRIPT
-expect histogram 'virus: histogram 1 bin [0-9]+ of window 0 holds' 'virus: histogram 1 bin'
+expect histogram 'virus: histogram 1 bin [0-9]+ of window 2 holds' 'virus: histogram 1 bin'
 
 if [ $failures -eq 0 ]; then
   echo "VIRUS FAILS PASS: every power-virus check fails on its bad input"

@@ -1471,10 +1471,12 @@ module diveq_tb;
   localparam int VirusLargestStep = 8;
   localparam int VirusPollSymbols = 128;
   localparam int VirusBinsRead = 48;
+  localparam int VirusCheckedWindow = 2;
+  localparam int VirusTailSymbols = 32;
 
-  // +virus_fault runs: a register write after window 0 has closed, or one
-  // tap-bank read in mid-window
-  localparam int VirusFaultSymbol = 1300;
+  // +virus_fault runs: a register write after window 2 has closed, so that
+  // its bins still match the case, or one tap-bank read in mid-window
+  localparam int VirusFaultSymbol = 3140;
   localparam int VirusSkipSymbol = 700;
 
   typedef struct {
@@ -1502,6 +1504,7 @@ module diveq_tb;
   int virus_bin_reads = 0;
   int virus_bin_mismatches = 0;
   int virus_port_bin_mismatches = 0;
+  int virus_bins_chosen [3];
   int virus_covered [3];
   int virus_uncovered_run [3];
 
@@ -1578,32 +1581,42 @@ module diveq_tb;
     end
   endtask
 
-  // Window 0 is frozen with pause and its fullest bins are read while the case
-  // still streams, because reading all 768 bins would double the run.
+  // Window 2, the last that closes in the steady window, is frozen with pause
+  // and its fullest bins are read while the case still streams, until they hold
+  // every symbol of the window or 48 bins of a histogram have been read. The
+  // reads come after the steady window, because the held bank keeps A_REN high
+  // until pause falls.
   task automatic virus_histograms();
+    int window_start;
     int window_end;
     int expected [3][256];
     int order [3][VirusBinsRead];
     bit chosen [3][256];
+    int held;
     int best;
     int bin;
     int run;
     logic [31:0] data;
     logic [31:0] status;
-    window_end = FirstWindowStart + (1 << window_k);
+    window_start = FirstWindowStart + VirusCheckedWindow * (1 << window_k);
+    window_end = window_start + (1 << window_k);
     foreach (expected[h, j]) expected[h][j] = 0;
     foreach (chosen[h, j]) chosen[h][j] = 1'b0;
-    for (int n = FirstWindowStart; n < window_end; n++) begin
+    for (int n = window_start; n < window_end; n++) begin
       for (int h = 0; h < 3; h++) expected[h][int'(case_bins[n][23 - 8 * h -: 8])]++;
     end
     for (int h = 0; h < 3; h++) begin
-      for (int r = 0; r < VirusBinsRead; r++) begin
+      held = 0;
+      virus_bins_chosen[h] = 0;
+      while (held < (1 << window_k) && virus_bins_chosen[h] < VirusBinsRead) begin
         best = -1;
         for (int j = 0; j < 256; j++) begin
           if (!chosen[h][j] && (best < 0 || expected[h][j] > expected[h][best])) best = j;
         end
         chosen[h][best] = 1'b1;
-        order[h][r] = best;
+        order[h][virus_bins_chosen[h]] = best;
+        held += expected[h][best];
+        virus_bins_chosen[h]++;
       end
     end
     virus_idle_until(window_end - 64);
@@ -1616,18 +1629,20 @@ module diveq_tb;
       virus_frozen = status[StatusFrozen];
     end
     if (!virus_frozen) begin
-      fail("virus: window 0 was not frozen by pause before the case ended");
+      fail($sformatf("virus: window %0d was not frozen by pause before the case ended", VirusCheckedWindow));
     end else begin
       for (int r = 0; r < VirusBinsRead; r++) begin
         for (int h = 0; h < 3; h++) begin
-          virus_due_actions();
-          bin = order[h][r];
-          reg_read(AddrHist + 12'(256 * h + bin), data);
-          virus_bin_reads++;
-          if (data != 32'(expected[h][bin])) begin
-            virus_bin_mismatches++;
-            fail($sformatf("virus: histogram %0d bin %0d of window 0 holds %0d, the case gives %0d", h, bin, data,
-                           expected[h][bin]));
+          if (r < virus_bins_chosen[h]) begin
+            virus_due_actions();
+            bin = order[h][r];
+            reg_read(AddrHist + 12'(256 * h + bin), data);
+            virus_bin_reads++;
+            if (data != 32'(expected[h][bin])) begin
+              virus_bin_mismatches++;
+              fail($sformatf("virus: histogram %0d bin %0d of window %0d holds %0d, the case gives %0d", h, bin,
+                             VirusCheckedWindow, data, expected[h][bin]));
+            end
           end
         end
       end
@@ -1643,7 +1658,7 @@ module diveq_tb;
       virus_covered[h] = 0;
       virus_uncovered_run[h] = 0;
       run = 0;
-      for (int n = FirstWindowStart; n < window_end; n++) begin
+      for (int n = window_start; n < window_end; n++) begin
         if (chosen[h][int'(case_bins[n][23 - 8 * h -: 8])]) begin
           virus_covered[h]++;
           run = 0;
@@ -1653,7 +1668,7 @@ module diveq_tb;
         end
       end
     end
-    for (int n = FirstWindowStart; n < window_end; n++) begin
+    for (int n = window_start; n < window_end; n++) begin
       if (sum_bin(seen_i[n], seen_q[n]) != int'(case_bins[n][7:0])) virus_port_bin_mismatches++;
     end
   endtask
@@ -1667,6 +1682,8 @@ module diveq_tb;
       virus_loop = case_register(AddrLoop, LoopReset);
       virus_histograms();
       virus_idle_until(case_symbol_count);
+      // the tap reads after the case take longer than a poll interval
+      virus_poll();
     end
     side_reads_busy = 1'b0;
   endtask
@@ -1829,26 +1846,33 @@ module diveq_tb;
 
   task automatic report_virus_histograms();
     int window;
+    int first;
+    int planned;
     check_count++;
     window = 1 << window_k;
-    if (virus_bin_reads != 3 * VirusBinsRead) begin
-      fail($sformatf("virus: %0d histogram bins read, %0d planned", virus_bin_reads, 3 * VirusBinsRead));
+    first = FirstWindowStart + VirusCheckedWindow * window;
+    planned = virus_bins_chosen[0] + virus_bins_chosen[1] + virus_bins_chosen[2];
+    if (virus_bin_reads != planned) begin
+      fail($sformatf("virus: %0d histogram bins read, %0d planned", virus_bin_reads, planned));
     end
     if (virus_port_bin_mismatches != 0) begin
-      fail($sformatf("virus: bins.mem gives another sum bin than the port symbols for %0d symbols of window 0",
-                     virus_port_bin_mismatches));
+      fail($sformatf("virus: bins.mem gives another sum bin than the port symbols for %0d symbols of window %0d",
+                     virus_port_bin_mismatches, VirusCheckedWindow));
     end
-    say({$sformatf("histograms: window 0 (symbols %0d to %0d) frozen by pause %0d, %0d of %0d bins read differ ",
-                   FirstWindowStart, FirstWindowStart + window - 1, virus_frozen, virus_bin_mismatches,
+    say({$sformatf("histograms: window %0d (symbols %0d to %0d) frozen by pause %0d, %0d of %0d bins read differ ",
+                   VirusCheckedWindow, first, first + window - 1, virus_frozen, virus_bin_mismatches,
                    virus_bin_reads),
-         $sformatf("from the case. The %0d fullest bins of the a, b and sum histograms hold %0d, %0d and %0d of ",
-                   VirusBinsRead, virus_covered[0], virus_covered[1], virus_covered[2]),
+         $sformatf("from the case. The %0d, %0d and %0d fullest bins of the a, b and sum histograms hold ",
+                   virus_bins_chosen[0], virus_bins_chosen[1], virus_bins_chosen[2]),
+         $sformatf("%0d, %0d and %0d of ", virus_covered[0], virus_covered[1], virus_covered[2]),
          $sformatf("its %0d symbols, and at most %0d, %0d and %0d symbols in a row fall outside them", window,
                    virus_uncovered_run[0], virus_uncovered_run[1], virus_uncovered_run[2])});
   endtask
 
-  // The steady window starts once the first histogram window runs and every
-  // symbol stores a snapshot, and ends with the last symbol.
+  // The steady window holds three histogram swaps, so that both banks of a pair
+  // see their updates and their passes. It starts half a window before the
+  // first swap and ends 32 symbols after the third, once that swap's monitor
+  // pass is over and before the histogram check holds window 2.
   task automatic test_virus();
     bit ran;
     int first;
@@ -1871,9 +1895,9 @@ module diveq_tb;
       fail("virus: the case holds no bins.mem and tapbanks.mem");
       return;
     end
-    first = FirstWindowStart + 8;
-    last = case_symbol_count - 1;
-    if (last <= first) begin
+    first = FirstWindowStart + (1 << (window_k - 1));
+    last = FirstWindowStart + ((VirusCheckedWindow + 1) << window_k) + VirusTailSymbols - 1;
+    if (last >= case_symbol_count) begin
       fail("virus case too short for a steady window");
       return;
     end

@@ -59,14 +59,16 @@ Closed:
 Open:
 
 - the power virus is not the worst case everywhere. In release 1.1 the virus case is stronger (run 21,
-  commit a88ad09): the sample ports toggle between samples and the trackers run at loop gains of 13 and 10. On run 20's
-  database it draws 1.45 times the sustained workload's power (346.8 against 239.1 mW, an estimate from the RTL's
-  register activity, `make power-units`), more in every large unit, the trackers, the sample input, the combiner and
-  the slicer, but still less in the radius error (0.997), the branch-a and sum histogram logic (0.88 and 0.97), the
-  second histogram collar of each pair (0.97), the sum monitor (0.99) and the three SRAMs `u_hist_a1`, `b1` and `s1`
-  (0.70). The SRAMs' shortfall is structural: a histogram pair makes the same accesses per symbol in both runs, and no
-  length of the virus case puts both of its banks at or above the workload (`runs/r21_virus_worst_case.rst`). The
-  virus of release 1.0 fell short in fourteen small units;
+  commit a88ad09): the sample ports toggle between samples and the trackers run at loop gains of 13 and 10. Run 24
+  lengthens it to 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps, and
+  moves the histogram check to window 2, after the steady window. On run 22's database it draws 1.46 times the
+  sustained workload's power (348.9 against 239.1 mW, an estimate from the RTL's register activity, `make
+  power-units`), and every SRAM, histogram collar and ring monitor is now at or above the workload (the second
+  histogram SRAM of each pair 1.05, from 0.70). It still draws less in the radius error (0.97), the branch-a and sum
+  histogram logic (0.95 and 0.97), the combiner and the slicer (0.99), because the largest step at full-scale samples
+  leaves the combined symbol on the inner rings from about symbol 2,200 on, and in `u_jtag_tap` by one tck edge of
+  the window (0.99998) (`runs/r24_virus_three_swaps.rst`). The virus of release 1.0 fell short in fourteen small
+  units;
 - the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
   about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
   kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
@@ -109,12 +111,11 @@ grid.
   gate is open while the synchronized reset is low, so the flop loads its reset-cleared input anyway. The resets run
   therefore pulses `rst_dsp_n` once with `test_mode` high and the stream stopped, which the interface's static
   `test_mode` does not otherwise allow.
-- The power-virus run checks its histograms only over window 0 (symbols 64 to 1087) and in the 48 fullest bins of
-  each, since no other window closes in the case and reading every bin would double the run. With the virus case of
-  run 21 those bins hold 608, 727 and 593 of the window's 1,024 symbols (982, 958 and 986 before), so up to 55
-  symbols in a row fall outside the bins read. Reading 128 bins keeps window 0 frozen past the end of the steady
-  window and lowers the first histogram SRAMs' power, so 48 were kept. Its snapshots are
-  counted modulo 16, the slots of a tap bank, and its step size and trackers are seen as register settings.
+- The power-virus run checks its histograms only over window 2 (symbols 2112 to 3135), in its fullest bins until
+  they hold every symbol of the window (22, 36 and 32 bins), so the updates of 1,568 of the steady window's 2,592
+  symbols are not read back. Window 0 and 1 spread over 177 to 222 bins each, and reading them would hold a bank with
+  `A_REN` high inside the steady window and lower that SRAM's power. Its snapshots are counted modulo 16, the slots of
+  a tap bank, and its step size and trackers are seen as register settings.
 - The pause run times the clear pass coarsely. It compares the swap that waits for a clear pass with eight histogram
   reads in it against the same swap with none, with pause lowered at one fixed phase of clk_reg and the symbols, and
   allows one symbol of difference. A read that costs the pass three cycles instead of one is always caught, one that
@@ -223,7 +224,8 @@ views. `doc/integration.rst` describes them.
 by unit and for each SRAM on the finished database at the typical corner, from the RTL bench's activity over each
 run's steady window, and fails where the virus draws less; `make power-units-fails` shows it failing on the two runs
 swapped and on a run with a unit's activity missing. `POWER_DB`, `POWER_NETLIST`, `POWER_SPEF` and `POWER_SOURCE` name
-another database and the checkout of its commit.
+another database and the checkout of its commit, and `POWER_VIRUS_WINDOW` that checkout's virus window (`72 -1`
+before run 24).
 
 `make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP on the finished netlist
 in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
