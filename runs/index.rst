@@ -260,7 +260,7 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - r23_corner_scaled_views.rst
    * - 24
-     - this commit (RTL bdd1e9b)
+     - b87d117 (RTL bdd1e9b)
      - power by unit on run 22's database with the virus over three histogram swaps (3,450 symbols, steady window
        576 to 3167, histogram check on window 2 after it): every SRAM, collar and monitor passes (second SRAMs 1.05);
        radius error 0.97, branch-a and sum histogram logic 0.95 and 0.97, combiner and slicer 0.99 and

@@ -2,7 +2,7 @@ Run 24: the power virus over three histogram swaps
 ==================================================
 
 ``make power-units``, ``make power-units-fails``, ``make bench``, ``make virus-checks-fails``, ``make model-test``
-and ``make cases``, with the virus of this commit against that of run 21 (commit a88ad09). The database is run 22's
+and ``make cases``, with the virus of commit b87d117 against that of run 21 (commit a88ad09). The database is run 22's
 finished layout (flow a72cb0f, RTL bdd1e9b), byte-identical to run 20's, with the parasitics extracted after the skew
 stage (``skew.spef``), typical corner, and no sign-off power table, so the table has no sign-off column. Every figure
 is an estimate by the method of run 18. On this database run 21's virus gives exactly run 21's table.
