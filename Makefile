@@ -315,6 +315,18 @@ virus-checks-fails:
 xcheck:
 	scripts/reset_xcheck.sh
 
+# Equivalence of the two surviving mutants of sign-off's draw (93 in phase_tracker, 97 in acquisition) with their
+# modules, by k-induction in SymbiYosys, each on a mutated copy made from the RTL at run time. Outside CI.
+MUTANT_PROOFS := 93 97
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs:
+	@status=0; for mutant in $(MUTANT_PROOFS); do formal/prove.sh $$mutant proof || status=1; done; exit $$status
+
+# Each proof must fail, from reset and on an output, with an observable mutant of the same line: the error gate's
+# enable stuck at 0 (93), and bist_hold stuck at 1 for judged_a (97)
+mutant-proofs-fails:
+	@status=0; for mutant in $(MUTANT_PROOFS); do formal/prove.sh $$mutant fails || status=1; done; exit $$status
+
 # What .ci/run calls
 ci:
 	scripts/ci.sh

@@ -1,0 +1,19 @@
+// Function of sg13g2_slgcp_1 for the proofs: a latch open while CLK is low, then an AND with CLK
+module sg13g2_slgcp_1 (
+    output logic GCLK,
+    input  logic GATE,
+    input  logic CLK,
+    input  logic SCE
+);
+
+    logic enabled;
+
+    always_latch begin
+        if (!CLK) begin
+            enabled <= GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enabled;
+
+endmodule
