@@ -72,6 +72,7 @@ module mutant93_miter (
         equal_cs: assert (cs_original == cs_mutant);
     end
 
+    // The failing case checks the outputs alone.
 `ifndef FAILING_CASE
     // Induction needs every register pair equal, and the phase error of the original equal to what the mutant would
     // load from the cross products, except in the cycle after they were loaded.
