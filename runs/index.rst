@@ -259,3 +259,15 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r23_corner_scaled_views.rst
+   * - 25
+     - c299ae8 (RTL bdd1e9b)
+     - proofs of sign-off's surviving mutants 93 and 97 (``make mutant-proofs``), outside the flow: each mutated
+       module equals the RTL's at every output with ``scan_en`` low, by k-induction in 3 and 7 s, and each proof
+       fails on an observable mutant of the same line
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r25_mutant_proofs.rst

@@ -100,11 +100,14 @@ grid.
 
 ## Known weaknesses
 
-- Two mutants survive sign-off's draw (the bars are met). A term stuck at 1 in the clock-gate enable of tracker b's
-  error stage, proved earlier to change no output outside scan shift with SymbiYosys. The BIST hold stuck at 0 in the
-  branch-a verdict of the acquisition (`judged_a` in `rtl/acquisition.sv`): the value held through a run reaches only
-  `previous_a` at the first swap after it, which is not used while `have_previous` is low, and the second swap reloads
-  it, so no port shows it. This rests on reading the RTL; no proof was run.
+- Two mutants survive sign-off's draw (the bars are met), and no test can kill them in the func or mbist mode:
+  `make mutant-proofs` proves each mutated module equal to the RTL's at every output in every cycle, by k-induction
+  in SymbiYosys with `scan_en` low and a common reset as the only assumptions (run 25). Mutant 93 holds the
+  clock-gate enable of tracker b's phase-error register at 1, so the register reloads every cycle the value that it
+  holds or takes anyway. With `scan_en` left free, which the modes do not allow, its `cs` differs (run 25). Mutant 97
+  holds `bist_hold` at 0 for `judged_a` alone: what `judged_a` loads during a BIST run reaches `previous_a` and the
+  branch-a fade test only while `have_previous` is low, and the fade result is replaced before a verdict reads it.
+  `make mutant-proofs-fails` shows each proof failing on an observable mutant of the same line.
 - The lost reset of `u_acquisition.released` shows only with `test_mode` high: in functional mode the status clock
   gate is open while the synchronized reset is low, so the flop loads its reset-cleared input anyway. The resets run
   therefore pulses `rst_dsp_n` once with `test_mode` high and the stream stopped, which the interface's static
@@ -186,8 +189,8 @@ grid.
 ## Building and testing
 
 The project needs the machine's tools where they are installed: `signoff` (the project's sign-off; only its
-`SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
-Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform files in
+`SIGNOFF PASS` is signed off), Yosys with `read_slang`, SymbiYosys with Yices, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform files in
 `$FLOW_HOME/platforms/ihp-sg13g2`. Nothing from the kit is copied into the repository.
 
 The test command is `.ci/run`, which calls `make ci`. It runs, in order:
@@ -224,6 +227,11 @@ by unit and for each SRAM on the finished database at the typical corner, from t
 run's steady window, and fails where the virus draws less; `make power-units-fails` shows it failing on the two runs
 swapped and on a run with a unit's activity missing. `POWER_DB`, `POWER_NETLIST`, `POWER_SPEF` and `POWER_SOURCE` name
 another database and the checkout of its commit.
+
+`make mutant-proofs` (outside CI, about ten seconds) proves that sign-off's two surviving mutants change no output of
+their module, on mutated copies that `formal/mutate.py` makes from `rtl/` at run time, and prints one PASS or FAIL
+line for each. `make mutant-proofs-fails` (about a minute and a half) shows each proof failing on an observable
+mutant of the same line.
 
 `make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP on the finished netlist
 in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
