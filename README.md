@@ -149,9 +149,6 @@ grid.
 - The slew and capacitance repair on the extracted wires sits in the skew stage, though its cause is the ECO stage's
   `repair_design`, which leaves those misses from the first round on. It belongs in the ECO rounds, where it would
   also replace `repair_design`.
-- The flow's own figures after detailed route (`droute_figures.txt`) read the kit's nominal extraction, which is
-  0.26 ns more optimistic than sign-off at the slow corner in run 17 (-0.154 against -0.410 ns); the ECO and skew
-  stages' figures use sign-off's scaling and equalled sign-off's in run 17 (+0.006 ns).
 - The grid's TopVia1 overlaps and off-grid feeders are repaired in the finish stage rather than where the grid is
   built, so the databases before finish still hold them.
 - The scan shift simulation checks connections, order and clocks with no cell delays, so it says nothing of shift
@@ -172,8 +169,7 @@ grid.
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
   level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
-  four-state, scan-shift and memory BIST testbenches, the antenna rounds and router counts of `flow/droute.tcl` and
-  `flow/eco_round.tcl`, the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
+  four-state, scan-shift and memory BIST testbenches, the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
   by each stage.
 
 ## Documents
