@@ -1,8 +1,8 @@
 name,figure,value
 diveq,bench_cycles_per_symbol,12
 diveq,bench_latency_cycles,22
-diveq,bench_virus_end_ns,134279
-diveq,bench_virus_start_ns,9753.1
+diveq,bench_virus_end_ns,279835
+diveq,bench_virus_start_ns,53734.1
 diveq,cell_area_um2,2.18213e+06
 diveq,core_area_um2,4.33404e+06
 diveq,die_area_um2,4.53328e+06
@@ -12,7 +12,7 @@ diveq,hold_slack_ns,0.036904
 diveq,latency_margin_cycles,2
 diveq,max_delays_ns,7.2727
 diveq,period_ns,7.2727
-diveq,power_mw,201.774
+diveq,power_mw,201.977
 diveq,setup_slack_ns,0.006226
 diveq,synth_cells,96171
 diveq,timed_endpoints,112275
