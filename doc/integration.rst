@@ -77,7 +77,7 @@ the block's insertion delay, which is the mean arrival of the clock at the block
 corner.
 
 .. list-table:: Clock insertion delay from the pin to the block's registers and SRAM clock pins (ns), from the logs
-   of ``make check-clock`` on run 22's signed-off layout (commit a72cb0f), with extracted parasitics and the SDC's
+   of ``make check-clock`` on run 26's signed-off layout, which is run 22's, with extracted parasitics and the SDC's
    derates
    :header-rows: 1
 
@@ -408,9 +408,9 @@ With the power grid of the current flow the taps are 56 um wide:
 Run 11's layout predates that grid, and its taps are 5 um wide, ending at the same inner edges (519.00 to 524.00 um
 for VDD at 1/6). ``make views-check`` prints the taps of the abstract it reads.
 
-The block's static IR budget is 22 mV at 1.25 times its power-virus power, measured from its own taps. On run 22's
-signed-off layout the block itself drops 9.03 mV on VDD and 10.20 mV on VSS at 1.25 times its virus power (``make
-ir-check``, 252.2 mW), and 7.22 and 8.14 mV at the virus power, 201.8 mW at the typical corner (sign-off). The drop of
+The block's static IR budget is 22 mV at 1.25 times its power-virus power, measured from its own taps. On run 26's
+signed-off layout the block itself drops 9.02 mV on VDD and 10.20 mV on VSS at 1.25 times its virus power (``make
+ir-check``, 252.5 mW), and 7.22 and 8.13 mV at the virus power, 202.0 mW at the typical corner (sign-off). The drop of
 the chip's grid up to the taps comes on top of it, so the chip must budget its ring and TopMetal2 for the sum to stay
 within the chip's limit. At 1.25 times the virus power each rail carries about 210 mA, about 42 mA a tap on average.
 

@@ -537,7 +537,7 @@ metal segment's current is divided by the width of the grid shape that holds it,
 added up and divided by its cuts. The LEF states no cut area for the via limits, so we read them as mA per cut.
 ``make ir-map`` draws the VDD drop map, and ``scripts/ir_map.py --net VSS`` the VSS one.
 
-The routed layouts with this grid (runs 14, 17 and 22) confirm the estimate. The maps below are at 1.25 times the virus
+The routed layouts with this grid (runs 14, 17, 22 and 26) confirm the estimate. The maps below are at 1.25 times the virus
 power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before the maps covered VSS.
 
 .. list-table::
@@ -547,17 +547,17 @@ power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before 
      - run 06, first grid
      - run 14, this grid
      - run 17, this grid
-     - run 22, this grid, signed off
+     - run 26, this grid, signed off (run 22's layout)
    * - virus power, typical corner
      - 189.6 mW (run 11's table)
      - 198.1 mW
      - 200.9 mW
-     - 201.8 mW (run 21's virus)
+     - 202.0 mW (run 24's virus)
    * - worst drop at 1.25 times, VDD
      - 42.5 mV
      - 8.87 mV, west end of the band (300, 435 um)
      - 8.98 mV, west end of the band (314, 465 um)
-     - 9.03 mV, west end of the band (314, 465 um)
+     - 9.02 mV, west end of the band (314, 465 um)
    * - worst drop at 1.25 times, VSS
      - not drawn
      - 9.87 mV, west end of the band (227, 438 um)
@@ -567,7 +567,7 @@ power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before 
      - 31.5 mV (2.62%, run 11)
      - 7.89 mV (0.66%)
      - 7.19 mV on VDD, 8.10 mV on VSS (0.60%, 0.67%)
-     - 7.22 mV on VDD, 8.14 mV on VSS (0.60%, 0.68%)
+     - 7.22 mV on VDD, 8.13 mV on VSS (0.60%, 0.68%)
    * - worst current density against the kit's limit
      - Metal1, Metal5 and TopVia1 over their limits (run 11)
      - Metal1 70%, Metal5 34%, TopVia1 11%, TopMetal1 10%, Via1 to Via4 12%
@@ -577,11 +577,11 @@ power and on one scale, 0 to 42.5 mV. Run 06's (the first grid) was made before 
      - ``runs/r06_ir_drop_before.png``
      - ``runs/r14_ir_drop_vdd.png``, ``runs/r14_ir_drop_vss.png``
      - ``runs/r17_ir_drop_vdd.png``, ``runs/r17_ir_drop_vss.png``
-     - ``runs/r22_ir_drop_vdd.png``, ``runs/r22_ir_drop_vss.png``
+     - ``runs/r26_ir_drop_vdd.png``, ``runs/r26_ir_drop_vss.png``
 
-The worst drop on runs 14, 17 and 22 is at the west end of the logic band, the part farthest from any pin, and the
+The worst drop on runs 14, 17, 22 and 26 is at the west end of the logic band, the part farthest from any pin, and the
 FIR lanes sit there. ``scripts/ir_local.py`` (lanes from x = 80 to 1,300 um, band from y = 142 to 1,294 um) gives on
-run 22 a mean of 6.84 mV on VDD and 7.59 mV on VSS in the lanes against 3.15 and 3.39 mV in the rest of the band, but
+run 26 a mean of 6.84 mV on VDD and 7.59 mV on VSS in the lanes against 3.15 and 3.40 mV in the rest of the band, but
 no 25 um spot stands more than 0.83 mV above the mean of the 200 um around it, and the largest such excess lies at the
 band's edges (825, 1,050 um on VDD and 775, 175 um on VSS), not among the multipliers. Run 14 gave 1.1 mV at most. The
 drop there follows from the distance to the pins rather than from crowded clock buffers, so no buffers were spread

@@ -284,3 +284,15 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 
      - r25_mutant_proofs.rst
+   * - 26
+     - b532604 (RTL bdd1e9b)
+     - droute to finish again with detailed route on the shared ECO steps (a layout byte-identical to run 22's),
+       ``make signoff`` with the run 24 virus: SIGNOFF PASS, 202.0 mW, every own check passes; the kit's extra DRC
+       rules on run 22's GDS: 862 rules, no marker
+     - +0.006
+     - 0
+     - +0.037
+     - 0
+     - clean
+     - 2.182
+     - r26_droute_fold_and_signoff.rst

@@ -9,21 +9,21 @@ driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
 ![finished layout](runs/r19_layout.png)
 
-*Finished layout of runs 19, 20 and 22 (commits 0c6a870 and a72cb0f), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber,
+*Finished layout of runs 19, 20, 22 and 26 (commits 0c6a870, a72cb0f and b532604), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber,
 Metal5 red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
 
-**Signed off.** Run 22 ran `make signoff` on commit a72cb0f: the flow's ECO, skew and finish stages again with
-their shared steps folded into one file, which gave a layout byte-identical to that of runs 19 and 20, then the whole
-sign-off with the virus case of run 21 and the project's own checks. Sign-off gave `SIGNOFF PASS diveq: 29 passed`
-and every own check passed. Run 20 had signed off the same layout with the virus of release 1.0, and its release run
-passed too.
+**Signed off.** Run 26 ran `make signoff` on commit e00e1be: the flow from detailed route on, with the detailed route
+now sharing the ECO rounds' routing and extraction steps (flow b532604), which gave a layout byte-identical to that of
+runs 19, 20 and 22, then the whole sign-off with the virus case of run 24 and the project's own checks. Sign-off gave
+`SIGNOFF PASS diveq: 29 passed` and every own check passed. Runs 20 and 22 had signed off the same layout with the
+earlier virus cases.
 
-**Release 1.0 is commit 52a0473** (run 20). **Release 1.1 is commit a0169ef** (run 22), the hand-off: its design
-files are those that run 22 signed off, and its release run (`signoff run signoff/diveq.toml --release`) gave
-`SIGNOFF PASS diveq: 30 passed`. Later commits change only the hand-off views' and memory BIST SDF's scripts (run 23)
-and the documents. The figures below are run 22's unless a row names another run.
+**Release 1.2 is commit 99fc126** (run 26), the hand-off: its design files are those that run 26 signed off, and its
+release run (`signoff run signoff/diveq.toml --release`) gave `SIGNOFF PASS diveq: 30 passed`. Release 1.0 is commit 52a0473
+(run 20) and release 1.1 commit a0169ef (run 22). Later commits change only the documents and `runs/`. The figures
+below are run 26's unless a row names another run.
 
 **RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
 design in commit 38a5b45: core 3,115.68 x 1,391.04 um, die 3,156.00 x 1,436.40 um (4,533,278 um2), which the locked
@@ -41,64 +41,60 @@ Closed:
   TAP reset mid-run, an injected fault and a stuck-at cell, each reset alone in mid-traffic, pause and register
   ordering, and the power virus checked for its three conditions over its steady window (`doc/model.rst`, *Power
   virus*, with their limits);
-- sign-off, runs 20 and 22: every check, that is setup and hold at every mode and corner, slew, capacitance and fanout,
+- sign-off, runs 20, 22 and 26: every check, that is setup and hold at every mode and corner, slew, capacitance and fanout,
   antennas, routing, DRC (the main decks) and LVS, the grid, IR drop, power, clocks, the comparison with the RTL
   (`rtl`) and with the synthesized netlist (`equiv`), crossings, gate-level simulation of every bench run, coverage and
   mutants, and the release run;
 - the project's own checks on the same database: clock insertion and skew, scan shift through all eight chains, IR
   drop at 1.25 times the virus power with the grid's current density, floorplan and scan targets, and the four-state
   reset simulation;
-- the IR maps of both rails before (run 06) and after (run 22, the signed-off layout), with the drop at the FIR lanes
+- the IR maps of both rails before (run 06) and after (run 26, the signed-off layout), with the drop at the FIR lanes
   against the band around them (`doc/plan.rst`, *Power grid and IR budget*);
 - the hand-off views of the signed-off layout (GDS, abstract, a timing model and SPEF for each corner, netlists, each
-  mode's SDC), read back as a chip reads them, with each corner's capacitance scaled as sign-off scales it (run 23,
-  after release 1.1; run 20 made them at nominal capacitance);
-- the memory BIST through the TAP on run 20's routed netlist in Icarus with its SDF at the slow and fast corners: all
-  ten banks pass four runs that cover every data pattern and address order.
+  mode's SDC), read back as a chip reads them, with each corner's capacitance scaled as sign-off scales it (runs 23
+  and 26; run 20 made them at nominal capacitance);
+- the kit's extra DRC rules, run once on run 22's GDS (the layout of run 26) in a sign-off drc check of their own:
+  862 rules, no marker (run 26);
+- the memory BIST through the TAP on the routed netlist of runs 22 and 26 in Icarus with its SDF at the slow and fast
+  corners: all ten banks pass four runs that cover every data pattern and address order.
 
 Open:
 
-- the power virus is not the worst case everywhere. In release 1.1 the virus case is stronger (run 21,
-  commit a88ad09): the sample ports toggle between samples and the trackers run at loop gains of 13 and 10. Run 24
-  lengthens it to 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps, and
-  moves the histogram check to window 2, after the steady window. On run 22's database it draws 1.46 times the
-  sustained workload's power (348.9 against 239.1 mW, an estimate from the RTL's register activity, `make
-  power-units`), and every SRAM, histogram collar and ring monitor is now at or above the workload (the second
-  histogram SRAM of each pair 1.05, from 0.70). It still draws less in the radius error (0.97), the branch-a and sum
-  histogram logic (0.95 and 0.97), the combiner and the slicer (0.99), because the largest step at full-scale samples
-  leaves the combined symbol on the inner rings from about symbol 2,200 on, and in `u_jtag_tap` by one tck edge of
-  the window (0.99998) (`runs/r24_virus_three_swaps.rst`). The virus of release 1.0 fell short in fourteen small
-  units;
-- the kit's extra DRC rules are left out of every run (`[decks] extra_rules = false` in `signoff/diveq.toml`): at
-  about 100,000 cells two of their decks ran flat on one thread for over two hours in run 11 without finishing, and the
-  kit's practice leaves them out above 10,000 cells. A run of them alone on run 14's GDS found nothing in decks 1, 2,
-  3 and 5, and decks 0 and 4 were stopped unfinished after 76 minutes.
+- the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
+  release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
+  and 10, and runs 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps. On run
+  26's database it draws 1.46 times the sustained workload's power (348.9 against 239.1 mW, an estimate from the
+  RTL's register activity, `make power-units`), and every SRAM, histogram collar and ring monitor is at or above the
+  workload (the second histogram SRAM of each pair 1.05, 0.70 in run 21). It still draws less in the radius error
+  (0.97), the branch-a and sum histogram logic (0.95 and 0.97), the combiner and the slicer (0.99), because the
+  largest step at full-scale samples leaves the combined symbol on the inner rings from about symbol 2,200 on, and in
+  `u_jtag_tap` by one tck edge of the window (0.99998) (`runs/r24_virus_three_swaps.rst`,
+  `runs/r26_droute_fold_and_signoff.rst`). The virus of release 1.0 fell short in fourteen small units.
 
-Not run: the views and the memory BIST on run 22's database (its layout is run 20's, byte for byte), the kit's
-extra DRC rules on the signed-off GDS, the DRC density rules, and a top-level IR drop with the chip's own
-grid.
+Not run: the kit's extra DRC rules in every sign-off (they take two and a half hours, and ran once, above), the DRC
+density rules, and a top-level IR drop with the chip's own grid.
 
 | target | limit | result | from |
 |---|---|---|---|
-| cycles per symbol | at most 12 | 12 | sign-off bench `+test=workload`, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| latency | at most C + 12 = 24 cycles | 22 | sign-off bench `+test=workload`, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| size | 34,000 planned, 102,000 logic cells ceiling | 96,148 cells with buffers and ties aside, 12,354 flops | sign-off size, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b), the placement of runs 20 and 22 |
-| utilization, cells and SRAMs over core | 52% | 54.0% after placement | `make check-floorplan`, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | sign-off goals, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| slew, capacitance, fanout | kit's and SDC's limits | met; worst capacitance 56.62 fF of 64, worst slew 0.558 ns of 0.595 | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.22 mV) on VDD, 0.68% (8.14 mV) on VSS at 201.8 mW | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| static IR drop at 1.25 times the virus power | 22 mV | 9.03 mV on VDD, 10.20 mV on VSS at 252.2 mW, every layer within its current limit (Metal1 68% at worst) | `make ir-check`, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| DRC and LVS | clean | clean (main decks); of the extra rules, decks 1, 2, 3 and 5 clean on run 14's GDS, 0 and 4 stopped unfinished after 76 minutes | sign-off, run 22 (flow a72cb0f); extra rules in a run of their own on run 14's GDS (flow 249e05f) |
-| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off mutants, run 22 (flow a72cb0f, RTL bdd1e9b) |
-| memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 20 (flow 0c6a870, RTL bdd1e9b), the same layout |
-| virus power, typical corner | | 201.8 mW (run 20, virus of release 1.0: 200.9 mW) | sign-off, run 22 (flow a72cb0f, RTL bdd1e9b) |
+| cycles per symbol | at most 12 | 12 | sign-off bench `+test=workload`, run 26 (flow b532604, RTL bdd1e9b) |
+| latency | at most C + 12 = 24 cycles | 22 | sign-off bench `+test=workload`, run 26 (flow b532604, RTL bdd1e9b) |
+| model match | every symbol, tap and status word | all nine cases, on the RTL and on both netlists | sign-off bench and gatesim, run 26 (flow b532604, RTL bdd1e9b) |
+| size | 34,000 planned, 102,000 logic cells ceiling | 96,148 cells with buffers and ties aside, 12,354 flops | sign-off size, run 26 (flow b532604, RTL bdd1e9b) |
+| placed WNS, slow corner, OCV, 3% uncertainty | no worse than -0.36 ns | +0.040 ns | placement, run 17 (flow de76bbf, RTL bdd1e9b), the placement of runs 20, 22 and 26 |
+| utilization, cells and SRAMs over core | 52% | 54.0% after placement | `make check-floorplan`, run 26 (flow b532604, RTL bdd1e9b) |
+| outline | 2.2:1, long side east-west | die 3156.00 x 1436.40 um (2.197:1) | sign-off goals, run 26 (flow b532604, RTL bdd1e9b) |
+| setup after routing, every mode and corner | no violation | met; +0.006 ns worst (func and mbist, slow), shift +1.063 ns | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
+| hold after routing, every mode and corner | no violation | met; +0.037 ns worst, fast corner | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
+| slew, capacitance, fanout | kit's and SDC's limits | met; worst capacitance 56.62 fF of 64, worst slew 0.558 ns of 0.595 | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
+| clock insertion and skew, every corner | 3.0 ns and 0.6 ns | clk_dsp 2.108 ns and 0.523 ns at the slow corner | `make check-clock`, run 26 (flow b532604, RTL bdd1e9b) |
+| scan shift, all eight chains | length and pattern exact at every `scan_out` | exact on all eight (2,027 flops on each clk_dsp chain, 77 on clk_reg, 115 on tck) | `make scan-shift`, run 26 (flow b532604, RTL bdd1e9b) |
+| static IR drop at the virus power | 1.46% (17.6 mV) | 0.60% (7.22 mV) on VDD, 0.68% (8.13 mV) on VSS at 202.0 mW | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
+| static IR drop at 1.25 times the virus power | 22 mV | 9.02 mV on VDD, 10.20 mV on VSS at 252.5 mW, every layer within its current limit (Metal1 69% at worst) | `make ir-check`, run 26 (flow b532604, RTL bdd1e9b) |
+| DRC and LVS | clean | clean, 590 rules of the main decks in every sign-off, and 862 with the extra rules in one run | sign-off, run 26 (flow b532604, RTL bdd1e9b); the extra rules in a drc check of their own on run 22's GDS (flow a72cb0f), the same layout |
+| line and branch coverage | at least 90% | 99.4% and 98.7% | sign-off coverage, run 26 (flow b532604, RTL bdd1e9b) |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97, each proved to change no output of its module by `make mutant-proofs`, run 25) | sign-off mutants, run 26 (flow b532604, RTL bdd1e9b) |
+| memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 26's scripts on run 22's netlist (flow a72cb0f, RTL bdd1e9b), the same layout |
+| virus power, typical corner | | 202.0 mW (runs 20 and 22, earlier virus cases: 200.9 and 201.8 mW) | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
 
 ## Known weaknesses
 
@@ -169,7 +165,8 @@ grid.
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
   level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
-  four-state, scan-shift and memory BIST testbenches, the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
+  four-state, scan-shift and memory BIST testbenches, the module's port list and its two instances in each
+  formal miter (`formal/`), the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
   by each stage.
 
 ## Documents
