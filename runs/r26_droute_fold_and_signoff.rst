@@ -102,8 +102,8 @@ cases. The memory BIST passed 40 of 40 bank results at the slow corner (3,229 s)
 Release run
 -----------
 
-``signoff run signoff/diveq.toml --release -j 8`` on commit 99fc126, its own ``--out``, 32 minutes, with the kit's extra rules
-left out as the release bar does above 10,000 cells:
+``signoff run signoff/diveq.toml --release -j 8`` on commit 99fc126, its own ``--out``, 32 minutes, with the kit's
+extra rules left out as the release bar does above 10,000 cells:
 
 .. code-block:: text
 
