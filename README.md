@@ -69,7 +69,8 @@ Open:
   (0.97), the branch-a and sum histogram logic (0.95 and 0.97), the combiner and the slicer (0.99), because the
   largest step at full-scale samples leaves the combined symbol on the inner rings from about symbol 2,200 on, and in
   `u_jtag_tap` by one tck edge of the window (0.99998) (`runs/r24_virus_three_swaps.rst`,
-  `runs/r26_droute_fold_and_signoff.rst`). The virus of release 1.0 fell short in fourteen small units.
+  `runs/r26_droute_fold_and_signoff.rst`). The virus of release 1.0 fell short in fourteen small units. This miss
+  stands in `signoff/pending` as the project's own row `power_units`, which sign-off does not judge.
 
 Not run: the kit's extra DRC rules in every sign-off (they take two and a half hours, and ran once, above), the DRC
 density rules, and a top-level IR drop with the chip's own grid.
