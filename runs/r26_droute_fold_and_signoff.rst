@@ -97,7 +97,8 @@ Hand-off views and memory BIST with the changed scripts
 byte for byte, apart from the SPEF files' date line. views-check passed at all three corners, with run 23's model
 arcs (slow: setup -1.0501, hold 1.1800, clock-to-output 2.5400 ns), and views-check-fails rejected its four bad
 cases. The memory BIST passed 40 of 40 bank results at the slow corner (3,229 s) and 40 of 40 at the fast corner
-(3,230 s), with SRAM clock-to-output 5.260 and 1.888 ns.
+(3,230 s), with SRAM clock-to-output 5.260 and 1.888 ns. The stuck-at run (``u_hist_a1:5a:17:1``) failed bank 3
+alone, with fail_bits 00020000 and first_addr 5a, as ``mbist-sim-fails`` requires.
 
 Release run
 -----------
