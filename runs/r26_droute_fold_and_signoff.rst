@@ -111,6 +111,9 @@ extra rules left out as the release bar does above 10,000 cells:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS diveq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+A second release run on commit a3d1bcd, after ``signoff/pending`` gained the project's own row ``power_units`` (the
+virus's per-unit shortfall, which sign-off does not judge), gave the same verdict in 35 minutes.
+
 Power by unit
 -------------
 
