@@ -22,8 +22,8 @@ earlier virus cases.
 
 **Release 1.2 is commit 99fc126** (run 26), the hand-off: its design files are those that run 26 signed off, and
 its release run (`signoff run signoff/diveq.toml --release`) gave `SIGNOFF PASS diveq: 30 passed`. Release 1.0 is
-commit 52a0473 (run 20) and release 1.1 commit a0169ef (run 22). Later commits change only the documents and
-`runs/`, and a second release run on commit a3d1bcd, with the project's own pending row below, passed too. The
+commit 52a0473 (run 20) and release 1.1 commit a0169ef (run 22). Later commits change only the documents,
+`runs/` and `signoff/pending`, and a second release run on commit a3d1bcd, with the own pending row below, passed. The
 figures below are run 26's unless a row names another run.
 
 **RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
