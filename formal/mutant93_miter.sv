@@ -18,34 +18,12 @@ module mutant93_miter (
     logic [29:0] cs_mutant;
 
     phase_tracker original (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .z_valid    (z_valid),
-        .track_run  (track_run),
-        .decision_i (decision_i),
-        .decision_q (decision_q),
-        .r_i        (r_i),
-        .r_q        (r_q),
-        .sym_done   (sym_done),
-        .cfg_kp     (cfg_kp),
-        .cfg_ki     (cfg_ki),
+        .*,
         .cs         (cs_original)
     );
 
     phase_tracker_mutant mutant (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .z_valid    (z_valid),
-        .track_run  (track_run),
-        .decision_i (decision_i),
-        .decision_q (decision_q),
-        .r_i        (r_i),
-        .r_q        (r_q),
-        .sym_done   (sym_done),
-        .cfg_kp     (cfg_kp),
-        .cfg_ki     (cfg_ki),
+        .*,
         .cs         (cs_mutant)
     );
 
