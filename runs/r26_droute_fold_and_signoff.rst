@@ -73,7 +73,8 @@ Slack (+0.006 ns setup at the slow corner, +0.037 ns hold at the fast corner), t
 The other own checks of ``make signoff`` passed with run 22's figures: ``check-clock`` (clk_dsp 2.108 ns insertion
 and 0.523 ns spread at the slow corner), ``scan-shift`` (eight chains exact), ``check-floorplan`` (54.0%) and
 ``xcheck`` (8,215 checks). The maps are ``runs/r26_ir_drop_vdd.png`` and ``runs/r26_ir_drop_vss.png``, on run 06's
-scale (0 to 42.5 mV).
+scale (0 to 42.5 mV), and the layout picture
+is ``runs/r26_layout.png`` (``make layout-png``).
 
 The kit's extra DRC rules
 -------------------------

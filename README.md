@@ -7,10 +7,10 @@ one 1024-QAM symbol stream. It is one flat block, `diveq`, in IHP SG13G2 at 137.
 SRAMs for tap snapshots and ping-pong radius histograms, a four-phase register port (clk_reg, 50 MHz) and memory BIST
 driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
-![finished layout](runs/r19_layout.png)
+![finished layout](runs/r26_layout.png)
 
-*Finished layout of runs 19, 20, 22 and 26 (commits 0c6a870, a72cb0f and b532604), die 3156 x 1436 um: Metal2 blue, Metal3 green, Metal4 amber,
-Metal5 red, TopMetal1 grey, SRAM rows along the north and south edges.*
+*Finished layout of run 26 (flow b532604), byte-identical to that of runs 19, 20 and 22, die 3156 x 1436 um: Metal2
+blue, Metal3 green, Metal4 amber, Metal5 red, TopMetal1 grey, SRAM rows along the north and south edges.*
 
 ## Status
 
@@ -167,8 +167,8 @@ density rules, and a top-level IR drop with the chip's own grid.
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
   level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
-  four-state, scan-shift and memory BIST testbenches, the module's port list and its two instances in each
-  formal miter (`formal/`), the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
+  four-state, scan-shift and memory BIST testbenches, the module's input list in each formal
+  miter (`formal/`), the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
   by each stage.
 
 ## Documents
