@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 skew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -34,7 +34,6 @@ route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
-skew: $(FLOW)/skew.odb
 finish: $(FLOW)/final.gds
 
 $(FLOW):
@@ -112,16 +111,8 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
 	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco2_figures.txt
 
-# Useful skew for the registers still short of setup, where the paths that they launch give up the time
-$(FLOW)/skew.stamp: $(FLOW)/eco2.odb FORCE
-	@$(STAMP) $@ flow/skew.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
-$(FLOW)/skew.odb: $(FLOW)/skew.stamp
-	rm -f $@
-	$(RUN) skew $(OPENROAD) flow/skew.tcl
-	@cat $(FLOW)/skew_figures.txt
-
-$(FLOW)/final.stamp: $(FLOW)/skew.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl flow/grid_repair.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/skew.stamp
+$(FLOW)/final.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco2.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
@@ -288,6 +279,12 @@ signoff: finish
 	exit $$status
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
+
+# The kit's extra DRC rules on the finished GDS, on three cores beside other work (9,302 s on run 22's GDS)
+.PHONY: drc-extra
+DRC_EXTRA_OUT ?= build/signoff/drc_extra
+drc-extra: finish
+	signoff run signoff/diveq_extra_drc.toml --only drc -j 3 --out $(DRC_EXTRA_OUT)
 
 check-flow: place check-floorplan check-floorplan-fails early
 
@@ -462,7 +459,7 @@ mbist-sim-fails:
 POWER_SOURCE ?= .
 POWER_DB ?= $(FLOW)/final.odb
 POWER_NETLIST ?= $(FLOW)/final.v
-POWER_SPEF ?= $(FLOW)/skew.spef
+POWER_SPEF ?= $(FLOW)/eco2.spef
 POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
 POWER_WORKLOAD_WINDOW ?= 2176 -1
 POWER_VIRUS_WINDOW ?= 576 3167

@@ -27,8 +27,8 @@ set cells_before [cell_states]
 set pins_before [net_pins $cells_before]
 
 global_route -start_incremental
-# The wires are sign-off's extraction, so slew and capacitance are repaired to the kit's limits themselves
-repair_design
+# Slew and capacitance on the extracted wires (flow/eco_round.tcl)
+set electrical [repair_electrical $build/${eco_to}_electrical.txt]
 # Setup by upsizing on the extracted wires, then buffers at weak drivers of long nets (flow/eco_setup.tcl)
 source $::env(FLOW_DIR)/eco_setup.tcl
 lassign [eco_setup $build/${eco_to}_setup.txt $setup_margin(eco) $eco_setup_rounds] upsized buffered
@@ -61,7 +61,7 @@ global_route -end_incremental
 lassign [route_changed $eco_to $rerouted] antennas markers open rounds
 save $eco_to
 
-set figures "setup_upsized $upsized\nsetup_buffers $buffered\n"
+set figures "electrical_repairs $electrical\nsetup_upsized $upsized\nsetup_buffers $buffered\n"
 append figures "cells_added $added\ncells_removed $removed\ncells_resized $resized\ncells_moved $moved\nnets_rerouted $rerouted\n"
 append figures "router_markers $markers\nunrouted_nets $open\nantenna_nets $antennas\nantenna_rounds $rounds\n"
 extract_and_report $eco_to $figures $before

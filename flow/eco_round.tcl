@@ -1,4 +1,4 @@
-# Steps shared by the detailed route, ECO and skew stages on the routed database
+# Steps shared by the detailed route and ECO stages on the routed database
 
 # The kit's extraction rules are nominal. Sign-off times the slow corner with 12% more capacitance and the fast corner
 # with 12% less, so each corner reads a copy of the SPEF whose capacitance unit is scaled so.
@@ -31,6 +31,15 @@ proc read_scaled_spef {spef corners} {
     file rename -force $copy.partial $copy
     read_spef -corner $corner $copy
   }
+}
+
+# The one instance of a name from a timing report
+proc find_cell {name} {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $cell] != 1} {
+    error "instance '$name' of a timing report not found"
+  }
+  return $cell
 }
 
 # Each cell's master and place
@@ -160,4 +169,91 @@ proc liberty_max_capacitance {file name} {
   }
   close $in
   error "$file: no max_capacitance for $name"
+}
+
+# Slew and capacitance misses on the extracted wires, and SRAM outputs within 10% of their slow-corner limit.
+# repair_design cannot serve on the routed database, since it times a net that it has not estimated as a wire of no
+# length (run 17: three SRAM A_DOUT nets at up to 71 fF and one A_MEN net at 0.618 ns, from the first ECO round on).
+# A buffer goes beside the driver and takes the net, so that only the buffer's input is on the driving pin: a buf_4
+# where the driver is near or over its capacitance limit, a buf_8 where a load is over its slew limit. SRAM outputs
+# get the margin because new wires beside a net can raise its capacitance (run 17: A_DOUT[2] of u_tapbank_a1 went
+# from under its 64 fF to 64.55 fF when its neighbours were buffered).
+proc electrical_misses {} {
+  global sram_lib
+  set sram_output_limit [liberty_max_capacitance $sram_lib(slow) A_DOUT]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set misses {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} continue
+    if {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      lappend misses [list $kind $pin]
+    } elseif {$kind ne "" && [regexp {VIOLATED} $line]} {
+      error "electrical: the slew and capacitance report could not be parsed: '$line'"
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction != input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} continue
+      sta::redirect_string_begin
+      report_net -digits 5 [get_full_name $net]
+      set said [sta::redirect_string_end]
+      if {![regexp {Total capacitance: *[\d.]+-([\d.]+)} $said -> total]} {
+        error "electrical: no capacitance for net [get_full_name $net]"
+      }
+      if {$total > 0.9 * $sram_output_limit} {
+        lappend misses [list capacitance [get_full_name $pin]]
+      }
+    }
+  }
+  return [lsort -unique $misses]
+}
+
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Buffers for the misses, each written to the log; returns their count
+proc repair_electrical {log_file} {
+  set log [open $log_file w]
+  set repaired 0
+  foreach miss [electrical_misses] {
+    lassign $miss kind name
+    set cell [find_cell [file dirname $name]]
+    set pin ""
+    foreach candidate [get_pins -of_objects $cell] {
+      if {[get_property $candidate name] eq [file tail $name]} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      error "electrical: pin $name not found"
+    }
+    set net [get_nets -of_objects $pin]
+    if {$kind eq "capacitance"} {
+      set driver $pin
+    } else {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction != input"] 0]
+    }
+    if {$driver eq ""} {
+      puts $log "$kind at $name: no driving pin, left"
+      continue
+    }
+    set buffer [expr {$kind eq "slew" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $buffer -net $net -location [pin_location $driver] \
+      -buffer_name electrical_buf -net_name electrical_net
+    puts $log "$kind at $name: $buffer beside [get_full_name $driver] on [get_full_name $net]"
+    incr repaired
+  }
+  puts $log "$repaired slew and capacitance misses repaired"
+  close $log
+  return $repaired
 }

@@ -2,13 +2,9 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_views
-read_db $build/skew.odb
+read_db $build/eco2.odb
 set ::clock_tree_built 1
 read_mode_sdc func
-
-# The grid's overlapping TopVia1 arrays and off-grid feeders (flow/grid_repair.tcl)
-source $::env(FLOW_DIR)/grid_repair.tcl
-repair_grid [list $supply(power) $supply(ground)]
 
 filler_placement $fill_cells
 check_placement -verbose

@@ -1,5 +1,6 @@
 # Power grid: Metal1 followpins, Metal5 and TopMetal1 straps, ring, SRAM grids and the block's supply pins
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/grid_rules.tcl
 
 read_views
 read_db [expr {[info exists ::env(PDN_INPUT)] ? $::env(PDN_INPUT) : "$build/scan.odb"}]
@@ -140,7 +141,8 @@ foreach kind {power ground} {
 }
 
 # TopVia1 array filling a crossing, with the kit's cut, space and enclosures (0.42 um in TopMetal1 across the finger,
-# 0.1 um in Metal5 across the strap), or NULL where no cut fits
+# 0.1 um in Metal5 across the strap), or NULL where no cut fits. The enclosures are rounded down to the drawing grid,
+# so that an array centred on the grid in a finger of even width has every edge on it.
 proc top_via_array {width height} {
   global block metal5 top_via top_layer
   set name feeder_via_${width}_${height}
@@ -157,6 +159,8 @@ proc top_via_array {width height} {
   }
   set array_width [expr {$cols * ($cut + $space) - $space}]
   set array_height [expr {$rows * ($cut + $space) - $space}]
+  set x_enclosure [expr {($width - $array_width) / 2 / $::grid_step * $::grid_step}]
+  set y_enclosure [expr {($height - $array_height) / 2 / $::grid_step * $::grid_step}]
   set via [odb::dbVia_create $block $name]
   set params [odb::dbViaParams]
   $params setBottomLayer $metal5
@@ -168,10 +172,10 @@ proc top_via_array {width height} {
   $params setYCutSpacing $space
   $params setNumCutCols $cols
   $params setNumCutRows $rows
-  $params setXBottomEnclosure [expr {($width - $array_width) / 2}]
-  $params setYBottomEnclosure [expr {($height - $array_height) / 2}]
-  $params setXTopEnclosure [expr {($width - $array_width) / 2}]
-  $params setYTopEnclosure [expr {($height - $array_height) / 2}]
+  $params setXBottomEnclosure $x_enclosure
+  $params setYBottomEnclosure $y_enclosure
+  $params setXTopEnclosure $x_enclosure
+  $params setYTopEnclosure $y_enclosure
   $via setViaParams $params
   return $via
 }
@@ -199,10 +203,13 @@ foreach side {north south} {
 }
 
 # TopMetal1 that is not wholly inside a feeder of its own rail ends a space short of it, and TopVia1 inside a feeder
-# goes. Each wire that changes is written anew, because destroying single boxes in pdngen's wires loses vias elsewhere
-# in them (psm then finds stacks cut off from TopMetal1).
+# goes, as does a TopVia1 array inside a larger one (flow/grid_rules.tcl). Each wire that changes is written anew,
+# because destroying single boxes in pdngen's wires loses vias elsewhere in them (psm then finds stacks cut off from
+# TopMetal1).
+set covered_arrays 0
 foreach kind {power ground} {
   set net [$block findNet $supply($kind)]
+  set covered [covered_top_vias $net]
   foreach wire [$net getSWires] {
     set boxes {}
     set changed 0
@@ -216,6 +223,10 @@ foreach kind {power ground} {
           set via [$box getTechVia]
         }
         set top_cut [expr {[$via getTopLayer] eq $top_layer}]
+        if {$top_cut && [dict exists $covered [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]]} {
+          set keep 0
+          incr covered_arrays
+        }
       }
       set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       foreach feeder $feeders {
@@ -235,10 +246,13 @@ foreach kind {power ground} {
       if {$top_metal && [lindex $edges 3] <= [lindex $edges 1]} {
         set keep 0
       }
-      if {!$keep || $edges ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      if {!$keep} {
+        set changed 1
+        continue
+      }
+      if {$edges ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         set changed 1
       }
-      if {!$keep} continue
       if {[$box isVia]} {
         lappend boxes [list via $via {*}[$box getViaXY] [$box getWireShapeType]]
       } else {
@@ -254,6 +268,7 @@ foreach kind {power ground} {
     }
   }
 }
+puts "grid: $covered_arrays TopVia1 arrays inside larger ones removed"
 
 # Feeders and pins, with a via array at each crossing of a finger and one of the rail's Metal5 straps
 foreach feeder $feeders {
@@ -309,6 +324,18 @@ foreach feeder $feeders {
     }
     lappend fingers $start $right
   }
+  # Every finger edge on the drawing grid, and each width an even number of grid steps, so that the arrays centred
+  # in the fingers are on the grid too
+  set snapped {}
+  foreach {left right} $fingers {
+    set left [expr {($left + $grid_step - 1) / $grid_step * $grid_step}]
+    set right [expr {$right / $grid_step * $grid_step}]
+    if {($right - $left) % (2 * $grid_step)} {
+      incr right -$grid_step
+    }
+    lappend snapped $left $right
+  }
+  set fingers $snapped
   foreach {left right} $fingers {
     if {$right - $left > $unslotted_width * $dbu} {
       error "a feeder finger of $supply($kind) at [um $left] um is [um [expr {$right - $left}]] um wide"
@@ -334,6 +361,13 @@ foreach feeder $feeders {
   $pin setPlacementStatus FIRM
   puts [format "supply pin: %s %s edge %.2f to %.2f um, feeder %.2f to %.2f um, %d fingers, %d crossings" \
     $supply($kind) $side [um $x0] [um $x1] [um $y0] [um $y1] [expr {[llength $fingers] / 2}] [llength $crossings]]
+}
+
+# No TopMetal1 or TopVia1 edge off the drawing grid, and no TopVia1 array inside another
+foreach {name off_grid covered} [grid_faults [list $supply(power) $supply(ground)]] {
+  if {$off_grid || $covered} {
+    error "grid: $name has $off_grid TopMetal1 or TopVia1 shapes off the drawing grid and $covered TopVia1 arrays inside others"
+  }
 }
 
 # Every supply pin on its net, and each net's grid whole. In the flow the cells are not placed yet, so only the grid

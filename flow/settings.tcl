@@ -63,13 +63,13 @@ set wns_target -0.36
 
 # Repair margins. Run 11 lost up to 0.29 ns of setup on datapath registers from the repaired placement (+0.004 ns)
 # and tree (-0.025 ns) to sign-off's extracted timing (-0.287 ns), so placement and the tree repair setup to 0.3 ns
-# beyond the clock. Global route reads about 0.25 ns worse than extraction (run 11: -0.597 ns after repair against
-# sign-off's -0.347 ns) and repairs to zero. Slew and capacitance are repaired 20 and 25% inside the kit's limits,
-# since run 11's extracted nets broke them where placement estimates did not (3.16 ns on clock-gate enables, 77 fF
-# on SRAM outputs).
+# beyond the clock. Global route reads 0.25 to 0.43 ns worse than extraction (runs 11, 14 and 17), and repairs to the
+# block's setup target of +0.1 ns, as the ECO rounds do on the extracted wires. Slew and capacitance are repaired 20
+# and 25% inside the kit's limits, since run 11's extracted nets broke them where placement estimates did not
+# (3.16 ns on clock-gate enables, 77 fF on SRAM outputs).
 set setup_margin(place) 0.3
 set setup_margin(cts) 0.3
-set setup_margin(route) 0.0
+set setup_margin(route) 0.1
 set design_margins {-slew_margin 20 -cap_margin 25}
 
 # clock tree: each clock gate copied once for every group of eight registers, so that the gates sit at the leaves
@@ -106,8 +106,8 @@ set antenna_ratio_margin 30
 set droute_iterations 64
 set droute_antenna_rounds 1
 
-# ECO on the routed database: sign-off's extraction, so little setup margin; hold to 0.03 ns
-set setup_margin(eco) 0.02
+# ECO on the routed database: sign-off's extraction, setup to the block's target of +0.1 ns, hold to 0.03 ns
+set setup_margin(eco) 0.1
 set eco_hold_margin 0.03
 
 # finish: plain fill cells, since IHP's decap cells break M1.b
