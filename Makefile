@@ -68,7 +68,7 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
 	$(RUN) pdn $(OPENROAD) flow/pdn.tcl
 
 $(FLOW)/place.stamp: $(FLOW)/pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/stitch.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
+	@$(STAMP) $@ flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
 $(FLOW)/place.odb: $(FLOW)/place.stamp
 	rm -f $@
 	$(RUN) place $(OPENROAD) flow/place.tcl

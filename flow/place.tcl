@@ -38,6 +38,7 @@ global_placement -density $place_density -timing_driven
 source $::env(FLOW_DIR)/stitch.tcl
 set chain_lengths [stitch_chains $build/scan_chains.txt]
 puts "scan chains (index length): $chain_lengths"
+source $::env(FLOW_DIR)/spares.tcl
 
 # Long nets get repeaters here, because repair_timing runs without rebuffering and a small gate on a long net between
 # the FIR lanes and the rotator cost over a nanosecond (runs/r03). The modes hold scan_en and test_mode by case

@@ -61,6 +61,17 @@ set channel_mouth 20
 set utilization_ceiling 0.65
 set wns_target -0.36
 
+# spares: a 16 by 6 grid over the logic band, about 195 by 192 um a cluster. Each cluster has ten cells, so the 960
+# spares are 1.0% of the 96,000 logic cells of synthesis. The flop has both outputs, so a fix needs no inverter for Q_N.
+set spare_prefix spare_
+set spare_grid {16 6}
+set spare_cluster {sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2
+  sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_sdfrbp_1}
+set spare_clock clk_dsp
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_cluster_width 24
+
 # Repair margins. Run 11 lost up to 0.29 ns of setup on datapath registers from the repaired placement (+0.004 ns)
 # and tree (-0.025 ns) to sign-off's extracted timing (-0.287 ns), so placement and the tree repair setup to 0.3 ns
 # beyond the clock. Global route reads about 0.25 ns worse than extraction (run 11: -0.597 ns after repair against
