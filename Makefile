@@ -130,7 +130,9 @@ $(FLOW)/final.gds: $(FLOW)/final.stamp
 check-floorplan: place
 	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a settings file that turns the south SRAMs to R0, and the design before stitching
+# The check must reject a settings file that turns the south SRAMs to R0, the design before stitching, a settings file
+# with another spare grid, and a copy of the placed design with a spare removed, one flop under dont_touch and another
+# clocked from a tie cell
 check-floorplan-fails: place
 	@if CHECK_DB=$(FLOW)/place.odb FLOW_SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_south_r0.tcl" $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a wrong orientation"; exit 1; \
@@ -146,6 +148,25 @@ check-floorplan-fails: place
 	else \
 	  tail -5 $(FLOW)/check_floorplan_unstitched.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
+	@if CHECK_DB=$(FLOW)/place.odb FLOW_SETTINGS="$(FLOW_SETTINGS) tests/cases/spares_grid.tcl" $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_spare_grid.log 2>&1; then \
+	  echo "check_floorplan passed spares of another grid"; exit 1; \
+	elif grep "FAIL spares/cells" $(FLOW)/check_floorplan_spare_grid.log; then \
+	  echo "check_floorplan rejects the spare grid, as it must"; \
+	else \
+	  tail -5 $(FLOW)/check_floorplan_spare_grid.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+	@CHECK_DB=$(FLOW)/place.odb SPARES_BAD_DB=$(FLOW)/spares_broken.odb $(OPENROAD) tests/cases/spares_broken.tcl > $(FLOW)/spares_broken.log 2>&1 \
+	  || { tail -5 $(FLOW)/spares_broken.log; exit 1; }
+	@if CHECK_DB=$(FLOW)/spares_broken.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_spares_broken.log 2>&1; then \
+	  echo "check_floorplan passed broken spares"; exit 1; \
+	elif grep "FAIL spares/cells: .* 1 missing (spare_c00_r00_0)" $(FLOW)/check_floorplan_spares_broken.log \
+	  && grep "FAIL spares/dont_touch: 1 cells .*(spare_c01_r00_9 has dont_touch)" $(FLOW)/check_floorplan_spares_broken.log \
+	  && grep "FAIL spares/inputs: .* 1 flops not clocked from .*spare_c02_r00_9/CLK" $(FLOW)/check_floorplan_spares_broken.log; then \
+	  echo "check_floorplan rejects the broken spares, as it must"; \
+	else \
+	  tail -5 $(FLOW)/check_floorplan_spares_broken.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+	rm -f $(FLOW)/spares_broken.odb
 
 # Insertion delay and skew of each clock, one corner a session; every corner runs before the verdict. CLOCK_STAGE=cts
 # judges the tree on placement parasitics, the default judges the finished layout on extracted ones.

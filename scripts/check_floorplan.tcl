@@ -216,9 +216,13 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
   }
 }
 verdict scan/ports [expr {$chain_ports == 2 * $target(chains)}] "$chain_ports of [expr {2 * $target(chains)}] chain ports"
+proc is_spare {inst} {
+  return [string match "$::spare_prefix*" [$inst getName]]
+}
 set plain 0
 set scan 0
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} continue
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     incr scan
@@ -226,7 +230,7 @@ foreach inst [$block getInsts] {
     incr plain
   }
 }
-verdict scan/flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops or latches without scan"
+verdict scan/flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops or latches without scan (spares left out)"
 
 # Scan chains: traced from each scan_in through buffers and SCD pins to its scan_out, one clock a chain
 source flow/stitch.tcl
@@ -307,11 +311,148 @@ set enable [$block findBTerm scan_en]
 set enabled [llength [buffered_loads [$enable getNet]]]
 set wanted 0
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]] && ![is_spare $inst]} {
     incr wanted
   }
 }
 verdict scan/enable [expr {$enabled == $wanted}] "scan_en reaches $enabled of $wanted SCE pins"
+
+# Spares: every cell of the settings' grid and cluster near its grid point, inputs tied within the cluster, outputs
+# open, dont_touch on all but the flops, and each flop clocked from its clock port
+lassign $spare_grid columns rows
+lassign $tie_low low_master low_pin
+lassign $tie_high high_master high_pin
+set spare_top [expr {$band_top - $halo}]
+set spare_bottom [expr {$band_bottom + $halo}]
+set pitch_x [expr {double([$core dx]) / $columns}]
+set pitch_y [expr {double($spare_top - $spare_bottom) / $rows}]
+set reach [expr {min($pitch_x, $pitch_y) / 4}]
+set low_inputs 0
+set high_inputs 0
+foreach master_name $spare_cluster {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    verdict spares/settings 0 "$master_name is no cell of the kit"
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} continue
+    if {[$mterm getName] in $spare_high_pins} {
+      incr high_inputs
+    } else {
+      incr low_inputs
+    }
+  }
+}
+set tie_masters {}
+for {set count 0} {$count < ($low_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr count} {
+  lappend tie_masters $low_master
+}
+for {set count 0} {$count < ($high_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr count} {
+  lappend tie_masters $high_master
+}
+array set expected {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set cluster [format "%sc%02d_r%02d" $spare_prefix $column $row]
+    set point [list [expr {[$core xMin] + ($column + 0.5) * $pitch_x}] [expr {$spare_bottom + ($row + 0.5) * $pitch_y}]]
+    set index 0
+    foreach master_name $spare_cluster {
+      set expected(${cluster}_$index) [list $master_name $cluster $point]
+      incr index
+    }
+    set index 0
+    foreach master_name $tie_masters {
+      set expected(${cluster}_tie$index) [list $master_name $cluster $point]
+      incr index
+    }
+  }
+}
+
+set found 0
+set unexpected {}
+set wrong_master {}
+set far {}
+set farthest 0.0
+set untied {}
+set open_fault {}
+set touch_fault {}
+set clock_fault {}
+set tie_fault {}
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} continue
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![info exists expected($name)]} {
+    lappend unexpected $name
+    continue
+  }
+  lassign $expected($name) master_name cluster point
+  unset expected($name)
+  incr found
+  if {[$master getName] ne $master_name} {
+    lappend wrong_master "$name is [$master getName], not $master_name"
+  }
+  set box [$inst getBBox]
+  set distance [expr {max(abs(([$box xMin] + [$box xMax]) / 2.0 - [lindex $point 0]), abs(([$box yMin] + [$box yMax]) / 2.0 - [lindex $point 1]))}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $reach} {
+    lappend far $name
+  }
+  set is_tie [expr {[$master getName] in [list $low_master $high_master]}]
+  set has_clock [expr {[$inst findITerm CLK] ne "NULL"}]
+  if {[$inst isDoNotTouch] == $has_clock} {
+    lappend touch_fault "$name [expr {$has_clock ? "has" : "lacks"}] dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT" && !$is_tie} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        lappend open_fault "$name/$pin"
+      }
+      continue
+    }
+    if {$is_tie} {
+      set loads [expr {$net eq "NULL" ? {} : [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]}]
+      set outside [lmap load $loads {expr {[string match "${cluster}_*" [[$load getInst] getName]] ? [continue] : $load}}]
+      if {[llength $loads] == 0 || [llength $loads] > $spare_tie_fanout || [llength $outside] || [llength [$net getBTerms]]} {
+        lappend tie_fault "$name drives [llength $loads] pins, [llength $outside] outside its cluster"
+      }
+      continue
+    }
+    if {$pin eq "CLK"} {
+      if {[catch {clock_root $iterm} root] || $root ne [list $spare_clock 0]} {
+        lappend clock_fault "$name/CLK ($root)"
+      }
+      continue
+    }
+    set wanted [expr {$pin in $spare_high_pins ? $high_master : $low_master}]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $wanted || ![string match "${cluster}_tie*" [$driver getName]]} {
+      lappend untied "$name/$pin"
+    }
+  }
+}
+set missing [lsort [array names expected]]
+set wanted_count [expr {$found + [llength $missing]}]
+verdict spares/cells [expr {$found > 0 && [llength $missing] == 0 && [llength $unexpected] == 0 && [llength $wrong_master] == 0}] \
+  "$found of $wanted_count cells of $columns by $rows clusters of [llength $spare_cluster] spares and [llength $tie_masters] ties, [llength $missing] missing[expr {[llength $missing] ? " ([join [lrange $missing 0 3] ", "])" : ""}], [llength $unexpected] not in the settings[expr {[llength $unexpected] ? " ([join [lrange $unexpected 0 3] ", "])" : ""}], [llength $wrong_master] of another cell[expr {[llength $wrong_master] ? " ([lindex $wrong_master 0])" : ""}]"
+verdict spares/place [expr {$found > 0 && [llength $far] == 0}] [format "farthest %.1f um from its grid point, %d beyond %.1f um%s" [um $farthest] [llength $far] [um $reach] [expr {[llength $far] ? " ([join [lrange $far 0 3] ", "])" : ""}]]
+verdict spares/inputs [expr {$found > 0 && [llength $untied] == 0 && [llength $clock_fault] == 0}] \
+  "[llength $untied] inputs not on a tie of their cluster[expr {[llength $untied] ? " ([join [lrange $untied 0 3] ", "])" : ""}], [llength $clock_fault] flops not clocked from $spare_clock[expr {[llength $clock_fault] ? " ([join [lrange $clock_fault 0 1] ", "])" : ""}]"
+verdict spares/ties [expr {$found > 0 && [llength $tie_fault] == 0}] "[llength $tie_fault] tie cells with other than 1 to $spare_tie_fanout pins of their cluster[expr {[llength $tie_fault] ? " ([join [lrange $tie_fault 0 1] ", "])" : ""}]"
+verdict spares/outputs [expr {$found > 0 && [llength $open_fault] == 0}] "[llength $open_fault] outputs with a load[expr {[llength $open_fault] ? " ([join [lrange $open_fault 0 3] ", "])" : ""}]"
+verdict spares/dont_touch [expr {$found > 0 && [llength $touch_fault] == 0}] "[llength $touch_fault] cells with dont_touch other than on the gates and ties alone[expr {[llength $touch_fault] ? " ([join [lrange $touch_fault 0 3] ", "])" : ""}]"
 
 # Layers: nothing above the top layer, supply pins on it at their places
 set above {}
