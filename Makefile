@@ -362,7 +362,7 @@ VIEWS_THREADS ?= 2
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift mbist
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS) VIEWS_THREADS=$(VIEWS_THREADS)
-.PHONY: views views-check views-check-fails
+.PHONY: views views-check views-check-fails views-spares views-spares-check views-spares-check-fails
 views:
 	@test -s $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing; run make finish first"; exit 1; }
 	@test -s $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is missing"; exit 1; }
@@ -379,8 +379,42 @@ views:
 	  $(VIEWS_ENV) VIEWS_MODE=$$mode $(OPENROAD) scripts/write_mode_sdc.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
 	    || { grep -E '^\[ERROR|^Error' $(VIEWS)/logs/sdc_$$mode.log; tail -5 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory views-spares
 	@echo "$(VIEWS_DB)" > $(VIEWS)/source.txt
 	@cd $(VIEWS) && find . -type f ! -path './logs/*' -printf '%s %p\n' | sort -k2 | awk '{printf "%12d  %s\n", $$1, $$2}'
+
+# The spare cell list alone, which also serves a database before finish (VIEWS_DB=build/flow/cts.odb VIEWS=...)
+views-spares:
+	@test -s $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing"; exit 1; }
+	@mkdir -p $(VIEWS)/logs
+	@echo "views: spare list"
+	@$(VIEWS_ENV) $(OPENROAD) scripts/write_spares.tcl > $(VIEWS)/logs/spares.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(VIEWS)/logs/spares.log; tail -5 $(VIEWS)/logs/spares.log; exit 1; }
+
+# The spare list against the database that VIEWS_DB names, as views-check runs it
+VIEWS_SPARES_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS)
+views-spares-check:
+	@mkdir -p $(VIEWS_CHECK); $(VIEWS_SPARES_ENV) $(OPENROAD) scripts/views_spares.tcl > $(VIEWS_CHECK)/spares.log 2>&1; \
+	status=$$?; grep -E '^(spares:|FAIL|Error|views_spares)' $(VIEWS_CHECK)/spares.log || tail -3 $(VIEWS_CHECK)/spares.log; exit $$status
+
+# The spare check must reject a list without one line, one with a cell moved by a site, and one with an unparsed line
+VIEWS_SPARES_BAD = $(VIEWS_CHECK)/spare_fails
+views-spares-check-fails:
+	@rm -rf $(VIEWS_SPARES_BAD); mkdir -p $(VIEWS_SPARES_BAD)/dropped $(VIEWS_SPARES_BAD)/moved $(VIEWS_SPARES_BAD)/unparsed
+	@sed '3d' $(VIEWS)/diveq_spares.csv > $(VIEWS_SPARES_BAD)/dropped/diveq_spares.csv
+	@awk -F, -v OFS=, 'NR == 3 {$$4 = sprintf("%.3f", $$4 + 0.48)} {print}' $(VIEWS)/diveq_spares.csv > $(VIEWS_SPARES_BAD)/moved/diveq_spares.csv
+	@sed '3s/,[^,]*$$//' $(VIEWS)/diveq_spares.csv > $(VIEWS_SPARES_BAD)/unparsed/diveq_spares.csv
+	@for case in dropped moved unparsed; do \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_SPARES_BAD)/$$case $(OPENROAD) scripts/views_spares.tcl > $(VIEWS_SPARES_BAD)/$$case/spares.log 2>&1; \
+	  echo "$$?" > $(VIEWS_SPARES_BAD)/$$case/status.txt; echo "$$case:"; grep -h '^FAIL' $(VIEWS_SPARES_BAD)/$$case/spares.log; \
+	done
+	@grep -q '^[1-9]' $(VIEWS_SPARES_BAD)/dropped/status.txt && grep -q '^FAIL spares/unlisted: 1 spares' $(VIEWS_SPARES_BAD)/dropped/spares.log \
+	  || { echo "views_spares passed a list without one line"; exit 1; }
+	@grep -q '^[1-9]' $(VIEWS_SPARES_BAD)/moved/status.txt && grep -q '^FAIL spares/differ: 1 spares' $(VIEWS_SPARES_BAD)/moved/spares.log \
+	  || { echo "views_spares passed a moved cell"; exit 1; }
+	@grep -q '^[1-9]' $(VIEWS_SPARES_BAD)/unparsed/status.txt && grep -q '^FAIL spares/line: unparsed line' $(VIEWS_SPARES_BAD)/unparsed/spares.log \
+	  || { echo "views_spares passed an unparsed line"; exit 1; }
+	@echo "views_spares rejects every bad case, as it must"
 
 # The views read back as the chip reads them: the GDS, each mode's SDC on the netlist, and at each corner the abstract
 # and the model in a small top, whose port arcs are compared with the block's own timing on the netlist and SPEF
@@ -404,6 +438,7 @@ views-check:
 	    > $(VIEWS_CHECK)/block_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(figure|note|FAIL|Error|views_block)' $(VIEWS_CHECK)/block_$$corner.log; \
 	done; \
+	$(MAKE) --no-print-directory views-spares-check || status=1; \
 	grep -h '^tap:' $(VIEWS_CHECK)/model_slow.log; \
 	{ grep -h '^corner ' $(VIEWS_CHECK)/block_*.log | head -1; \
 	  for corner in $(VIEWS_CORNERS); do grep -E "^$$corner " $(VIEWS_CHECK)/block_$$corner.log; done; \
@@ -449,6 +484,7 @@ views-check-fails:
 	@grep -q '^model [1-9]' $(VIEWS_BAD)/nominal_spef_as_slow/status.txt \
 	  && grep -q '^FAIL spef/slow/unit: capacitance unit 1.00 PF' $(VIEWS_BAD)/nominal_spef_as_slow/model.log \
 	  || { echo "views_check passed the nominal SPEF as the slow one"; exit 1; }
+	@$(MAKE) --no-print-directory views-spares-check-fails
 	@echo "views_check rejects every bad case, as it must"
 
 # Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners, each
