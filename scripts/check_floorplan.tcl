@@ -226,7 +226,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     incr scan
-  } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+  } elseif {[string match sg13g2_df* $master] || [string match {sg13g2_dl[hl]*} $master]} {
     incr plain
   }
 }
