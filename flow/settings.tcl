@@ -61,8 +61,8 @@ set channel_mouth 20
 set utilization_ceiling 0.65
 set wns_target -0.36
 
-# spares: a 16 by 6 grid over the logic band, about 195 by 192 um a cluster. Each cluster has ten cells, so the 960
-# spares are 1.0% of the 96,000 logic cells of synthesis. The flop has both outputs, so a fix needs no inverter for Q_N.
+# spares: a 16 by 6 grid over the logic band, 195 by 191 um a cluster. Ten spares a cluster make 960, 1.0% of the
+# 96,158 logic cells of synthesis. The flop is sdfrbp_1 for its Q_N, which saves a fix an inverter.
 set spare_prefix spare_
 set spare_grid {16 6}
 set spare_cluster {sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2

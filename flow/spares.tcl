@@ -37,7 +37,8 @@ for {set column 0} {$column < $columns} {incr column} {
     set tied(low) {}
     set tied(high) {}
 
-    # Cells of the cluster; the flop clocks on the clock port's net, so the tree builder takes it as a sink
+    # Cells of the cluster. The flop's clock pin goes on the clock port's net, where the tree builder takes it as a
+    # sink.
     set index 0
     foreach master_name $spare_cluster {
       set inst [odb::dbInst_create $block [$db findMaster $master_name] ${cluster}_$index]
@@ -73,7 +74,7 @@ for {set column 0} {$column < $columns} {incr column} {
       }
     }
 
-    # Rows of at most $spare_cluster_width um around the grid point; legal placement follows repair
+    # Rows of at most $spare_cluster_width um around the grid point, made legal after repair
     set lines [list {}]
     set width 0
     foreach inst $members {

@@ -25,9 +25,10 @@ if {[lindex $text 1] ne "name,master,cluster,x_um,y_um,orientation"} {
   fail spares/columns "second line is '[lindex $text 1]'"
 }
 set number {-?\d+\.\d{3}}
+set pattern "^(${spare_prefix}\[A-Za-z0-9_\]+),(sg13g2_\\w+),(\\w+),($number),($number),(R0|MX|MY|R180)\$"
 array set listed {}
 foreach line [lrange $text 2 end] {
-  if {![regexp "^(${spare_prefix}\[A-Za-z0-9_\]+),(sg13g2_\\w+),(\\w+),($number),($number),(R0|MX|MY|R180)\$" $line -> name master cluster x y orientation]} {
+  if {![regexp $pattern $line -> name master cluster x y orientation]} {
     fail spares/line "unparsed line '$line'"
     continue
   }
@@ -77,7 +78,8 @@ if {[llength $extra]} {
   fail spares/extra "[llength $extra] listed spares are not in the database ([lrange $extra 0 3])"
 }
 if {[llength $differ]} {
-  fail spares/differ "[llength $differ] spares differ from the database in cell, cluster, place or orientation ([lrange $differ 0 3])"
+  fail spares/differ "[llength $differ] spares differ from the database in cell, cluster, place or orientation\
+    ([lrange $differ 0 3])"
 }
 puts "views_spares: $faults failed"
 if {$faults} {
