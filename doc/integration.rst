@@ -33,6 +33,8 @@ database), and ``make views-check`` reads them back as described under *Reading 
      - parasitics of the finished layout, one file a corner, each with its corner's capacitance scale
    * - ``sdc/diveq_func.sdc``, ``sdc/diveq_shift.sdc``, ``sdc/diveq_mbist.sdc``
      - each mode's constraints as sign-off reads them, written out with every value resolved
+   * - ``diveq_spares.csv``
+     - the spare cells for metal-only ECOs, one line a cell (see *Metal-only ECOs*)
 
 The SDC views need no file of the project or of the sign-off tools. Each port budget in them is tied to one register
 of the netlist by ``-reference_pin``, and ``mbist`` holds the SRAMs' ``A_BIST_EN`` pins by case analysis, so they
@@ -361,6 +363,10 @@ so the tester has 20 ns to ``scan_in`` and from ``scan_out``. Capture runs with 
 The three clocks may be pulsed together or apart, because no chain crosses a domain. The flow writes the order of
 each chain to ``scan_chains.txt`` in its build folder, one flop a line from ``scan_in`` to ``scan_out``.
 
+The one exception to full scan is the spare flop of each of the 96 spare-cell clusters (sg13g2_sdfrbp_1, named
+``spare_cCC_rRR_9``). Its D, SCD and SCE are tied low and its RESET_B high, so it is on no chain, and the chip's test
+program never sees it. Its clock pin is a sink of the clk_dsp tree. These 96 flops are not counted in the table above.
+
 Memories
 --------
 
@@ -433,6 +439,58 @@ The abstract gives each pin the gate area of the cells on its net and the diffus
 metal area of the block's own wire to the pin, so the chip's antenna check counts only the chip's wire. As a
 safeguard the chip should place an sg13g2_antennanp beside each of the block's inputs and beside each gate that the
 block drives, as is usual for an abstract of this kind.
+
+Metal-only ECOs
+---------------
+
+The block holds 960 spare cells and 384 tie cells in 96 clusters on a grid of 16 by 6 over the logic band, as a
+reserve for fixes that change only the metal layers. Each cluster has ten spares (two inverters, two buffers, NAND2,
+NOR2, AOI21, OAI21, MUX2 and a scan flop with reset) and four tie cells. Their cells, names and reasons are in
+*Aldebaran-DIVEQ specification*, section *Spare cells*. The spare inputs are tied and the outputs are open, so the
+gates draw only leakage. The flops are clk_dsp sinks, so their clock pins load the tree and switch with it.
+``diveq_spares.csv`` lists every spare and tie, and a fix picks the spares nearest its logic from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - contents
+   * - ``name``
+     - instance name, ``spare_cCC_rRR_N`` for a spare and ``spare_cCC_rRR_tieN`` for a tie
+   * - ``master``
+     - the kit's cell
+   * - ``cluster``
+     - ``spare_cCC_rRR``, column from the west and row from the south, both from 00
+   * - ``x_um``, ``y_um``
+     - placement origin (lower left corner of the placed cell) from the block's origin
+   * - ``orientation``
+     - R0 or MX, as the row
+
+The first line names the script and the database that wrote the list. ``make views-check`` compares every line with
+that database, and ``make views-spares-check-fails`` shows it rejecting a list without one line, a list with one cell
+moved by a site and a list with an unparsed line.
+
+A fix is made on the final database and never by running the flow again, which would place every cell anew. The
+steps in OpenROAD are:
+
+#. Read the final database and clear dont_touch on each spare that the fix uses (``setDoNotTouch 0``). The gates and
+   ties carry dont_touch so that repair leaves them alone, and OpenDB refuses to connect or disconnect a pin of a
+   dont_touch cell (ODB-0370).
+#. ``global_route -start_incremental``.
+#. Reconnect the pins. Each input that the fix uses is disconnected from its tie net and connected to its new net,
+   the outputs are connected to the nets that they drive, and the old drivers or loads of those nets are disconnected.
+#. ``odb::dbWire_destroy`` on the wire of every net that was touched, tie nets included.
+#. ``global_route -end_incremental``, then ``detailed_route``.
+#. Fill, the final database, DEF and GDS as in the finish stage. Fill must find no site to add, because no cell was
+   added or moved.
+#. Sign-off again, with the ECO's own configuration. It has the same limits and its own targets, and its ``[frozen]``
+   table starts from the released database and keeps the base layers and the placement, so that every cell and fill
+   cell must be where it was.
+
+A fix that uses a spare flop links it into a clk_dsp chain through SCD, SCE and Q in the same change and updates
+``scan_chains.txt``, or it records the flop as one without scan. Note that a tie cell whose last load moves to the fix
+still drives its net, which then has no load. This procedure has not yet been run on this block.
 
 Reading the views back
 ----------------------

@@ -359,9 +359,17 @@ seen by the register port.
      - as func, SRAM A_BIST_EN 1
      - memory BIST at 137.5 MHz
 
+Scan
+~~~~
+
 Full scan uses eight chains, each within one clock domain, so that no lockup latch is needed: chains 0 to 5 hold the
 clk_dsp flops, chain 6 the clk_reg flops and chain 7 the tck flops. Every register group with a load enable has a
 ``clock_gate`` (sg13g2_slgcp_1), which is open while ``scan_en`` is high.
+
+The spare flops are the one exception to full scan. Each of the 96 spare-cell clusters (see *Spare cells*) holds one
+sg13g2_sdfrbp_1 whose D, SCD and SCE are tied low and whose RESET_B is tied high, so it is on no chain and loads 0 at
+every clk_dsp edge. Its clock pin is an ordinary clk_dsp sink. An ECO that gives a spare flop a function must link it
+into a clk_dsp chain through its SCD, SCE and Q in the same metal change, or record it as a flop without scan.
 
 Physical plan
 -------------
@@ -436,6 +444,112 @@ The clk_dsp tree starts at its pin and has its root at the centre of the logic b
 a far corner is about 2.4 mm. The budget is 1.4 ns for the trunk (large buffers every 300 to 400 um on Metal5), 0.6 ns
 for the leaves (clusters of at most 8, the IHP fanout limit) and 0.4 ns for the clock gate, which leaves 0.6 ns of the
 3.0 ns insertion limit. Skew must stay under 0.6 ns over the registers and the SRAM clock pins.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 960 spare cells as a reserve for metal-only ECOs. They serve no function of the design and are not
+there to fill area. A fault found after tape-out can be fixed by rewiring some of them on the metal layers alone, with
+every base layer unchanged (*Aldebaran-DIVEQ integration notes*, section *Metal-only ECOs*). Until then their inputs
+are tied and their outputs are open.
+
+The spares stand in 96 clusters on a grid of 16 columns by 6 rows over the logic band, which is the band between the
+SRAM rows less their 4.8 um halos (y = 146.26 to 1,290.14 um). A grid cell is then 194.73 by 190.65 um, and each
+cluster sits at the centre of its grid cell, so no point of the band is more than about 136 um from a cluster. Two
+rules set the count. One cluster per 200 by 200 um of band gives 3,115.68 x 1,143.88 / 40,000 = 89 clusters, and 1%
+of the logic gives about 960 cells. We count the 1% against the 96,158 logic cells of synthesis and not against the
+117,937 placed cells, because the placed count moves with every change of the port, repair and tree buffers. Ten
+spares a cluster on the 16 by 6 grid meet both rules: every grid cell is smaller than 200 by 200 um, and the 960 spares
+are 1.0% of the logic cells (0.8% of the placed cells).
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - index
+     - cell
+     - tied inputs
+   * - 0, 1
+     - sg13g2_inv_2, sg13g2_inv_4
+     - A low
+   * - 2, 3
+     - sg13g2_buf_2, sg13g2_buf_4
+     - A low
+   * - 4
+     - sg13g2_nand2_2
+     - A, B low
+   * - 5
+     - sg13g2_nor2_2
+     - A, B low
+   * - 6
+     - sg13g2_a21oi_2
+     - A1, A2, B1 low
+   * - 7
+     - sg13g2_o21ai_1
+     - A1, A2, B1 low
+   * - 8
+     - sg13g2_mux2_2
+     - A0, A1, S low
+   * - 9
+     - sg13g2_sdfrbp_1
+     - D, SCD, SCE low, RESET_B high, CLK on clk_dsp
+   * - tie0 to tie2
+     - sg13g2_tielo
+     - 8, 8 and 4 inputs
+   * - tie3
+     - sg13g2_tiehi
+     - RESET_B of the flop
+
+The gates are one size above the size-1 cells of synthesis, because a spare can sit up to about 136 um from the logic
+that it joins, so its wires are longer than those of the cell it stands in for. The size-4 inverter and buffer are for
+a fix that must drive a long net. sg13g2_o21ai_1 is the kit's only O21AI. The flop has Q and Q_N, so a fix needs no
+inverter for either polarity. With its four ties a cluster holds 14 cells, 1,344 in all, with 16,896 um2 of spares and
+2,787 um2 of ties.
+
+Every spare name begins with ``spare_``. A spare is ``spare_cCC_rRR_N``, where CC counts columns from the west, RR
+counts rows from the south, both from 00, and N is the index of the table. The ties are ``spare_cCC_rRR_tie0`` to
+``tie3``, each on the net of its own name. For example, ``spare_c07_r03_4`` is the NAND2 of the eighth column from the
+west and the fourth row from the south.
+
+The spares are made after global placement and scan stitching and before repair, so that the repaired timing, the clock
+tree, the utilization and every later figure, IR drop included, count them. The gates and ties carry dont_touch, so that
+repair leaves them alone. The flops carry none, because the tree builder must connect their clock pins and a dont_touch
+flop stops it (ODB-0370). Each flop's clock pin is on the clk_dsp port's net before the tree, so the tree drives it like
+any other register. ``make check-floorplan`` checks the spares against the grid and cluster of the flow's settings.
+
+.. list-table:: Size and timing after make place and make cts
+   :header-rows: 1
+
+   * - figure
+     - without spares (commit a4004a4)
+     - with spares (commit f5d1afb)
+   * - placed cells
+     - 117,937
+     - 119,281
+   * - standard-cell area
+     - 1,845,252 um2
+     - 1,865,000 um2
+   * - utilization, cells and SRAMs over core
+     - 54.0%
+     - 54.5%
+   * - setup WNS and TNS, func, slow corner
+     - +0.040 ns, 0.000 ns
+     - +0.022 ns, 0.000 ns
+   * - setup WNS, shift
+     - +1.468 ns
+     - +1.468 ns
+   * - cells after the tree
+     - 127,501
+     - 128,830
+   * - after the tree, setup WNS and TNS, slow corner
+     - -0.073 ns, -0.268 ns
+     - -0.062 ns, -0.270 ns
+   * - after the tree, hold WNS, slow and fast corners
+     - +0.130 ns, +0.047 ns
+     - +0.065 ns, +0.042 ns
+
+The spares add 19,683 um2, and repair upsized six more cells (376 against 370). The worst setup path is the same in
+both runs, from ``u_combiner.z_i[7]`` to ``g_hist[2].u_histogram.radius_sq[23]``, and is 18 ps worse with the spares.
+The tree takes the 96 spare flops as clk_dsp register sinks (1,357 against 1,261 at the top of the register tree).
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
