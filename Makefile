@@ -67,7 +67,7 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
 	$(RUN) pdn $(OPENROAD) flow/pdn.tcl
 
 $(FLOW)/place.stamp: $(FLOW)/pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/stitch.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
+	@$(STAMP) $@ flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW)/pdn.stamp
 $(FLOW)/place.odb: $(FLOW)/place.stamp
 	rm -f $@
 	$(RUN) place $(OPENROAD) flow/place.tcl
@@ -121,7 +121,9 @@ $(FLOW)/final.gds: $(FLOW)/final.stamp
 check-floorplan: place
 	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a settings file that turns the south SRAMs to R0, and the design before stitching
+# The check must reject a settings file that turns the south SRAMs to R0, the design before stitching, a settings file
+# with another spare grid, and a copy of the placed design with a spare removed, one flop under dont_touch and another
+# clocked from a tie cell
 check-floorplan-fails: place
 	@if CHECK_DB=$(FLOW)/place.odb FLOW_SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_south_r0.tcl" $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a wrong orientation"; exit 1; \
@@ -137,6 +139,25 @@ check-floorplan-fails: place
 	else \
 	  tail -5 $(FLOW)/check_floorplan_unstitched.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
+	@if CHECK_DB=$(FLOW)/place.odb FLOW_SETTINGS="$(FLOW_SETTINGS) tests/cases/spares_grid.tcl" $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_spare_grid.log 2>&1; then \
+	  echo "check_floorplan passed spares of another grid"; exit 1; \
+	elif grep "FAIL spares/cells" $(FLOW)/check_floorplan_spare_grid.log; then \
+	  echo "check_floorplan rejects the spare grid, as it must"; \
+	else \
+	  tail -5 $(FLOW)/check_floorplan_spare_grid.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+	@CHECK_DB=$(FLOW)/place.odb SPARES_BAD_DB=$(FLOW)/spares_broken.odb $(OPENROAD) tests/cases/spares_broken.tcl > $(FLOW)/spares_broken.log 2>&1 \
+	  || { tail -5 $(FLOW)/spares_broken.log; exit 1; }
+	@if CHECK_DB=$(FLOW)/spares_broken.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_spares_broken.log 2>&1; then \
+	  echo "check_floorplan passed broken spares"; exit 1; \
+	elif grep "FAIL spares/cells: .* 1 missing (spare_c00_r00_0)" $(FLOW)/check_floorplan_spares_broken.log \
+	  && grep "FAIL spares/dont_touch: 1 cells .*(spare_c01_r00_9 has dont_touch)" $(FLOW)/check_floorplan_spares_broken.log \
+	  && grep "FAIL spares/inputs: .* 1 flops not clocked from .*spare_c02_r00_9/CLK" $(FLOW)/check_floorplan_spares_broken.log; then \
+	  echo "check_floorplan rejects the broken spares, as it must"; \
+	else \
+	  tail -5 $(FLOW)/check_floorplan_spares_broken.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+	rm -f $(FLOW)/spares_broken.odb
 
 # Insertion delay and skew of each clock, one corner a session; every corner runs before the verdict. CLOCK_STAGE=cts
 # judges the tree on placement parasitics, the default judges the finished layout on extracted ones.
@@ -338,7 +359,7 @@ VIEWS_THREADS ?= 2
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift mbist
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS) VIEWS_THREADS=$(VIEWS_THREADS)
-.PHONY: views views-check views-check-fails
+.PHONY: views views-check views-check-fails views-spares views-spares-check views-spares-check-fails
 views:
 	@test -s $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing; run make finish first"; exit 1; }
 	@test -s $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is missing"; exit 1; }
@@ -355,8 +376,42 @@ views:
 	  $(VIEWS_ENV) VIEWS_MODE=$$mode $(OPENROAD) scripts/write_mode_sdc.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
 	    || { grep -E '^\[ERROR|^Error' $(VIEWS)/logs/sdc_$$mode.log; tail -5 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory views-spares
 	@echo "$(VIEWS_DB)" > $(VIEWS)/source.txt
 	@cd $(VIEWS) && find . -type f ! -path './logs/*' -printf '%s %p\n' | sort -k2 | awk '{printf "%12d  %s\n", $$1, $$2}'
+
+# The spare cell list alone, which also serves a database before finish (VIEWS_DB=build/flow/cts.odb VIEWS=...)
+views-spares:
+	@test -s $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing"; exit 1; }
+	@mkdir -p $(VIEWS)/logs
+	@echo "views: spare list"
+	@$(VIEWS_ENV) $(OPENROAD) scripts/write_spares.tcl > $(VIEWS)/logs/spares.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(VIEWS)/logs/spares.log; tail -5 $(VIEWS)/logs/spares.log; exit 1; }
+
+# The spare list against the database that VIEWS_DB names, as views-check runs it
+VIEWS_SPARES_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS)
+views-spares-check:
+	@mkdir -p $(VIEWS_CHECK); $(VIEWS_SPARES_ENV) $(OPENROAD) scripts/views_spares.tcl > $(VIEWS_CHECK)/spares.log 2>&1; \
+	status=$$?; grep -E '^(spares:|FAIL|Error|views_spares)' $(VIEWS_CHECK)/spares.log || tail -3 $(VIEWS_CHECK)/spares.log; exit $$status
+
+# The spare check must reject a list without one line, one with a cell moved by a site, and one with an unparsed line
+VIEWS_SPARES_BAD = $(VIEWS_CHECK)/spare_fails
+views-spares-check-fails:
+	@rm -rf $(VIEWS_SPARES_BAD); mkdir -p $(VIEWS_SPARES_BAD)/dropped $(VIEWS_SPARES_BAD)/moved $(VIEWS_SPARES_BAD)/unparsed
+	@sed '3d' $(VIEWS)/diveq_spares.csv > $(VIEWS_SPARES_BAD)/dropped/diveq_spares.csv
+	@awk -F, -v OFS=, 'NR == 3 {$$4 = sprintf("%.3f", $$4 + 0.48)} {print}' $(VIEWS)/diveq_spares.csv > $(VIEWS_SPARES_BAD)/moved/diveq_spares.csv
+	@sed '3s/,[^,]*$$//' $(VIEWS)/diveq_spares.csv > $(VIEWS_SPARES_BAD)/unparsed/diveq_spares.csv
+	@for case in dropped moved unparsed; do \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_SPARES_BAD)/$$case $(OPENROAD) scripts/views_spares.tcl > $(VIEWS_SPARES_BAD)/$$case/spares.log 2>&1; \
+	  echo "$$?" > $(VIEWS_SPARES_BAD)/$$case/status.txt; echo "$$case:"; grep -h '^FAIL' $(VIEWS_SPARES_BAD)/$$case/spares.log; \
+	done
+	@grep -q '^[1-9]' $(VIEWS_SPARES_BAD)/dropped/status.txt && grep -q '^FAIL spares/unlisted: 1 spares' $(VIEWS_SPARES_BAD)/dropped/spares.log \
+	  || { echo "views_spares passed a list without one line"; exit 1; }
+	@grep -q '^[1-9]' $(VIEWS_SPARES_BAD)/moved/status.txt && grep -q '^FAIL spares/differ: 1 spares' $(VIEWS_SPARES_BAD)/moved/spares.log \
+	  || { echo "views_spares passed a moved cell"; exit 1; }
+	@grep -q '^[1-9]' $(VIEWS_SPARES_BAD)/unparsed/status.txt && grep -q '^FAIL spares/line: unparsed line' $(VIEWS_SPARES_BAD)/unparsed/spares.log \
+	  || { echo "views_spares passed an unparsed line"; exit 1; }
+	@echo "views_spares rejects every bad case, as it must"
 
 # The views read back as the chip reads them: the GDS, each mode's SDC on the netlist, and at each corner the abstract
 # and the model in a small top, whose port arcs are compared with the block's own timing on the netlist and SPEF
@@ -380,6 +435,7 @@ views-check:
 	    > $(VIEWS_CHECK)/block_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(figure|note|FAIL|Error|views_block)' $(VIEWS_CHECK)/block_$$corner.log; \
 	done; \
+	$(MAKE) --no-print-directory views-spares-check || status=1; \
 	grep -h '^tap:' $(VIEWS_CHECK)/model_slow.log; \
 	{ grep -h '^corner ' $(VIEWS_CHECK)/block_*.log | head -1; \
 	  for corner in $(VIEWS_CORNERS); do grep -E "^$$corner " $(VIEWS_CHECK)/block_$$corner.log; done; \
@@ -425,6 +481,7 @@ views-check-fails:
 	@grep -q '^model [1-9]' $(VIEWS_BAD)/nominal_spef_as_slow/status.txt \
 	  && grep -q '^FAIL spef/slow/unit: capacitance unit 1.00 PF' $(VIEWS_BAD)/nominal_spef_as_slow/model.log \
 	  || { echo "views_check passed the nominal SPEF as the slow one"; exit 1; }
+	@$(MAKE) --no-print-directory views-spares-check-fails
 	@echo "views_check rejects every bad case, as it must"
 
 # Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners, each
