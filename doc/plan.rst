@@ -507,7 +507,8 @@ inverter for either polarity. With its four ties a cluster holds 14 cells, 1,344
 
 Every spare name begins with ``spare_``. A spare is ``spare_cCC_rRR_N``, where CC counts columns from the west, RR
 counts rows from the south, both from 00, and N is the index of the table. The ties are ``spare_cCC_rRR_tie0`` to
-``tie3``, each on the net of its own name. For example, ``spare_c07_r03_4`` is the NAND2 of the eighth column from the
+``tie3``, each on a net of its name with ``_net`` added (a net and a cell of one name would clash in the
+Verilog netlist). For example, ``spare_c07_r03_4`` is the NAND2 of the eighth column from the
 west and the fourth row from the south.
 
 The spares are made after global placement and scan stitching and before repair, so that the repaired timing, the clock

@@ -64,7 +64,7 @@ for {set column 0} {$column < $columns} {incr column} {
       set pin [set ${level}_pin]
       for {set first 0} {$first < [llength $tied($level)]} {incr first $spare_tie_fanout} {
         set inst [odb::dbInst_create $block $master ${cluster}_tie$tie]
-        set net [odb::dbNet_create $block ${cluster}_tie$tie]
+        set net [odb::dbNet_create $block ${cluster}_tie${tie}_net]
         [$inst findITerm $pin] connect $net
         foreach iterm [lrange $tied($level) $first [expr {$first + $spare_tie_fanout - 1}]] {
           $iterm connect $net

@@ -15,6 +15,6 @@ odb::dbInst_destroy $inverter
 
 set clock [[$block findInst spare_c02_r00_9] findITerm CLK]
 $clock disconnect
-$clock connect [$block findNet spare_c02_r00_tie2]
+$clock connect [$block findNet spare_c02_r00_tie2_net]
 
 write_db $::env(SPARES_BAD_DB)
