@@ -498,3 +498,40 @@ power-units-fails:
 	grep -q '^FAIL annotated/flop' $(POWER_BAD)/annotate.log \
 	  || { echo "power_units failed, but not on the flops' annotation"; exit 1; }
 	@echo "power_units rejects both bad cases, as it must"
+
+# Repeater chains of a placed database: the drivers with the longest series chains of buffers and inverters, and a
+# limit on the nets of the slot sequencer's and bist_hold's copies. u_acquisition.bist_hold is listed but left out of
+# the limit: its 400 or so loads are inside acquisition, mostly the hold of the judged-window registers, and no copy
+# outside that module can split them. CHAIN_DB names another database; it is not rebuilt here. Outside CI, seconds.
+CHAIN_DB ?= $(FLOW)/place.odb
+CHAIN_NETS ?= *slot_start* *slot_cycle* *slot_read* *fir_shift* *error_pulse* *bist_hold*
+CHAIN_SKIP ?= u_acquisition.bist_hold
+CHAIN_LIMIT ?= 8
+CHAIN_TOP ?= 20
+CHAIN_OUT ?= $(FLOW)/repeater_chains.txt
+CHAIN_ENV = CHAIN_DB=$(CHAIN_DB) CHAIN_NETS="$(CHAIN_NETS)" CHAIN_SKIP="$(CHAIN_SKIP)" CHAIN_LIMIT=$(CHAIN_LIMIT) \
+  CHAIN_TOP=$(CHAIN_TOP)
+CHAIN_BAD_LOG := $(CHAIN_OUT:.txt=_bad_chain.log)
+CHAIN_NETS_LOG := $(CHAIN_OUT:.txt=_bad_nets.log)
+.PHONY: repeater-chains repeater-chains-fails
+repeater-chains:
+	@mkdir -p $(dir $(CHAIN_OUT))
+	@$(CHAIN_ENV) CHAIN_OUT=$(CHAIN_OUT) $(OPENROAD) scripts/repeater_chains.tcl > $(CHAIN_OUT:.txt=.log) 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(CHAIN_OUT:.txt=.log) | sed -n '/^repeater_chains:/,$$p;/^Error/p'; exit $$status
+
+# The limit must fail on the chain that the bad case adds in memory, one longer than the limit on a watched net, and
+# the report must fail on a pattern that matches no net
+repeater-chains-fails:
+	@mkdir -p $(dir $(CHAIN_OUT))
+	@$(CHAIN_ENV) CHAIN_BAD=1 $(OPENROAD) scripts/repeater_chains.tcl > $(CHAIN_BAD_LOG) 2>&1; \
+	if [ $$? -eq 0 ]; then echo "repeater_chains passed a chain longer than its limit"; exit 1; fi; \
+	net=$$(sed -n 's/^bad case: [0-9]* buf_1 in series on \([^ ]*\) before .*/\1/p' $(CHAIN_BAD_LOG)); \
+	grep '^FAIL repeater_chains/limit' $(CHAIN_BAD_LOG) | grep -qF -- " $$net (" \
+	  || { tail -5 $(CHAIN_BAD_LOG); echo "repeater_chains did not fail on the added chain"; exit 1; }; \
+	grep -E '^(bad case|FAIL repeater_chains/limit)' $(CHAIN_BAD_LOG)
+	@$(CHAIN_ENV) CHAIN_NETS="$(CHAIN_NETS) no_such_net_*" $(OPENROAD) scripts/repeater_chains.tcl \
+	  > $(CHAIN_NETS_LOG) 2>&1; \
+	if [ $$? -eq 0 ]; then echo "repeater_chains passed a pattern that matches no net"; exit 1; fi; \
+	grep '^FAIL repeater_chains/nets' $(CHAIN_NETS_LOG) \
+	  || { tail -5 $(CHAIN_NETS_LOG); echo "repeater_chains failed for another reason"; exit 1; }
+	@echo "repeater_chains rejects both bad cases, as it must"
