@@ -101,8 +101,17 @@ module diveq #(
     logic [7:0]  cfg_ring_thr;
     logic [7:0]  cfg_err_thr;
     logic [3:0]  cfg_fade_shift;
-    logic        bist_hold;
     logic        bist_end;
+
+    // bist_hold copies by region: the acquisition, each branch's lanes, then each histogram with its ring monitor.
+    // The register bank sits beside histogram a and takes its copy.
+    localparam int HOLD_ACQUISITION = 0;
+    localparam int HOLD_BRANCH_A = 1;
+    localparam int HOLD_BRANCH_B = 2;
+    localparam int HOLD_HISTOGRAM = 3;
+    localparam int HOLD_COPIES = 6;
+
+    logic [HOLD_COPIES-1:0] bist_hold;
 
     // sample input and slot sequencer
     logic [19:0] sample_a;
@@ -250,7 +259,7 @@ module diveq #(
             .clk              (clk_dsp),
             .rst_n            (dsp_rst_n),
             .scan_en          (scan_en),
-            .bist_hold        (bist_hold),
+            .bist_hold        (bist_hold[HOLD_BRANCH_A]),
             .slot_start       (slot_start),
             .slot_read        (slot_read),
             .slot_cycle       (slot_cycle),
@@ -308,7 +317,7 @@ module diveq #(
         .update_shift        (update_shift),
         .cadence_error_pulse (cadence_error_pulse),
         .restore_go          (restore_go_a),
-        .bist_hold           (bist_hold),
+        .bist_hold           (bist_hold[HOLD_BRANCH_A]),
         .cfg_adapt_en        (cfg_adapt_en),
         .cfg_mu_shift        (cfg_mu_shift),
         .samples             (line_a[WINDOW_START*20 +: WINDOW*20]),
@@ -362,7 +371,7 @@ module diveq #(
             .clk              (clk_dsp),
             .rst_n            (dsp_rst_n),
             .scan_en          (scan_en),
-            .bist_hold        (bist_hold),
+            .bist_hold        (bist_hold[HOLD_BRANCH_B]),
             .slot_start       (slot_start),
             .slot_read        (slot_read),
             .slot_cycle       (slot_cycle),
@@ -420,7 +429,7 @@ module diveq #(
         .update_shift        (update_shift),
         .cadence_error_pulse (cadence_error_pulse),
         .restore_go          (restore_go_b),
-        .bist_hold           (bist_hold),
+        .bist_hold           (bist_hold[HOLD_BRANCH_B]),
         .cfg_adapt_en        (cfg_adapt_en),
         .cfg_mu_shift        (cfg_mu_shift),
         .samples             (line_b[WINDOW_START*20 +: WINDOW*20]),
@@ -616,7 +625,7 @@ module diveq #(
         .cfg_restore_en  (cfg_restore_en),
         .cfg_snap_force  (cfg_snap_force),
         .cfg_track_force (cfg_track_force),
-        .bist_hold       (bist_hold),
+        .bist_hold       (bist_hold[HOLD_ACQUISITION]),
         .bist_end        (bist_end),
         .hist_ready      (hist_ready),
         .hist_count      (hist_count),
@@ -693,7 +702,7 @@ module diveq #(
             .sym_count    (hist_count),
             .sym_swap     (hist_swap),
             .hold_clear   (hold_clear),
-            .bist_hold    (bist_hold),
+            .bist_hold    (bist_hold[HOLD_HISTOGRAM + h]),
             .ready        (hist_ready[h]),
             .clear_busy   (hist_clear_busy[h]),
             .frozen       (hist_frozen[h]),
@@ -727,7 +736,7 @@ module diveq #(
             .rst_n     (dsp_rst_n),
             .scan_en   (scan_en),
             .start     (mon_start),
-            .bist_hold (bist_hold),
+            .bist_hold (bist_hold[HOLD_HISTOGRAM + h]),
             .ring_bins (cfg_ring_bins),
             .ring_thr  (cfg_ring_thr),
             .rd_req    (mon_rd_req),
@@ -796,7 +805,7 @@ module diveq #(
         .cfg_err_thr         (cfg_err_thr),
         .cfg_fade_shift      (cfg_fade_shift),
         .cadence_error_pulse (cadence_error_pulse),
-        .bist_hold           (bist_hold),
+        .bist_hold           (bist_hold[HOLD_HISTOGRAM]),
         .st_released         (st_released),
         .st_lock             (st_lock),
         .st_sum_settled      (st_sum_settled),
@@ -853,7 +862,9 @@ module diveq #(
         .result      (result_north | result_south)
     );
 
-    mbist_ctrl u_mbist_ctrl (
+    mbist_ctrl #(
+        .HOLD_COPIES (HOLD_COPIES)
+    ) u_mbist_ctrl (
         .clk       (clk_dsp),
         .rst_n     (dsp_rst_n),
         .scan_en   (scan_en),

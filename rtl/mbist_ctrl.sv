@@ -2,14 +2,16 @@
 // functional clients, raises A_BIST_EN and steps through March C- at one operation per cycle. The operations leave on
 // a registered broadcast to the ten collars. Exit mirrors entry, and done completes a four-phase handshake with start,
 // so a fall of start at any point ends the run through the same exit sequence.
-module mbist_ctrl (
+module mbist_ctrl #(
+  parameter int HOLD_COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        start,
   input  logic [45:0] settings,
   output logic        done,
-  output logic        bist_hold,
+  output logic [HOLD_COPIES-1:0] bist_hold,
   output logic        bist_end,
   output logic [42:0] bist_bus
 );
@@ -115,15 +117,25 @@ module mbist_ctrl (
   // instead of the old run's done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aborted   <= 1'b0;
-      done      <= 1'b0;
-      bist_hold <= 1'b0;
-      bist_end  <= 1'b0;
+      aborted  <= 1'b0;
+      done     <= 1'b0;
+      bist_end <= 1'b0;
     end else begin
-      aborted   <= !take && (aborted || !start_sync);
-      done      <= (exit_end && start_sync && !aborted) || (state == DONE && start_sync);
-      bist_hold <= take || (bist_hold && !exit_end);
-      bist_end  <= exit_end;
+      aborted  <= !take && (aborted || !start_sync);
+      done     <= (exit_end && start_sync && !aborted) || (state == DONE && start_sync);
+      bist_end <= exit_end;
+    end
+  end
+
+  // bist_hold is kept once for each group of its loads, so that each copy is placed among them. The copies share
+  // their inputs and reset, so they are equal in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_hold <= '0;
+    end else begin
+      for (int copy = 0; copy < HOLD_COPIES; copy++) begin
+        bist_hold[copy] <= take || (bist_hold[copy] && !exit_end);
+      end
     end
   end
 
