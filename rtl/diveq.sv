@@ -113,43 +113,51 @@ module diveq #(
 
     logic [HOLD_COPIES-1:0] bist_hold;
 
-    // sample input and slot sequencer
-    logic [19:0] sample_a;
-    logic [19:0] sample_b;
-    logic        slot_start;
-    logic [15:0] slot_index;
-    logic [1:0]  slot_lane;
-    logic        slot_read;
-    logic [3:0]  slot_cycle;
-    logic        fir_shift;
-    logic [1:0]  update_shift;
-    logic        sym_done;
-    logic [15:0] sym_index;
-    logic        cadence_error_pulse;
+    // sample input and slot sequencer; the lane copies are numbered a0 to a(LANES-1), then the b lanes
+    logic [19:0]          sample_a;
+    logic [19:0]          sample_b;
+    logic [15:0]          slot_index;
+    logic [1:0]           slot_lane;
+    logic [1:0]           update_shift;
+    logic [2*LANES-1:0]   lane_slot_start;
+    logic [2*LANES-1:0]   lane_slot_read;
+    logic [2*LANES*4-1:0] lane_slot_cycle;
+    logic [2*LANES*4-1:0] lane_slot_cycle_q;
+    logic [2*LANES-1:0]   lane_fir_shift;
+    logic [1:0]           update_slot_start;
+    logic [1:0]           update_error_pulse;
+    logic                 acquisition_slot_start;
+    logic                 sym_done;
+    logic [15:0]          sym_index;
+    logic                 cadence_error_pulse;
 
     sample_input #(
         .LANES (LANES)
     ) u_sample_input (
-        .clk                 (clk_dsp),
-        .rst_n               (dsp_rst_n),
-        .scan_en             (scan_en),
-        .smp_a_i             (smp_a_i),
-        .smp_a_q             (smp_a_q),
-        .smp_b_i             (smp_b_i),
-        .smp_b_q             (smp_b_q),
-        .smp_valid           (smp_valid),
-        .sample_a            (sample_a),
-        .sample_b            (sample_b),
-        .slot_start          (slot_start),
-        .slot_index          (slot_index),
-        .slot_lane           (slot_lane),
-        .slot_read           (slot_read),
-        .slot_cycle          (slot_cycle),
-        .fir_shift           (fir_shift),
-        .update_shift        (update_shift),
-        .sym_done            (sym_done),
-        .sym_index           (sym_index),
-        .cadence_error_pulse (cadence_error_pulse)
+        .clk                    (clk_dsp),
+        .rst_n                  (dsp_rst_n),
+        .scan_en                (scan_en),
+        .smp_a_i                (smp_a_i),
+        .smp_a_q                (smp_a_q),
+        .smp_b_i                (smp_b_i),
+        .smp_b_q                (smp_b_q),
+        .smp_valid              (smp_valid),
+        .sample_a               (sample_a),
+        .sample_b               (sample_b),
+        .slot_index             (slot_index),
+        .slot_lane              (slot_lane),
+        .update_shift           (update_shift),
+        .lane_slot_start        (lane_slot_start),
+        .lane_slot_read         (lane_slot_read),
+        .lane_slot_cycle        (lane_slot_cycle),
+        .lane_slot_cycle_q      (lane_slot_cycle_q),
+        .lane_fir_shift         (lane_fir_shift),
+        .update_slot_start      (update_slot_start),
+        .update_error_pulse     (update_error_pulse),
+        .acquisition_slot_start (acquisition_slot_start),
+        .sym_done               (sym_done),
+        .sym_index              (sym_index),
+        .cadence_error_pulse    (cadence_error_pulse)
     );
 
     // delay lines
@@ -243,9 +251,10 @@ module diveq #(
             .clk           (clk_dsp),
             .rst_n         (dsp_rst_n),
             .scan_en       (scan_en),
-            .slot_read     (slot_read),
-            .slot_cycle    (slot_cycle),
-            .fir_shift     (fir_shift),
+            .slot_read     (lane_slot_read[l]),
+            .slot_cycle    (lane_slot_cycle[l*4 +: 4]),
+            .slot_cycle_q  (lane_slot_cycle_q[l*4 +: 4]),
+            .fir_shift     (lane_fir_shift[l]),
             .coeffs        (coeffs_a[l*C*32 +: C*32]),
             .samples       (line_a[l*C*20 +: (C+1)*20]),
             .operand_coeff (operand_a[l*32 +: 32]),
@@ -260,9 +269,9 @@ module diveq #(
             .rst_n            (dsp_rst_n),
             .scan_en          (scan_en),
             .bist_hold        (bist_hold[HOLD_BRANCH_A]),
-            .slot_start       (slot_start),
-            .slot_read        (slot_read),
-            .slot_cycle       (slot_cycle),
+            .slot_start       (lane_slot_start[l]),
+            .slot_read        (lane_slot_read[l]),
+            .slot_cycle       (lane_slot_cycle[l*4 +: 4]),
             .restore_go       (restore_go_a),
             .restore_slot     (restore_slot_a),
             .snap_go          (snap_go_a),
@@ -312,10 +321,10 @@ module diveq #(
         .clk                 (clk_dsp),
         .rst_n               (dsp_rst_n),
         .scan_en             (scan_en),
-        .slot_start          (slot_start),
+        .slot_start          (update_slot_start[0]),
         .slot_lane           (slot_lane),
         .update_shift        (update_shift),
-        .cadence_error_pulse (cadence_error_pulse),
+        .cadence_error_pulse (update_error_pulse[0]),
         .restore_go          (restore_go_a),
         .bist_hold           (bist_hold[HOLD_BRANCH_A]),
         .cfg_adapt_en        (cfg_adapt_en),
@@ -355,9 +364,10 @@ module diveq #(
             .clk           (clk_dsp),
             .rst_n         (dsp_rst_n),
             .scan_en       (scan_en),
-            .slot_read     (slot_read),
-            .slot_cycle    (slot_cycle),
-            .fir_shift     (fir_shift),
+            .slot_read     (lane_slot_read[LANES + l]),
+            .slot_cycle    (lane_slot_cycle[(LANES + l)*4 +: 4]),
+            .slot_cycle_q  (lane_slot_cycle_q[(LANES + l)*4 +: 4]),
+            .fir_shift     (lane_fir_shift[LANES + l]),
             .coeffs        (coeffs_b[l*C*32 +: C*32]),
             .samples       (line_b[l*C*20 +: (C+1)*20]),
             .operand_coeff (operand_b[l*32 +: 32]),
@@ -372,9 +382,9 @@ module diveq #(
             .rst_n            (dsp_rst_n),
             .scan_en          (scan_en),
             .bist_hold        (bist_hold[HOLD_BRANCH_B]),
-            .slot_start       (slot_start),
-            .slot_read        (slot_read),
-            .slot_cycle       (slot_cycle),
+            .slot_start       (lane_slot_start[LANES + l]),
+            .slot_read        (lane_slot_read[LANES + l]),
+            .slot_cycle       (lane_slot_cycle[(LANES + l)*4 +: 4]),
             .restore_go       (restore_go_b),
             .restore_slot     (restore_slot_b),
             .snap_go          (snap_go_b),
@@ -424,10 +434,10 @@ module diveq #(
         .clk                 (clk_dsp),
         .rst_n               (dsp_rst_n),
         .scan_en             (scan_en),
-        .slot_start          (slot_start),
+        .slot_start          (update_slot_start[1]),
         .slot_lane           (slot_lane),
         .update_shift        (update_shift),
-        .cadence_error_pulse (cadence_error_pulse),
+        .cadence_error_pulse (update_error_pulse[1]),
         .restore_go          (restore_go_b),
         .bist_hold           (bist_hold[HOLD_BRANCH_B]),
         .cfg_adapt_en        (cfg_adapt_en),
@@ -613,7 +623,7 @@ module diveq #(
         .slice_err       (slice_err),
         .z_valid         (z_valid),
         .z_index         (z_index),
-        .slot_start      (slot_start),
+        .slot_start      (acquisition_slot_start),
         .slot_index      (slot_index),
         .snap_hold_a     (|read_wait_a),
         .snap_hold_b     (|read_wait_b),

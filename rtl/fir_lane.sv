@@ -16,6 +16,7 @@ module fir_lane #(
 
   input  logic                   slot_read,
   input  logic [3:0]             slot_cycle,
+  input  logic [3:0]             slot_cycle_q,
   input  logic                   fir_shift,
   input  logic [C*32-1:0]        coeffs,
   input  logic [(C+1)*20-1:0]    samples,
@@ -28,12 +29,14 @@ module fir_lane #(
   localparam int SLICES = 5;
 
   // Tap and sample select
+  // The Q half of the coefficient select has its own copy of the slot cycle, equal to slot_cycle in every cycle, so
+  // that neither copy drives more than about 50 mux inputs.
   logic [4:0]  sample_select;
   logic [31:0] coeff_selected;
   logic [19:0] sample_selected;
 
   assign sample_select   = {1'b0, slot_cycle} + {4'd0, fir_shift};
-  assign coeff_selected  = coeffs[slot_cycle*32 +: 32];
+  assign coeff_selected  = {coeffs[slot_cycle_q*32+16 +: 16], coeffs[slot_cycle*32 +: 16]};
   assign sample_selected = samples[sample_select*20 +: 20];
 
   // Operand registers

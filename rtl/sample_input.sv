@@ -6,7 +6,8 @@
 // finished, so the symbols after it keep their latency. The shift counts tell the lanes how far the delay line has
 // moved since their slot began, so they read the right sample even when the stream pauses or stops.
 module sample_input #(
-  parameter int LANES = 2
+  parameter  int LANES = 2,
+  localparam int LANE_COPIES = 2 * LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,13 +22,18 @@ module sample_input #(
   output logic [19:0] sample_a,
   output logic [19:0] sample_b,
 
-  output logic        slot_start,
   output logic [15:0] slot_index,
   output logic [1:0]  slot_lane,
-  output logic        slot_read,
-  output logic [3:0]  slot_cycle,
-  output logic        fir_shift,
   output logic [1:0]  update_shift,
+
+  output logic [LANE_COPIES-1:0]   lane_slot_start,
+  output logic [LANE_COPIES-1:0]   lane_slot_read,
+  output logic [LANE_COPIES*4-1:0] lane_slot_cycle,
+  output logic [LANE_COPIES*4-1:0] lane_slot_cycle_q,
+  output logic [LANE_COPIES-1:0]   lane_fir_shift,
+  output logic [1:0]               update_slot_start,
+  output logic [1:0]               update_error_pulse,
+  output logic                     acquisition_slot_start,
 
   output logic        sym_done,
   output logic [15:0] sym_index,
@@ -87,6 +93,7 @@ module sample_input #(
   end
 
   // Slot sequencer
+  logic       slot_start;
   logic [3:0] slot_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,7 +101,6 @@ module sample_input #(
       slot_start          <= 1'b0;
       slot_age            <= AGE_LIMIT;
       slot_lane           <= LAST_LANE;
-      fir_shift           <= 1'b0;
       cadence_error_pulse <= 1'b0;
     end else begin
       slot_start          <= close;
@@ -102,18 +108,11 @@ module sample_input #(
       if (close) begin
         slot_age  <= '0;
         slot_lane <= (slot_lane == LAST_LANE) ? 2'd0 : slot_lane + 2'd1;
-        fir_shift <= 1'b0;
-      end else begin
-        if (slot_age != AGE_LIMIT) begin
-          slot_age <= slot_age + 4'd1;
-        end
-        fir_shift <= fir_shift | smp_valid;
+      end else if (slot_age != AGE_LIMIT) begin
+        slot_age <= slot_age + 4'd1;
       end
     end
   end
-
-  assign slot_read  = slot_age < 4'(C);
-  assign slot_cycle = slot_age;
 
   logic index_clk;
 
@@ -124,6 +123,60 @@ module sample_input #(
       slot_index <= '1;
     end else begin
       slot_index <= slot_index + 16'd1;
+    end
+  end
+
+  // Sequencer copies, lanes a0 to a(LANES-1) first
+  // Each FIR lane with its tap-bank controller, each update lane and the acquisition get their own copy of the slot
+  // registers that they read, so that the copy is placed among its loads. A single set spread over the core was
+  // buffered into long repeater chains. A FIR lane's coefficient select takes a second copy of the slot age for its Q
+  // half. Every copy counts from the same inputs and reset as the sequencer above and equals it in every cycle.
+  for (genvar copy = 0; copy < LANE_COPIES; copy++) begin : g_lane_copy
+    logic       start;
+    logic [3:0] age;
+    logic [3:0] age_q;
+    logic       shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start <= 1'b0;
+        age   <= AGE_LIMIT;
+        age_q <= AGE_LIMIT;
+        shift <= 1'b0;
+      end else begin
+        start <= close;
+        if (close) begin
+          age   <= '0;
+          age_q <= '0;
+          shift <= 1'b0;
+        end else begin
+          if (age != AGE_LIMIT) begin
+            age <= age + 4'd1;
+          end
+          if (age_q != AGE_LIMIT) begin
+            age_q <= age_q + 4'd1;
+          end
+          shift <= shift | smp_valid;
+        end
+      end
+    end
+
+    assign lane_slot_start[copy]          = start;
+    assign lane_slot_read[copy]           = age < 4'(C);
+    assign lane_slot_cycle[copy*4 +: 4]   = age;
+    assign lane_slot_cycle_q[copy*4 +: 4] = age_q;
+    assign lane_fir_shift[copy]           = shift;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_slot_start      <= '0;
+      update_error_pulse     <= '0;
+      acquisition_slot_start <= 1'b0;
+    end else begin
+      update_slot_start      <= {2{close}};
+      update_error_pulse     <= {2{restart}};
+      acquisition_slot_start <= close;
     end
   end
 
