@@ -101,46 +101,63 @@ module diveq #(
     logic [7:0]  cfg_ring_thr;
     logic [7:0]  cfg_err_thr;
     logic [3:0]  cfg_fade_shift;
-    logic        bist_hold;
     logic        bist_end;
 
-    // sample input and slot sequencer
-    logic [19:0] sample_a;
-    logic [19:0] sample_b;
-    logic        slot_start;
-    logic [15:0] slot_index;
-    logic [1:0]  slot_lane;
-    logic        slot_read;
-    logic [3:0]  slot_cycle;
-    logic        fir_shift;
-    logic [1:0]  update_shift;
-    logic        sym_done;
-    logic [15:0] sym_index;
-    logic        cadence_error_pulse;
+    // bist_hold copies by region: the acquisition, each branch's lanes, then each histogram with its ring monitor.
+    // The register bank sits beside histogram a and takes its copy.
+    localparam int HOLD_ACQUISITION = 0;
+    localparam int HOLD_BRANCH_A = 1;
+    localparam int HOLD_BRANCH_B = 2;
+    localparam int HOLD_HISTOGRAM = 3;
+    localparam int HOLD_COPIES = 6;
+
+    logic [HOLD_COPIES-1:0] bist_hold;
+
+    // sample input and slot sequencer; the lane copies are numbered a0 to a(LANES-1), then the b lanes
+    logic [19:0]          sample_a;
+    logic [19:0]          sample_b;
+    logic [15:0]          slot_index;
+    logic [1:0]           slot_lane;
+    logic [1:0]           update_shift;
+    logic [2*LANES-1:0]   lane_slot_start;
+    logic [2*LANES-1:0]   lane_slot_read;
+    logic [2*LANES*4-1:0] lane_slot_cycle;
+    logic [2*LANES*4-1:0] lane_slot_cycle_q;
+    logic [2*LANES-1:0]   lane_fir_shift;
+    logic [1:0]           update_slot_start;
+    logic [1:0]           update_error_pulse;
+    logic                 acquisition_slot_start;
+    logic                 sym_done;
+    logic [15:0]          sym_index;
+    logic                 cadence_error_pulse;
 
     sample_input #(
         .LANES (LANES)
     ) u_sample_input (
-        .clk                 (clk_dsp),
-        .rst_n               (dsp_rst_n),
-        .scan_en             (scan_en),
-        .smp_a_i             (smp_a_i),
-        .smp_a_q             (smp_a_q),
-        .smp_b_i             (smp_b_i),
-        .smp_b_q             (smp_b_q),
-        .smp_valid           (smp_valid),
-        .sample_a            (sample_a),
-        .sample_b            (sample_b),
-        .slot_start          (slot_start),
-        .slot_index          (slot_index),
-        .slot_lane           (slot_lane),
-        .slot_read           (slot_read),
-        .slot_cycle          (slot_cycle),
-        .fir_shift           (fir_shift),
-        .update_shift        (update_shift),
-        .sym_done            (sym_done),
-        .sym_index           (sym_index),
-        .cadence_error_pulse (cadence_error_pulse)
+        .clk                    (clk_dsp),
+        .rst_n                  (dsp_rst_n),
+        .scan_en                (scan_en),
+        .smp_a_i                (smp_a_i),
+        .smp_a_q                (smp_a_q),
+        .smp_b_i                (smp_b_i),
+        .smp_b_q                (smp_b_q),
+        .smp_valid              (smp_valid),
+        .sample_a               (sample_a),
+        .sample_b               (sample_b),
+        .slot_index             (slot_index),
+        .slot_lane              (slot_lane),
+        .update_shift           (update_shift),
+        .lane_slot_start        (lane_slot_start),
+        .lane_slot_read         (lane_slot_read),
+        .lane_slot_cycle        (lane_slot_cycle),
+        .lane_slot_cycle_q      (lane_slot_cycle_q),
+        .lane_fir_shift         (lane_fir_shift),
+        .update_slot_start      (update_slot_start),
+        .update_error_pulse     (update_error_pulse),
+        .acquisition_slot_start (acquisition_slot_start),
+        .sym_done               (sym_done),
+        .sym_index              (sym_index),
+        .cadence_error_pulse    (cadence_error_pulse)
     );
 
     // delay lines
@@ -234,9 +251,10 @@ module diveq #(
             .clk           (clk_dsp),
             .rst_n         (dsp_rst_n),
             .scan_en       (scan_en),
-            .slot_read     (slot_read),
-            .slot_cycle    (slot_cycle),
-            .fir_shift     (fir_shift),
+            .slot_read     (lane_slot_read[l]),
+            .slot_cycle    (lane_slot_cycle[l*4 +: 4]),
+            .slot_cycle_q  (lane_slot_cycle_q[l*4 +: 4]),
+            .fir_shift     (lane_fir_shift[l]),
             .coeffs        (coeffs_a[l*C*32 +: C*32]),
             .samples       (line_a[l*C*20 +: (C+1)*20]),
             .operand_coeff (operand_a[l*32 +: 32]),
@@ -250,10 +268,10 @@ module diveq #(
             .clk              (clk_dsp),
             .rst_n            (dsp_rst_n),
             .scan_en          (scan_en),
-            .bist_hold        (bist_hold),
-            .slot_start       (slot_start),
-            .slot_read        (slot_read),
-            .slot_cycle       (slot_cycle),
+            .bist_hold        (bist_hold[HOLD_BRANCH_A]),
+            .slot_start       (lane_slot_start[l]),
+            .slot_read        (lane_slot_read[l]),
+            .slot_cycle       (lane_slot_cycle[l*4 +: 4]),
             .restore_go       (restore_go_a),
             .restore_slot     (restore_slot_a),
             .snap_go          (snap_go_a),
@@ -303,12 +321,12 @@ module diveq #(
         .clk                 (clk_dsp),
         .rst_n               (dsp_rst_n),
         .scan_en             (scan_en),
-        .slot_start          (slot_start),
+        .slot_start          (update_slot_start[0]),
         .slot_lane           (slot_lane),
         .update_shift        (update_shift),
-        .cadence_error_pulse (cadence_error_pulse),
+        .cadence_error_pulse (update_error_pulse[0]),
         .restore_go          (restore_go_a),
-        .bist_hold           (bist_hold),
+        .bist_hold           (bist_hold[HOLD_BRANCH_A]),
         .cfg_adapt_en        (cfg_adapt_en),
         .cfg_mu_shift        (cfg_mu_shift),
         .samples             (line_a[WINDOW_START*20 +: WINDOW*20]),
@@ -346,9 +364,10 @@ module diveq #(
             .clk           (clk_dsp),
             .rst_n         (dsp_rst_n),
             .scan_en       (scan_en),
-            .slot_read     (slot_read),
-            .slot_cycle    (slot_cycle),
-            .fir_shift     (fir_shift),
+            .slot_read     (lane_slot_read[LANES + l]),
+            .slot_cycle    (lane_slot_cycle[(LANES + l)*4 +: 4]),
+            .slot_cycle_q  (lane_slot_cycle_q[(LANES + l)*4 +: 4]),
+            .fir_shift     (lane_fir_shift[LANES + l]),
             .coeffs        (coeffs_b[l*C*32 +: C*32]),
             .samples       (line_b[l*C*20 +: (C+1)*20]),
             .operand_coeff (operand_b[l*32 +: 32]),
@@ -362,10 +381,10 @@ module diveq #(
             .clk              (clk_dsp),
             .rst_n            (dsp_rst_n),
             .scan_en          (scan_en),
-            .bist_hold        (bist_hold),
-            .slot_start       (slot_start),
-            .slot_read        (slot_read),
-            .slot_cycle       (slot_cycle),
+            .bist_hold        (bist_hold[HOLD_BRANCH_B]),
+            .slot_start       (lane_slot_start[LANES + l]),
+            .slot_read        (lane_slot_read[LANES + l]),
+            .slot_cycle       (lane_slot_cycle[(LANES + l)*4 +: 4]),
             .restore_go       (restore_go_b),
             .restore_slot     (restore_slot_b),
             .snap_go          (snap_go_b),
@@ -415,12 +434,12 @@ module diveq #(
         .clk                 (clk_dsp),
         .rst_n               (dsp_rst_n),
         .scan_en             (scan_en),
-        .slot_start          (slot_start),
+        .slot_start          (update_slot_start[1]),
         .slot_lane           (slot_lane),
         .update_shift        (update_shift),
-        .cadence_error_pulse (cadence_error_pulse),
+        .cadence_error_pulse (update_error_pulse[1]),
         .restore_go          (restore_go_b),
-        .bist_hold           (bist_hold),
+        .bist_hold           (bist_hold[HOLD_BRANCH_B]),
         .cfg_adapt_en        (cfg_adapt_en),
         .cfg_mu_shift        (cfg_mu_shift),
         .samples             (line_b[WINDOW_START*20 +: WINDOW*20]),
@@ -604,7 +623,7 @@ module diveq #(
         .slice_err       (slice_err),
         .z_valid         (z_valid),
         .z_index         (z_index),
-        .slot_start      (slot_start),
+        .slot_start      (acquisition_slot_start),
         .slot_index      (slot_index),
         .snap_hold_a     (|read_wait_a),
         .snap_hold_b     (|read_wait_b),
@@ -616,7 +635,7 @@ module diveq #(
         .cfg_restore_en  (cfg_restore_en),
         .cfg_snap_force  (cfg_snap_force),
         .cfg_track_force (cfg_track_force),
-        .bist_hold       (bist_hold),
+        .bist_hold       (bist_hold[HOLD_ACQUISITION]),
         .bist_end        (bist_end),
         .hist_ready      (hist_ready),
         .hist_count      (hist_count),
@@ -693,7 +712,7 @@ module diveq #(
             .sym_count    (hist_count),
             .sym_swap     (hist_swap),
             .hold_clear   (hold_clear),
-            .bist_hold    (bist_hold),
+            .bist_hold    (bist_hold[HOLD_HISTOGRAM + h]),
             .ready        (hist_ready[h]),
             .clear_busy   (hist_clear_busy[h]),
             .frozen       (hist_frozen[h]),
@@ -727,7 +746,7 @@ module diveq #(
             .rst_n     (dsp_rst_n),
             .scan_en   (scan_en),
             .start     (mon_start),
-            .bist_hold (bist_hold),
+            .bist_hold (bist_hold[HOLD_HISTOGRAM + h]),
             .ring_bins (cfg_ring_bins),
             .ring_thr  (cfg_ring_thr),
             .rd_req    (mon_rd_req),
@@ -796,7 +815,7 @@ module diveq #(
         .cfg_err_thr         (cfg_err_thr),
         .cfg_fade_shift      (cfg_fade_shift),
         .cadence_error_pulse (cadence_error_pulse),
-        .bist_hold           (bist_hold),
+        .bist_hold           (bist_hold[HOLD_HISTOGRAM]),
         .st_released         (st_released),
         .st_lock             (st_lock),
         .st_sum_settled      (st_sum_settled),
@@ -853,7 +872,9 @@ module diveq #(
         .result      (result_north | result_south)
     );
 
-    mbist_ctrl u_mbist_ctrl (
+    mbist_ctrl #(
+        .HOLD_COPIES (HOLD_COPIES)
+    ) u_mbist_ctrl (
         .clk       (clk_dsp),
         .rst_n     (dsp_rst_n),
         .scan_en   (scan_en),
