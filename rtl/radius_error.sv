@@ -24,19 +24,27 @@ module radius_error (
 
   // Square of a 12-bit two's complement value, less the constant of its sign row
   // We add only the upper half of the partial-product array, doubled, to the diagonal terms, which halves the
-  // array. With u = z[10:0] and s = z[11], z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24. We take 1024 - u as
-  // ~u - 1023, so the sign row needs no subtraction ahead of the sum, and the -1023 of both squares is added once.
+  // array. Each diagonal term u_i 4^i then shares its column with u_(i-1) u_i and the two are replaced by u_i ~u_(i-1)
+  // in that column and u_i u_(i-1) in the next, so that the tallest column of the two squares and the correction is
+  // 13 bits instead of 15 and the compressor tree needs one full-adder level less. With u = z[10:0] and s = z[11],
+  // z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24. We take 1024 - u as ~u - 1023, so the sign row needs no subtraction
+  // ahead of the sum, and the -1023 of both squares is added once.
   function automatic logic [23:0] square(input logic [11:0] z);
     logic [23:0] total;
     logic [23:0] row;
     total = '0;
     for (int i = 0; i < 11; i++) begin
       row = '0;
-      row[2*i] = 1'b1;
-      for (int j = i + 1; j < 11; j++) begin
-        row[i+j+1] = z[j];
+      if (i == 0) begin
+        row[0] = z[0];
+      end else begin
+        row[2*i]   = z[i] & ~z[i-1];
+        row[2*i+1] = z[i] & z[i-1];
       end
-      total = total + (z[i] ? row : 24'd0);
+      for (int j = i + 2; j < 11; j++) begin
+        row[i+j+1] = z[i] & z[j];
+      end
+      total = total + row;
     end
     return total + (z[11] ? {1'b0, ~z[10:0], 12'd0} : 24'd0);
   endfunction
