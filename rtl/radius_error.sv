@@ -1,9 +1,10 @@
 // Radius-directed error of the combined symbol
 //
 // The squared radius of z is registered first, then the nearest ring is looked up from (rho + 2047) >> 12, which
-// decides it exactly, and the distance D = R - rho is formed. The error z D / 1024 is multiplied in two stages
-// (each three-bit slice of z times D as shifted copies of D, then their weighted sum, rounding and saturation to
-// 16 bits).
+// decides it exactly, and the distance D = R - rho is formed. The ring is read for both rho >> 12 and the next index,
+// and the rounding bit picks one, so the lookup does not wait for the rounding add. The error z D / 1024 is
+// multiplied in two stages (each three-bit slice of z times D as shifted copies of D, then their weighted sum,
+// rounding and saturation to 16 bits).
 module radius_error (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,17 +74,31 @@ module radius_error (
   end
 
   // Nearest ring and distance
-  logic [11:0] ring_address;
+  logic [11:0] ring_base;
+  logic        ring_round;
   logic [8:0]  ring_index;
+  logic [8:0]  ring_index_next;
+  logic [7:0]  ring_low;
+  logic [7:0]  ring_high;
   logic [7:0]  ring;
+  logic [23:0] offset;
   logic        distance_clk;
   logic        distance_valid;
   logic signed [23:0] distance;
 
-  assign ring_address = rho[23:12] + {11'd0, rho[11] & (rho[10:0] != 11'd0)};
-  assign ring_index   = (ring_address > 12'd511) ? 9'd511 : ring_address[8:0];
+  assign ring_base       = rho[23:12];
+  assign ring_round      = rho[11] & (rho[10:0] != 11'd0);
+  assign ring_index      = (ring_base > 12'd511) ? 9'd511 : ring_base[8:0];
+  assign ring_index_next = (ring_base > 12'd510) ? 9'd511 : ring_base[8:0] + 9'd1;
 
-  ring_table u_ring (.index(ring_index), .value(ring));
+  ring_table u_ring (.index(ring_index), .value(ring_low));
+  ring_table u_ring_next (.index(ring_index_next), .value(ring_high));
+
+  assign ring = ring_round ? ring_high : ring_low;
+
+  // D = ring 2^13 + 2048 - rho, with the ring added to the upper bits alone, so that only an 11-bit add waits for
+  // the lookup
+  assign offset = 24'd2048 - rho;
 
   clock_gate u_distance_gate (.clk(clk), .enable(m_valid | ~rst_n), .scan_en(scan_en), .gclk(distance_clk));
 
@@ -91,7 +106,7 @@ module radius_error (
     if (!rst_n) begin
       distance <= '0;
     end else begin
-      distance <= 24'($signed({4'b0000, ring, 3'b010, 10'd0}) - $signed({1'b0, rho}));
+      distance <= {offset[23:13] + {3'd0, ring}, offset[12:0]};
     end
   end
 
