@@ -142,13 +142,12 @@ module radius_error (
   end
 
   // Error stage 2: weighted sum with the rounding constant, and saturation
+  // Values whose bits above the kept ones all equal the sign are in range
   function automatic logic [15:0] saturate16(input logic signed [26:0] value);
-    if (value > 27'sd32767) begin
-      return 16'h7FFF;
-    end else if (value < -27'sd32768) begin
-      return 16'h8000;
-    end else begin
+    if (value[26:15] == {12{value[26]}}) begin
       return value[15:0];
+    end else begin
+      return value[26] ? 16'h8000 : 16'h7FFF;
     end
   endfunction
 
