@@ -554,16 +554,18 @@ module diveq #(
     );
 
     radius_error u_radius_error (
-        .clk     (clk_dsp),
-        .rst_n   (dsp_rst_n),
-        .scan_en (scan_en),
-        .z_valid (z_valid),
-        .z_i     (z_i),
-        .z_q     (z_q),
-        .m_valid (m_valid),
-        .rho     (rho),
-        .e_i     (e_i),
-        .e_q     (e_q)
+        .clk      (clk_dsp),
+        .rst_n    (dsp_rst_n),
+        .scan_en  (scan_en),
+        .z_valid  (z_valid),
+        .z_i      (z_i),
+        .z_q      (z_q),
+        .z_held_i (sym_i),
+        .z_held_q (sym_q),
+        .m_valid  (m_valid),
+        .rho      (rho),
+        .e_i      (e_i),
+        .e_q      (e_q)
     );
 
     // acquisition

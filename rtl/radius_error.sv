@@ -4,7 +4,8 @@
 // decides it exactly, and the distance D = R - rho is formed. The ring is read for both rho >> 12 and the next index,
 // and the rounding bit picks one, so the lookup does not wait for the rounding add. The error z D / 1024 is
 // multiplied in two stages (each three-bit slice of z times D as shifted copies of D, then their weighted sum,
-// rounding and saturation to 16 bits).
+// rounding and saturation to 16 bits), with z taken from the output register so that the z register drives only the
+// squared radius and the slicer.
 module radius_error (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +14,8 @@ module radius_error (
   input  logic        z_valid,
   input  logic [11:0] z_i,
   input  logic [11:0] z_q,
+  input  logic [11:0] z_held_i,
+  input  logic [11:0] z_held_q,
 
   output logic        m_valid,
   output logic [23:0] rho,
@@ -135,8 +138,8 @@ module radius_error (
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        i_part[s] <= slice_times(z_i[3*s +: 3], distance, s == SLICES - 1);
-        q_part[s] <= slice_times(z_q[3*s +: 3], distance, s == SLICES - 1);
+        i_part[s] <= slice_times(z_held_i[3*s +: 3], distance, s == SLICES - 1);
+        q_part[s] <= slice_times(z_held_q[3*s +: 3], distance, s == SLICES - 1);
       end
     end
   end
@@ -188,5 +191,9 @@ module radius_error (
       partial_valid  <= distance_valid;
     end
   end
+
+  // The output register takes z in the cycle after the z register, and symbols are at least six cycles apart, so
+  // both hold the same symbol whenever the partial products load.
+  z_held_same: assert property (@(posedge clk) !(distance_valid && (z_held_i != z_i || z_held_q != z_q)));
 
 endmodule
