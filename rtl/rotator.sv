@@ -118,18 +118,84 @@ module rotator #(
   assign back_forward = back_line[5+BACK_DELAY];
   assign error_load   = back_line[5+ERROR_WAIT];
 
-  // Lane sum
+  // Carry-propagate adds: the two lane sums, the two products of multiplier stage 2 and the digit sums of stage 1
+  // Each add is a Kogge-Stone carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
+  // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
+  // propagate term that no later level reads is passed on as a wire. The stage 2 products start at bit 2, below
+  // which only the first digit has bits.
+  localparam int WIDE_ADDS = 4;
+  localparam int ADDS = WIDE_ADDS + 2 * DIGITS;
+
+  logic [31:0] sum_left  [ADDS];
+  logic [31:0] sum_right [ADDS];
+  logic        sum_carry [ADDS];
+  logic [31:0] sum_total [ADDS];
+
+  for (genvar k = 0; k < ADDS; k++) begin : sum_tree
+    localparam int WIDTH = (k < 2) ? 32 : (k < WIDE_ADDS) ? 30 : 19;
+    localparam int LEVELS = $clog2(WIDTH);
+
+    (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
+    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
+
+    assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
+    assign carry_generate[0]  = (sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0])
+                              | {{(WIDTH-1){1'b0}}, carry_propagate[0][0] & sum_carry[k]};
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+        if (b >= SPAN) begin : g_join
+          assign carry_generate[level+1][b] = carry_generate[level][b]
+                                            | (carry_propagate[level][b] & carry_generate[level][b-SPAN]);
+        end else begin : g_hold
+          assign carry_generate[level+1][b] = carry_generate[level][b];
+        end
+
+        if (b >= 2 * SPAN && level + 1 < LEVELS) begin : g_widen
+          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][b-SPAN];
+        end else begin : g_pass
+          assign carry_propagate[level+1][b] = carry_propagate[level][b];
+        end
+      end
+    end
+
+    assign sum_total[k] = 32'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], sum_carry[k]});
+  end
+
+  // Three rows to two with full adders, the carries moved up a bit
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Lane sum: the rounding constant and the lanes in carry-save form
+  logic [31:0]        lane_save_i;
+  logic [31:0]        lane_save_q;
+  logic [31:0]        lane_carry_i;
+  logic [31:0]        lane_carry_q;
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
 
   always_comb begin
-    sum_i = 32'sd4096;
-    sum_q = 32'sd4096;
+    lane_save_i  = 32'd4096;
+    lane_save_q  = 32'd4096;
+    lane_carry_i = '0;
+    lane_carry_q = '0;
     for (int l = 0; l < LANES; l++) begin
-      sum_i = sum_i + 32'($signed(acc_i[l*ACC_W +: ACC_W]));
-      sum_q = sum_q + 32'($signed(acc_q[l*ACC_W +: ACC_W]));
+      {lane_carry_i, lane_save_i} = compress(lane_save_i, lane_carry_i, 32'($signed(acc_i[l*ACC_W +: ACC_W])));
+      {lane_carry_q, lane_save_q} = compress(lane_save_q, lane_carry_q, 32'($signed(acc_q[l*ACC_W +: ACC_W])));
     end
   end
+
+  assign sum_left[0]  = lane_save_i;
+  assign sum_right[0] = lane_carry_i;
+  assign sum_carry[0] = 1'b0;
+  assign sum_left[1]  = lane_save_q;
+  assign sum_right[1] = lane_carry_q;
+  assign sum_carry[1] = 1'b0;
+  assign sum_i        = sum_total[0];
+  assign sum_q        = sum_total[1];
 
   // Cosine and sine for the back-rotation
   logic [29:0] back_cs;
@@ -190,6 +256,8 @@ module rotator #(
                   | ({16{back_go}} & e_i);
 
   // Multiplier stage 1, shared
+  // Each digit sum takes the two terms and the first negation carry through one full-adder row, and the second
+  // carry is the add's carry in.
   logic [16:0]        digits_p;
   logic [16:0]        digits_q;
   logic               partial_clk;
@@ -198,6 +266,27 @@ module rotator #(
 
   assign digits_p = {operand_p, 1'b0};
   assign digits_q = {operand_q, 1'b0};
+
+  for (genvar s = 0; s < DIGITS; s++) begin : g_digit
+    logic [31:0] re_save;
+    logic [31:0] re_carry;
+    logic [31:0] im_save;
+    logic [31:0] im_carry;
+
+    assign {re_carry, re_save} = compress(32'(digit_term(digits_p[2*s +: 3], factor_f, operand_p[2*s+1])),
+                                          32'(digit_term(digits_q[2*s +: 3], factor_g, operand_q[2*s+1])),
+                                          {31'd0, operand_p[2*s+1]});
+    assign {im_carry, im_save} = compress(32'(digit_term(digits_p[2*s +: 3], factor_g, operand_p[2*s+1])),
+                                          32'(digit_term(digits_q[2*s +: 3], factor_f, ~operand_q[2*s+1])),
+                                          {31'd0, operand_p[2*s+1]});
+
+    assign sum_left[WIDE_ADDS+s]         = re_save;
+    assign sum_right[WIDE_ADDS+s]        = re_carry;
+    assign sum_carry[WIDE_ADDS+s]        = operand_q[2*s+1];
+    assign sum_left[WIDE_ADDS+DIGITS+s]  = im_save;
+    assign sum_right[WIDE_ADDS+DIGITS+s] = im_carry;
+    assign sum_carry[WIDE_ADDS+DIGITS+s] = ~operand_q[2*s+1];
+  end
 
   clock_gate u_partial_gate (.clk(clk), .enable(sum_valid | r_valid | back_go | ~rst_n), .scan_en(scan_en),
                              .gclk(partial_clk));
@@ -210,28 +299,65 @@ module rotator #(
       end
     end else begin
       for (int s = 0; s < DIGITS; s++) begin
-        re_part[s] <= 19'(digit_term(digits_p[2*s +: 3], factor_f, operand_p[2*s+1]))
-                    + 19'(digit_term(digits_q[2*s +: 3], factor_g, operand_q[2*s+1]))
-                    + {18'd0, operand_p[2*s+1]} + {18'd0, operand_q[2*s+1]};
-        im_part[s] <= 19'(digit_term(digits_p[2*s +: 3], factor_g, operand_p[2*s+1]))
-                    + 19'(digit_term(digits_q[2*s +: 3], factor_f, ~operand_q[2*s+1]))
-                    + {18'd0, operand_p[2*s+1]} + {18'd0, ~operand_q[2*s+1]};
+        re_part[s] <= sum_total[WIDE_ADDS+s][18:0];
+        im_part[s] <= sum_total[WIDE_ADDS+DIGITS+s][18:0];
       end
     end
   end
 
   // Multiplier stage 2, shared: weighted sum with the rounding constant, which the squares leave out
+  // Each digit row enters with its sign bit inverted and the rows' offsets of -2^18 go into the constant, so that no
+  // sign bit is copied up to bit 31. The eight rows and the constant are compressed in four full-adder levels (9, 6,
+  // 4, 3, 2 rows).
+  localparam logic [31:0] SIGN_OFFSET = 32'(-(64'd21845 << 18));
+
+  logic [31:0]        re_weighted [9];
+  logic [31:0]        im_weighted [9];
+  logic [31:0]        re_weighted1 [6];
+  logic [31:0]        im_weighted1 [6];
+  logic [31:0]        re_weighted2 [4];
+  logic [31:0]        im_weighted2 [4];
+  logic [31:0]        re_weighted3 [3];
+  logic [31:0]        im_weighted3 [3];
+  logic [31:0]        re_weighted_save;
+  logic [31:0]        im_weighted_save;
+  logic [31:0]        re_weighted_carry;
+  logic [31:0]        im_weighted_carry;
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
 
   always_comb begin
-    product_re = square_valid ? 32'sd0 : 32'sd8192;
-    product_im = 32'sd8192;
     for (int s = 0; s < DIGITS; s++) begin
-      product_re = product_re + (32'(re_part[s]) <<< 2 * s);
-      product_im = product_im + (32'(im_part[s]) <<< 2 * s);
+      re_weighted[s] = 32'({~re_part[s][18], re_part[s][17:0]}) << 2 * s;
+      im_weighted[s] = 32'({~im_part[s][18], im_part[s][17:0]}) << 2 * s;
     end
+    re_weighted[DIGITS] = square_valid ? SIGN_OFFSET : SIGN_OFFSET + 32'd8192;
+    im_weighted[DIGITS] = SIGN_OFFSET + 32'd8192;
+
+    for (int k = 0; k < 3; k++) begin
+      {re_weighted1[2*k+1], re_weighted1[2*k]} = compress(re_weighted[3*k], re_weighted[3*k+1], re_weighted[3*k+2]);
+      {im_weighted1[2*k+1], im_weighted1[2*k]} = compress(im_weighted[3*k], im_weighted[3*k+1], im_weighted[3*k+2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {re_weighted2[2*k+1], re_weighted2[2*k]} = compress(re_weighted1[3*k], re_weighted1[3*k+1], re_weighted1[3*k+2]);
+      {im_weighted2[2*k+1], im_weighted2[2*k]} = compress(im_weighted1[3*k], im_weighted1[3*k+1], im_weighted1[3*k+2]);
+    end
+    {re_weighted3[1], re_weighted3[0]} = compress(re_weighted2[0], re_weighted2[1], re_weighted2[2]);
+    {im_weighted3[1], im_weighted3[0]} = compress(im_weighted2[0], im_weighted2[1], im_weighted2[2]);
+    re_weighted3[2] = re_weighted2[3];
+    im_weighted3[2] = im_weighted2[3];
+    {re_weighted_carry, re_weighted_save} = compress(re_weighted3[0], re_weighted3[1], re_weighted3[2]);
+    {im_weighted_carry, im_weighted_save} = compress(im_weighted3[0], im_weighted3[1], im_weighted3[2]);
   end
+
+  assign sum_left[2]  = 32'(re_weighted_save[31:2]);
+  assign sum_right[2] = 32'(re_weighted_carry[31:2]);
+  assign sum_carry[2] = 1'b0;
+  assign sum_left[3]  = 32'(im_weighted_save[31:2]);
+  assign sum_right[3] = 32'(im_weighted_carry[31:2]);
+  assign sum_carry[3] = 1'b0;
+  assign product_re   = {sum_total[2][29:0], re_weighted_save[1:0]};
+  assign product_im   = {sum_total[3][29:0], im_weighted_save[1:0]};
 
   // Derotation product, and the back-rotation's while its error waits
   logic rotated_load;
