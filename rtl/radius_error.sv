@@ -113,83 +113,20 @@ module radius_error (
     end
   end
 
-  // Carry-propagate adds of the error multiplier: the two sums of stage 2 and the eight slices of stage 1
-  // Each add is a Kogge-Stone carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
-  // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
-  // propagate term that no later level reads is passed on as a wire. The stage 2 sums start at bit 3, below which
-  // only the first slice has bits, so they carry nothing.
-  localparam int ADDS = 2 + 2 * SLICES;
-
-  logic [36:0] sum_left  [ADDS];
-  logic [36:0] sum_right [ADDS];
-  logic        sum_carry [ADDS];
-  logic [36:0] sum_total [ADDS];
-
-  for (genvar k = 0; k < ADDS; k++) begin : sum_tree
-    localparam int WIDTH = (k < 2) ? 34 : 28;
-    localparam int LEVELS = $clog2(WIDTH);
-
-    (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
-    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
-
-    assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
-    assign carry_generate[0]  = (sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0])
-                              | {{(WIDTH-1){1'b0}}, carry_propagate[0][0] & sum_carry[k]};
-
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int SPAN = 1 << level;
-
-      for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-        if (b >= SPAN) begin : g_join
-          assign carry_generate[level+1][b] = carry_generate[level][b]
-                                            | (carry_propagate[level][b] & carry_generate[level][b-SPAN]);
-        end else begin : g_hold
-          assign carry_generate[level+1][b] = carry_generate[level][b];
-        end
-
-        if (b >= 2 * SPAN && level + 1 < LEVELS) begin : g_widen
-          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][b-SPAN];
-        end else begin : g_pass
-          assign carry_propagate[level+1][b] = carry_propagate[level][b];
-        end
-      end
-    end
-
-    assign sum_total[k] = 37'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], sum_carry[k]});
-  end
-
-  // Three rows to two with full adders, the carries moved up a bit
-  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
-    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  // Error stage 1: each three-bit slice of z times the distance, the upper bit weighing -4 in the top slice
+  function automatic logic signed [27:0] slice_times(input logic [2:0] slice, input logic signed [23:0] value,
+                                                     input logic top);
+    logic signed [27:0] low;
+    logic signed [27:0] high;
+    low  = (slice[0] ? 28'(value) : 28'sd0) + (slice[1] ? 28'(value) <<< 1 : 28'sd0);
+    high = slice[2] ? 28'(value) <<< 2 : 28'sd0;
+    return top ? low - high : low + high;
   endfunction
 
-  // Error stage 1: each three-bit slice of z times the distance, the upper bit weighing -4 in the top slice
-  // The three copies of the distance go through one full-adder row. The top slice adds the inverted copy with a
-  // carry in.
   logic               partial_clk;
   logic               partial_valid;
   logic signed [27:0] i_part [SLICES];
   logic signed [27:0] q_part [SLICES];
-
-  for (genvar s = 0; s < 2 * SLICES; s++) begin : g_slice
-    localparam bit TOP = (s % SLICES) == SLICES - 1;
-
-    logic [2:0]  slice;
-    logic [27:0] once;
-    logic [27:0] twice;
-    logic [27:0] four_times;
-    logic [73:0] pair;
-
-    assign slice      = (s < SLICES) ? z_held_i[3*(s%SLICES) +: 3] : z_held_q[3*(s%SLICES) +: 3];
-    assign once       = slice[0] ? 28'(distance) : 28'd0;
-    assign twice      = slice[1] ? 28'(distance) << 1 : 28'd0;
-    assign four_times = (slice[2] ? 28'(distance) << 2 : 28'd0) ^ {28{TOP}};
-    assign pair       = compress(37'(once), 37'(twice), 37'(four_times));
-
-    assign sum_left[2+s]  = 37'(pair[27:0]);
-    assign sum_right[2+s] = 37'(pair[64:37]);
-    assign sum_carry[2+s] = TOP;
-  end
 
   clock_gate u_partial_gate (.clk(clk), .enable(distance_valid | ~rst_n), .scan_en(scan_en), .gclk(partial_clk));
 
@@ -201,11 +138,62 @@ module radius_error (
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        i_part[s] <= sum_total[2+s][27:0];
-        q_part[s] <= sum_total[2+SLICES+s][27:0];
+        i_part[s] <= slice_times(z_held_i[3*s +: 3], distance, s == SLICES - 1);
+        q_part[s] <= slice_times(z_held_q[3*s +: 3], distance, s == SLICES - 1);
       end
     end
   end
+
+  // Carry-propagate adds of error stage 2
+  // Each add is a Sklansky carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
+  // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
+  // propagate term that no later level reads is passed on as a wire. The stage 2 sums start at bit 3, below which
+  // only the first slice has bits, so they carry nothing.
+  localparam int ADDS = 2;
+
+  logic [36:0] sum_left  [ADDS];
+  logic [36:0] sum_right [ADDS];
+  logic [36:0] sum_total [ADDS];
+
+  for (genvar k = 0; k < ADDS; k++) begin : sum_tree
+    localparam int WIDTH = 34;
+    localparam int LEVELS = $clog2(WIDTH);
+
+    (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
+    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
+
+    assign carry_generate[0]  = sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0];
+    assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
+
+    // At each level the upper half of every block of 2 SPAN bits joins the top bit of the lower half.
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+        localparam int LOWER = ((b >> (level + 1)) << (level + 1)) + SPAN - 1;
+
+        if ((b & SPAN) != 0) begin : g_join
+          assign carry_generate[level+1][b] = carry_generate[level][b]
+                                            | (carry_propagate[level][b] & carry_generate[level][LOWER]);
+        end else begin : g_hold
+          assign carry_generate[level+1][b] = carry_generate[level][b];
+        end
+
+        if ((b & SPAN) != 0 && (b >> (level + 1)) != 0 && level + 1 < LEVELS) begin : g_widen
+          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][LOWER];
+        end else begin : g_pass
+          assign carry_propagate[level+1][b] = carry_propagate[level][b];
+        end
+      end
+    end
+
+    assign sum_total[k] = 37'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+  end
+
+  // Three rows to two with full adders, the carries moved up a bit
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
   // Error stage 2: weighted sum with the rounding constant, and saturation
   // Values whose bits above the kept ones all equal the sign are in range
@@ -251,10 +239,8 @@ module radius_error (
 
   assign sum_left[0]  = 37'(weighted_i3[36:3]);
   assign sum_right[0] = 37'(weighted_i3[73:40]);
-  assign sum_carry[0] = 1'b0;
   assign sum_left[1]  = 37'(weighted_q3[36:3]);
   assign sum_right[1] = 37'(weighted_q3[73:40]);
-  assign sum_carry[1] = 1'b0;
   assign product_i    = {sum_total[0][33:0], weighted_i3[2:0]};
   assign product_q    = {sum_total[1][33:0], weighted_q3[2:0]};
 

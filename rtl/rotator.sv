@@ -118,50 +118,50 @@ module rotator #(
   assign back_forward = back_line[5+BACK_DELAY];
   assign error_load   = back_line[5+ERROR_WAIT];
 
-  // Carry-propagate adds: the two lane sums, the two products of multiplier stage 2 and the digit sums of stage 1
-  // Each add is a Kogge-Stone carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
+  // Carry-propagate adds: the two lane sums and the two products of multiplier stage 2
+  // Each add is a Sklansky carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
   // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
   // propagate term that no later level reads is passed on as a wire. The stage 2 products start at bit 2, below
   // which only the first digit has bits.
-  localparam int WIDE_ADDS = 4;
-  localparam int ADDS = WIDE_ADDS + 2 * DIGITS;
+  localparam int ADDS = 4;
 
   logic [31:0] sum_left  [ADDS];
   logic [31:0] sum_right [ADDS];
-  logic        sum_carry [ADDS];
   logic [31:0] sum_total [ADDS];
 
   for (genvar k = 0; k < ADDS; k++) begin : sum_tree
-    localparam int WIDTH = (k < 2) ? 32 : (k < WIDE_ADDS) ? 30 : 19;
+    localparam int WIDTH = (k < 2) ? 32 : 30;
     localparam int LEVELS = $clog2(WIDTH);
 
     (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
     (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
 
+    assign carry_generate[0]  = sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0];
     assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
-    assign carry_generate[0]  = (sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0])
-                              | {{(WIDTH-1){1'b0}}, carry_propagate[0][0] & sum_carry[k]};
 
+    // At each level the upper half of every block of 2 SPAN bits joins the top bit of the lower half.
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
       localparam int SPAN = 1 << level;
 
       for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-        if (b >= SPAN) begin : g_join
+        localparam int LOWER = ((b >> (level + 1)) << (level + 1)) + SPAN - 1;
+
+        if ((b & SPAN) != 0) begin : g_join
           assign carry_generate[level+1][b] = carry_generate[level][b]
-                                            | (carry_propagate[level][b] & carry_generate[level][b-SPAN]);
+                                            | (carry_propagate[level][b] & carry_generate[level][LOWER]);
         end else begin : g_hold
           assign carry_generate[level+1][b] = carry_generate[level][b];
         end
 
-        if (b >= 2 * SPAN && level + 1 < LEVELS) begin : g_widen
-          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][b-SPAN];
+        if ((b & SPAN) != 0 && (b >> (level + 1)) != 0 && level + 1 < LEVELS) begin : g_widen
+          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][LOWER];
         end else begin : g_pass
           assign carry_propagate[level+1][b] = carry_propagate[level][b];
         end
       end
     end
 
-    assign sum_total[k] = 32'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], sum_carry[k]});
+    assign sum_total[k] = 32'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
   end
 
   // Three rows to two with full adders, the carries moved up a bit
@@ -190,10 +190,8 @@ module rotator #(
 
   assign sum_left[0]  = lane_save_i;
   assign sum_right[0] = lane_carry_i;
-  assign sum_carry[0] = 1'b0;
   assign sum_left[1]  = lane_save_q;
   assign sum_right[1] = lane_carry_q;
-  assign sum_carry[1] = 1'b0;
   assign sum_i        = sum_total[0];
   assign sum_q        = sum_total[1];
 
@@ -256,8 +254,6 @@ module rotator #(
                   | ({16{back_go}} & e_i);
 
   // Multiplier stage 1, shared
-  // Each digit sum takes the two terms and the first negation carry through one full-adder row, and the second
-  // carry is the add's carry in.
   logic [16:0]        digits_p;
   logic [16:0]        digits_q;
   logic               partial_clk;
@@ -266,27 +262,6 @@ module rotator #(
 
   assign digits_p = {operand_p, 1'b0};
   assign digits_q = {operand_q, 1'b0};
-
-  for (genvar s = 0; s < DIGITS; s++) begin : g_digit
-    logic [31:0] re_save;
-    logic [31:0] re_carry;
-    logic [31:0] im_save;
-    logic [31:0] im_carry;
-
-    assign {re_carry, re_save} = compress(32'(digit_term(digits_p[2*s +: 3], factor_f, operand_p[2*s+1])),
-                                          32'(digit_term(digits_q[2*s +: 3], factor_g, operand_q[2*s+1])),
-                                          {31'd0, operand_p[2*s+1]});
-    assign {im_carry, im_save} = compress(32'(digit_term(digits_p[2*s +: 3], factor_g, operand_p[2*s+1])),
-                                          32'(digit_term(digits_q[2*s +: 3], factor_f, ~operand_q[2*s+1])),
-                                          {31'd0, operand_p[2*s+1]});
-
-    assign sum_left[WIDE_ADDS+s]         = re_save;
-    assign sum_right[WIDE_ADDS+s]        = re_carry;
-    assign sum_carry[WIDE_ADDS+s]        = operand_q[2*s+1];
-    assign sum_left[WIDE_ADDS+DIGITS+s]  = im_save;
-    assign sum_right[WIDE_ADDS+DIGITS+s] = im_carry;
-    assign sum_carry[WIDE_ADDS+DIGITS+s] = ~operand_q[2*s+1];
-  end
 
   clock_gate u_partial_gate (.clk(clk), .enable(sum_valid | r_valid | back_go | ~rst_n), .scan_en(scan_en),
                              .gclk(partial_clk));
@@ -299,8 +274,12 @@ module rotator #(
       end
     end else begin
       for (int s = 0; s < DIGITS; s++) begin
-        re_part[s] <= sum_total[WIDE_ADDS+s][18:0];
-        im_part[s] <= sum_total[WIDE_ADDS+DIGITS+s][18:0];
+        re_part[s] <= 19'(digit_term(digits_p[2*s +: 3], factor_f, operand_p[2*s+1]))
+                    + 19'(digit_term(digits_q[2*s +: 3], factor_g, operand_q[2*s+1]))
+                    + {18'd0, operand_p[2*s+1]} + {18'd0, operand_q[2*s+1]};
+        im_part[s] <= 19'(digit_term(digits_p[2*s +: 3], factor_g, operand_p[2*s+1]))
+                    + 19'(digit_term(digits_q[2*s +: 3], factor_f, ~operand_q[2*s+1]))
+                    + {18'd0, operand_p[2*s+1]} + {18'd0, ~operand_q[2*s+1]};
       end
     end
   end
@@ -352,10 +331,8 @@ module rotator #(
 
   assign sum_left[2]  = 32'(re_weighted_save[31:2]);
   assign sum_right[2] = 32'(re_weighted_carry[31:2]);
-  assign sum_carry[2] = 1'b0;
   assign sum_left[3]  = 32'(im_weighted_save[31:2]);
   assign sum_right[3] = 32'(im_weighted_carry[31:2]);
-  assign sum_carry[3] = 1'b0;
   assign product_re   = {sum_total[2][29:0], re_weighted_save[1:0]};
   assign product_im   = {sum_total[3][29:0], im_weighted_save[1:0]};
 
