@@ -1,9 +1,11 @@
 // Radius-directed error of the combined symbol
 //
 // The squared radius of z is registered first, then the nearest ring is looked up from (rho + 2047) >> 12, which
-// decides it exactly, and the distance D = R - rho is formed. The error z D / 1024 is multiplied in two stages
-// (each three-bit slice of z times D as shifted copies of D, then their weighted sum, rounding and saturation to
-// 16 bits).
+// decides it exactly, and the distance D = R - rho is formed. The ring is read for both rho >> 12 and the next index,
+// and the rounding bit picks one, so the lookup does not wait for the rounding add. The error z D / 1024 is
+// multiplied in two stages (each three-bit slice of z times D as shifted copies of D, then their weighted sum,
+// rounding and saturation to 16 bits), with z taken from the output register so that the z register drives only the
+// squared radius and the slicer.
 module radius_error (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,6 +14,8 @@ module radius_error (
   input  logic        z_valid,
   input  logic [11:0] z_i,
   input  logic [11:0] z_q,
+  input  logic [11:0] z_held_i,
+  input  logic [11:0] z_held_q,
 
   output logic        m_valid,
   output logic [23:0] rho,
@@ -24,19 +28,27 @@ module radius_error (
 
   // Square of a 12-bit two's complement value, less the constant of its sign row
   // We add only the upper half of the partial-product array, doubled, to the diagonal terms, which halves the
-  // array. With u = z[10:0] and s = z[11], z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24. We take 1024 - u as
-  // ~u - 1023, so the sign row needs no subtraction ahead of the sum, and the -1023 of both squares is added once.
+  // array. Each diagonal term u_i 4^i then shares its column with u_(i-1) u_i and the two are replaced by u_i ~u_(i-1)
+  // in that column and u_i u_(i-1) in the next, so that the tallest column of the two squares and the correction is
+  // 13 bits instead of 15 and the compressor tree needs one full-adder level less. With u = z[10:0] and s = z[11],
+  // z^2 = u^2 + s (1024 - u) 2^12 modulo 2^24. We take 1024 - u as ~u - 1023, so the sign row needs no subtraction
+  // ahead of the sum, and the -1023 of both squares is added once.
   function automatic logic [23:0] square(input logic [11:0] z);
     logic [23:0] total;
     logic [23:0] row;
     total = '0;
     for (int i = 0; i < 11; i++) begin
       row = '0;
-      row[2*i] = 1'b1;
-      for (int j = i + 1; j < 11; j++) begin
-        row[i+j+1] = z[j];
+      if (i == 0) begin
+        row[0] = z[0];
+      end else begin
+        row[2*i]   = z[i] & ~z[i-1];
+        row[2*i+1] = z[i] & z[i-1];
       end
-      total = total + (z[i] ? row : 24'd0);
+      for (int j = i + 2; j < 11; j++) begin
+        row[i+j+1] = z[i] & z[j];
+      end
+      total = total + row;
     end
     return total + (z[11] ? {1'b0, ~z[10:0], 12'd0} : 24'd0);
   endfunction
@@ -65,17 +77,31 @@ module radius_error (
   end
 
   // Nearest ring and distance
-  logic [11:0] ring_address;
+  logic [11:0] ring_base;
+  logic        ring_round;
   logic [8:0]  ring_index;
+  logic [8:0]  ring_index_next;
+  logic [7:0]  ring_low;
+  logic [7:0]  ring_high;
   logic [7:0]  ring;
+  logic [23:0] offset;
   logic        distance_clk;
   logic        distance_valid;
   logic signed [23:0] distance;
 
-  assign ring_address = rho[23:12] + {11'd0, rho[11] & (rho[10:0] != 11'd0)};
-  assign ring_index   = (ring_address > 12'd511) ? 9'd511 : ring_address[8:0];
+  assign ring_base       = rho[23:12];
+  assign ring_round      = rho[11] & (rho[10:0] != 11'd0);
+  assign ring_index      = (ring_base > 12'd511) ? 9'd511 : ring_base[8:0];
+  assign ring_index_next = (ring_base > 12'd510) ? 9'd511 : ring_base[8:0] + 9'd1;
 
-  ring_table u_ring (.index(ring_index), .value(ring));
+  ring_table u_ring (.index(ring_index), .value(ring_low));
+  ring_table u_ring_next (.index(ring_index_next), .value(ring_high));
+
+  assign ring = ring_round ? ring_high : ring_low;
+
+  // D = ring 2^13 + 2048 - rho, with the ring added to the upper bits alone, so that only an 11-bit add waits for
+  // the lookup
+  assign offset = 24'd2048 - rho;
 
   clock_gate u_distance_gate (.clk(clk), .enable(m_valid | ~rst_n), .scan_en(scan_en), .gclk(distance_clk));
 
@@ -83,7 +109,7 @@ module radius_error (
     if (!rst_n) begin
       distance <= '0;
     end else begin
-      distance <= 24'($signed({4'b0000, ring, 3'b010, 10'd0}) - $signed({1'b0, rho}));
+      distance <= {offset[23:13] + {3'd0, ring}, offset[12:0]};
     end
   end
 
@@ -112,35 +138,111 @@ module radius_error (
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        i_part[s] <= slice_times(z_i[3*s +: 3], distance, s == SLICES - 1);
-        q_part[s] <= slice_times(z_q[3*s +: 3], distance, s == SLICES - 1);
+        i_part[s] <= slice_times(z_held_i[3*s +: 3], distance, s == SLICES - 1);
+        q_part[s] <= slice_times(z_held_q[3*s +: 3], distance, s == SLICES - 1);
       end
     end
   end
 
+  // Carry-propagate adds of error stage 2
+  // Each add is a Sklansky carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
+  // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
+  // propagate term that no later level reads is passed on as a wire. The stage 2 sums start at bit 3, below which
+  // only the first slice has bits, so they carry nothing.
+  localparam int ADDS = 2;
+
+  logic [36:0] sum_left  [ADDS];
+  logic [36:0] sum_right [ADDS];
+  logic [36:0] sum_total [ADDS];
+
+  for (genvar k = 0; k < ADDS; k++) begin : sum_tree
+    localparam int WIDTH = 34;
+    localparam int LEVELS = $clog2(WIDTH);
+
+    (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
+    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
+
+    assign carry_generate[0]  = sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0];
+    assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
+
+    // At each level the upper half of every block of 2 SPAN bits joins the top bit of the lower half.
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+        localparam int LOWER = ((b >> (level + 1)) << (level + 1)) + SPAN - 1;
+
+        if ((b & SPAN) != 0) begin : g_join
+          assign carry_generate[level+1][b] = carry_generate[level][b]
+                                            | (carry_propagate[level][b] & carry_generate[level][LOWER]);
+        end else begin : g_hold
+          assign carry_generate[level+1][b] = carry_generate[level][b];
+        end
+
+        if ((b & SPAN) != 0 && (b >> (level + 1)) != 0 && level + 1 < LEVELS) begin : g_widen
+          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][LOWER];
+        end else begin : g_pass
+          assign carry_propagate[level+1][b] = carry_propagate[level][b];
+        end
+      end
+    end
+
+    assign sum_total[k] = 37'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+  end
+
+  // Three rows to two with full adders, the carries moved up a bit
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
   // Error stage 2: weighted sum with the rounding constant, and saturation
+  // Values whose bits above the kept ones all equal the sign are in range
   function automatic logic [15:0] saturate16(input logic signed [26:0] value);
-    if (value > 27'sd32767) begin
-      return 16'h7FFF;
-    end else if (value < -27'sd32768) begin
-      return 16'h8000;
-    end else begin
+    if (value[26:15] == {12{value[26]}}) begin
       return value[15:0];
+    end else begin
+      return value[26] ? 16'h8000 : 16'h7FFF;
     end
   endfunction
 
+  // Each slice enters with its sign bit inverted and the slices' offsets of -2^27 go into the constant, so that no
+  // sign bit is copied up to bit 36. The four slices and the constant are compressed in three full-adder levels (5,
+  // 4, 3, 2 rows).
+  localparam logic [36:0] SIGN_OFFSET = 37'(-(64'd585 << 27));
+  logic [36:0]        weighted_i [5];
+  logic [36:0]        weighted_q [5];
+  logic [73:0]        weighted_i1;
+  logic [73:0]        weighted_q1;
+  logic [73:0]        weighted_i2;
+  logic [73:0]        weighted_q2;
+  logic [73:0]        weighted_i3;
+  logic [73:0]        weighted_q3;
   logic signed [36:0] product_i;
   logic signed [36:0] product_q;
   logic               error_clk;
 
   always_comb begin
-    product_i = 37'sd512;
-    product_q = 37'sd512;
     for (int s = 0; s < SLICES; s++) begin
-      product_i = product_i + (37'(i_part[s]) <<< 3 * s);
-      product_q = product_q + (37'(q_part[s]) <<< 3 * s);
+      weighted_i[s] = 37'({~i_part[s][27], i_part[s][26:0]}) << 3 * s;
+      weighted_q[s] = 37'({~q_part[s][27], q_part[s][26:0]}) << 3 * s;
     end
+    weighted_i[SLICES] = SIGN_OFFSET + 37'd512;
+    weighted_q[SLICES] = SIGN_OFFSET + 37'd512;
   end
+
+  assign weighted_i1 = compress(weighted_i[0], weighted_i[1], weighted_i[2]);
+  assign weighted_q1 = compress(weighted_q[0], weighted_q[1], weighted_q[2]);
+  assign weighted_i2 = compress(weighted_i1[36:0], weighted_i1[73:37], weighted_i[3]);
+  assign weighted_q2 = compress(weighted_q1[36:0], weighted_q1[73:37], weighted_q[3]);
+  assign weighted_i3 = compress(weighted_i2[36:0], weighted_i2[73:37], weighted_i[4]);
+  assign weighted_q3 = compress(weighted_q2[36:0], weighted_q2[73:37], weighted_q[4]);
+
+  assign sum_left[0]  = 37'(weighted_i3[36:3]);
+  assign sum_right[0] = 37'(weighted_i3[73:40]);
+  assign sum_left[1]  = 37'(weighted_q3[36:3]);
+  assign sum_right[1] = 37'(weighted_q3[73:40]);
+  assign product_i    = {sum_total[0][33:0], weighted_i3[2:0]};
+  assign product_q    = {sum_total[1][33:0], weighted_q3[2:0]};
 
   clock_gate u_error_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(error_clk));
 
@@ -166,5 +268,9 @@ module radius_error (
       partial_valid  <= distance_valid;
     end
   end
+
+  // The output register takes z in the cycle after the z register, and symbols are at least six cycles apart, so
+  // both hold the same symbol whenever the partial products load.
+  z_held_same: assert property (@(posedge clk) !(distance_valid && (z_held_i != z_i || z_held_q != z_q)));
 
 endmodule
