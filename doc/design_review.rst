@@ -137,3 +137,94 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - While a swap waits, counting stops at 2\ :sup:`k` symbols. When pause falls the held bank is cleared first, and
        then the swap starts the next window.
      - ``pause`` (the waiting swap is also timed against the clear pass with and without histogram reads in it)
+
+Release 1.3
+-----------
+
+Reading release 1.2's records gave five findings (F1 to F5), and a review of the plan for release 1.3 against the
+requirements, the bench and the sign-off checks gave five more (J1 to J5). The run that covers each is named in the
+last column; runs are listed in ``runs/index.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Setup held by 6 ps, and only because up to four buf_2 delayed the clock pins of the squared-radius register,
+       which raised clk_dsp's spread to 0.523 ns at the slow corner. Run 26's detailed route read -0.410 ns with
+       sign-off's capacitance scale.
+     - high
+     - The squared radius, the ring lookup and distance, the error saturation and the error-to-rotator cone are
+       shallower in the RTL, between the same registers and with no stage or multicycle path added. The skew stage
+       is gone.
+     - runs 27 to 31 at global route (``runs/r27_global_route_judgement.rst``); not yet routed or signed off
+   * - F2
+     - Placement repair strung up to 13 buf_1 and buf_4 in series on ``bist_hold`` and 10 on the shared slot counter
+       (396 loads), and timing repair left them.
+     - medium
+     - ``bist_hold`` is kept once for each group of its loads (six copies), and each FIR lane, update lane and the
+       acquisition has its own copy of the slot sequencer's outputs. ``make repeater-chains`` reports the longest
+       chain and holds the watched nets to 8 in series.
+     - ``make repeater-chains`` on run 28's placement (7 in series at most) and its failing case
+   * - F3
+     - The slew and capacitance repair on extracted wires sat in the skew stage, and the grid's TopVia1 overlaps and
+       off-grid feeders were built in the power grid stage and mended only in the finish stage.
+     - medium
+     - The ECO rounds repair slew and capacitance on the extracted wires in place of ``repair_design``.
+       ``flow/pdn.tcl`` removes the covered arrays, puts every feeder finger on the drawing grid and stops if any
+       fault is left; its grid equals the old repaired one shape for shape. The finish stage no longer repairs.
+     - the power grid stage of runs 28 to 31, which stops on any grid fault; its grid compared box for box with release 1.2's repaired one (run 28). The ECO rounds not yet run
+   * - F4
+     - No spare cells, so a bug found after tape-out needed new base layers.
+     - medium
+     - 96 clusters of ten spares with their ties on a 16 by 6 grid over the logic band, made after global placement,
+       listed as a hand-off view and counted by ``make check-floorplan``.
+     - ``make check-floorplan`` and ``check-floorplan-fails`` on run 28's placement; sign-off equiv and structure on a tree database with the spares. LVS not yet run
+   * - F5
+     - The one run of the kit's extra DRC rules used a configuration outside the repository.
+     - low
+     - ``signoff/diveq_extra_drc.toml`` and ``make drc-extra``.
+     - not yet run on a release 1.3 GDS
+   * - J1
+     - A spare flop with dont_touch stops the clock-tree builder, one with a tied clock is unclocked, and any flop
+       off a chain fails the floorplan check's scan items.
+     - high
+     - The spare flop is an ordinary clk_dsp sink without dont_touch, with its data, scan and reset pins tied.
+       dont_touch is on combinational spares and ties only. Spares share the prefix ``spare_``, and the floorplan
+       check counts them from the settings and leaves them out of its scan items. The plan's Scan section states the
+       exception.
+     - ``make check-floorplan`` and its two spare cases (run 28), the tree stage of runs 28 to 31 (no ODB-0370, 96 spare flops among clk_dsp's sinks), sign-off equiv and structure on a tree database with the spares. LVS not yet run
+   * - J2
+     - Spares with tied inputs and open outputs serve no function, against the rule that every cell serves the
+       function and that no logic is added to reach a size.
+     - medium
+     - The plan states the spares as a reserve for metal-only ECOs, with their count, cells and purpose, and gives
+       the size figures with and without them.
+     - plan (Spare cells), the spare list view, README size row
+   * - J3
+     - Opening detailed route only at global route within 0.05 ns of +0.100 ns never opens, since global route reads
+       0.25 to 0.43 ns worse than the extracted design.
+     - high
+     - Global route stays at nominal parasitics, and detailed route starts at -0.44 ns or better. The offsets are
+       measured again on the routed run.
+     - runs 27 to 31, each judged at global route; no run has passed the gate yet
+   * - J4
+     - The ECO kept an upsize only if the total negative slack improved, which is 0 once every endpoint is positive,
+       and its margin was 0.02 ns, so no round could lift an endpoint to +0.100 ns.
+     - high
+     - The global-route and ECO margins are +0.1 ns, and the ECO judges each upsize on the slack below that margin.
+     - not yet run: the ECO rounds need a routed database
+   * - J5
+     - At LANES = 2 one more register between the combined symbol and the rotator's error register would apply each
+       error a slot late, so the taps would differ from the model and the bench would fail.
+     - high
+     - Logic is restructured between the existing registers only. The error multiplier now reads the combiner's
+       output register, which holds the same symbol as the z register whenever the partial products load. An RTL
+       assertion states this, but sign-off's bench builds without assertions, so only the bench's bit-exact match
+       covers it.
+     - locked bench and gatesim, every case bit for bit (sign-off's bench on commits db00c7e and c5cb1a4, 17 of 17 items; gatesim not yet run)

@@ -135,7 +135,7 @@ corner.
      - 0.424
 
 The latest clk_dsp arrival is at the squared-radius register, whose clock pins stand behind up to four buffers for
-useful skew (``flow/skew.tcl``), so clk_dsp's spread is 0.523 ns at the slow corner against 0.318 ns in run 14. The
+useful skew (the skew stage of release 1.2, which main no longer has), so clk_dsp's spread is 0.523 ns at the slow corner against 0.318 ns in run 14. The
 timing models carry the earliest and latest insertion of each clock as the clock tree arcs of its clock pin. The
 models of run 23 were written from the signed-off layout of runs 20 and 22.
 

@@ -296,3 +296,54 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean
      - 2.182
      - r26_droute_fold_and_signoff.rst
+   * - 27
+     - a4004a4 (RTL bdd1e9b)
+     - global route: release 1.2 rebuilt as it stands, the figures before release 1.3's changes
+     - -0.806
+     - -13.8
+     - +0.013
+     - 0
+     -
+     - 1.845 (placed)
+     - r27_global_route_judgement.rst
+   * - 28
+     - ae302ae
+     - global route: the flow's changes, spares and the control-net copies, with release 1.2's datapath
+     - -0.625
+     - -28.9
+     - +0.036
+     - 0
+     -
+     - 1.852 (placed)
+     - r27_global_route_judgement.rst
+   * - 29
+     - ae302ae with the radius error's first four changes (2468ef9)
+     - global route: squared radius, ring lookup, saturation and the error multiplier's operand
+     - -0.658
+     - -19.9
+     - +0.031
+     - 0
+     -
+     -
+     - r27_global_route_judgement.rst
+   * - 30
+     - db00c7e
+     - global route: the rotators' and the error multiplier's adds as kept prefix trees
+     - -0.589
+     - -15.3
+     - +0.021
+     - 0
+     -
+     - 1.909 (placed)
+     - r27_global_route_judgement.rst
+   * - 31
+     - c5cb1a4
+     - global route: the error multiplier's stage 2 back to plain adds (main's RTL); rotator a's cones 0.27 to 0.7 ns
+       worse than in run 30 from placement and clock spread
+     - -0.859
+     - -25.7
+     - +0.028
+     - 0
+     -
+     - 1.903 (placed)
+     - r27_global_route_judgement.rst

@@ -14,17 +14,27 @@ blue, Metal3 green, Metal4 amber, Metal5 red, TopMetal1 grey, SRAM rows along th
 
 ## Status
 
-**Signed off.** Run 26 ran `make signoff` on commit e00e1be: the flow from detailed route on, with the detailed route
-now sharing the ECO rounds' routing and extraction steps (flow b532604), which gave a layout byte-identical to that of
-runs 19, 20 and 22, then the whole sign-off with the virus case of run 24 and the project's own checks. Sign-off gave
-`SIGNOFF PASS diveq: 29 passed` and every own check passed. Runs 20 and 22 had signed off the same layout with the
-earlier virus cases.
+**Release 1.2 (commit 99fc126) is the signed-off hand-off. Main has moved on towards release 1.3 and has no signed-off
+layout yet.** Release 1.3 removes the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells
+for metal-only ECOs, gives the slot sequencer and `bist_hold` a fan-out by region, moves every repair into its own
+stage, and commits the configuration of the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to
+J5). On main (commit c5cb1a4), the bench passes all twelve runs with the model matched bit for bit, 12 cycles per
+symbol and 22 cycles of latency, and synthesis gives 99,995 logic cells against sign-off's ceiling of 102,000. The
+flow has reached global route only (runs 27 to 31, `runs/r27_global_route_judgement.rst`). The best run (run 30, with
+the error multiplier's stage 2 as a kept tree) read -0.589 ns at global route and main's own (run 31) -0.859 ns, both
+on rotator a's error register, against the -0.44 ns at which detailed route is to start. Detailed
+route, the ECO rounds, sign-off and the release run of 1.3 have not been run.
+
+To rebuild release 1.2 as signed off, check out commit 99fc126 and run `make signoff` there: its flow, RTL, bench
+and sign-off configuration are those of run 26, and every stage is rebuilt from its committed files.
+
+The rest of this section and the table below describe release 1.2 and come from run 26, unless a row names another
+run.
 
 **Release 1.2 is commit 99fc126** (run 26), the hand-off: its design files are those that run 26 signed off, and
 its release run (`signoff run signoff/diveq.toml --release`) gave `SIGNOFF PASS diveq: 30 passed`. Release 1.0 is
-commit 52a0473 (run 20) and release 1.1 commit a0169ef (run 22). Later commits change only the documents,
-`runs/` and `signoff/pending`, and a second release run on commit a3d1bcd, with the own pending row below, passed. The
-figures below are run 26's unless a row names another run.
+commit 52a0473 (run 20) and release 1.1 commit a0169ef (run 22). A second release run on commit a3d1bcd, with the own
+pending row below, passed too.
 
 **RTL freeze.** The RTL was frozen as of commit 7fdb498 (runs 08 and 09), and the outline was fixed from its placed
 design in commit 38a5b45: core 3,115.68 x 1,391.04 um, die 3,156.00 x 1,436.40 um (4,533,278 um2), which the locked
@@ -61,6 +71,11 @@ Closed:
 
 Open:
 
+- release 1.3 on main: setup of at least +0.100 ns at the slow corner with no clock delayed, hold of at least
+  +0.030 ns, clk_dsp spread and insertion of at most 0.40 and 3.0 ns, IR at 1.25 times the virus power within 22 mV,
+  the spares in LVS, and every bench run and gatesim on the routed netlist. None is measured yet, since main has not
+  passed the global-route gate for detailed route (-0.589 ns at best, run 30, against -0.44 ns; runs 27 to 31). The extra DRC
+  rules have not run on a 1.3 GDS either;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
   and 10, and runs 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps. On run
@@ -130,25 +145,22 @@ density rules, and a top-level IR drop with the chip's own grid.
 - Synthesis keeps every flop of the RTL (no FSM recoding, `opt -keepdc`), so that sign-off's `rtl` check pairs them.
   It costs 308 flops and 4,246 logic cells against run 11, where flops with equal inputs were merged across the BIST
   collars, lanes, trackers and histograms.
-- Placement repair builds chains of buf_1 repeaters on the high-fanout control nets (the lanes' slot counters,
-  `bist_hold`), up to eight in series on one path in run 14, and timing repair leaves them as they are, since
-  rebuffering is left out of its moves.
-- Each stage after detailed route (two ECO rounds and the skew stage) runs the router over the whole design again,
-  however few nets changed: 46, 25 and 24 minutes in run 17.
-- The ECO's buffers at weak gates are placed by rule and judged only by the next extraction, because the timer keeps
-  the old wire on the driver's side of a new buffer. Only upsizing is timed on the real wires before it is kept.
-- The ECO's `repair_design` does not see slew or capacitance misses on the extracted wires, for the same reason as
-  repair_timing, so the skew stage repairs them from the extracted report, with a 10% margin on SRAM outputs only
-  (run 19). Other nets near a limit are not buffered ahead.
-- Setup is met by 6 ps at the slow corner, and only with useful skew: the squared-radius register's clock pins stand
-  behind up to four buffers (`flow/skew.tcl`), because its logic (two 12-bit squares and their sum, 22 gates) is too
-  deep for the period once placed. This raises clk_dsp's spread to 0.523 ns at the slow corner against the 0.6 ns
-  limit. A shallower square in the RTL would remove the need, and has not been tried in a layout.
-- The slew and capacitance repair on the extracted wires sits in the skew stage, though its cause is the ECO stage's
-  `repair_design`, which leaves those misses from the first round on. It belongs in the ECO rounds, where it would
-  also replace `repair_design`.
-- The grid's TopVia1 overlaps and off-grid feeders are repaired in the finish stage rather than where the grid is
-  built, so the databases before finish still hold them.
+- On main, `bist_hold` and the slot sequencer have copies by region, and `make repeater-chains` holds the watched
+  control nets to 8 repeaters in series (at most 7 on run 28's placement, against 13 and 10 in release 1.2). The
+  acquisition's own `bist_hold` copy still drives about 440 loads through 11 in series and is left out of that
+  limit, since most of its loads are the hold multiplexers of one group of registers. The synchronized clk_dsp reset
+  (22 in series) and `scan_en` (18) are not watched.
+- Release 1.2 met setup by 6 ps, and only with useful skew: the squared-radius register's clock pins stood behind up
+  to four buffers, which raised clk_dsp's spread to 0.523 ns at the slow corner. Main has no skew stage. Its squared
+  radius is one compressor tree with a single final adder, and the rotators' adds are prefix trees, but the rotators'
+  stage 2 sum and saturation into their error registers read -0.589 to -0.859 ns at global route (runs 30 and 31), so main has not
+  been routed.
+- Main's synthesized design has 99,995 logic cells against sign-off's ceiling of 102,000 (1.5 times the planned
+  68,000), so any further widening of the datapath's adders has little room.
+- The ECO rounds repair slew and capacitance from the extracted report, by a buffer beside each driver, and SRAM
+  outputs within 10% of their limit. Nets near another limit are not buffered ahead. The rounds judge setup on the
+  slack below their +0.1 ns margin by raising each clock's setup uncertainty by the margin while they run. Neither has
+  yet run on a routed database of main.
 - The scan shift simulation checks connections, order and clocks with no cell delays, so it says nothing of shift
   timing, which sign-off's shift mode covers. Capture is not simulated.
 - The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
@@ -168,8 +180,9 @@ density rules, and a top-level IR drop with the chip's own grid.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
   level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
   four-state, scan-shift and memory BIST testbenches, the module's input list in each formal
-  miter (`formal/`), the TopVia1 array of `flow/pdn.tcl` and `flow/grid_repair.tcl`, and the figures files written
-  by each stage.
+  miter (`formal/`), the figures files written by each stage, the prefix-tree adder that the radius error and the
+  rotator each write out, and the lines that open the spare list in `scripts/write_spares.tcl`,
+  `scripts/views_spares.tcl` and `scripts/check_floorplan.tcl`.
 
 ## Documents
 
@@ -202,21 +215,28 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
    (`make check-floorplan-fails`).
 
 `make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`route`, `droute`, `eco`, `eco2`, `skew`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
+`route`, `droute`, `eco`, `eco2`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
 signoff/diveq.toml` whole with `--record`, and then the project's own checks of what sign-off does not measure:
 `make check-clock` (insertion and skew of every clock at every corner), `make scan-shift` (a pattern through every
 chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 times the virus power and the grid's
 current density), `make check-floorplan` (utilization, keep-outs, pin sides, orientation, chains, layers) and `make
 xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
 four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
-It takes about four and a half hours at 8 threads (run 17: detailed route 72 minutes, the two ECO rounds and the skew
-stage 95, sign-off 29).
+It took about four and a half hours at 8 threads in release 1.2 (run 17: detailed route 72 minutes, the two ECO
+rounds and the skew stage 95, sign-off 29); main has no skew stage.
+
+`make drc-extra` runs sign-off's drc check alone with the kit's extra rules (`signoff/diveq_extra_drc.toml`, which
+differs from the sign-off configuration only there), on three cores beside other work: 9,302 s on run 22's GDS.
+`make repeater-chains` reports the longest series chain of buffers and inverters behind each driver of a placed
+database and holds the watched control nets to 8 in series; `make repeater-chains-fails` shows it failing on an
+added chain and on a pattern that matches no net.
 
 `make views` writes the hand-off views of the final database into `build/views` in about eight minutes on two threads:
 GDS, abstract LEF, a timing model and SPEF for each corner, the netlist with and without supply pins, and each mode's
-SDC. `VIEWS_DB=...` names another database. `make views-check` reads the views back as a chip would and compares the
-model's port arcs with the block's own timing at every corner, and `make views-check-fails` shows it rejecting bad
-views. `doc/integration.rst` describes them.
+SDC, and on main the spare-cell list (`diveq_spares.csv`: names, masters, places and orientations). `VIEWS_DB=...`
+names another database. `make views-check` reads the views back as a chip would, compares the model's port arcs with
+the block's own timing at every corner and the spare list with the database, and `make views-check-fails` shows it
+rejecting bad views. `doc/integration.rst` describes them.
 
 `make power-units` (outside CI, about four minutes) compares the power of the sustained workload and the power virus
 by unit and for each SRAM on the finished database at the typical corner, from the RTL bench's activity over each
