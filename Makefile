@@ -83,7 +83,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 	@cat $(FLOW)/cts_figures.txt
 
 $(FLOW)/route.stamp: $(FLOW)/cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(FLOW)/cts.stamp
+	@$(STAMP) $@ flow/route.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/cts.stamp
 $(FLOW)/route.odb: $(FLOW)/route.stamp
 	rm -f $@
 	$(RUN) route $(OPENROAD) flow/route.tcl

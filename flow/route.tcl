@@ -1,5 +1,7 @@
 # Global route: diodes at the SRAM pins, layer adjustments, routing, antenna repair and the congestion figures
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_round.tcl
+source $::env(FLOW_DIR)/eco_setup.tcl
 
 read_corner_views $repair_corners
 read_db $build/cts.odb
@@ -73,6 +75,11 @@ route_globally
 estimate_parasitics -global_routing
 set before [slack_figures $repair_corners]
 repair_setup_and_hold route
+
+# Single-size gates on long nets, which repair_timing leaves since rebuffering is not among its moves (run 31: an
+# a221oi_1 into 43 fF, 0.78 ns, on rotator a's worst path). The ECO's own sizing and buffering (flow/eco_setup.tcl)
+# runs here on the global routes, to the same margin.
+lassign [eco_setup $build/route_setup.txt $setup_margin(route) $eco_setup_rounds] upsized buffered
 # The repaired cells are legalized and the whole design routed again, so that the congestion figures are the final
 # route's
 detailed_placement
@@ -91,7 +98,7 @@ report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set figures "overflow $overflow\nmax_overflow_horizontal $overflow_horizontal\nmax_overflow_vertical $overflow_vertical\n"
 append figures "wire_length_um $wire_length\nsram_diodes $diodes\n"
-append figures "cells [llength [$block getInsts]]\n"
+append figures "cells [llength [$block getInsts]]\nsetup_upsized $upsized\nsetup_buffers $buffered\n"
 foreach line $before {
   append figures "unrepaired_$line\n"
 }

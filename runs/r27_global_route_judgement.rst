@@ -1,4 +1,4 @@
-Runs 27 to 31: release 1.3's changes judged at global route
+Runs 27 to 32: release 1.3's changes judged at global route
 ============================================================
 
 Release 1.2 met setup only by delaying the squared-radius register's clock (the skew stage) and by 6 ps. Release 1.3
@@ -179,6 +179,36 @@ logic depth, and three causes show in run 31's worst path (``u_rotator_a.re_part
 These are the next attempt's fixes, to be judged at global route again: the rotators' register groups balanced by
 the tree (or grouped under one clock gate), a buffer after single-size gates on the nets that placement reads as long,
 and the squared-radius and error registers placed with their cones.
+
+Run 32 (run 31's tree database, commit @C32@) tried the second of these in the global-route stage: after
+repair_timing, the ECO's own sizing and buffering (``flow/eco_setup.tcl``) runs on the global routes to the same
++0.1 ns margin. It upsized 141 cells in three rounds and put a buf_4 after two single-size gates
+(``route_setup.txt``):
+
+.. code-block:: text
+
+   start, below the margin of 0.100 ns: slow setup WNS -0.917 ns, TNS -34.024 ns
+   round 1: _140492_ sg13g2_inv_2 -> sg13g2_inv_4, WNS -0.852 TNS -27.990
+   round 1: place30555 sg13g2_buf_4 -> sg13g2_buf_8, WNS -0.767 TNS -27.129
+   buffer: sg13g2_buf_4 after _145475_ (sg13g2_a221oi_1, 0.0368 pF, 0.738 ns on net _066717_)
+   upsized 141, buffers 2
+   end, against zero: WNS -0.219 ns, TNS -0.473 ns
+
+After legalization and the stage's second global route the same design read -0.750 ns (TNS -26.4 ns), against
+run 31's -0.859 ns. The second route alone took back 0.53 ns of what the repair saw on the first route's wires, so
+a global-route figure after repair carries that much of the router's own spread. Run 32's worst endpoints:
+
+.. code-block:: text
+
+   error_a   -0.750   (30 endpoints)
+   g_hist[0].u_histogram.radius_sq   -0.597   (10)
+   u_rotator_a.im_part   -0.388
+   error_b   -0.369   (20)
+   g_hist[2].u_histogram.radius_sq   -0.332
+   u_tracker_a.cross_b   -0.312
+
+The global-route stage keeps the ECO's sizing, since it gained 0.11 ns at 20 s of run time (route stage 595 s
+against 575 s). The gate of -0.44 ns is still missed by 0.31 ns, on rotator a's cones.
 
 Checks on the way
 -----------------
