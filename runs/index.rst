@@ -347,3 +347,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      -
      - 1.903 (placed)
      - r27_global_route_judgement.rst
+   * - 32
+     - f749f84
+     - global route from run 31's tree: the ECO's sizing and buffering on the global routes after repair_timing
+     - -0.750
+     - -26.4
+     - +0.041
+     - 0
+     -
+     -
+     - r27_global_route_judgement.rst

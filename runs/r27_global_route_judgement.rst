@@ -180,7 +180,7 @@ These are the next attempt's fixes, to be judged at global route again: the rota
 the tree (or grouped under one clock gate), a buffer after single-size gates on the nets that placement reads as long,
 and the squared-radius and error registers placed with their cones.
 
-Run 32 (run 31's tree database, commit @C32@) tried the second of these in the global-route stage: after
+Run 32 (run 31's tree database, commit f749f84) tried the second of these in the global-route stage: after
 repair_timing, the ECO's own sizing and buffering (``flow/eco_setup.tcl``) runs on the global routes to the same
 +0.1 ns margin. It upsized 141 cells in three rounds and put a buf_4 after two single-size gates
 (``route_setup.txt``):
