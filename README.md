@@ -69,6 +69,18 @@ Closed:
 - the memory BIST through the TAP on the routed netlist of runs 22 and 26 in Icarus with its SDF at the slow and fast
   corners: all ten banks pass four runs that cover every data pattern and address order.
 
+Closed on main towards release 1.3, short of a routed layout:
+
+- 96 clusters of spare cells for metal-only ECOs (960 spares and 384 ties, 1.0% of the logic cells, 19,683 um2),
+  counted by `make check-floorplan`, listed as a hand-off view, and described with the ECO procedure in
+  `doc/plan.rst` (*Spare cells*, with the size figures with and without them) and `doc/integration.rst`;
+- `bist_hold` and the slot sequencer's outputs copied by region, with `make repeater-chains` (run 28: 7 in series at
+  most on the watched nets, 13 in release 1.2);
+- the power grid built on the drawing grid without covered TopVia1 arrays in its own stage (the same shapes as release
+  1.2's repaired grid), the ECO rounds' slew and capacitance repair and their setup judged below the +0.1 ns margin,
+  and the skew stage removed;
+- the extra DRC rules' configuration, `signoff/diveq_extra_drc.toml`, with `make drc-extra`.
+
 Open:
 
 - release 1.3 on main: setup of at least +0.100 ns at the slow corner with no clock delayed, hold of at least
