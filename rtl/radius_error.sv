@@ -144,6 +144,57 @@ module radius_error (
     end
   end
 
+  // Carry-propagate adds of error stage 2
+  // Each add is a Sklansky carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
+  // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
+  // propagate term that no later level reads is passed on as a wire. The stage 2 sums start at bit 3, below which
+  // only the first slice has bits, so they carry nothing.
+  localparam int ADDS = 2;
+
+  logic [36:0] sum_left  [ADDS];
+  logic [36:0] sum_right [ADDS];
+  logic [36:0] sum_total [ADDS];
+
+  for (genvar k = 0; k < ADDS; k++) begin : sum_tree
+    localparam int WIDTH = 34;
+    localparam int LEVELS = $clog2(WIDTH);
+
+    (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
+    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
+
+    assign carry_generate[0]  = sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0];
+    assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
+
+    // At each level the upper half of every block of 2 SPAN bits joins the top bit of the lower half.
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+        localparam int LOWER = ((b >> (level + 1)) << (level + 1)) + SPAN - 1;
+
+        if ((b & SPAN) != 0) begin : g_join
+          assign carry_generate[level+1][b] = carry_generate[level][b]
+                                            | (carry_propagate[level][b] & carry_generate[level][LOWER]);
+        end else begin : g_hold
+          assign carry_generate[level+1][b] = carry_generate[level][b];
+        end
+
+        if ((b & SPAN) != 0 && (b >> (level + 1)) != 0 && level + 1 < LEVELS) begin : g_widen
+          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][LOWER];
+        end else begin : g_pass
+          assign carry_propagate[level+1][b] = carry_propagate[level][b];
+        end
+      end
+    end
+
+    assign sum_total[k] = 37'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+  end
+
+  // Three rows to two with full adders, the carries moved up a bit
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
   // Error stage 2: weighted sum with the rounding constant, and saturation
   // Values whose bits above the kept ones all equal the sign are in range
   function automatic logic [15:0] saturate16(input logic signed [26:0] value);
@@ -154,18 +205,44 @@ module radius_error (
     end
   endfunction
 
+  // Each slice enters with its sign bit inverted and the slices' offsets of -2^27 go into the constant, so that no
+  // sign bit is copied up to bit 36. The four slices and the constant are compressed in three full-adder levels (5,
+  // 4, 3, 2 rows).
+  localparam logic [36:0] SIGN_OFFSET = 37'(-(64'd585 << 27));
+  logic [36:0]        weighted_i [5];
+  logic [36:0]        weighted_q [5];
+  logic [73:0]        weighted_i1;
+  logic [73:0]        weighted_q1;
+  logic [73:0]        weighted_i2;
+  logic [73:0]        weighted_q2;
+  logic [73:0]        weighted_i3;
+  logic [73:0]        weighted_q3;
   logic signed [36:0] product_i;
   logic signed [36:0] product_q;
   logic               error_clk;
 
   always_comb begin
-    product_i = 37'sd512;
-    product_q = 37'sd512;
     for (int s = 0; s < SLICES; s++) begin
-      product_i = product_i + (37'(i_part[s]) <<< 3 * s);
-      product_q = product_q + (37'(q_part[s]) <<< 3 * s);
+      weighted_i[s] = 37'({~i_part[s][27], i_part[s][26:0]}) << 3 * s;
+      weighted_q[s] = 37'({~q_part[s][27], q_part[s][26:0]}) << 3 * s;
     end
+    weighted_i[SLICES] = SIGN_OFFSET + 37'd512;
+    weighted_q[SLICES] = SIGN_OFFSET + 37'd512;
   end
+
+  assign weighted_i1 = compress(weighted_i[0], weighted_i[1], weighted_i[2]);
+  assign weighted_q1 = compress(weighted_q[0], weighted_q[1], weighted_q[2]);
+  assign weighted_i2 = compress(weighted_i1[36:0], weighted_i1[73:37], weighted_i[3]);
+  assign weighted_q2 = compress(weighted_q1[36:0], weighted_q1[73:37], weighted_q[3]);
+  assign weighted_i3 = compress(weighted_i2[36:0], weighted_i2[73:37], weighted_i[4]);
+  assign weighted_q3 = compress(weighted_q2[36:0], weighted_q2[73:37], weighted_q[4]);
+
+  assign sum_left[0]  = 37'(weighted_i3[36:3]);
+  assign sum_right[0] = 37'(weighted_i3[73:40]);
+  assign sum_left[1]  = 37'(weighted_q3[36:3]);
+  assign sum_right[1] = 37'(weighted_q3[73:40]);
+  assign product_i    = {sum_total[0][33:0], weighted_i3[2:0]};
+  assign product_q    = {sum_total[1][33:0], weighted_q3[2:0]};
 
   clock_gate u_error_gate (.clk(clk), .enable(partial_valid | ~rst_n), .scan_en(scan_en), .gclk(error_clk));
 
