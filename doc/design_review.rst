@@ -162,7 +162,7 @@ last column; runs are listed in ``runs/index.rst``.
      - The squared radius, the ring lookup and distance, the error saturation and the error-to-rotator cone are
        shallower in the RTL, between the same registers and with no stage or multicycle path added. The skew stage
        is gone.
-     - runs 27 to 31 at global route (``runs/r27_global_route_judgement.rst``); not yet routed or signed off
+     - runs 27 to 33 at global route (``runs/r27_global_route_judgement.rst``); not yet routed or signed off
    * - F2
      - Placement repair strung up to 13 buf_1 and buf_4 in series on ``bist_hold`` and 10 on the shared slot counter
        (396 loads), and timing repair left them.
@@ -178,7 +178,7 @@ last column; runs are listed in ``runs/index.rst``.
      - The ECO rounds repair slew and capacitance on the extracted wires in place of ``repair_design``.
        ``flow/pdn.tcl`` removes the covered arrays, puts every feeder finger on the drawing grid and stops if any
        fault is left; its grid equals the old repaired one shape for shape. The finish stage no longer repairs.
-     - the power grid stage of runs 28 to 31, which stops on any grid fault; its grid compared box for box with release 1.2's repaired one (run 28). The ECO rounds not yet run
+     - the power grid stage of runs 28 to 33, which stops on any grid fault; its grid compared box for box with release 1.2's repaired one (run 28). The ECO rounds not yet run
    * - F4
      - No spare cells, so a bug found after tape-out needed new base layers.
      - medium
@@ -198,7 +198,7 @@ last column; runs are listed in ``runs/index.rst``.
        dont_touch is on combinational spares and ties only. Spares share the prefix ``spare_``, and the floorplan
        check counts them from the settings and leaves them out of its scan items. The plan's Scan section states the
        exception.
-     - ``make check-floorplan`` and its two spare cases (run 28), the tree stage of runs 28 to 31 (no ODB-0370, 96 spare flops among clk_dsp's sinks), sign-off equiv and structure on a tree database with the spares. LVS not yet run
+     - ``make check-floorplan`` and its two spare cases (run 28), the tree stage of runs 28 to 33 (no ODB-0370, 96 spare flops among clk_dsp's sinks), sign-off equiv and structure on a tree database with the spares. LVS not yet run
    * - J2
      - Spares with tied inputs and open outputs serve no function, against the rule that every cell serves the
        function and that no logic is added to reach a size.
@@ -212,7 +212,7 @@ last column; runs are listed in ``runs/index.rst``.
      - high
      - Global route stays at nominal parasitics, and detailed route starts at -0.44 ns or better. The offsets are
        measured again on the routed run.
-     - runs 27 to 31, each judged at global route; no run has passed the gate yet
+     - runs 27 to 33, each judged at global route; no run has passed the gate yet (best -0.551 ns, run 33)
    * - J4
      - The ECO kept an upsize only if the total negative slack improved, which is 0 once every endpoint is positive,
        and its margin was 0.02 ns, so no round could lift an endpoint to +0.100 ns.
@@ -227,4 +227,4 @@ last column; runs are listed in ``runs/index.rst``.
        output register, which holds the same symbol as the z register whenever the partial products load. An RTL
        assertion states this, but sign-off's bench builds without assertions, so only the bench's bit-exact match
        covers it.
-     - locked bench and gatesim, every case bit for bit (sign-off's bench on commits db00c7e and c5cb1a4, 17 of 17 items; gatesim not yet run)
+     - locked bench and gatesim, every case bit for bit (sign-off's bench on commits db00c7e, c5cb1a4 and 390ad05, 17 of 17 items; gatesim not yet run)

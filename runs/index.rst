@@ -357,3 +357,13 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      -
      -
      - r27_global_route_judgement.rst
+   * - 33
+     - 390ad05
+     - global route: run 30's error multiplier with run 32's global-route sizing (main's RTL); best of runs 27 to 33
+     - -0.551
+     - -18.0
+     - -0.003
+     - 0
+     -
+     - 1.909 (placed)
+     - r27_global_route_judgement.rst

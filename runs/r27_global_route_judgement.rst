@@ -1,4 +1,4 @@
-Runs 27 to 32: release 1.3's changes judged at global route
+Runs 27 to 33: release 1.3's changes judged at global route
 ============================================================
 
 Release 1.2 met setup only by delaying the squared-radius register's clock (the skew stage) and by 6 ps. Release 1.3
@@ -209,6 +209,24 @@ a global-route figure after repair carries that much of the router's own spread.
 
 The global-route stage keeps the ECO's sizing, since it gained 0.11 ns at 20 s of run time (route stage 595 s
 against 575 s). The gate of -0.44 ns is still missed by 0.31 ns, on rotator a's cones.
+
+Run 33 (commit 390ad05) put run 30's error multiplier back, with the global-route stage of run 32. Its placement
+and tree equal run 30's (+0.224 and +0.109 ns, the same netlist at the same 8 threads). Global route read -0.744 ns
+before repair and -0.551 ns after (TNS -18.0 ns), the best of these runs, with 85 upsizes and 3 buffers. Fast-corner
+hold read -0.003 ns after the second route, which the ECO rounds' hold repair is to take up. The plain adds of run
+31 had come from a four-thread trial in which the kept tree read worse; at the project's 8 threads the kept tree
+read better twice (runs 30 and 33), so main keeps it. Run 33's worst endpoints:
+
+.. code-block:: text
+
+   error_a   -0.551   (30 endpoints)
+   error_b   -0.409   (28)
+   e_i       -0.361   (11)
+   e_q       -0.126
+   u_rotator_a.im_part   -0.112
+   u_rotator_a.re_part   -0.106
+
+The gate of -0.44 ns is missed by 0.11 ns, on rotator a's error register.
 
 Checks on the way
 -----------------

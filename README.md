@@ -18,11 +18,11 @@ blue, Metal3 green, Metal4 amber, Metal5 red, TopMetal1 grey, SRAM rows along th
 layout yet.** Release 1.3 removes the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells
 for metal-only ECOs, gives the slot sequencer and `bist_hold` a fan-out by region, moves every repair into its own
 stage, and commits the configuration of the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to
-J5). On main (commit c5cb1a4), the bench passes all twelve runs with the model matched bit for bit, 12 cycles per
-symbol and 22 cycles of latency, and synthesis gives 99,995 logic cells against sign-off's ceiling of 102,000. The
-flow has reached global route only (runs 27 to 32, `runs/r27_global_route_judgement.rst`). The best run (run 30, with
-the error multiplier's stage 2 as a kept tree) read -0.589 ns at global route and main's own (run 32) -0.750 ns, both
-on rotator a's error register, against the -0.44 ns at which detailed route is to start. Detailed
+J5). On main, the bench passes all twelve runs with the model matched bit for bit, 12 cycles per symbol and 22 cycles
+of latency (sign-off's bench on commits db00c7e and 390ad05), and synthesis gives 100,410 logic cells against
+sign-off's ceiling of 102,000. The flow has reached global route only (runs 27 to 33,
+`runs/r27_global_route_judgement.rst`). Main's design (run 33) reads -0.551 ns at global route, on rotator a's error
+register, against the -0.44 ns at which detailed route is to start, so detailed
 route, the ECO rounds, sign-off and the release run of 1.3 have not been run.
 
 To rebuild release 1.2 as signed off, check out commit 99fc126 and run `make signoff` there: its flow, RTL, bench
@@ -86,7 +86,7 @@ Open:
 - release 1.3 on main: setup of at least +0.100 ns at the slow corner with no clock delayed, hold of at least
   +0.030 ns, clk_dsp spread and insertion of at most 0.40 and 3.0 ns, IR at 1.25 times the virus power within 22 mV,
   the spares in LVS, and every bench run and gatesim on the routed netlist. None is measured yet, since main has not
-  passed the global-route gate for detailed route (-0.589 ns at best, run 30, and -0.750 ns for main's own commit, run 32, against -0.44 ns; runs 27 to 32). The extra DRC
+  passed the global-route gate for detailed route (-0.551 ns at best, main's own commit in run 33, against -0.44 ns; runs 27 to 33). The extra DRC
   rules have not run on a 1.3 GDS either;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
@@ -165,9 +165,9 @@ density rules, and a top-level IR drop with the chip's own grid.
 - Release 1.2 met setup by 6 ps, and only with useful skew: the squared-radius register's clock pins stood behind up
   to four buffers, which raised clk_dsp's spread to 0.523 ns at the slow corner. Main has no skew stage. Its squared
   radius is one compressor tree with a single final adder, and the rotators' adds are prefix trees, but the rotators'
-  stage 2 sum and saturation into their error registers read -0.589 to -0.859 ns at global route (runs 30 to 32), so main has not
+  stage 2 sum and saturation into their error registers read -0.551 ns at global route (run 33), and -0.551 to -0.859 ns over runs 30 to 33, so main has not
   been routed.
-- Main's synthesized design has 99,995 logic cells against sign-off's ceiling of 102,000 (1.5 times the planned
+- Main's synthesized design has 100,410 logic cells against sign-off's ceiling of 102,000 (1.5 times the planned
   68,000), so any further widening of the datapath's adders has little room.
 - The ECO rounds repair slew and capacitance from the extracted report, by a buffer beside each driver, and SRAM
   outputs within 10% of their limit. Nets near another limit are not buffered ahead. The rounds judge setup on the
