@@ -11,6 +11,7 @@
   "rtl/mbist_collar.sv",
   "rtl/mbist_ctrl.sv",
   "rtl/phase_tracker.sv",
+  "rtl/prefix_adder.sv",
   "rtl/radius_error.sv",
   "rtl/register_bank.sv",
   "rtl/register_bridge.sv",

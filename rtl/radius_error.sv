@@ -145,10 +145,8 @@ module radius_error (
   end
 
   // Carry-propagate adds of error stage 2
-  // Each add is a Sklansky carry tree whose levels are kept as nets. Synthesis maps for area any logic whose
-  // required time is set by a longer path elsewhere in the design, and it turns plain adds into ripple chains. A
-  // propagate term that no later level reads is passed on as a wire. The stage 2 sums start at bit 3, below which
-  // only the first slice has bits, so they carry nothing.
+  // Each add is a kept Sklansky tree (rtl/prefix_adder.sv). The stage 2 sums start at bit 3, below which only the
+  // first slice has bits, so they carry nothing.
   localparam int ADDS = 2;
 
   logic [36:0] sum_left  [ADDS];
@@ -157,37 +155,11 @@ module radius_error (
 
   for (genvar k = 0; k < ADDS; k++) begin : sum_tree
     localparam int WIDTH = 34;
-    localparam int LEVELS = $clog2(WIDTH);
+    logic [WIDTH-1:0] total;
 
-    (* keep *) logic [WIDTH-1:0] carry_generate  [LEVELS+1];
-    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS+1];
+    prefix_adder #(.WIDTH(WIDTH)) u_add (.a(sum_left[k][WIDTH-1:0]), .b(sum_right[k][WIDTH-1:0]), .sum(total));
 
-    assign carry_generate[0]  = sum_left[k][WIDTH-1:0] & sum_right[k][WIDTH-1:0];
-    assign carry_propagate[0] = sum_left[k][WIDTH-1:0] ^ sum_right[k][WIDTH-1:0];
-
-    // At each level the upper half of every block of 2 SPAN bits joins the top bit of the lower half.
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int SPAN = 1 << level;
-
-      for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-        localparam int LOWER = ((b >> (level + 1)) << (level + 1)) + SPAN - 1;
-
-        if ((b & SPAN) != 0) begin : g_join
-          assign carry_generate[level+1][b] = carry_generate[level][b]
-                                            | (carry_propagate[level][b] & carry_generate[level][LOWER]);
-        end else begin : g_hold
-          assign carry_generate[level+1][b] = carry_generate[level][b];
-        end
-
-        if ((b & SPAN) != 0 && (b >> (level + 1)) != 0 && level + 1 < LEVELS) begin : g_widen
-          assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][LOWER];
-        end else begin : g_pass
-          assign carry_propagate[level+1][b] = carry_propagate[level][b];
-        end
-      end
-    end
-
-    assign sum_total[k] = 37'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+    assign sum_total[k] = 37'(total);
   end
 
   // Three rows to two with full adders, the carries moved up a bit
