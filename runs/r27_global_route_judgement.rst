@@ -11,8 +11,8 @@ what the next one changed.
 - **Run 28** (commit ae302ae) added the flow's changes: the ECO and global-route margins at +0.1 ns, the skew stage
   removed, the grid built right in the power grid stage, 96 clusters of spare cells, and the slot sequencer and
   ``bist_hold`` copies by region. The datapath RTL was release 1.2's.
-- **Run 29** (commit ae302ae with the radius error's first four RTL changes) made the squared radius a single
-  compressor tree with one final adder, read the ring for both candidate indices, saturated the error on a short
+- **Run 29** (commit ae302ae with the radius error's first four RTL changes) regrouped the squares' partial
+  products (the tallest column of both squares and the correction 13 bits instead of 15), read the ring for both candidate indices, saturated the error on a short
   compare, and fed the error multiplier from the output register.
 - **Run 30** (commit db00c7e) made every carry-propagate add of the rotators (lane sums, digit sums, stage 2
   products) and of the error multiplier a parallel-prefix tree fed by explicit full-adder rows, with the tree's levels

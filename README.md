@@ -87,7 +87,8 @@ Open:
   +0.030 ns, clk_dsp spread and insertion of at most 0.40 and 3.0 ns, IR at 1.25 times the virus power within 22 mV,
   the spares in LVS, and every bench run and gatesim on the routed netlist. None is measured yet, since main has not
   passed the global-route gate for detailed route (-0.551 ns at best, main's own commit in run 33, against -0.44 ns; runs 27 to 33). The extra DRC
-  rules have not run on a 1.3 GDS either;
+  rules have not run on a 1.3 GDS either. This stands in `signoff/pending` as the project's own row `setup_1_3`,
+  with its figure and cause;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
   and 10, and runs 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps. On run
@@ -124,6 +125,29 @@ density rules, and a top-level IR drop with the chip's own grid.
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 93 and 97, each proved to change no output of its module by `make mutant-proofs`, run 25) | sign-off mutants, run 26 (flow b532604, RTL bdd1e9b) |
 | memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 26's scripts on run 22's netlist (flow a72cb0f, RTL bdd1e9b), the same layout |
 | virus power, typical corner | | 202.0 mW (runs 20 and 22, earlier virus cases: 200.9 and 201.8 mW) | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
+
+The table above is release 1.2's. Main's figures towards release 1.3 come from runs 27 to 33
+(`runs/r27_global_route_judgement.rst`). Main's last RTL commit folds the kept prefix tree that the radius error and
+the rotator each wrote out into `rtl/prefix_adder.sv`; both modules were proved equal to their 390ad05 versions
+(Yosys equiv_simple and equiv_induct), but that commit has not been through the flow.
+
+| target (release 1.3) | limit | main | from |
+|---|---|---|---|
+| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22 | sign-off bench on 390ad05 and on the fold commit |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off on 390ad05 and on the fold commit |
+| size | 102,000 logic cells | 100,410 | sign-off size on db00c7e (the RTL of 390ad05) |
+| placed WNS, slow corner | no worse than -0.36 ns | +0.224 ns | placement, run 33 (390ad05) |
+| utilization after placement, spares in | 52% planned, 65% ceiling | 55.5% | placement, run 33 (390ad05); 54.5% with and 54.0% without spares at a4004a4 (`doc/plan.rst`, *Spare cells*) |
+| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.551 ns, missed (rotator a's error register) | global route, run 33 (390ad05) |
+| hold at global route, fast corner | | -0.003 ns | global route, run 33 (390ad05) |
+| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 28 (ae302ae) |
+| spare cells | clusters on a grid of about 200 x 200 um, off every chain | 96 clusters, 960 spares and 384 ties, all found, none on a chain | `make check-floorplan`, runs 28 (ae302ae) and 33 (390ad05) |
+| power grid shapes | no TopMetal1 or TopVia1 off the drawing grid, no covered array | none, in the power grid stage itself | every flow run from run 28 |
+| setup, every mode, slow corner | at least +0.100 ns | not run | |
+| hold, every mode and corner | at least +0.030 ns | not run | |
+| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | not run | |
+| IR at 1.25 times the virus power | 22 mV | not run | |
+| DRC (main and extra rules), LVS with spares, gatesim, views, memory BIST, power by unit | clean, every bank, every unit | not run | |
 
 ## Known weaknesses
 
@@ -164,8 +188,9 @@ density rules, and a top-level IR drop with the chip's own grid.
   (22 in series) and `scan_en` (18) are not watched.
 - Release 1.2 met setup by 6 ps, and only with useful skew: the squared-radius register's clock pins stood behind up
   to four buffers, which raised clk_dsp's spread to 0.523 ns at the slow corner. Main has no skew stage. Its squared
-  radius is one compressor tree with a single final adder, and the rotators' adds are prefix trees, but the rotators'
-  stage 2 sum and saturation into their error registers read -0.551 ns at global route (run 33), and -0.551 to -0.859 ns over runs 30 to 33, so main has not
+  radius has regrouped partial products and a lighter load on z, and the rotators' and the error multiplier's final
+  adds are kept prefix trees (`rtl/prefix_adder.sv`), but the rotators' stage 2 sum and saturation into their error
+  registers read -0.551 ns at global route (run 33), and -0.551 to -0.859 ns over runs 30 to 33, so main has not
   been routed.
 - Main's synthesized design has 100,410 logic cells against sign-off's ceiling of 102,000 (1.5 times the planned
   68,000), so any further widening of the datapath's adders has little room.
