@@ -127,14 +127,15 @@ density rules, and a top-level IR drop with the chip's own grid.
 | virus power, typical corner | | 202.0 mW (runs 20 and 22, earlier virus cases: 200.9 and 201.8 mW) | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
 
 The table above is release 1.2's. Main's figures towards release 1.3 come from runs 27 to 33
-(`runs/r27_global_route_judgement.rst`). Main's last RTL commit folds the kept prefix tree that the radius error and
+(`runs/r27_global_route_judgement.rst`). Main's last RTL commit (6b0781b) folds the kept prefix tree that the radius error and
 the rotator each wrote out into `rtl/prefix_adder.sv`; both modules were proved equal to their 390ad05 versions
-(Yosys equiv_simple and equiv_induct), but that commit has not been through the flow.
+(Yosys equiv_simple and equiv_induct), and it places at +0.025 ns (run 33: +0.224 ns), but it has not been through
+global route.
 
 | target (release 1.3) | limit | main | from |
 |---|---|---|---|
-| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22 | sign-off bench on 390ad05 and on the fold commit |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off on 390ad05 and on the fold commit |
+| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22 | sign-off bench on 390ad05 and 6b0781b |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off on 390ad05 and 6b0781b |
 | size | 102,000 logic cells | 100,410 | sign-off size on db00c7e (the RTL of 390ad05) |
 | placed WNS, slow corner | no worse than -0.36 ns | +0.224 ns | placement, run 33 (390ad05) |
 | utilization after placement, spares in | 52% planned, 65% ceiling | 55.5% | placement, run 33 (390ad05); 54.5% with and 54.0% without spares at a4004a4 (`doc/plan.rst`, *Spare cells*) |
