@@ -345,6 +345,14 @@ mutant-proofs:
 mutant-proofs-fails:
 	@status=0; for mutant in $(MUTANT_PROOFS); do formal/prove.sh $$mutant fails || status=1; done; exit $$status
 
+# The carry-select saturation of the rotator and the radius error proved equal to the RTL before it (commit 30a62c7,
+# or SATURATION_BASE), registers paired by name; the failing case proves a copy with one wrong term in each
+.PHONY: equiv-saturation equiv-saturation-fails
+equiv-saturation:
+	formal/equiv_saturation.sh proof
+equiv-saturation-fails:
+	formal/equiv_saturation.sh fails
+
 # What .ci/run calls
 ci:
 	scripts/ci.sh

@@ -1,4 +1,4 @@
-// Two-operand add by a Sklansky carry tree whose levels are kept as nets
+// Two-operand add by a Sklansky carry tree whose levels are kept as nets, with the carry into each bit
 //
 // Synthesis maps for area any logic whose required time is set by a longer path elsewhere in the design, and it
 // turns plain adds into ripple chains. Kept levels hold the tree's depth at log2(WIDTH). A propagate term that no
@@ -8,7 +8,8 @@ module prefix_adder #(
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
-  output logic [WIDTH-1:0] sum
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
 );
 
   localparam int LEVELS = $clog2(WIDTH);
@@ -42,6 +43,8 @@ module prefix_adder #(
     end
   end
 
-  assign sum = carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0};
+  // carry[k] is the carry into bit k
+  assign carry = {carry_generate[LEVELS][WIDTH-2:0], 1'b0};
+  assign sum   = carry_propagate[0] ^ carry;
 
 endmodule

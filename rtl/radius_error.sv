@@ -152,14 +152,19 @@ module radius_error (
   logic [36:0] sum_left  [ADDS];
   logic [36:0] sum_right [ADDS];
   logic [36:0] sum_total [ADDS];
+  logic [36:0] sum_carry [ADDS];
 
   for (genvar k = 0; k < ADDS; k++) begin : sum_tree
     localparam int WIDTH = 34;
     logic [WIDTH-1:0] total;
 
-    prefix_adder #(.WIDTH(WIDTH)) u_add (.a(sum_left[k][WIDTH-1:0]), .b(sum_right[k][WIDTH-1:0]), .sum(total));
+    logic [WIDTH-1:0] carry;
+
+    prefix_adder #(.WIDTH(WIDTH)) u_add (.a(sum_left[k][WIDTH-1:0]), .b(sum_right[k][WIDTH-1:0]), .sum(total),
+                                         .carry(carry));
 
     assign sum_total[k] = 37'(total);
+    assign sum_carry[k] = 37'(carry);
   end
 
   // Three rows to two with full adders, the carries moved up a bit
@@ -168,12 +173,28 @@ module radius_error (
   endfunction
 
   // Error stage 2: weighted sum with the rounding constant, and saturation
-  // Values whose bits above the kept ones all equal the sign are in range
-  function automatic logic [15:0] saturate16(input logic signed [26:0] value);
-    if (value[26:15] == {12{value[26]}}) begin
-      return value[15:0];
+  // saturate16 of (left + right + carry) * 2^22 + kept * 2^7 in 34 bits, where left and right are an add's operand
+  // bits 33 to 22, carry is the carry into bit 22, kept holds the sum's bits 22 to 7 and sign its bit 33. The value is
+  // in range when sum bits 33 to 22 are all 0 or all 1. Whether left + right + carry equals a constant K needs no
+  // carry chain: sum bit i equals K's bit i exactly when the carry into bit i is left_i ^ right_i ^ K_i, and that is
+  // the carry out of bit i - 1 when bit i - 1 is right, (left & right) | ((left ^ right) & ~K) there. Only bit 0's
+  // test waits for the carry in, so both outcomes are formed while the carry tree works and the carry selects one.
+  function automatic logic [15:0] saturate16_select(input logic [11:0] left, input logic [11:0] right,
+                                                    input logic carry, input logic [15:0] kept, input logic sign);
+    logic [11:0] half;
+    logic        zeros;
+    logic        ones;
+    logic        in_range [2];
+    half  = left ^ right;
+    zeros = &(half[11:1] ~^ (left[10:0] | right[10:0]));
+    ones  = &(~half[11:1] ~^ (left[10:0] & right[10:0]));
+    for (int c = 0; c < 2; c++) begin
+      in_range[c] = (zeros & (half[0] == 1'(c))) | (ones & (~half[0] == 1'(c)));
+    end
+    if (carry ? in_range[1] : in_range[0]) begin
+      return kept;
     end else begin
-      return value[26] ? 16'h8000 : 16'h7FFF;
+      return sign ? 16'h8000 : 16'h7FFF;
     end
   endfunction
 
@@ -223,8 +244,10 @@ module radius_error (
       e_i <= '0;
       e_q <= '0;
     end else begin
-      e_i <= saturate16(27'(product_i >>> 10));
-      e_q <= saturate16(27'(product_q >>> 10));
+      e_i <= saturate16_select(sum_left[0][33:22], sum_right[0][33:22], sum_carry[0][22], sum_total[0][22:7],
+                               sum_total[0][33]);
+      e_q <= saturate16_select(sum_left[1][33:22], sum_right[1][33:22], sum_carry[1][22], sum_total[1][22:7],
+                               sum_total[1][33]);
     end
   end
 

@@ -61,6 +61,19 @@ module rotator #(
     end
   endfunction
 
+  // saturate16 of (left + right + carry) * 2^27 + kept * 2^12, where left and right are an add's operand bits 29 to 27,
+  // carry is the carry into bit 27 and kept holds the sum's bits 27 to 12
+  function automatic logic [15:0] saturate16_select(input logic [2:0] left, input logic [2:0] right, input logic carry,
+                                                    input logic [15:0] kept);
+    logic [2:0]  top  [2];
+    logic [15:0] pick [2];
+    for (int c = 0; c < 2; c++) begin
+      top[c]  = left + right + 3'(c);
+      pick[c] = (top[c] == 3'b000 || top[c] == 3'b111) ? kept : (top[c][2] ? 16'h8000 : 16'h7FFF);
+    end
+    return carry ? pick[1] : pick[0];
+  endfunction
+
   // One Booth digit (operand bits 2s + 1, 2s and 2s - 1) times a value: one or two copies, inverted when the digit
   // is negative. The carry that completes the negation is added with the term.
   function automatic logic signed [17:0] digit_term(input logic [2:0] bits, input logic signed [15:0] value,
@@ -126,14 +139,18 @@ module rotator #(
   logic [31:0] sum_left  [ADDS];
   logic [31:0] sum_right [ADDS];
   logic [31:0] sum_total [ADDS];
+  logic [31:0] sum_carry [ADDS];
 
   for (genvar k = 0; k < ADDS; k++) begin : sum_tree
     localparam int WIDTH = (k < 2) ? 32 : 30;
     logic [WIDTH-1:0] total;
+    logic [WIDTH-1:0] carry;
 
-    prefix_adder #(.WIDTH(WIDTH)) u_add (.a(sum_left[k][WIDTH-1:0]), .b(sum_right[k][WIDTH-1:0]), .sum(total));
+    prefix_adder #(.WIDTH(WIDTH)) u_add (.a(sum_left[k][WIDTH-1:0]), .b(sum_right[k][WIDTH-1:0]), .sum(total),
+                                         .carry(carry));
 
     assign sum_total[k] = 32'(total);
+    assign sum_carry[k] = 32'(carry);
   end
 
   // Three rows to two with full adders, the carries moved up a bit
@@ -363,11 +380,26 @@ module rotator #(
 
   clock_gate u_error_gate (.clk(clk), .enable(error_load | ~rst_n), .scan_en(scan_en), .gclk(error_clk));
 
+  // With no wait the error saturates straight from the stage 2 adds, whose sum bits 29 to 27 decide the range (the
+  // top three bits of a product). They are the operands' bits 29 to 27 plus the carry into bit 27, so the range and
+  // the sign are formed for both carries while the carry tree works, and the carry into bit 27 selects one
+  // (carry-select saturation). The result equals saturate16(product >>> 14).
+  logic [31:0] back_error;
+
+  if (ERROR_WAIT > 0) begin : g_error_held
+    assign back_error = {saturate16(back_re >>> 14), saturate16(back_im >>> 14)};
+  end else begin : g_error_select
+    assign back_error = {saturate16_select(sum_left[2][29:27], sum_right[2][29:27], sum_carry[2][27],
+                                           sum_total[2][27:12]),
+                         saturate16_select(sum_left[3][29:27], sum_right[3][29:27], sum_carry[3][27],
+                                           sum_total[3][27:12])};
+  end
+
   always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
     end else begin
-      error <= {saturate16(back_re >>> 14), saturate16(back_im >>> 14)};
+      error <= back_error;
     end
   end
 

@@ -288,6 +288,11 @@ their module, on mutated copies that `formal/mutate.py` makes from `rtl/` at run
 line for each. `make mutant-proofs-fails` (about a minute and a half) shows each proof failing on an observable
 mutant of the same line.
 
+`make equiv-saturation` (outside CI, about a minute) proves the rotator and the radius error equal to their versions
+at commit 30a62c7, before their error saturation became a carry select (Yosys equivalence with registers paired by
+name, and induction), and prints one line for each module; `make equiv-saturation-fails` shows the proof failing on
+a copy with one wrong term in each. It needs the git history.
+
 `make mbist-sim` (outside `make signoff`, about an hour) runs the memory BIST through the TAP on the finished netlist
 in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
 shows it failing on a stuck-at cell. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
