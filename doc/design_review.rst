@@ -162,7 +162,7 @@ last column; runs are listed in ``runs/index.rst``.
      - The squared radius, the ring lookup and distance, the error saturation and the error-to-rotator cone are
        shallower in the RTL, between the same registers and with no stage or multicycle path added. The skew stage
        is gone.
-     - runs 27 to 33 at global route (``runs/r27_global_route_judgement.rst``); not yet routed or signed off
+     - runs 27 to 37 (``runs/r27_global_route_judgement.rst``, ``runs/r34_carry_select_saturation.rst``); run 36 routed without a skew stage, clk_dsp skew 0.286 ns, setup -0.056 ns at sign-off on the squared radius: open
    * - F2
      - Placement repair strung up to 13 buf_1 and buf_4 in series on ``bist_hold`` and 10 on the shared slot counter
        (396 loads), and timing repair left them.
@@ -170,7 +170,7 @@ last column; runs are listed in ``runs/index.rst``.
      - ``bist_hold`` is kept once for each group of its loads (six copies), and each FIR lane, update lane and the
        acquisition has its own copy of the slot sequencer's outputs. ``make repeater-chains`` reports the longest
        chain and holds the watched nets to 8 in series.
-     - ``make repeater-chains`` on run 28's placement (7 in series at most) and its failing case
+     - ``make repeater-chains`` on run 28's placement (7 in series at most), on run 36's placed and final databases (8), and its failing case
    * - F3
      - The slew and capacitance repair on extracted wires sat in the skew stage, and the grid's TopVia1 overlaps and
        off-grid feeders were built in the power grid stage and mended only in the finish stage.
@@ -178,18 +178,18 @@ last column; runs are listed in ``runs/index.rst``.
      - The ECO rounds repair slew and capacitance on the extracted wires in place of ``repair_design``.
        ``flow/pdn.tcl`` removes the covered arrays, puts every feeder finger on the drawing grid and stops if any
        fault is left; its grid equals the old repaired one shape for shape. The finish stage no longer repairs.
-     - the power grid stage of runs 28 to 33, which stops on any grid fault; its grid compared box for box with release 1.2's repaired one (run 28). The ECO rounds not yet run
+     - the power grid stage of runs 28 to 37, which stops on any grid fault; its grid compared box for box with release 1.2's repaired one (run 28); sign-off grid, DRC and electrical on run 36; the ECO rounds on run 36 (-0.414 to -0.056 ns, slew and capacitance clean)
    * - F4
      - No spare cells, so a bug found after tape-out needed new base layers.
      - medium
      - 96 clusters of ten spares with their ties on a 16 by 6 grid over the logic band, made after global placement,
        listed as a hand-off view and counted by ``make check-floorplan``.
-     - ``make check-floorplan`` and ``check-floorplan-fails`` on run 28's placement; sign-off equiv and structure on a tree database with the spares. LVS not yet run
+     - ``make check-floorplan`` and ``check-floorplan-fails`` on run 28's placement; sign-off equiv and structure on a tree database with the spares; sign-off LVS and ``make check-floorplan`` on run 36
    * - F5
      - The one run of the kit's extra DRC rules used a configuration outside the repository.
      - low
      - ``signoff/diveq_extra_drc.toml`` and ``make drc-extra``.
-     - not yet run on a release 1.3 GDS
+     - not yet run on a release 1.3 GDS: run 36 is not signed off
    * - J1
      - A spare flop with dont_touch stops the clock-tree builder, one with a tied clock is unclocked, and any flop
        off a chain fails the floorplan check's scan items.
@@ -198,7 +198,7 @@ last column; runs are listed in ``runs/index.rst``.
        dont_touch is on combinational spares and ties only. Spares share the prefix ``spare_``, and the floorplan
        check counts them from the settings and leaves them out of its scan items. The plan's Scan section states the
        exception.
-     - ``make check-floorplan`` and its two spare cases (run 28), the tree stage of runs 28 to 33 (no ODB-0370, 96 spare flops among clk_dsp's sinks), sign-off equiv and structure on a tree database with the spares. LVS not yet run
+     - ``make check-floorplan`` and its two spare cases (run 28), the tree stage of runs 28 to 33 (no ODB-0370, 96 spare flops among clk_dsp's sinks), sign-off equiv, structure and LVS on run 36; ``make scan-shift`` on run 36 after counting the spare flops apart (it first failed on them)
    * - J2
      - Spares with tied inputs and open outputs serve no function, against the rule that every cell serves the
        function and that no logic is added to reach a size.
@@ -212,13 +212,13 @@ last column; runs are listed in ``runs/index.rst``.
      - high
      - Global route stays at nominal parasitics, and detailed route starts at -0.44 ns or better. The offsets are
        measured again on the routed run.
-     - runs 27 to 33, each judged at global route; no run has passed the gate yet (best -0.551 ns, run 33)
+     - runs 27 to 37; none passed the gate (best -0.551 ns, run 33). Run 36 went to detailed route at -0.653 ns to measure the offsets: 0.24 ns to detailed route and 0.60 ns to sign-off
    * - J4
      - The ECO kept an upsize only if the total negative slack improved, which is 0 once every endpoint is positive,
        and its margin was 0.02 ns, so no round could lift an endpoint to +0.100 ns.
      - high
      - The global-route and ECO margins are +0.1 ns, and the ECO judges each upsize on the slack below that margin.
-     - not yet run: the ECO rounds need a routed database
+     - the ECO rounds of run 36: -0.414 to -0.142 to -0.056 ns
    * - J5
      - At LANES = 2 one more register between the combined symbol and the rotator's error register would apply each
        error a slot late, so the taps would differ from the model and the bench would fail.
@@ -227,4 +227,4 @@ last column; runs are listed in ``runs/index.rst``.
        output register, which holds the same symbol as the z register whenever the partial products load. An RTL
        assertion states this, but sign-off's bench builds without assertions, so only the bench's bit-exact match
        covers it.
-     - locked bench and gatesim, every case bit for bit (sign-off's bench on commits db00c7e, c5cb1a4 and 390ad05, 17 of 17 items; gatesim not yet run)
+     - locked bench and gatesim, every case bit for bit (sign-off's bench on commits db00c7e, c5cb1a4, 390ad05 and 5d82f3d, 17 of 17 items; gatesim 24 of 24 on run 36)

@@ -367,3 +367,43 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      -
      - 1.909 (placed)
      - r27_global_route_judgement.rst
+   * - 34
+     - 30a62c7
+     - global route: main before the carry-select saturation
+     - -0.718
+     - -23.9
+     - +0.020 (fast)
+     - 0
+     - 
+     - 1.910 (placed)
+     - r34_carry_select_saturation.rst
+   * - 35
+     - 5d82f3d (rotator part)
+     - global route: the rotator's carry-select saturation alone
+     - -0.570
+     - -22.2
+     - +0.029 (fast)
+     - 0
+     - 
+     - 1.899 (placed)
+     - r34_carry_select_saturation.rst
+   * - 36
+     - 5d82f3d
+     - finished layout of release 1.3's design; sign-off FAIL on one setup endpoint (-0.056 ns, squared radius) and tck clock slew at two pins (152.79 of 150 ps)
+     - -0.056
+     - -0.056
+     - +0.031
+     - 0
+     - clean (main decks)
+     - 2.221 (final)
+     - r34_carry_select_saturation.rst
+   * - 37
+     - 5d82f3d with place_net_weight_max 7.4
+     - global route: heavier timing-driven net weights in placement; not kept
+     - -0.770
+     - -13.2
+     - +0.004 (fast)
+     - 0
+     - 
+     - 1.882 (placed)
+     - r34_carry_select_saturation.rst

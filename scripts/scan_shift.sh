@@ -61,10 +61,17 @@ plusargs=$(awk '
   }' "$chains") || { echo "$plusargs" | head -20; fail "chain file $chains"; }
 listed=$(wc -l < "$chains")
 
-# Every scan flop of the netlist on a chain
-flops=$(grep -cE '^\s*sg13g2_sdf[a-z]+_[0-9]+\s' "$netlist")
-[ "$flops" -eq "$listed" ] || fail "netlist has $flops scan flops, chain file lists $listed"
-echo "chain file $chains: $listed flops, netlist $netlist: $flops scan flops"
+# Every scan flop of the netlist on a chain, apart from the spare flops (the prefix and count of flow/settings.tcl),
+# which stay off every chain
+prefix=$(awk '$1 == "set" && $2 == "spare_prefix" {print $3}' flow/settings.tcl)
+grid=$(awk '$1 == "set" && $2 == "spare_grid" {gsub(/[{}]/, ""); print $3 * $4}' flow/settings.tcl)
+[ -n "$prefix" ] && [ -n "$grid" ] || fail "no spare_prefix or spare_grid in flow/settings.tcl"
+grep -E '^\s*sg13g2_sdf[a-z]+_[0-9]+\s' "$netlist" > "$out/scan_flops.txt"
+spares=$(grep -cE '^\s*\S+\s+\\?'"$prefix" "$out/scan_flops.txt")
+flops=$(( $(wc -l < "$out/scan_flops.txt") - spares ))
+[ "$spares" -eq "$grid" ] || fail "netlist has $spares spare scan flops, the settings give one for each of $grid clusters"
+[ "$flops" -eq "$listed" ] || fail "netlist has $flops scan flops besides the spares, chain file lists $listed"
+echo "chain file $chains: $listed flops, netlist $netlist: $flops scan flops and $spares spare flops off the chains"
 
 # Cell models with a flop delay
 # Zero-delay flops behind a clock tree lose bits in Icarus: a flop deeper in the tree sees its neighbour's new Q in

@@ -18,12 +18,13 @@ blue, Metal3 green, Metal4 amber, Metal5 red, TopMetal1 grey, SRAM rows along th
 layout yet.** Release 1.3 removes the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells
 for metal-only ECOs, gives the slot sequencer and `bist_hold` a fan-out by region, moves every repair into its own
 stage, and commits the configuration of the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to
-J5). On main, the bench passes all twelve runs with the model matched bit for bit, 12 cycles per symbol and 22 cycles
-of latency (sign-off's bench on commits db00c7e and 390ad05), and synthesis gives 100,410 logic cells against
-sign-off's ceiling of 102,000. The flow has reached global route only (runs 27 to 33,
-`runs/r27_global_route_judgement.rst`). Main's design (run 33) reads -0.551 ns at global route, on rotator a's error
-register, against the -0.44 ns at which detailed route is to start, so detailed
-route, the ECO rounds, sign-off and the release run of 1.3 have not been run.
+J5). On main (commit 5d82f3d), the bench passes all twelve runs with the model matched bit for bit, 12 cycles per
+symbol and 22 cycles of latency, and synthesis gives 97,957 cells against sign-off's ceiling of 102,000. Its error
+saturations in the rotators and the radius error are carry selects (`runs/r34_carry_select_saturation.rst`). Run 36
+routed that commit to a finished layout without a skew stage, and `make signoff` on it gives `SIGNOFF FAIL`: 27
+checks pass, including LVS with the spares, DRC, gatesim and IR, but setup misses by 0.056 ns at one endpoint (the
+radius error's squared radius, slow corner) and two tck clock pins reach 152.79 ps of slew against 150 ps at the
+typical corner. Release 1.3 is therefore not released; its release run and the extra DRC rules have not run.
 
 To rebuild release 1.2 as signed off, check out commit 99fc126 and run `make signoff` there: its flow, RTL, bench
 and sign-off configuration are those of run 26, and every stage is rebuilt from its committed files.
@@ -83,12 +84,12 @@ Closed on main towards release 1.3, short of a routed layout:
 
 Open:
 
-- release 1.3 on main: setup of at least +0.100 ns at the slow corner with no clock delayed, hold of at least
-  +0.030 ns, clk_dsp spread and insertion of at most 0.40 and 3.0 ns, IR at 1.25 times the virus power within 22 mV,
-  the spares in LVS, and every bench run and gatesim on the routed netlist. None is measured yet, since main has not
-  passed the global-route gate for detailed route (-0.551 ns at best, main's own commit in run 33, against -0.44 ns; runs 27 to 33). The extra DRC
-  rules have not run on a 1.3 GDS either. This stands in `signoff/pending` as the project's own row `setup_1_3`,
-  with its figure and cause;
+- release 1.3 on main: run 36 (commit 5d82f3d) misses setup by 0.056 ns at one endpoint against the target of
+  +0.100 ns, and sign-off's clock slew limit by 2.8 ps at two tck pins, so sign-off fails and nothing has been
+  released; hold (+0.0305 ns), clk_dsp spread and insertion (0.286 and 1.807 ns), IR (10.10 mV), LVS with the spares,
+  gatesim and scan shift meet their targets on that layout. The extra DRC rules and the release run have not run on a
+  1.3 GDS, and the memory BIST's fast corner and failing case not on run 36. This stands in `signoff/pending` as the
+  project's own row `setup_1_3`, with its figures and causes;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
   and 10, and runs 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps. On run
@@ -126,29 +127,31 @@ density rules, and a top-level IR drop with the chip's own grid.
 | memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 26's scripts on run 22's netlist (flow a72cb0f, RTL bdd1e9b), the same layout |
 | virus power, typical corner | | 202.0 mW (runs 20 and 22, earlier virus cases: 200.9 and 201.8 mW) | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
 
-The table above is release 1.2's. Main's figures towards release 1.3 come from runs 27 to 33
-(`runs/r27_global_route_judgement.rst`). Main's last RTL commit (6b0781b) folds the kept prefix tree that the radius error and
-the rotator each wrote out into `rtl/prefix_adder.sv`; both modules were proved equal to their 390ad05 versions
-(Yosys equiv_simple and equiv_induct), and it places at +0.025 ns (run 33: +0.224 ns), but it has not been through
-global route.
+The table above is release 1.2's. Main's figures towards release 1.3 come from runs 27 to 37
+(`runs/r27_global_route_judgement.rst`, `runs/r34_carry_select_saturation.rst`); those of run 36 are on commit
+5d82f3d, whose finished layout is `runs/r36_layout.png`.
 
 | target (release 1.3) | limit | main | from |
 |---|---|---|---|
-| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22 | sign-off bench on 390ad05 and 6b0781b |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off on 390ad05 and 6b0781b |
-| size | 102,000 logic cells | 100,410 | sign-off size on db00c7e (the RTL of 390ad05) |
-| placed WNS, slow corner | no worse than -0.36 ns | +0.224 ns | placement, run 33 (390ad05) |
-| utilization after placement, spares in | 52% planned, 65% ceiling | 55.5% | placement, run 33 (390ad05); 54.5% with and 54.0% without spares at a4004a4 (`doc/plan.rst`, *Spare cells*) |
-| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.551 ns, missed (rotator a's error register) | global route, run 33 (390ad05) |
-| hold at global route, fast corner | | -0.003 ns | global route, run 33 (390ad05) |
-| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 28 (ae302ae) |
-| spare cells | clusters on a grid of about 200 x 200 um, off every chain | 96 clusters, 960 spares and 384 ties, all found, none on a chain | `make check-floorplan`, runs 28 (ae302ae) and 33 (390ad05) |
-| power grid shapes | no TopMetal1 or TopVia1 off the drawing grid, no covered array | none, in the power grid stage itself | every flow run from run 28 |
-| setup, every mode, slow corner | at least +0.100 ns | not run | |
-| hold, every mode and corner | at least +0.030 ns | not run | |
-| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | not run | |
-| IR at 1.25 times the virus power | 22 mV | not run | |
-| DRC (main and extra rules), LVS with spares, gatesim, views, memory BIST, power by unit | clean, every bank, every unit | not run | |
+| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 36 (5d82f3d) |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off, run 36 (5d82f3d) |
+| size | 102,000 logic cells | 97,957 | sign-off size, run 36 (5d82f3d) |
+| placed WNS, slow corner | no worse than -0.36 ns | +0.086 ns | placement, run 36 (5d82f3d) |
+| utilization after placement, spares in | 52% planned, 65% ceiling | 54.9% | `make check-floorplan`, run 36 (5d82f3d) |
+| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.653 ns, missed; detailed route ran anyway to measure the offsets (0.24 ns to detailed route, 0.60 ns to sign-off) | global route, run 36 (5d82f3d) |
+| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | -0.056 ns, missed (one endpoint, the squared radius); shift +1.214 ns | sign-off, run 36 (5d82f3d) |
+| hold, every mode and corner | at least +0.030 ns | +0.0305 ns (fast corner) | sign-off, run 36 (5d82f3d) |
+| clock slew | 150 ps (sign-off's limit) | 152.79 ps at two tck pins, typical corner, missed | sign-off clocks, run 36 (5d82f3d) |
+| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.286 and 1.807 ns | `make check-clock`, run 36 (5d82f3d) |
+| IR at 1.25 times the virus power | 22 mV | 9.09 mV VDD, 10.10 mV VSS | `make ir-check`, run 36 (5d82f3d) |
+| DRC (main decks), LVS with the spares, antennas, routing | clean | clean | sign-off, run 36 (5d82f3d) |
+| scan shift, all eight chains | exact | exact on all eight, 96 spare flops off the chains | `make scan-shift`, run 36 (5d82f3d) |
+| repeater chains on the watched control nets | at most 8 in series | 8 | `make repeater-chains`, run 36 (5d82f3d), placed and final |
+| spare cells | clusters on a grid of about 200 x 200 um, off every chain, in LVS | 96 clusters, 960 spares and 384 ties, all found, none on a chain, in LVS | `make check-floorplan` and sign-off lvs, run 36 (5d82f3d) |
+| views | read back at every corner | `VIEWS CHECK PASS`, bad cases rejected, spare list written | `make views`, `views-check`, `views-check-fails`, run 36 (5d82f3d) |
+| memory BIST of the routed netlist | every bank, slow and fast | slow: 40 of 40 bank results pass; fast not finished, fails case not run | `make mbist-sim`, run 36 (5d82f3d) |
+| power by unit, virus against workload | every unit at or above | 1.46 in total; below in seven units, as in release 1.2 (pending row power_units) | `make power-units`, run 36 (5d82f3d) |
+| extra DRC rules, release run | clean, pass | not run | |
 
 ## Known weaknesses
 
@@ -189,16 +192,16 @@ global route.
   (22 in series) and `scan_en` (18) are not watched.
 - Release 1.2 met setup by 6 ps, and only with useful skew: the squared-radius register's clock pins stood behind up
   to four buffers, which raised clk_dsp's spread to 0.523 ns at the slow corner. Main has no skew stage. Its squared
-  radius has regrouped partial products and a lighter load on z, and the rotators' and the error multiplier's final
-  adds are kept prefix trees (`rtl/prefix_adder.sv`), but the rotators' stage 2 sum and saturation into their error
-  registers read -0.551 ns at global route (run 33), and -0.551 to -0.859 ns over runs 30 to 33, so main has not
-  been routed.
-- Main's synthesized design has 100,410 logic cells against sign-off's ceiling of 102,000 (1.5 times the planned
-  68,000), so any further widening of the datapath's adders has little room.
+  radius has regrouped partial products and a lighter load on z, the rotators' and the error multiplier's final
+  adds are kept prefix trees (`rtl/prefix_adder.sv`) and the error saturations carry selects, and its first routed
+  layout (run 36) reads -0.056 ns at sign-off: the squared radius's final add is still a carry chain of the kit's
+  single-size gates, which the ECO rounds cannot size.
+- Main's synthesized design has 97,957 cells against sign-off's ceiling of 102,000 (1.4 times the planned 68,000),
+  so any further widening of the datapath's adders has little room.
 - The ECO rounds repair slew and capacitance from the extracted report, by a buffer beside each driver, and SRAM
   outputs within 10% of their limit. Nets near another limit are not buffered ahead. The rounds judge setup on the
-  slack below their +0.1 ns margin by raising each clock's setup uncertainty by the margin while they run. Neither has
-  yet run on a routed database of main.
+  slack below their +0.1 ns margin by raising each clock's setup uncertainty by the margin while they run. On run 36
+  they took setup from -0.414 to -0.056 ns.
 - The scan shift simulation checks connections, order and clocks with no cell delays, so it says nothing of shift
   timing, which sign-off's shift mode covers. Capture is not simulated.
 - The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
@@ -218,8 +221,7 @@ global route.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
   level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
   four-state, scan-shift and memory BIST testbenches, the module's input list in each formal
-  miter (`formal/`), the figures files written by each stage, the prefix-tree adder that the radius error and the
-  rotator each write out, and the lines that open the spare list in `scripts/write_spares.tcl`,
+  miter (`formal/`), the figures files written by each stage, and the lines that open the spare list in `scripts/write_spares.tcl`,
   `scripts/views_spares.tcl` and `scripts/check_floorplan.tcl`.
 
 ## Documents
