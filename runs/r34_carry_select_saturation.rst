@@ -211,8 +211,10 @@ The project's own checks on the same database:
 - ``make views``, ``views-check`` (``VIEWS CHECK PASS``, slow setup arc -1.0175 ns in the model against -0.8777 in
   the block, within its 0.158 ns bound) and ``views-check-fails`` (every bad case rejected), with the spare list
   ``diveq_spares.csv`` (86,910 bytes).
-- ``make mbist-sim``: slow corner ``MBIST GATE PASS: 4 runs, 40 bank results``; the fast corner had not finished when
-  this record was written, and ``mbist-sim-fails`` was not run.
+- ``make mbist-sim``: FAIL. The slow corner gave ``MBIST GATE PASS: 4 runs, 40 bank results``. At the fast corner all
+  40 bank results read ``PASS bank_fail 0``, but the script stopped on ``MBIST SIM FAIL: fast: 674 unparsed lines (SDF
+  messages among them)``, Icarus's SDF annotation messages that its parser does not know for this netlist, so the
+  fast corner is a miss until the parser reads them. ``mbist-sim-fails`` was not run.
 - ``make power-units``: FAIL, as in release 1.2: the virus draws 350.9 mW against the workload's 239.6 mW (1.46
   times), and less than the workload in u_radius_error (0.98), g_hist[0] and g_hist[2]'s histogram logic (0.95 and
   0.97), u_hist_a0 (1.00 by value, below by the check's rounding), u_combiner, u_slicer and u_jtag_tap.

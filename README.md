@@ -88,7 +88,7 @@ Open:
   +0.100 ns, and sign-off's clock slew limit by 2.8 ps at two tck pins, so sign-off fails and nothing has been
   released; hold (+0.0305 ns), clk_dsp spread and insertion (0.286 and 1.807 ns), IR (10.10 mV), LVS with the spares,
   gatesim and scan shift meet their targets on that layout. The extra DRC rules and the release run have not run on a
-  1.3 GDS, and the memory BIST's fast corner and failing case not on run 36. This stands in `signoff/pending` as the
+  1.3 GDS, and the memory BIST simulation fails at the fast corner on 674 SDF message lines that its parser does not read (every bank result passed there), with its failing case not run. This stands in `signoff/pending` as the
   project's own row `setup_1_3`, with its figures and causes;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
@@ -149,7 +149,7 @@ The table above is release 1.2's. Main's figures towards release 1.3 come from r
 | repeater chains on the watched control nets | at most 8 in series | 8 | `make repeater-chains`, run 36 (5d82f3d), placed and final |
 | spare cells | clusters on a grid of about 200 x 200 um, off every chain, in LVS | 96 clusters, 960 spares and 384 ties, all found, none on a chain, in LVS | `make check-floorplan` and sign-off lvs, run 36 (5d82f3d) |
 | views | read back at every corner | `VIEWS CHECK PASS`, bad cases rejected, spare list written | `make views`, `views-check`, `views-check-fails`, run 36 (5d82f3d) |
-| memory BIST of the routed netlist | every bank, slow and fast | slow: 40 of 40 bank results pass; fast not finished, fails case not run | `make mbist-sim`, run 36 (5d82f3d) |
+| memory BIST of the routed netlist | every bank, slow and fast | FAIL: slow 40 of 40 bank results pass; fast 40 of 40 read PASS but the script stops on 674 unparsed SDF message lines; fails case not run | `make mbist-sim`, run 36 (5d82f3d) |
 | power by unit, virus against workload | every unit at or above | 1.46 in total; below in seven units, as in release 1.2 (pending row power_units) | `make power-units`, run 36 (5d82f3d) |
 | extra DRC rules, release run | clean, pass | not run | |
 
