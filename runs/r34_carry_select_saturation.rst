@@ -205,7 +205,8 @@ The project's own checks on the same database:
   are scan flops off every chain, and the check counted them. It now counts the spare flops by the settings' prefix,
   requires one for each of the 96 clusters, and compares the rest with the chain file: all eight chains then passed
   (``SCAN SHIFT PASS: 8 chains``, 297 s). A copy of the netlist with one spare flop renamed fails with ``netlist has
-  95 spare scan flops, the settings give one for each of 96 clusters``.
+  95 spare scan flops, the settings give one for each of 96 clusters``. ``make scan-shift-fails`` passed again with the changed
+  script on run 36's netlist (the unparsed chain line, and chains 3 and 5 failing alone).
 - ``make repeater-chains``: 8 in series at most on the watched nets on the placed database and on the final one
   (limit 8, PASS); the acquisition's own ``bist_hold`` copy, left out, has 14.
 - ``make views``, ``views-check`` (``VIEWS CHECK PASS``, slow setup arc -1.0175 ns in the model against -0.8777 in

@@ -70,7 +70,7 @@ Closed:
 - the memory BIST through the TAP on the routed netlist of runs 22 and 26 in Icarus with its SDF at the slow and fast
   corners: all ten banks pass four runs that cover every data pattern and address order.
 
-Closed on main towards release 1.3, short of a routed layout:
+Closed on main towards release 1.3, and measured again on run 36's layout (commit 5d82f3d), which sign-off fails:
 
 - 96 clusters of spare cells for metal-only ECOs (960 spares and 384 ties, 1.0% of the logic cells, 19,683 um2),
   counted by `make check-floorplan`, listed as a hand-off view, and described with the ECO procedure in
@@ -88,8 +88,8 @@ Open:
   +0.100 ns, and sign-off's clock slew limit by 2.8 ps at two tck pins, so sign-off fails and nothing has been
   released; hold (+0.0305 ns), clk_dsp spread and insertion (0.286 and 1.807 ns), IR (10.10 mV), LVS with the spares,
   gatesim and scan shift meet their targets on that layout. The extra DRC rules and the release run have not run on a
-  1.3 GDS, and the memory BIST simulation fails at the fast corner on 674 SDF message lines that its parser does not read (every bank result passed there), with its failing case not run. This stands in `signoff/pending` as the
-  project's own row `setup_1_3`, with its figures and causes;
+  1.3 GDS, and the memory BIST simulation fails at the fast corner on 674 SDF message lines that its parser does not read (every bank result passed there), with its failing case not run. These stand in `signoff/pending` as the
+  project's own rows `setup_1_3`, `clock_slew_1_3` and `mbist_sim_1_3`, with their figures and causes;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
   and 10, and runs 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps. On run
@@ -145,7 +145,7 @@ The table above is release 1.2's. Main's figures towards release 1.3 come from r
 | clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.286 and 1.807 ns | `make check-clock`, run 36 (5d82f3d) |
 | IR at 1.25 times the virus power | 22 mV | 9.09 mV VDD, 10.10 mV VSS | `make ir-check`, run 36 (5d82f3d) |
 | DRC (main decks), LVS with the spares, antennas, routing | clean | clean | sign-off, run 36 (5d82f3d) |
-| scan shift, all eight chains | exact | exact on all eight, 96 spare flops off the chains | `make scan-shift`, run 36 (5d82f3d) |
+| scan shift, all eight chains | exact | exact on all eight, 96 spare flops off the chains | `make scan-shift` (script of 5afb4a3), run 36 (5d82f3d) |
 | repeater chains on the watched control nets | at most 8 in series | 8 | `make repeater-chains`, run 36 (5d82f3d), placed and final |
 | spare cells | clusters on a grid of about 200 x 200 um, off every chain, in LVS | 96 clusters, 960 spares and 384 ties, all found, none on a chain, in LVS | `make check-floorplan` and sign-off lvs, run 36 (5d82f3d) |
 | views | read back at every corner | `VIEWS CHECK PASS`, bad cases rejected, spare list written | `make views`, `views-check`, `views-check-fails`, run 36 (5d82f3d) |
