@@ -333,6 +333,18 @@ virus-checks-fails:
 xcheck:
 	scripts/reset_xcheck.sh
 
+# diveq at LANES = 2, 3 and 4 in Verilator with the RTL's assertions on: each LANES against the model's cases made
+# at that LANES in build/lanes, and memory BIST of every bank through the TAP with the register reads of every tap
+# bank. About two minutes on four threads, most of it the three builds.
+.PHONY: lanes-sim lanes-sim-fails
+lanes-sim:
+	scripts/lanes_sim.sh
+
+# The loop-delay assertion of phase_tracker and the A_BIST_EN assertion of sram_256x32 must each fail on a copy of
+# the RTL with one edit, made in build/lanes_fails
+lanes-sim-fails:
+	scripts/lanes_sim_fails.sh
+
 # Equivalence of the two surviving mutants of sign-off's draw (93 in phase_tracker, 97 in acquisition) with their
 # modules, by k-induction in SymbiYosys, each on a mutated copy made from the RTL at run time. Outside CI.
 MUTANT_PROOFS := 93 97

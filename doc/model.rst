@@ -199,6 +199,51 @@ second sample pair of symbol 3167 repeating the first, ``mu_shift`` 9 or ``track
 branch a (``+virus_fault=snapshot``), and the branch-b bin of symbol 3000 moved to the fullest other bin of window 2
 in a copy of ``bins.mem``.
 
+LANES simulation
+----------------
+
+The cases above and sign-off's bench are at ``LANES`` = 2 only, and neither runs the RTL's assertions.
+``make lanes-sim`` (``scripts/lanes_sim.sh``) builds ``diveq`` at ``LANES`` = 2, 3 and 4 in Verilator with
+``--assert`` and the bench's SRAM model, and runs the testbench ``tests/lanes_tb.sv`` three times at each. Every flop
+and SRAM word starts from a random value. The assertions are the A_BIST_EN rule in every ``sram_256x32`` and the loop
+delay in ``phase_tracker``, which holds at every coefficient load that follows the one before by C cycles: exactly one
+decision is then held, that of the previous symbol, and the phase of every older one has reached the sine table.
+
+``model/make_lanes_cases.py`` writes the two cases of each ``LANES`` into ``build/lanes/cases`` at run time, in the
+format of ``tests/cases``. Before it writes them, it runs the model again with the update delay one symbol longer and
+with every restore one symbol late, and fails unless each changes a symbol (the restore's at the restored symbol).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - run
+     - what it checks
+   * - ``adapt``
+     - 400 symbols of random full-scale samples from symbol 0 with ``CONTROL`` 0x01 and ``mu_shift`` 8. Every symbol,
+       its lock bit and its latency of C + 10 cycles against the model, then the 48 taps of W(400) and the status
+       words. The model with D\ :sub:`u` one longer differs from symbol 9 or 10 on.
+   * - ``restore``
+     - 2,300 symbols of the ``fade_a`` channel with branch b 3 dB down from symbol 1300, ``mu_shift`` 10 and
+       ``fade_shift`` 0, so that the verdict at 2176 restores branch b from the snapshot of 1152. The trackers run
+       from 1152. Checked as ``adapt``.
+   * - ``bist``
+     - No samples. Three March C- runs through the TAP with every bank's mask bit set: checkerboard, then a fault
+       injected into TAPBANK 2 ``LANES`` - 1 (bit 17, word 0x5A), then inverse checkerboard with a fault in TAPBANK 2
+       (bit 3, word 0xC7). Each run checks the lengths of BIST_CONFIG and BIST_STATUS, done with exactly the injected
+       bank failing, BIST_RESULT of every bank and of the select above them, and a register read of every word from
+       0x800 to 0xFFF: the background word (the injected bit inverted at its word) in the tap banks, zero beyond them.
+
+At the default step (``mu_shift`` 16) the taps of a faded branch stay so close to its snapshot that a restore changes
+no symbol. In the ``fade`` and ``fade_a`` cases the model gives the same symbols with every restore one symbol late and
+with no restore at all, and at ``LANES`` = 2 the same final taps with the restore late. The bench therefore sees those
+restores only in the final taps, and not when they are made. The ``restore`` case above needs ``mu_shift`` 10, because
+with 12 a late restore still changes no symbol at ``LANES`` = 3.
+
+``make lanes-sim-fails`` shows each assertion failing on a copy of the RTL with one edit, made in
+``build/lanes_fails``: the loop delay at every ``LANES`` with each phase update written one symbol late, and the
+A_BIST_EN rule at ``LANES`` = 2 with A_BIST_EN raised one cycle late, in the cycle before the first operation.
+
 Known limitations
 -----------------
 

@@ -191,4 +191,11 @@ module phase_tracker #(
     end
   end
 
+  // Loop delay
+  // At a coefficient load C cycles after the one before, exactly one decision is held, that of the previous symbol,
+  // and the phase of every older one has reached the table and the held sine, so p(n) is first used by symbol n + 2.
+  // Written without an implication because Yosys reads none.
+  two_symbol_delay: assert property (@(posedge clk)
+    !(rst_n && sym_done && $past(sym_done, C)) || ($countones({stage, z_valid}) == 1 && !sine_turn));
+
 endmodule

@@ -43,6 +43,7 @@ step "signoff function checks" signoff_partial build/ci/function.log \
 step "model self-test" python3 tests/test_model.py
 step "four-state reset simulation" scripts/reset_xcheck.sh
 step "four-state check fails without reset" fails scripts/reset_xcheck.sh --bad
+step "LANES 2, 3 and 4 against the model, with assertions" scripts/lanes_sim.sh
 step "flow through global placement" make place
 step "signoff early check of the placed database" signoff_partial build/ci/early.log \
   run signoff/diveq.toml --early build/flow/place.odb --out build/signoff/ci_early

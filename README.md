@@ -101,6 +101,11 @@ Open:
   `u_jtag_tap` by one tck edge of the window (0.99998) (`runs/r24_virus_three_swaps.rst`,
   `runs/r26_droute_fold_and_signoff.rst`). The virus of release 1.0 fell short in fourteen small units. This miss
   stands in `signoff/pending` as the project's own row `power_units`, which sign-off does not judge.
+- `make lanes-sim` (main at 60eef8b) fails four of its nine runs. At `LANES` = 4 the RTL applies every tap update
+  and every restore one symbol later than the specification's tap timing, so `adapt` differs from the model from
+  symbol 9 and `restore` from symbol 28. At `LANES` = 3 and 4 BIST_CONFIG keeps 46 bits and BIST_STATUS 12, so the
+  added tap banks can't be masked in, tested or reported as the interface gives them, and `bist` fails. `LANES` = 2
+  and `adapt` and `restore` at 3 pass.
 
 Not run: the kit's extra DRC rules in every sign-off (they take two and a half hours, and ran once, above), the DRC
 density rules, and a top-level IR drop with the chip's own grid.
@@ -248,11 +253,15 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 2. the model's self-test, `python3 tests/test_model.py`;
 3. the four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`), and the same with the resets never asserted,
    which must fail;
-4. the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches
+4. the simulation at `LANES` = 2, 3 and 4 with the RTL's assertions on (`make lanes-sim`, about two minutes);
+5. the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches
    nothing, an illegal macro or an unconnected supply pin;
-5. `signoff run signoff/diveq.toml --early build/flow/place.odb`;
-6. the floorplan and scan target check (`make check-floorplan`) and its failure on a bad input
+6. `signoff run signoff/diveq.toml --early build/flow/place.odb`;
+7. the floorplan and scan target check (`make check-floorplan`) and its failure on a bad input
    (`make check-floorplan-fails`).
+
+`make lanes-sim-fails` shows the assertions of step 4 failing on copies of the RTL with one edit (*Aldebaran-DIVEQ
+reference model*, *LANES simulation*).
 
 `make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `route`, `droute`, `eco`, `eco2`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
