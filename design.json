@@ -80,9 +80,8 @@
    "+test=weak",
    "+test=phase_step",
    "+test=fade",
-   "+test=complement",
+   "+test=complement,cadence",
    "+test=rail",
-   "+test=cadence",
    "+test=registers",
    "+test=pause",
    "+test=bist +stuck_cell=u_hist_b1:6b:31:0",

@@ -136,6 +136,7 @@ module diveq_tb;
   int error_count = 0;
   int check_count = 0;
   real deadline_ns = 1.0e5;
+  real test_start_ns = 0.0;
 
   int printed_count = 0;
   int symbol_error_count = 0;
@@ -176,11 +177,22 @@ module diveq_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > deadline_ns) begin
+      if ($realtime - test_start_ns > deadline_ns) begin
         fail($sformatf("watchdog: still running at %0.0f ns", $realtime));
         $display("BENCH FAIL");
         $finish;
       end
+    end
+  end
+
+  // SRAM A_BIST_EN quiet cycles, judged by the SRAM model once the power-on reset has acted
+  int quiet_violations_seen = 0;
+
+  always @(negedge clk_dsp) begin
+    if (sram_macro_checks::quiet_violations != quiet_violations_seen) begin
+      fail($sformatf("%0d SRAM operations within a cycle of an A_BIST_EN change (SRAM QUIET lines)",
+                     sram_macro_checks::quiet_violations - quiet_violations_seen));
+      quiet_violations_seen = sram_macro_checks::quiet_violations;
     end
   end
 
@@ -2956,22 +2968,7 @@ module diveq_tb;
   // ------------------------------------------------------------------
   // Main
 
-  initial begin
-    string name;
-    bit known;
-    foreach (sample_history[i]) sample_history[i] = '0;
-    foreach (symbol_time[i]) symbol_time[i] = 0.0;
-    foreach (seen_i[i]) seen_i[i] = '0;
-    foreach (seen_q[i]) seen_q[i] = '0;
-    if (!$value$plusargs("test=%s", name)) begin
-      name = "none";
-    end
-    test_name = name;
-    #0.1;
-    power_on_reset();
-    measure_register_port();
-    read_id();
-    read_stuck_cell();
+  task automatic run_test(input string name, output bit known);
     known = 1'b1;
     case (name)
       "workload": test_workload();
@@ -2991,9 +2988,64 @@ module diveq_tb;
         known = 1'b0;
       end
     endcase
+  endtask
+
+  // A test after the first of a list starts with the stream stopped, the TAP and the DSP domain reset, and its
+  // own watchdog time.
+  task automatic between_tests();
+    if (stream_running) stop_stream();
+    wait_symbols_out();
+    rst_tap_n = 1'b0;
+    #100.0;
+    @(negedge tck);
+    rst_tap_n = 1'b1;
+    dsp_reset_pulse(20, 1'b0);
+    repeat (4) @(negedge clk_dsp);
+    test_start_ns = $realtime;
+    deadline_ns = 1.0e5;
+  endtask
+
+  // +test=NAME runs one test, +test=NAME,NAME,... runs them in turn
+  initial begin
+    string list;
+    string names [$];
+    int first;
+    bit known;
+    bit all_known;
+    foreach (sample_history[i]) sample_history[i] = '0;
+    foreach (symbol_time[i]) symbol_time[i] = 0.0;
+    foreach (seen_i[i]) seen_i[i] = '0;
+    foreach (seen_q[i]) seen_q[i] = '0;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "none";
+    end
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    test_name = names[0];
+    #0.1;
+    power_on_reset();
+    sram_macro_checks::quiet_check_on = 1'b1;
+    measure_register_port();
+    read_id();
+    read_stuck_cell();
+    all_known = 1'b1;
+    foreach (names[i]) begin
+      if (i > 0) begin
+        between_tests();
+        test_name = names[i];
+      end
+      run_test(names[i], known);
+      all_known &= known;
+    end
+    test_name = list;
     say($sformatf("%0d checks, %0d symbols seen, %0d errors (%0d on symbols), %0.1f us simulated", check_count,
                   symbols_seen, error_count, symbol_error_count, $realtime / 1000.0));
-    if (known && check_count == 0) fail("no check was made");
+    if (all_known && check_count == 0) fail("no check was made");
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

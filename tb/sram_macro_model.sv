@@ -1,6 +1,12 @@
 // Simulation model of RM_IHPSG13_1P_256x32_c2_bm_bist, with an optional stuck-at cell for the memory BIST run
 `timescale 1ns/1ps
 
+// The testbench sets quiet_check_on once its resets have acted and fails a run whose quiet_violations is not zero.
+package sram_macro_checks;
+  bit quiet_check_on = 1'b0;
+  int quiet_violations = 0;
+endpackage
+
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -20,6 +26,8 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  logic [31:0] A_BIST_DIN,
   input  logic [31:0] A_BIST_BM
 );
+
+  import sram_macro_checks::*;
 
   reg [31:0] memory [0:255];
   reg [31:0] read_data;
@@ -91,5 +99,33 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   end
 
   assign A_DOUT = read_data;
+
+  // A_BIST_EN quiet cycles
+  // No operation on either port at the edge that first samples a new A_BIST_EN, nor at the edges before and after
+  // it. An operation is judged one edge later, once the next A_BIST_EN is known. An unknown A_BIST_EN counts as a
+  // change. The message gives A_BIST_EN at the last four edges, oldest first.
+  bit bist_en_1 = 1'b0;
+  bit bist_en_2 = 1'b0;
+  bit bist_en_3 = 1'b0;
+  bit men_1 = 1'b0;
+  bit bist_men_1 = 1'b0;
+  bit write_1 = 1'b0;
+
+  always @(posedge clock) begin
+    if (quiet_check_on && (men_1 || bist_men_1)
+        && (A_BIST_EN !== bist_en_1 || bist_en_1 != bist_en_2 || bist_en_2 != bist_en_3)) begin
+      quiet_violations++;
+      if (quiet_violations <= 20) begin
+        $display("SRAM QUIET %m at %0.3f ns: A_MEN %b, A_BIST_MEN %b, write %b one edge before, A_BIST_EN %b%b%b%b",
+                 $realtime, men_1, bist_men_1, write_1, bist_en_3, bist_en_2, bist_en_1, A_BIST_EN);
+      end
+    end
+    bist_en_3 = bist_en_2;
+    bist_en_2 = bist_en_1;
+    bist_en_1 = A_BIST_EN === 1'b1;
+    men_1 = A_MEN === 1'b1;
+    bist_men_1 = A_BIST_MEN === 1'b1;
+    write_1 = write === 1'b1;
+  end
 
 endmodule
