@@ -85,7 +85,8 @@
    "+test=registers",
    "+test=pause",
    "+test=bist +stuck_cell=u_hist_b1:6b:31:0",
-   "+test=resets"
+   "+test=resets",
+   "+test=port_reset,bist_reset,snap_bist"
   ]
  },
  "spec": "doc/plan.rst",

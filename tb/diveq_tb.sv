@@ -206,9 +206,20 @@ module diveq_tb;
   longint dsp_edge = 0;
   int dsp_edges_released = 0;
 
+  real dsp_edge_ns [128];
+
   always @(posedge clk_dsp) begin
     dsp_edge <= dsp_edge + 1;
+    dsp_edge_ns[(dsp_edge + 1) % 128] = $realtime;
   end
+
+  // Number of the first clk_dsp edge after a time within the last 120 edges
+  function automatic longint first_dsp_edge_after(input real time_ns);
+    longint edge_number;
+    edge_number = dsp_edge;
+    while (edge_number > dsp_edge - 120 && dsp_edge_ns[(edge_number - 1) % 128] > time_ns) edge_number--;
+    return edge_number;
+  endfunction
 
   always @(posedge clk_dsp or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
@@ -262,6 +273,7 @@ module diveq_tb;
   bit stream_running = 1'b0;
   longint next_due = 0;
   longint last_accepted_edge = 0;
+  longint last_closing_edge = 0;
   bit grid_lock_check = 1'b0;
   int grid_lock_symbol = 1152;
   int grid_share_a = 8;
@@ -359,6 +371,7 @@ module diveq_tb;
         restart_next = 1'b0;
       end
       if (window_half) begin
+        last_closing_edge = edge_number;
         expect_symbol(edge_number, stream_samples);
         stream_symbols++;
         window_half = 1'b0;
@@ -2966,6 +2979,278 @@ module diveq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // port_reset
+
+  // A write of LOCK whose request the master holds past its acknowledge, with a rst_dsp_n pulse of 62 ns at a
+  // swept point of it, then a read of CONTROL as soon as reg_ack is low. The read must be performed after the
+  // pulse, so it returns CONTROL's reset value and takes at least as long as a free access. Four clk_reg cycles
+  // are eleven clk_dsp cycles, so each point is tried with the write taken at each of the four clk_reg edges of
+  // that pattern.
+  task automatic test_port_reset();
+    logic [31:0] data;
+    int cycles;
+    int waited;
+    int tries;
+    string when;
+    deadline_ns = 2.0e5;
+    tries = 0;
+    for (int hold = 1; hold <= 3; hold++) begin
+      for (int offset = 7; offset < 110; offset += 8) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          when = $sformatf("rst_dsp_n at +%0d ns of a LOCK write taken at clk_reg edge %0d of 4, held %0d past reg_ack",
+                           offset, phase, hold);
+          do @(negedge clk_reg); while (int'($floor(($realtime + 10.0) / 20.0)) % 4 != phase);
+          reg_we <= 1'b1;
+          reg_addr <= AddrLock;
+          reg_wdata <= 32'h0000_0100 | 32'(offset);
+          reg_req <= 1'b1;
+          fork
+            begin
+              @(posedge clk_reg);
+              #(1.0 * offset);
+              rst_dsp_n = 1'b0;
+              #62.0;
+              rst_dsp_n = 1'b1;
+            end
+            begin
+              waited = 0;
+              do begin
+                @(negedge clk_reg);
+                waited++;
+              end while (reg_ack !== 1'b1 && waited < reg_timeout);
+              if (reg_ack !== 1'b1) fail({when, ": write never acknowledged"});
+              repeat (hold) @(negedge clk_reg);
+              reg_req <= 1'b0;
+              waited = 0;
+              do begin
+                @(negedge clk_reg);
+                waited++;
+              end while (reg_ack !== 1'b0 && waited < reg_timeout);
+
+              // the read, taken at the first clk_reg edge after the write's acknowledge is seen low
+              reg_we <= 1'b0;
+              reg_addr <= AddrControl;
+              reg_req <= 1'b1;
+              cycles = 0;
+              do begin
+                @(negedge clk_reg);
+                cycles++;
+              end while (reg_ack !== 1'b1 && cycles < reg_timeout);
+              data = reg_rdata;
+              reg_req <= 1'b0;
+              waited = 0;
+              do begin
+                @(negedge clk_reg);
+                waited++;
+              end while (reg_ack !== 1'b0 && waited < reg_timeout);
+            end
+          join
+          tries++;
+          expect_word({"CONTROL read right after ", when}, data, ControlReset);
+          if (cycles < reg_fast_min - 1) begin
+            fail($sformatf("CONTROL read right after %s acknowledged in %0d clk_reg cycles, a free access takes %0d",
+                           when, cycles, reg_fast_min));
+          end
+        end
+      end
+    end
+    say($sformatf("%0d held LOCK writes with a rst_dsp_n pulse, each followed by a read of CONTROL", tries));
+  endtask
+
+  // ------------------------------------------------------------------
+  // bist_reset
+
+  // Bank 3's BIST_RESULT after the injection of BIST_CONFIG 0x16A2700403FF: failed, first_addr 5A, bit 17, select 3
+  localparam logic [44:0] Bank3Failure = 45'h15A0_0020_0003;
+
+  // Waits for done of a run that failed bank 3, with BIST_STATUS selected
+  task automatic wait_bank3_failure(input string when);
+    logic [11:0] status;
+    real limit;
+    limit = $realtime + 60000.0;
+    status = '0;
+    while (status != 12'h021 && $realtime < limit) begin
+      bist_status(status);
+      if (status != 12'h021 && status != 12'h002) begin
+        fail($sformatf("BIST_STATUS %03h %s, expected 021 or 002", status, when));
+      end
+    end
+    if (status != 12'h021) fail($sformatf("BIST_STATUS never 021 %s", when));
+  endtask
+
+  // A DR scan of BIST_STATUS or of bank 3's BIST_RESULT with rst_dsp_n low for 24 ns from a swept offset after the
+  // edge that enters Select-DR, T, while the run that failed bank 3 is done. BIST_STATUS must read done with bank 3
+  // failed (021) or the restarted run (002). Capture-DR is at T + 100 ns, and a fall of done from T on cannot pass
+  // the TAP's synchronizer before it, so each BIST_RESULT capture is taken while done is seen and must read the
+  // failure.
+  task automatic test_bist_reset();
+    logic [45:0] settings;
+    logic [44:0] result;
+    logic [63:0] captured;
+    bit captured_start;
+    bit status_scan;
+    int offset;
+    string when;
+    int status_count;
+    int result_count;
+    deadline_ns = 1.0e6;
+    settings = 46'h16A2_7004_03FF;
+    jtag_reset_by_tms();
+    bist_load(settings);
+    jtag_ir(IrBistResult);
+    bist_result_shift(4'd3, result);
+    bist_start_bit(1'b1, captured_start);
+    jtag_ir(IrBistStatus);
+    wait_bank3_failure("before the first rst_dsp_n pulse");
+    status_count = 0;
+    result_count = 0;
+    for (int i = 0; i < 12; i++) begin
+      status_scan = i < 9;
+      offset = status_scan ? 4 + 12 * i : 4 + 12 * (i - 9);
+      when = $sformatf("with rst_dsp_n low from T + %0d to T + %0d ns", offset, offset + 24);
+      if (!status_scan) jtag_ir(IrBistResult);
+      fork
+        jtag_dr(status_scan ? 64'h0 : 64'h3, status_scan ? 12 : 45, captured);
+        begin
+          @(negedge tck);
+          @(posedge tck);
+          #(1.0 * offset);
+          rst_dsp_n = 1'b0;
+          #24.0;
+          rst_dsp_n = 1'b1;
+        end
+      join
+      check_count++;
+      if (status_scan) begin
+        status_count++;
+        if (captured[11:0] != 12'h021 && captured[11:0] != 12'h002) begin
+          fail($sformatf("BIST_STATUS %03h captured %s, expected 021 or 002", captured[11:0], when));
+        end
+      end else begin
+        result_count++;
+        expect_word({"bank 3 BIST_RESULT [35:4] captured ", when}, captured[35:4], Bank3Failure[35:4]);
+        expect_word({"bank 3 BIST_RESULT [44:36] captured ", when}, 32'(captured[44:36]), 32'(Bank3Failure[44:36]));
+        expect_word({"BIST_RESULT select captured ", when}, 32'(captured[3:0]), 32'h3);
+        jtag_ir(IrBistStatus);
+      end
+      wait_bank3_failure({"after a pulse ", when});
+    end
+    bist_release();
+    say($sformatf("%0d BIST_STATUS and %0d BIST_RESULT scans across a 24 ns rst_dsp_n pulse", status_count,
+                  result_count));
+  endtask
+
+  // ------------------------------------------------------------------
+  // snap_bist
+
+  // With BIST_RUN selected, raises start and returns the time of the tck edge that leaves Update-DR, at which start
+  // rises
+  task automatic raise_start(output real rise_ns);
+    logic [63:0] captured;
+    jtag_dr(64'h1, 1, captured);
+    rise_ns = $realtime - 1.0;
+  endtask
+
+  // Place in the slot of the clk_dsp edge at which the controller takes the settings (edge 0), counted from the edge
+  // that closed the last symbol window before it. The controller takes them at the third clk_dsp edge after start
+  // rises, behind its two-flop synchronizer.
+  function automatic int edge_zero_place(input real rise_ns);
+    longint edge_zero;
+    longint closing;
+    edge_zero = first_dsp_edge_after(rise_ns) + 2;
+    closing = last_closing_edge;
+    while (closing > edge_zero) closing -= cycles_per_symbol;
+    return int'(edge_zero - closing);
+  endfunction
+
+  // Idle tck cycles in Run-Test/Idle
+  task automatic tck_idle(input int count);
+    logic tdo;
+    repeat (count) tck_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // BIST started during a tap snapshot, with snap_force set so that a snapshot of C writes runs in every slot of C
+  // cycles. Runs aborted soon after entry put edge 0 at every place of the slot, so during the store of every tap,
+  // and the SRAM model checks the A_BIST_EN quiet cycles of each. A start rises 40 tck cycles (275 clk_dsp cycles)
+  // after the last, which moves edge 0 one cycle earlier in the slot. SLOT_VALID shows that each run took the banks,
+  // since a run ends with every slot invalid. A full run then checks that the snapshot under way stored nothing
+  // after the hold: snap_force is cleared during the hold, so the last tap word of every slot must read the
+  // march's background.
+  task automatic test_snap_bist();
+    logic [45:0] settings;
+    logic [11:0] status;
+    logic [63:0] captured;
+    logic [31:0] data;
+    bit seen;
+    bit covered [16];
+    real rise_ns;
+    int place;
+    int places;
+    int address;
+    deadline_ns = 1.0e6;
+    settings = 46'h0000_0004_03FF;
+    reg_write(AddrControl, ControlReset | ControlSnapForce);
+    stream_kind = StreamGrid;
+    grid_lock_check = 1'b0;
+    start_stream();
+    jtag_reset_by_tms();
+    bist_load(settings);
+    jtag_ir(IrBistRun);
+
+    // aborted runs, start high for one DR scan of 6 tck cycles
+    foreach (covered[i]) covered[i] = 1'b0;
+    places = 0;
+    for (int attempt = 0; attempt < 24 && places < cycles_per_symbol; attempt++) begin
+      raise_start(rise_ns);
+      jtag_dr(64'h0, 1, captured);
+      place = edge_zero_place(rise_ns);
+      fork
+        tck_idle(28);
+        begin
+          reg_read(AddrSlotValid, data);
+          if (data == '1) fail($sformatf("SLOT_VALID %08h after start %0d: the run did not take the banks", data,
+                                         attempt));
+        end
+      join
+      say($sformatf("start %0d: edge 0 at place %0d of the slot, SLOT_VALID %08h after", attempt, place, data));
+      if (!covered[place]) places++;
+      covered[place] = 1'b1;
+    end
+    check_count++;
+    if (places < cycles_per_symbol) begin
+      fail($sformatf("edge 0 reached %0d of the %0d places of a slot in 24 starts", places, cycles_per_symbol));
+    end
+
+    // a full run, snap_force cleared during it
+    raise_start(rise_ns);
+    bist_start_ns = $realtime;
+    repeat (4) @(negedge clk_dsp);
+    place = edge_zero_place(rise_ns);
+    say($sformatf("full run: edge 0 at place %0d of the slot", place));
+    wait_status_bit(StatusBistHold, 1'b1, 2000.0, "bist_hold of a run started during a snapshot", seen);
+    reg_write(AddrControl, ControlReset);
+    reg_expect(AddrStatus, 32'h80, 32'h80, "STATUS.bist_hold after clearing snap_force during the run");
+    jtag_ir(IrBistStatus);
+    status = '0;
+    while (!status[0] && $realtime - bist_start_ns < 60000.0) begin
+      bist_status(status);
+    end
+    expect_word("BIST_STATUS of a run started during a snapshot", 32'(status), 32'h001);
+    repeat (2 * cycles_per_symbol) @(negedge clk_dsp);
+    for (int t = 0; t < 4; t++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        address = 16 * slot + cycles_per_symbol - 1;
+        reg_read(AddrTapBank + 12'(256 * t + address), data);
+        expect_word($sformatf("TAPBANK %0d slot %0d tap %0d after a run started during a snapshot", t, slot,
+                              cycles_per_symbol - 1), data, background(8'(address), settings));
+      end
+    end
+    bist_release();
+    stop_stream();
+    wait_symbols_out();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   task automatic run_test(input string name, output bit known);
@@ -2983,6 +3268,9 @@ module diveq_tb;
       "pause": test_pause();
       "bist": test_bist();
       "resets": test_resets();
+      "port_reset": test_port_reset();
+      "bist_reset": test_bist_reset();
+      "snap_bist": test_snap_bist();
       default: begin
         fail($sformatf("unknown test '%s'", name));
         known = 1'b0;
