@@ -48,8 +48,9 @@ $(FLOW)/synth.v: $(FLOW)/synth.stamp
 	$(RUN) synth yosys -c flow/synth.tcl
 	@cat $(FLOW)/synth_cells.txt
 
+# The floorplan goes by the netlist's content, so an RTL edit that synthesizes to the same netlist keeps the layout
 $(FLOW)/floorplan.stamp: $(FLOW)/synth.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth.stamp
+	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth.v
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
 	rm -f $@
 	$(RUN) floorplan $(OPENROAD) flow/floorplan.tcl
