@@ -100,10 +100,13 @@ module tap_bank_ctrl #(
         snapping       <= snap_start;
         snap_waiting   <= ~snap_start;
         snap_bank_slot <= snap_next_slot;
-      end else if (bist_hold) begin
-        snap_waiting <= 1'b0;
-      end else if (snapping && operand_valid && operand_cycle == LAST) begin
-        snapping <= 1'b0;
+      end else begin
+        if (bist_hold) begin
+          snap_waiting <= 1'b0;
+        end
+        if (snapping && operand_valid && operand_cycle == LAST) begin
+          snapping <= 1'b0;
+        end
       end
     end
   end
