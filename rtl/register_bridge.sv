@@ -1,7 +1,9 @@
 // Four-phase bridge from the clk_reg register port to the clk_dsp register bank. The port side latches an access
 // into held registers and raises its request flop, the DSP side sees it through sync_2ff, runs the access and raises
 // its acknowledge flop, which comes back the same way. Held registers have no reset and load only while their side
-// is idle. The port side takes a request only with the acknowledge low and the DSP domain seen out of reset.
+// is idle. The port side takes a request only with the acknowledge low and the DSP domain seen out of reset. It
+// lowers the request as soon as the access finishes, not when the master drops reg_req, so that a DSP reset can
+// never present an access that was already answered as a new one.
 module register_bridge (
     input  logic        clk_reg,
     input  logic        rst_reg_n,
@@ -72,9 +74,9 @@ module register_bridge (
         end else if (take) begin
             request <= 1'b1;
         end else if (finish) begin
+            request <= 1'b0;
             reg_ack <= 1'b1;
         end else if (reg_ack && !reg_req) begin
-            request <= 1'b0;
             reg_ack <= 1'b0;
         end
     end
