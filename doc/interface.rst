@@ -670,7 +670,9 @@ and the next run passes. BIST_CONFIG and the BIST_RESULT select keep their value
 ``rst_dsp_n`` resets the controller and the collars except their result registers. During a run, the collars take
 A_BIST_EN low one or two edges later and keep the SRAM idle around the change. ``bist_hold`` falls at once without a
 ``bist_end`` pulse, because the clients are in reset too. If start is still high when the reset ends, the controller
-takes the settings again and runs the test from the start, and done rises at the end of that run.
+takes the settings again once the TAP has seen done low, runs the test from the start, and done rises at the end of
+that run. The TAP sees done fall and reports it back after three ``tck`` edges, so ``tck`` must run for the restart,
+and the old results stay readable for as long as the TAP still shows done.
 
 Each synchronizer is reset only by the reset of its own clock domain, so neither reset clears a flop of the other
 domain.

@@ -851,6 +851,7 @@ module diveq #(
     // TAP and BIST controller
     logic        bist_start;
     logic        bist_done;
+    logic        bist_done_low;
     logic [45:0] bist_config;
     logic [3:0]  result_sel;
     logic [9:0]  bank_fail;
@@ -868,6 +869,7 @@ module diveq #(
         .tdo_en      (tap_tdo_en),
         .bist_start  (bist_start),
         .bist_done   (bist_done),
+        .bist_done_low (bist_done_low),
         .bist_config (bist_config),
         .result_sel  (result_sel),
         .bank_fail   (bank_fail),
@@ -881,6 +883,7 @@ module diveq #(
         .rst_n     (dsp_rst_n),
         .scan_en   (scan_en),
         .start     (bist_start),
+        .done_low  (bist_done_low),
         .settings  (bist_config),
         .done      (bist_done),
         .bist_hold (bist_hold),

@@ -11,6 +11,7 @@ module jtag_tap (
   output logic        tdo_en,
   output logic        bist_start,
   input  logic        bist_done,
+  output logic        bist_done_low,
   output logic [45:0] bist_config,
   output logic [3:0]  result_sel,
   input  logic [9:0]  bank_fail,
@@ -86,6 +87,16 @@ module jtag_tap (
   sync_2ff #(.WIDTH(1)) u_done_sync (.clk(tck), .rst_n(rst_n), .d(bist_done), .q(done_sync));
 
   assign busy = bist_start & ~done_sync;
+
+  // Done seen low, for the controller. After a DSP reset with start high it waits for this before the new run clears
+  // the results, so a capture that still sees the old done never reads half-cleared results.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done_low <= 1'b0;
+    end else begin
+      bist_done_low <= ~done_sync;
+    end
+  end
 
   // Instruction register
   logic [3:0] ir_shift;

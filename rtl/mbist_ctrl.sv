@@ -9,6 +9,7 @@ module mbist_ctrl #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        start,
+  input  logic        done_low,
   input  logic [45:0] settings,
   output logic        done,
   output logic [HOLD_COPIES-1:0] bist_hold,
@@ -34,9 +35,13 @@ module mbist_ctrl #(
   logic       march_end;
   logic       exit_end;
 
-  sync_2ff #(.WIDTH(1)) u_start_sync (.clk(clk), .rst_n(rst_n), .d(start), .q(start_sync));
+  logic       done_low_sync;
 
-  assign take     = state == IDLE && start_sync;
+  sync_2ff #(.WIDTH(1)) u_start_sync (.clk(clk), .rst_n(rst_n), .d(start), .q(start_sync));
+  sync_2ff #(.WIDTH(1)) u_done_low_sync (.clk(clk), .rst_n(rst_n), .d(done_low), .q(done_low_sync));
+
+  // A run starts only once the TAP has seen done low, which after a reset of this domain may take a few tck edges
+  assign take     = state == IDLE && start_sync && done_low_sync;
   assign exit_end = state == EXIT && count == 5'd3;
 
   // Settings of the run
