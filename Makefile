@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -34,6 +34,7 @@ route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
+slew: $(FLOW)/slew.odb
 finish: $(FLOW)/final.gds
 
 $(FLOW):
@@ -112,8 +113,16 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
 	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco2_figures.txt
 
-$(FLOW)/final.stamp: $(FLOW)/eco2.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco2.stamp
+# Clock slew at the typical corner, leaf drivers upsized where it is over the target
+$(FLOW)/slew.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
+$(FLOW)/slew.odb: $(FLOW)/slew.stamp
+	rm -f $@
+	$(RUN) slew $(OPENROAD) flow/clock_slew.tcl
+	@cat $(FLOW)/slew_figures.txt
+
+$(FLOW)/final.stamp: $(FLOW)/slew.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/slew.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
@@ -537,7 +546,7 @@ mbist-sim-fails:
 POWER_SOURCE ?= .
 POWER_DB ?= $(FLOW)/final.odb
 POWER_NETLIST ?= $(FLOW)/final.v
-POWER_SPEF ?= $(FLOW)/eco2.spef
+POWER_SPEF ?= $(FLOW)/slew.spef
 POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
 POWER_WORKLOAD_WINDOW ?= 2176 -1
 POWER_VIRUS_WINDOW ?= 576 3167
