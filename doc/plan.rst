@@ -160,10 +160,12 @@ Tap timing
 
 The update made with the error of symbol n is first used by the FIR for symbol n + D\ :sub:`u`. Written as taps per
 symbol, W(m) = W(m - 1) plus the update of symbol m - D\ :sub:`u`, and W(m) = W(0) for m < D\ :sub:`u`. In hardware the
-update lane writes tap j of the lane in cycle j + 6 of slot m - 1 (the sum is formed in cycle j + 5 and registered
-once, for timing), after the FIR lane has read it for symbol m - 1 and before it reads it for symbol m (slot n is the C cycles in which the MAC of symbol n runs, while the samples of the next
-window arrive). The delay line therefore needs 24 + 2 D\ :sub:`u` entries, because the last update for symbol n
-still reads x(2n - 22) while samples up to 2n + 2 D\ :sub:`u` + 1 have arrived.
+update lane forms the sum for tap j of the lane in cycle j + 5 of slot m - 1 (slot n is the C cycles in which the MAC
+of symbol n runs, while the samples of the next window arrive). At C = 12 and 8 the sum is registered once, for timing,
+and written in cycle j + 6. At C = 6 that cycle is cycle j of slot m, so the sum is written in cycle j + 5. Either way
+the write comes after the FIR lane has read the tap for symbol m - 1 and before it reads it for symbol m. The delay
+line therefore needs 24 + 2 D\ :sub:`u` entries, because the last update for symbol n still reads x(2n - 22) while
+samples up to 2n + 2 D\ :sub:`u` + 1 have arrived.
 
 A restore of branch b at symbol m replaces W\ :sub:`b`\ (m) with the stored coefficients (guard bits zero) and drops
 the update that would have been made on the way into m. The tap banks are read in slot m - 1 and each tap is loaded in

@@ -2,9 +2,10 @@
 //
 // A snapshot writes the lane's coefficient j in cycle j + 2 of its slot, taking it from the FIR operand register
 // that holds it in cycle j + 1. A restore reads coefficient j in cycle j + 2, and the word comes back three cycles
-// later and is held a cycle, so that the tap loads it in cycle j + 6, in which the update lane would have written
-// that tap. Register reads go between these. A snapshot waits one slot when a restore starts with it or when any bank of the branch
-// has a register read waiting at its slot start, so the branch's banks always store the same symbol's taps.
+// later. The tap loads it in the cycle in which the update lane would have written that tap, which is cycle j + 6
+// after a one-cycle hold at C = 12 and 8, and cycle j + 5 at C = 6. Register reads go between these. A snapshot waits
+// one slot when a restore starts with it or when any bank of the branch has a register read waiting at its slot
+// start, so the branch's banks always store the same symbol's taps.
 module tap_bank_ctrl #(
   parameter  int LANES = 2,
   localparam int C = 24 / LANES
@@ -194,29 +195,38 @@ module tap_bank_ctrl #(
     end
   end
 
-  // Restore load stage: the word read back is held a cycle, as the update lane's sum is, so that a restore loads
-  // each tap in the cycle in which the update would have written it.
+  // Restore load stage, where the update lane registers its sum
   logic load_clk;
 
   clock_gate u_load_gate (.clk(clk), .enable(return_restore[2] | ~rst_n), .scan_en(scan_en), .gclk(load_clk));
 
-  always_ff @(posedge load_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_cycle <= '0;
-      load_data  <= '0;
-    end else begin
-      load_cycle <= return_cycle[2];
-      load_data  <= f_rdata;
+  if (C > 6) begin : g_load_stage
+    always_ff @(posedge load_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_cycle <= '0;
+        load_data  <= '0;
+      end else begin
+        load_cycle <= return_cycle[2];
+        load_data  <= f_rdata;
+      end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_en <= 1'b0;
+      end else begin
+        load_en <= return_restore[2];
+      end
+    end
+  end else begin : g_load_direct
+    logic unused_load_clk;
+
+    assign unused_load_clk = load_clk;
+    assign load_cycle = return_cycle[2];
+    assign load_data  = f_rdata;
+    assign load_en    = return_restore[2];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_en <= 1'b0;
-    end else begin
-      load_en <= return_restore[2];
-    end
-  end
   assign tb_rd_ack  = return_read[2] & ~bist_hold;
   assign tb_rd_data = tb_rd_ack ? f_rdata : 32'd0;
 

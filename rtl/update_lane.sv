@@ -3,9 +3,10 @@
 // At every slot start a sequence begins that applies the error of symbol n = slot - D_u + 1 to the C taps of lane
 // n mod LANES, one tap a cycle: the sample for tap j is selected in cycle j + 1 of the slot, multiplied by the error
 // in two stages (two-bit slices of the sample, then their weighted sum), shifted by the step size while the tap is
-// read, added to the tap with the rounding carry and saturated in cycle j + 5, and written to the tap in cycle j + 6.
-// The FIR reads tap j in cycle j of each slot, so the result is first used in slot n + D_u. A restore in the same slot, a cleared adapt_en, the first D_u - 1 slots and the slots still
-// holding symbols from before a cadence restart make no update.
+// read, added to the tap with the rounding carry and saturated in cycle j + 5, and written to the tap in cycle j + 6
+// (in cycle j + 5 at C = 6). The FIR reads tap j in cycle j of each slot, so the result is first used in slot n + D_u.
+// A restore in the same slot, a cleared adapt_en, the first D_u - 1 slots and the slots still holding symbols from
+// before a cadence restart make no update.
 module update_lane #(
   parameter  int LANES = 2,
   localparam int C = 24 / LANES,
@@ -187,7 +188,7 @@ module update_lane #(
     end
   end
 
-  // Step-size shift, and the tap read two cycles before it is written
+  // Step-size shift, and the tap read before it is written
   // Nothing else writes that tap in between: the update writes and restore loads that end in those cycles go to
   // other taps, and a restore in this slot drops the whole sequence.
   logic [4:0]         mu;
@@ -261,28 +262,38 @@ module update_lane #(
 
   // Write stage: the saturated sum is registered, so that the adder and the write to the 24 taps are timed apart.
   // Its valid follows step_valid without the cadence restart, so that the writes that a restart keeps are the same
-  // as without this stage, one cycle later.
+  // as without this stage, one cycle later. At C = 6 the registered write would land in the cycle in which the FIR
+  // reads that tap for the next symbol, so there the sum is written as it is formed.
   logic write_clk;
   logic write_valid;
 
   clock_gate u_write_gate (.clk(clk), .enable(step_valid | ~rst_n), .scan_en(scan_en), .gclk(write_clk));
 
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_index <= '0;
-      update_data  <= '0;
-    end else begin
-      update_index <= step_tap;
-      update_data  <= {saturate24(sum_im), saturate24(sum_re)};
+  if (C > 6) begin : g_write_stage
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        update_index <= '0;
+        update_data  <= '0;
+      end else begin
+        update_index <= step_tap;
+        update_data  <= {saturate24(sum_im), saturate24(sum_re)};
+      end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= step_valid;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+      end else begin
+        write_valid <= step_valid;
+      end
     end
+  end else begin : g_write_direct
+    logic unused_write_clk;
+
+    assign unused_write_clk = write_clk;
+    assign update_index = step_tap;
+    assign update_data  = {saturate24(sum_im), saturate24(sum_re)};
+    assign write_valid  = step_valid;
   end
 
   assign update_en = write_valid;
