@@ -255,7 +255,8 @@ access. The reference model applies configuration from symbol 0, so the testbenc
      - ``TAPBANK``
      - RO
      - 
-     - word a of tap bank t (0 u_tapbank_a0, 1 u_tapbank_a1, 2 u_tapbank_b0, 3 u_tapbank_b1)
+     - word a of tap bank t = LANES b + l (0 to 2 LANES - 1), the bank of lane l of branch b (0 a, 1 b), which is
+       u_tapbank_a0, u_tapbank_a1, u_tapbank_b0 and u_tapbank_b1 for t = 0 to 3 at LANES = 2
 
 ``STATUS.frozen`` is set while the held banks of all three histograms are frozen, and ``STATUS.clear_busy`` while
 any histogram runs a clear pass. ``GAIN`` changes with the first symbol binned with the new gains, at most four cycles
@@ -327,11 +328,12 @@ JTAG and memory BIST
 
 Every SRAM is tested at speed by a March C- test that is driven from an IEEE 1149.1 TAP. The TAP (``jtag_tap``, tck)
 holds the test settings and a start bit. The BIST controller (``mbist_ctrl``, clk_dsp) takes the settings when it sees
-start, takes all ten banks away from their functional clients, runs the march and hands the banks back. It broadcasts
-one operation per cycle to the ten collars (``mbist_collar``), one per SRAM at its pin edge. Each collar generates the
+start, takes all banks away from their functional clients, runs the march and hands the banks back. It broadcasts
+one operation per cycle to the collars (``mbist_collar``), one per SRAM at its pin edge. Each collar generates the
 write data and the expected read data from the address, compares every read and keeps a sticky per-bit fail register and
 the first failing address of its bank. The TAP reads a pass or fail flag for every bank and the full result of one
-selected bank.
+selected bank. The block has B = 10 + 2 (LANES - 2) banks, ten at LANES = 2, since each lane has a tap bank in each
+branch.
 
 TAP controller
 ~~~~~~~~~~~~~~
@@ -355,7 +357,7 @@ visible at the port.
      - ``0x0D1E0001`` (version 0, part number ``0xD1E0``, manufacturer field 0, bit 0 set)
    * - BIST_CONFIG
      - ``0100``
-     - 46
+     - 36 + B (46)
      - test settings (table below)
    * - BIST_RUN
      - ``0101``
@@ -363,7 +365,7 @@ visible at the port.
      - start bit
    * - BIST_STATUS
      - ``0110``
-     - 12
+     - 2 + B (12)
      - done, busy and the fail flag of every bank
    * - BIST_RESULT
      - ``0111``
@@ -416,13 +418,16 @@ while start is high is ignored. The settings have no reset.
      - fault injection on
    * - 32:29
      - ``inject_bank``
-     - bank whose writes are corrupted
+     - bank whose writes are corrupted (0 to B - 1)
    * - 37:33
      - ``inject_bit``
      - data bit that is inverted
    * - 45:38
      - ``inject_addr``
      - address at which it is inverted
+   * - B + 35:46
+     - ``mask``
+     - at LANES = 3 and 4, bank k (10 to B - 1) is tested when bit 46 + (k - 10) is set
 
 BIST_RUN captures start and loads it in Update-DR. Writing 1 raises start only while the TAP sees done low. A write of 1
 while start is low and done is still high is ignored, and BIST_RUN then reads back 0. Writing 0 lowers start. Start is
@@ -441,7 +446,7 @@ reset by ``rst_tap_n`` and in Test-Logic-Reset.
    * - 1
      - ``busy``
      - start is high and done is low
-   * - 11:2
+   * - B + 1:2
      - ``bank_fail``
      - bit 2 + k is set when bank k failed, read as 0 while done is low
 
@@ -454,7 +459,7 @@ reset by ``rst_tap_n`` and in Test-Logic-Reset.
      - meaning
    * - 3:0
      - ``select``
-     - bank whose result the next Capture-DR takes, loaded in Update-DR, no reset
+     - bank (0 to B - 1) whose result the next Capture-DR takes, loaded in Update-DR, no reset
    * - 35:4
      - ``fail_bits``
      - bit 4 + i is set when data bit i read wrong at least once
@@ -465,10 +470,10 @@ reset by ``rst_tap_n`` and in Test-Logic-Reset.
      - ``failed``
      - the bank failed (``first_addr`` is valid)
 
-``fail_bits``, ``first_addr`` and ``failed`` read as 0 while done is low, and a ``select`` above 9 reads 0 as well. To
-read all ten banks, shift BIST_RESULT eleven times with selects 0 to 9 (the first capture returns the bank selected
-before). A bank that the mask leaves out reads as passed. The results are read while done is high, so they are read
-before start is lowered.
+``fail_bits``, ``first_addr`` and ``failed`` read as 0 while done is low and for a ``select`` above B - 1. To read all
+B banks, shift BIST_RESULT B + 1 times with selects 0 to B - 1 (the first capture returns the bank selected before).
+A bank that the mask leaves out reads as passed. The results are read while done is high, so they are read before
+start is lowered.
 
 Running a test
 ~~~~~~~~~~~~~~
@@ -577,13 +582,16 @@ fail register, which only collects until it is cleared. The first mismatching re
 cleared two cycles after the controller takes the settings of a new run, and at no other time. Neither reset touches
 them.
 
-Bank numbers are fixed and are used for the mask, the injection bank, ``bank_fail`` and the result select.
+Bank numbers are fixed and are used for the mask, the injection bank, ``bank_fail`` and the result select. Banks 10
+and 11 exist at LANES = 3 and 4, and banks 12 and 13 at LANES = 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 10 20 10 20
+   :widths: 8 17 8 17 8 17 8 17
 
    * - bank
+     - instance
+     - bank
      - instance
      - bank
      - instance
@@ -595,29 +603,37 @@ Bank numbers are fixed and are used for the mask, the injection bank, ``bank_fai
      - ``u_hist_s0``
      - 8
      - ``u_hist_b1``
+     - 12
+     - ``u_tapbank_a3``
    * - 1
      - ``u_tapbank_a1``
      - 5
      - ``u_tapbank_b0``
      - 9
      - ``u_hist_s1``
+     - 13
+     - ``u_tapbank_b3``
    * - 2
      - ``u_hist_a0``
      - 6
      - ``u_tapbank_b1``
+     - 10
+     - ``u_tapbank_a2``
      -
      -
    * - 3
      - ``u_hist_a1``
      - 7
      - ``u_hist_b0``
+     - 11
+     - ``u_tapbank_b2``
      -
      -
 
 Entry, exit and run length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A run holds all ten banks, whatever the mask. The SRAM forbids any operation in the cycle before and the cycle after
+A run holds every bank, whatever the mask. The SRAM forbids any operation in the cycle before and the cycle after
 A_BIST_EN changes, so entry and exit keep both enables low around the change. We count clk_dsp edges from edge 0, at
 which the controller takes the settings. An operation in the controller's broadcast register after edge n is in the
 collar's register after edge n + 1 and is performed by the SRAM at edge n + 2.
@@ -713,11 +729,11 @@ BIST data until the next functional read.
 Integration
 ~~~~~~~~~~~
 
-The top instantiates one ``jtag_tap``, one ``mbist_ctrl`` and ten ``mbist_collar``, each collar named after its bank
-(``u_tapbank_a0`` and so on) with parameter ``BANK`` set to its number. Every collar contains its SRAM as ``u_sram``
-(``sram_256x32``), whose macro is ``u_macro``, so the macro of bank 0 is ``u_tapbank_a0.u_sram.u_macro``. ``scan_en`` is
-the top port and reaches the clock gates only. The TDO pad stage of the chip retimes ``tap_tdo`` and ``tap_tdo_en`` to
-the falling edge of ``tck``, as IEEE 1149.1 requires.
+The top instantiates one ``jtag_tap``, one ``mbist_ctrl`` and B ``mbist_collar``, each collar named after its bank
+(``u_tapbank_a0`` and so on) with parameter ``BANK`` set to its number. All three modules take B as parameter ``BANKS``
+(default 10). Every collar contains its SRAM as ``u_sram`` (``sram_256x32``), whose macro is ``u_macro``, so the macro
+of bank 0 is ``u_tapbank_a0.u_sram.u_macro``. ``scan_en`` is the top port and reaches the clock gates only. The TDO pad
+stage of the chip retimes ``tap_tdo`` and ``tap_tdo_en`` to the falling edge of ``tck``, as IEEE 1149.1 requires.
 
 .. list-table:: ``jtag_tap``
    :header-rows: 1
@@ -755,7 +771,7 @@ the falling edge of ``tck``, as IEEE 1149.1 requires.
      - in
      - clk_dsp, synchronized inside
      - ``mbist_ctrl.done``
-   * - ``bist_config[45:0]``
+   * - ``bist_config[B+35:0]``
      - out
      - tck, held
      - ``mbist_ctrl.settings``
@@ -763,7 +779,7 @@ the falling edge of ``tck``, as IEEE 1149.1 requires.
      - out
      - tck, held
      - ``result_sel`` of every collar
-   * - ``bank_fail[9:0]``
+   * - ``bank_fail[B-1:0]``
      - in
      - clk_dsp, qualified by done
      - bit k from ``bist_fail`` of bank k
@@ -796,7 +812,7 @@ the falling edge of ``tck``, as IEEE 1149.1 requires.
      - in
      - tck, synchronized inside
      - ``jtag_tap.bist_start``
-   * - ``settings[45:0]``
+   * - ``settings[B+35:0]``
      - in
      - tck, held, qualified by start
      - ``jtag_tap.bist_config``
@@ -812,7 +828,7 @@ the falling edge of ``tck``, as IEEE 1149.1 requires.
      - out
      - clk_dsp
      - the same clients
-   * - ``bist_bus[42:0]``
+   * - ``bist_bus[B+32:0]``
      - out
      - clk_dsp
      - ``bist_bus`` of every collar
@@ -841,7 +857,7 @@ the falling edge of ``tck``, as IEEE 1149.1 requires.
      - out
      - clk_dsp
      - functional client
-   * - ``bist_bus[42:0]``
+   * - ``bist_bus[B+32:0]``
      - in
      - clk_dsp
      - ``mbist_ctrl.bist_bus``
@@ -864,10 +880,10 @@ the falling edge of ``tck``, as IEEE 1149.1 requires.
 
 ``result_out`` is ``result_in`` ORed with {``failed``, ``first_addr``, ``fail_bits``} of the collar when ``result_sel``
 equals its bank, so the collars can be chained in any order. We suggest one chain along each SRAM row (banks 0 to 4 and
-5 to 9) and an OR of the two chain ends at the TAP.
+5 to 9, with the added tap banks of branch a and of branch b at their ends) and an OR of the two chain ends at the TAP.
 
 ``bist_bus`` is connected as a whole. Its bits 13:0 change during a run and are registered again in every collar. Bits
-42:14 hold the run's settings, which change only at edge 0 of a run, eighteen cycles before the first operation.
+B + 32:14 hold the run's settings, which change only at edge 0 of a run, eighteen cycles before the first operation.
 
 .. list-table:: ``bist_bus``
    :header-rows: 1
@@ -899,7 +915,7 @@ equals its bank, so the collars can be chained in any order. We suggest one chai
      - clear the result registers
    * - 23:14
      - ``mask``
-     - tested banks
+     - tested banks 0 to 9
    * - 25:24
      - ``pattern``
      - data pattern
@@ -912,6 +928,9 @@ equals its bank, so the collars can be chained in any order. We suggest one chai
    * - 42:38
      - ``inject_bit``
      - injection bit
+   * - B + 32:43
+     - ``mask``
+     - tested banks 10 to B - 1, at LANES = 3 and 4
 
 Crossings are few. ``bist_start`` and ``bist_done`` each go through ``sync_2ff`` reset by the destination domain. The
 settings reach clk_dsp flops only through a load enable that follows the synchronized start. The results and the bank

@@ -47,14 +47,15 @@ module diveq #(
     localparam int WINDOW = 26;
     localparam int WINDOW_START = 2 * UPDATE_DELAY - 2;
     localparam int TAP_BANKS = 2 * LANES;
+    localparam int BANKS = 10 + 2 * (LANES - 2);
 
-    // register-map number of the tap bank of each lane: a0 a1 b0 b1, then a2 b2 a3 b3
+    // register-map number of the tap bank of each lane: the lanes of branch a, then those of branch b
     function automatic int bank_a(input int lane);
-        return (lane < 2) ? lane : 2 * lane;
+        return lane;
     endfunction
 
     function automatic int bank_b(input int lane);
-        return (lane < 2) ? 2 + lane : 2 * lane + 1;
+        return LANES + lane;
     endfunction
 
     // scan chains are stitched by the flow
@@ -852,14 +853,16 @@ module diveq #(
     logic        bist_start;
     logic        bist_done;
     logic        bist_done_low;
-    logic [45:0] bist_config;
-    logic [3:0]  result_sel;
-    logic [9:0]  bank_fail;
-    logic [40:0] result_north;
-    logic [40:0] result_south;
-    logic [42:0] bist_bus;
+    logic [BANKS+35:0] bist_config;
+    logic [3:0]        result_sel;
+    logic [BANKS-1:0]  bank_fail;
+    logic [40:0]       result_north;
+    logic [40:0]       result_south;
+    logic [BANKS+32:0] bist_bus;
 
-    jtag_tap u_jtag_tap (
+    jtag_tap #(
+        .BANKS (BANKS)
+    ) u_jtag_tap (
         .tck         (tck),
         .rst_n       (tap_rst_n),
         .scan_en     (scan_en),
@@ -877,7 +880,8 @@ module diveq #(
     );
 
     mbist_ctrl #(
-        .HOLD_COPIES (HOLD_COPIES)
+        .HOLD_COPIES (HOLD_COPIES),
+        .BANKS       (BANKS)
     ) u_mbist_ctrl (
         .clk       (clk_dsp),
         .rst_n     (dsp_rst_n),
@@ -891,21 +895,23 @@ module diveq #(
         .bist_bus  (bist_bus)
     );
 
-    // SRAM banks with their collars, north row west to east, then south row; results chained along each row
-    logic [40:0] chain [10];
+    // SRAM banks with their collars, north row west to east, then south row; results chained along each row, with the
+    // tap banks that LANES = 3 and 4 add at the ends of the rows
+    logic [40:0] chain [BANKS];
 
     mbist_collar #(
-        .BANK (0)
+        .BANK  (0),
+        .BANKS (BANKS)
     ) u_tapbank_a0 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
         .scan_en    (scan_en),
-        .f_men      (tb_men[0]),
-        .f_wen      (tb_wen[0]),
-        .f_ren      (tb_ren[0]),
-        .f_addr     (tb_addr[0]),
-        .f_din      (tb_din[0]),
-        .f_rdata    (tb_rdata[0]),
+        .f_men      (tb_men[bank_a(0)]),
+        .f_wen      (tb_wen[bank_a(0)]),
+        .f_ren      (tb_ren[bank_a(0)]),
+        .f_addr     (tb_addr[bank_a(0)]),
+        .f_din      (tb_din[bank_a(0)]),
+        .f_rdata    (tb_rdata[bank_a(0)]),
         .bist_bus   (bist_bus),
         .result_sel (result_sel),
         .result_in  ('0),
@@ -914,17 +920,18 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (1)
+        .BANK  (1),
+        .BANKS (BANKS)
     ) u_tapbank_a1 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
         .scan_en    (scan_en),
-        .f_men      (tb_men[1]),
-        .f_wen      (tb_wen[1]),
-        .f_ren      (tb_ren[1]),
-        .f_addr     (tb_addr[1]),
-        .f_din      (tb_din[1]),
-        .f_rdata    (tb_rdata[1]),
+        .f_men      (tb_men[bank_a(1)]),
+        .f_wen      (tb_wen[bank_a(1)]),
+        .f_ren      (tb_ren[bank_a(1)]),
+        .f_addr     (tb_addr[bank_a(1)]),
+        .f_din      (tb_din[bank_a(1)]),
+        .f_rdata    (tb_rdata[bank_a(1)]),
         .bist_bus   (bist_bus),
         .result_sel (result_sel),
         .result_in  (chain[0]),
@@ -933,7 +940,8 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (2)
+        .BANK  (2),
+        .BANKS (BANKS)
     ) u_hist_a0 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
@@ -952,7 +960,8 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (3)
+        .BANK  (3),
+        .BANKS (BANKS)
     ) u_hist_a1 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
@@ -971,7 +980,8 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (4)
+        .BANK  (4),
+        .BANKS (BANKS)
     ) u_hist_s0 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
@@ -990,17 +1000,18 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (5)
+        .BANK  (5),
+        .BANKS (BANKS)
     ) u_tapbank_b0 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
         .scan_en    (scan_en),
-        .f_men      (tb_men[2]),
-        .f_wen      (tb_wen[2]),
-        .f_ren      (tb_ren[2]),
-        .f_addr     (tb_addr[2]),
-        .f_din      (tb_din[2]),
-        .f_rdata    (tb_rdata[2]),
+        .f_men      (tb_men[bank_b(0)]),
+        .f_wen      (tb_wen[bank_b(0)]),
+        .f_ren      (tb_ren[bank_b(0)]),
+        .f_addr     (tb_addr[bank_b(0)]),
+        .f_din      (tb_din[bank_b(0)]),
+        .f_rdata    (tb_rdata[bank_b(0)]),
         .bist_bus   (bist_bus),
         .result_sel (result_sel),
         .result_in  ('0),
@@ -1009,17 +1020,18 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (6)
+        .BANK  (6),
+        .BANKS (BANKS)
     ) u_tapbank_b1 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
         .scan_en    (scan_en),
-        .f_men      (tb_men[3]),
-        .f_wen      (tb_wen[3]),
-        .f_ren      (tb_ren[3]),
-        .f_addr     (tb_addr[3]),
-        .f_din      (tb_din[3]),
-        .f_rdata    (tb_rdata[3]),
+        .f_men      (tb_men[bank_b(1)]),
+        .f_wen      (tb_wen[bank_b(1)]),
+        .f_ren      (tb_ren[bank_b(1)]),
+        .f_addr     (tb_addr[bank_b(1)]),
+        .f_din      (tb_din[bank_b(1)]),
+        .f_rdata    (tb_rdata[bank_b(1)]),
         .bist_bus   (bist_bus),
         .result_sel (result_sel),
         .result_in  (chain[5]),
@@ -1028,7 +1040,8 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (7)
+        .BANK  (7),
+        .BANKS (BANKS)
     ) u_hist_b0 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
@@ -1047,7 +1060,8 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (8)
+        .BANK  (8),
+        .BANKS (BANKS)
     ) u_hist_b1 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
@@ -1066,7 +1080,8 @@ module diveq #(
     );
 
     mbist_collar #(
-        .BANK (9)
+        .BANK  (9),
+        .BANKS (BANKS)
     ) u_hist_s1 (
         .clk        (clk_dsp),
         .rst_n      (dsp_rst_n),
@@ -1084,87 +1099,91 @@ module diveq #(
         .bist_fail  (bank_fail[9])
     );
 
-    assign result_north = chain[4];
-    assign result_south = chain[9];
+    assign result_north = chain[(LANES == 2) ? 4 : BANKS - 2];
+    assign result_south = chain[(LANES == 2) ? 9 : BANKS - 1];
 
-    // tap banks of the lanes that LANES = 3 and 4 add; BIST numbers them 10 to 13, outside the ten-bank mask
+    // tap banks of the lanes that LANES = 3 and 4 add
     if (LANES >= 3) begin : g_lane2_banks
         mbist_collar #(
-            .BANK (10)
+            .BANK  (10),
+            .BANKS (BANKS)
         ) u_tapbank_a2 (
             .clk        (clk_dsp),
             .rst_n      (dsp_rst_n),
             .scan_en    (scan_en),
-            .f_men      (tb_men[4]),
-            .f_wen      (tb_wen[4]),
-            .f_ren      (tb_ren[4]),
-            .f_addr     (tb_addr[4]),
-            .f_din      (tb_din[4]),
-            .f_rdata    (tb_rdata[4]),
+            .f_men      (tb_men[bank_a(2)]),
+            .f_wen      (tb_wen[bank_a(2)]),
+            .f_ren      (tb_ren[bank_a(2)]),
+            .f_addr     (tb_addr[bank_a(2)]),
+            .f_din      (tb_din[bank_a(2)]),
+            .f_rdata    (tb_rdata[bank_a(2)]),
             .bist_bus   (bist_bus),
             .result_sel (result_sel),
-            .result_in  ('0),
-            .result_out (),
-            .bist_fail  ()
+            .result_in  (chain[4]),
+            .result_out (chain[10]),
+            .bist_fail  (bank_fail[10])
         );
 
         mbist_collar #(
-            .BANK (11)
+            .BANK  (11),
+            .BANKS (BANKS)
         ) u_tapbank_b2 (
             .clk        (clk_dsp),
             .rst_n      (dsp_rst_n),
             .scan_en    (scan_en),
-            .f_men      (tb_men[5]),
-            .f_wen      (tb_wen[5]),
-            .f_ren      (tb_ren[5]),
-            .f_addr     (tb_addr[5]),
-            .f_din      (tb_din[5]),
-            .f_rdata    (tb_rdata[5]),
+            .f_men      (tb_men[bank_b(2)]),
+            .f_wen      (tb_wen[bank_b(2)]),
+            .f_ren      (tb_ren[bank_b(2)]),
+            .f_addr     (tb_addr[bank_b(2)]),
+            .f_din      (tb_din[bank_b(2)]),
+            .f_rdata    (tb_rdata[bank_b(2)]),
             .bist_bus   (bist_bus),
             .result_sel (result_sel),
-            .result_in  ('0),
-            .result_out (),
-            .bist_fail  ()
+            .result_in  (chain[9]),
+            .result_out (chain[11]),
+            .bist_fail  (bank_fail[11])
         );
     end
 
     if (LANES >= 4) begin : g_lane3_banks
         mbist_collar #(
-            .BANK (12)
+            .BANK  (12),
+            .BANKS (BANKS)
         ) u_tapbank_a3 (
             .clk        (clk_dsp),
             .rst_n      (dsp_rst_n),
             .scan_en    (scan_en),
-            .f_men      (tb_men[6]),
-            .f_wen      (tb_wen[6]),
-            .f_ren      (tb_ren[6]),
-            .f_addr     (tb_addr[6]),
-            .f_din      (tb_din[6]),
-            .f_rdata    (tb_rdata[6]),
+            .f_men      (tb_men[bank_a(3)]),
+            .f_wen      (tb_wen[bank_a(3)]),
+            .f_ren      (tb_ren[bank_a(3)]),
+            .f_addr     (tb_addr[bank_a(3)]),
+            .f_din      (tb_din[bank_a(3)]),
+            .f_rdata    (tb_rdata[bank_a(3)]),
             .bist_bus   (bist_bus),
             .result_sel (result_sel),
-            .result_in  ('0),
-            .result_out (),
-            .bist_fail  ()
+            .result_in  (chain[10]),
+            .result_out (chain[12]),
+            .bist_fail  (bank_fail[12])
         );
 
         mbist_collar #(
-            .BANK (13)
+            .BANK  (13),
+            .BANKS (BANKS)
         ) u_tapbank_b3 (
             .clk        (clk_dsp),
             .rst_n      (dsp_rst_n),
             .scan_en    (scan_en),
-            .f_men      (tb_men[7]),
-            .f_wen      (tb_wen[7]),
-            .f_ren      (tb_ren[7]),
-            .f_addr     (tb_addr[7]),
-            .f_din      (tb_din[7]),
-            .f_rdata    (tb_rdata[7]),
+            .f_men      (tb_men[bank_b(3)]),
+            .f_wen      (tb_wen[bank_b(3)]),
+            .f_ren      (tb_ren[bank_b(3)]),
+            .f_addr     (tb_addr[bank_b(3)]),
+            .f_din      (tb_din[bank_b(3)]),
+            .f_rdata    (tb_rdata[bank_b(3)]),
             .bist_bus   (bist_bus),
             .result_sel (result_sel),
-            .result_in  ('0),
-            .result_out (),
-            .bist_fail  ()
+            .result_in  (chain[11]),
+            .result_out (chain[13]),
+            .bist_fail  (bank_fail[13])
         );
     end
 

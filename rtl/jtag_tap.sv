@@ -1,7 +1,11 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the memory BIST registers. All data registers share one shift register, whose
 // length follows the instruction. The BIST settings and start are held here in tck; done and the results come from
 // clk_dsp, done through a synchronizer and the results only while that synchronized done is high.
-module jtag_tap (
+module jtag_tap #(
+  parameter  int BANKS = 10,
+  localparam int CONFIG_W = 36 + BANKS,
+  localparam int STATUS_W = 2 + BANKS
+) (
   input  logic        tck,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -12,9 +16,9 @@ module jtag_tap (
   output logic        bist_start,
   input  logic        bist_done,
   output logic        bist_done_low,
-  output logic [45:0] bist_config,
+  output logic [CONFIG_W-1:0] bist_config,
   output logic [3:0]  result_sel,
-  input  logic [9:0]  bank_fail,
+  input  logic [BANKS-1:0] bank_fail,
   input  logic [40:0] result
 );
 
@@ -129,22 +133,22 @@ module jtag_tap (
   end
 
   // Data registers
-  // One 46-bit shift register serves every DR. The bit shifted in enters at the top of the selected register, so a
-  // shorter register leaves the bits above it unused.
-  logic [45:0] dr_shift;
-  logic [45:0] dr_shift_next;
-  logic [45:0] dr_capture;
-  logic [45:0] dr_shifted;
-  logic        dr_shift_clk;
-  logic [11:0] status;
-  logic [40:0] bank_result;
+  // One shift register as long as BIST_CONFIG serves every DR. The bit shifted in enters at the top of the selected
+  // register, so a shorter register leaves the bits above it unused.
+  logic [CONFIG_W-1:0] dr_shift;
+  logic [CONFIG_W-1:0] dr_shift_next;
+  logic [CONFIG_W-1:0] dr_capture;
+  logic [CONFIG_W-1:0] dr_shifted;
+  logic                dr_shift_clk;
+  logic [STATUS_W-1:0] status;
+  logic [40:0]         bank_result;
 
-  assign status      = {done_sync ? bank_fail : 10'd0, busy, done_sync};
+  assign status      = {done_sync ? bank_fail : {BANKS{1'b0}}, busy, done_sync};
   assign bank_result = done_sync ? result : '0;
 
   always_comb begin
     dr_capture = '0;
-    dr_shifted = {tdi, dr_shift[45:1]};
+    dr_shifted = {tdi, dr_shift[CONFIG_W-1:1]};
     case (ir)
       IDCODE: begin
         dr_capture[31:0] = IDCODE_VALUE;
@@ -158,8 +162,8 @@ module jtag_tap (
         dr_shifted[0] = tdi;
       end
       BIST_STATUS: begin
-        dr_capture[11:0] = status;
-        dr_shifted[11]   = tdi;
+        dr_capture[STATUS_W-1:0] = status;
+        dr_shifted[STATUS_W-1]   = tdi;
       end
       BIST_RESULT: begin
         dr_capture[44:0] = {bank_result, result_sel};

@@ -3,7 +3,9 @@
 // straight from the SRAM, and BIST reads are compared two stages later with the word regenerated from the delayed
 // address, into a sticky per-bit fail register and the first failing address.
 module mbist_collar #(
-  parameter int BANK = 0
+  parameter  int BANK = 0,
+  parameter  int BANKS = 10,
+  localparam int BUS_W = 33 + BANKS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +18,7 @@ module mbist_collar #(
   input  logic [31:0] f_din,
   output logic [31:0] f_rdata,
 
-  input  logic [42:0] bist_bus,
+  input  logic [BUS_W-1:0] bist_bus,
   input  logic [3:0]  result_sel,
   input  logic [40:0] result_in,
   output logic [40:0] result_out,
@@ -33,7 +35,7 @@ module mbist_collar #(
   logic       bus_invert;
   logic       bus_inject;
   logic       bus_clear;
-  logic [9:0] mask;
+  logic [BANKS-1:0] mask;
   logic [1:0] pattern;
   logic [7:0] seed;
   logic [3:0] inject_bank;
@@ -46,11 +48,16 @@ module mbist_collar #(
   assign bus_invert  = bist_bus[11];
   assign bus_inject  = bist_bus[12];
   assign bus_clear   = bist_bus[13];
-  assign mask        = bist_bus[23:14];
+  assign mask[9:0]   = bist_bus[23:14];
   assign pattern     = bist_bus[25:24];
   assign seed        = bist_bus[33:26];
   assign inject_bank = bist_bus[37:34];
   assign inject_bit  = bist_bus[42:38];
+
+  // mask bits of the tap banks that LANES = 3 and 4 add
+  if (BANKS > 10) begin : g_mask_added
+    assign mask[BANKS-1:10] = bist_bus[BUS_W-1:43];
+  end
 
   function automatic logic [31:0] lfsr_word(input logic [7:0] value);
     logic [31:0] word;

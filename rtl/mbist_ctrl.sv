@@ -1,20 +1,23 @@
 // Memory BIST controller. When it is idle and sees the TAP's start, it takes the settings, holds all banks, drains the
 // functional clients, raises A_BIST_EN and steps through March C- at one operation per cycle. The operations leave on
-// a registered broadcast to the ten collars. Exit mirrors entry, and done completes a four-phase handshake with start,
+// a registered broadcast to every collar. Exit mirrors entry, and done completes a four-phase handshake with start,
 // so a fall of start at any point ends the run through the same exit sequence.
 module mbist_ctrl #(
-  parameter int HOLD_COPIES = 1
+  parameter  int HOLD_COPIES = 1,
+  parameter  int BANKS = 10,
+  localparam int SETTINGS_W = 36 + BANKS,
+  localparam int BUS_W = 33 + BANKS
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        start,
   input  logic        done_low,
-  input  logic [45:0] settings,
+  input  logic [SETTINGS_W-1:0] settings,
   output logic        done,
   output logic [HOLD_COPIES-1:0] bist_hold,
   output logic        bist_end,
-  output logic [42:0] bist_bus
+  output logic [BUS_W-1:0] bist_bus
 );
 
   localparam logic [2:0] IDLE  = 3'd0;
@@ -46,7 +49,7 @@ module mbist_ctrl #(
 
   // Settings of the run
   // The TAP loads its copy only while start is low, so it is stable whenever take is high.
-  logic [45:0] settings_q;
+  logic [SETTINGS_W-1:0] settings_q;
   logic        settings_clk;
 
   clock_gate u_settings_gate (.clk(clk), .enable(take), .scan_en(scan_en), .gclk(settings_clk));
@@ -55,7 +58,7 @@ module mbist_ctrl #(
     settings_q <= settings;
   end
 
-  logic [9:0] mask;
+  logic [BANKS-1:0] mask;
   logic       reverse;
   logic [6:0] stride;
   logic [1:0] pattern;
@@ -65,7 +68,7 @@ module mbist_ctrl #(
   logic [4:0] inject_bit;
   logic [7:0] inject_addr;
 
-  assign mask        = settings_q[9:0];
+  assign mask[9:0]   = settings_q[9:0];
   assign reverse     = settings_q[10];
   assign stride      = settings_q[17:11];
   assign pattern     = settings_q[19:18];
@@ -74,6 +77,12 @@ module mbist_ctrl #(
   assign inject_bank = settings_q[32:29];
   assign inject_bit  = settings_q[37:33];
   assign inject_addr = settings_q[45:38];
+
+  // mask bits of the tap banks that LANES = 3 and 4 add, above the ten-bank settings and broadcast
+  if (BANKS > 10) begin : g_mask_added
+    assign mask[BANKS-1:10]     = settings_q[SETTINGS_W-1:46];
+    assign bist_bus[BUS_W-1:43] = mask[BANKS-1:10];
+  end
 
   // Handshake and sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,7 +239,7 @@ module mbist_ctrl #(
     bus_invert <= phase ? (element == 3'd1 || element == 3'd3) : (element == 3'd2 || element == 3'd4);
   end
 
-  assign bist_bus = {inject_bit, inject_bank, seed, pattern, mask, bus_clear, bus_inject, bus_invert, bus_addr,
-                     bus_write, bus_read, bus_bist_en};
+  assign bist_bus[42:0] = {inject_bit, inject_bank, seed, pattern, mask[9:0], bus_clear, bus_inject, bus_invert,
+                           bus_addr, bus_write, bus_read, bus_bist_en};
 
 endmodule
