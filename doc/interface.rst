@@ -169,16 +169,17 @@ The register port is a four-phase handshake in the clk_reg domain:
 3. The master lowers ``reg_req``, and the block then lowers ``reg_ack``.
 4. The master may raise ``reg_req`` again only once ``reg_ack`` is low.
 
-An access takes about 12 clk_reg cycles when the target is free. A read of an SRAM waits at most about C + 4 clk_dsp
-cycles for its bank (see *Access ordering*). Writes to read-only or unused addresses and writes to SRAM-backed
-addresses are acknowledged and have no effect. Reads of unused addresses return zero. No register has a field above
-bit 23, so bits 31:24 of ``reg_wdata`` are ignored.
+An access to a free target is acknowledged within 7 clk_reg cycles of the edge that takes ``reg_req``. A read of an
+SRAM waits at most about C + 4 clk_dsp cycles for its bank (see *Access ordering*). Writes to read-only or unused
+addresses and writes to SRAM-backed addresses are acknowledged and have no effect. Reads of unused addresses return
+zero. No register has a field above bit 23, so bits 31:24 of ``reg_wdata`` are ignored.
 
 Registers
 ---------
 
-Addresses are word addresses. A write to a configuration register takes effect within four clk_dsp cycles of the
-access. The reference model applies configuration from symbol 0, so the testbench writes it before the first sample.
+Addresses are word addresses. Bits outside the listed fields read as zero, and writes to them are ignored. A write to
+a configuration register takes effect within four clk_dsp cycles of the access. The reference model applies
+configuration from symbol 0, so the testbench writes it before the first sample.
 
 .. list-table::
    :header-rows: 1

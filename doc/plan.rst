@@ -74,7 +74,9 @@ bits for the update. For symbol n,
 
     y\ :sub:`b`\ (n) = sat14(rnd(acc\ :sub:`b`\ (n), 13))    (each part)
 
-where c\ :sub:`k`\ (n) are the coefficients that the FIR uses for symbol n (section *Tap timing*). Lane l holds taps
+where c\ :sub:`k`\ (n) are the coefficients that the FIR uses for symbol n (section *Tap timing*). After a cadence
+restart, x(2n + 1 - k) counts back from the second sample of symbol n's window, and the samples of a dropped window
+stay in the delay line. Lane l holds taps
 l C to l C + C - 1. The sum over 24 taps is exact, so the split into lanes does not change the result. After reset
 every tap is zero except the real part of tap 11 in both branches, which is 16384 << 8 (a coefficient of 2.0). With
 balanced branches the front end therefore delivers the constellation at a spacing of 16 (outer level 248), so a corner
@@ -153,7 +155,8 @@ updated once every ``LANES`` symbols. With mu = max(8, ``LOOP.mu_shift``),
 
     w\ :sub:`k` ← sat24(w\ :sub:`k` + Δ\ :sub:`k`)    for k = g C to g C + C - 1
 
-No update is made while ``CONTROL.adapt_en`` is clear.
+No update is made while ``CONTROL.adapt_en`` is clear. A write of ``LOOP.mu_shift`` during an update may take effect
+from any tap of that update.
 
 Tap timing
 ~~~~~~~~~~
@@ -208,7 +211,8 @@ gain g\ :sub:`b` (Q4.8) before binning:
 Windows
 ~~~~~~~
 
-A window is 2\ :sup:`k` consecutive symbols, k = ``WINDOW.k`` (10 to 16). After a reset or a BIST run, the clear pass
+A window is 2\ :sup:`k` consecutive symbols, k = ``WINDOW.k`` (10 to 16). A new ``WINDOW.k`` applies from the next
+window. After a reset or a BIST run, the clear pass
 writes zero to all six histogram banks (256 cycles), and window 0 starts with symbol S\ :sub:`0` = 64 counted from the
 end of the reset or the run: symbol 64 after a reset, and after a BIST run the 65th symbol that reaches acquisition
 after the run. When a BIST run takes the banks, acquisition returns to its reset state (trackers held, ``sym_lock``
@@ -226,7 +230,9 @@ Verdicts
 
 Let E\ :sub:`w` = S\ :sub:`0` + (w + 1) 2\ :sup:`k` be the first symbol after window w. Everything decided from window
 w takes effect at symbol E\ :sub:`w` + V, V = 64, and holds until the next verdict. V covers the ring monitor's 256
-reads with room for register accesses, at every ``LANES``.
+reads with room for register accesses, at every ``LANES``. A write of ``WINDOW.ring_bins``, ``WINDOW.ring_thr`` or
+``LOCK`` made before a swap applies to the verdict of the window that the swap ends. One made between that swap and the
+verdict may or may not apply to it.
 
 - Ring monitor of histogram h: with N = ``WINDOW.ring_bins`` (0 means 256), on = the sum of the even bins below N and
   total = the sum of all bins below N. The histogram is settled when total > 0 and 256 on ≥ ``WINDOW.ring_thr`` total.
