@@ -292,7 +292,7 @@ Each SRAM has one port and one collar. Its users and their order of priority are
 
    * - bank
      - users, highest priority first
-   * - tap bank (u_tapbank_a0 to u_tapbank_b1)
+   * - tap bank (u_tapbank_a0 to u_tapbank_b1, and to u_tapbank_b3 at LANES = 4)
      - BIST; restore reads; register reads; snapshot writes
    * - active histogram bank
      - BIST; the updater (read, capture, add, write: five cycles, fewer than C)
