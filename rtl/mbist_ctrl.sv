@@ -119,7 +119,7 @@ module mbist_ctrl #(
         end
         default: begin
           count <= '0;
-          if (start_sync) begin
+          if (take) begin
             state <= ENTRY;
           end
         end
