@@ -4,7 +4,7 @@ Design review of the Aldebaran-DIVEQ plan
 The plan was reviewed against the requirements alone before design work began, by working concrete cases through it.
 A second reading of the plan and the requirements later added cases S1 to S6. Each row below gives the failing case
 in short, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are
-``diveq_tb +test=NAME``.
+``diveq_tb +test=NAME``, and one run may name several tests.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,9 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - high
      - Held registers have no reset and load only while idle. The DSP reset state is synchronized into clk_reg, so
        ``reg_ack`` never rises while the DSP is in reset. A write in flight is done once or not at all.
-     - ``resets`` (``rst_dsp_n`` and ``rst_reg_n`` in mid-access, each followed by an access at once)
+     - ``resets`` (``rst_dsp_n`` and ``rst_reg_n`` in mid-access, each followed by an access at once);
+       ``port_reset`` (a ``rst_dsp_n`` pulse at 8 ns steps over an acknowledged write whose request is still held,
+       then a read that must return its own data)
    * - R5
      - A TAP reset or five TMS-high cycles during BIST either left the run going with reset settings or dropped
        A_BIST_EN with operations still in the pipeline, against the SRAM datasheet.
@@ -57,8 +59,10 @@ in short, its severity, the fix now in the specification, and the bench run or f
        abort on the fall of start, and one exit sequence (stop, drain, enables low a cycle, A_BIST_EN through the same
        stages, wait a cycle). Entry is its mirror.
      - ``bist`` (TAP reset and five TMS-high cycles mid-run, each followed by a clean run passing on every bank, and a
-       stuck-at cell in the bench's SRAM model caught with its bit and address); an assertion of the A_BIST_EN rule in
-       every ``sram_256x32``
+       stuck-at cell in the bench's SRAM model caught with its bit and address); ``snap_bist`` (BIST started at each
+       of the 12 places of a tap snapshot's slot); ``bist_reset`` (short ``rst_dsp_n`` pulses after a failed run). The
+       A_BIST_EN quiet cycles of every SRAM are checked by the bench's SRAM model in every bench run and in gatesim,
+       and by the assertion ``bist_en_quiet`` of ``sram_256x32`` in sign-off's bench and in ``make lanes-sim``
    * - R6
      - Pause set during the clear pass left part of the bank cleared and the rest holding a window, with nothing to
        tell software.
@@ -73,7 +77,9 @@ in short, its severity, the fix now in the specification, and the bench run or f
      - The loop is counted from the rotator input, the slicer shares the combiner's cycle and the sine table is
        addressed from the NCO's next phase (10 of 12 cycles at C = 6). Each NCO update is applied to exactly the
        symbol after next at every ``LANES``.
-     - ``phase_step`` against the model; an RTL assertion of the two-symbol delay in ``phase_tracker``
+     - ``phase_step`` against the model at ``LANES`` = 2; the assertion ``two_symbol_delay`` in ``phase_tracker``, in
+       sign-off's bench and in ``make lanes-sim`` at ``LANES`` = 2, 3 and 4, where the trackers run in the restore
+       run and every symbol is compared with the model
    * - R8
      - The first multiplier stage held the 12:1 select and the 10 x 16 product, about 6.05 ns of logic against
        5.95 ns at the slow corner.

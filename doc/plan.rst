@@ -17,8 +17,8 @@ Sizing and rates
 
 ``LANES`` is the number of complex multiply-accumulate lanes per branch, and a symbol takes C = 24 / LANES cycles of
 clk_dsp. The block is built at ``LANES`` = 2, so C = 12 and the symbol rate is 137.5 / 12 = 11.46 MBd. The RTL also
-elaborates at 3 and 4 (C = 8 and 6) with one more tap-bank SRAM per branch for each lane, but only ``LANES`` = 2 is
-placed and verified.
+elaborates at 3 and 4 (C = 8 and 6) with one more tap-bank SRAM per branch for each lane. Only ``LANES`` = 2 is
+placed, and at 3 and 4 the RTL is simulated against the model but not laid out.
 
 .. list-table::
    :header-rows: 1
