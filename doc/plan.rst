@@ -135,7 +135,7 @@ There are 109 distinct values of u, from 2 to 1922. For each symbol,
 
     ρ(n) = z\ :sub:`i`\ :sup:`2` + z\ :sub:`q`\ :sup:`2`
 
-    R(n) = 1024 u*, where u* is the ring value that minimises |ρ - 1024 u| (on a tie, the smaller u)
+    R(n) = 1024 u*, where u* is the ring value that minimises \|ρ - 1024 u\| (on a tie, the smaller u)
 
     e(n) = sat16(rnd(z(n) (R(n) - ρ(n)), 10))    (each part)
 
@@ -223,7 +223,7 @@ S\ :sub:`0` + (w + 1) 2\ :sup:`k` - 1. Each symbol of a window adds one to its b
 and then cleared in a pass of 256 writes.
 
 Over the same symbols the block sums ρ (Σ\ :sub:`s`), ρ\ :sub:`a` (Σ\ :sub:`a`), ρ\ :sub:`b` (Σ\ :sub:`b`) and the
-slicer error |z\ :sub:`i` - d\ :sub:`i`| + |z\ :sub:`q` - d\ :sub:`q`| (Σ\ :sub:`e`).
+slicer error \|z\ :sub:`i` - d\ :sub:`i`\| + \|z\ :sub:`q` - d\ :sub:`q`\| (Σ\ :sub:`e`).
 
 Verdicts
 ~~~~~~~~
