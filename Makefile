@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 eco3 slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -34,7 +34,6 @@ route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
 eco2: $(FLOW)/eco2.odb
-eco3: $(FLOW)/eco3.odb
 slew: $(FLOW)/slew.odb
 finish: $(FLOW)/final.gds
 
@@ -114,17 +113,9 @@ $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
 	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco2_figures.txt
 
-# A third round on the second round's extraction
-$(FLOW)/eco3.stamp: $(FLOW)/eco2.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
-$(FLOW)/eco3.odb: $(FLOW)/eco3.stamp
-	rm -f $@
-	ECO_FROM=eco2 ECO_TO=eco3 $(RUN) eco3 $(OPENROAD) flow/eco.tcl
-	@cat $(FLOW)/eco3_figures.txt
-
 # Clock slew at the typical corner, leaf drivers upsized where it is over the target
-$(FLOW)/slew.stamp: $(FLOW)/eco3.odb FORCE
-	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco3.stamp
+$(FLOW)/slew.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
 $(FLOW)/slew.odb: $(FLOW)/slew.stamp
 	rm -f $@
 	$(RUN) slew $(OPENROAD) flow/clock_slew.tcl

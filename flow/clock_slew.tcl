@@ -1,11 +1,11 @@
-# Clock slew at the typical corner, where sign-off judges clock pins, on the extracted wires of the last ECO round.
+# Clock slew at the typical corner, where sign-off judges clock pins, on the extracted wires of the ECO round.
 # The tree builder sizes each leaf on estimated wires, and run 36 ended with two tck pins at 152.79 ps against 150 ps
-# once routed. A clock net whose sinks exceed the target gets the next size of its driving buffer, and only the nets
-# of the resized buffers are routed again.
+# once routed. A clock net whose sinks exceed the target gets the next size of its driving buffer, or a copy of a
+# driver that is already the largest, and only the nets that changed are routed again.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
 
-set slew_from eco3
+set slew_from eco
 set slew_to slew
 set clock_slew_target 0.130
 
@@ -34,7 +34,7 @@ proc clock_slews {} {
         set driver [$iterm getInst]
         continue
       }
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      set pin [get_pins -quiet $name]
       if {[llength $pin] != 1} {
         error "clock_slew: pin $name not found"
       }
@@ -45,6 +45,62 @@ proc clock_slews {} {
     lappend slews [list [$net getName] $worst $driver]
   }
   return [lsort -real -decreasing -index 1 $slews]
+}
+
+# A driver of the largest size gets a copy beside the half of its sinks that lies farther from it, on a net of its
+# own, so that each wire is about half as long
+proc split_leaf {net driver} {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]]
+  set far {}
+  set far_distance -1
+  foreach half $halves {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 0}]] / [llength $half]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / [llength $half]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $half
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_slew"]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set split [odb::dbNet_create $block "[$net getName]_slew"]
+  $split setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $split
+    }
+  }
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $split
+  }
+  $copy setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+  $copy setPlacementStatus PLACED
+  return [llength $far]
 }
 
 set log [open $build/${slew_to}_clock.txt w]
@@ -77,12 +133,19 @@ foreach entry $slews {
     }
   }
   if {$bigger eq ""} {
-    puts $log [format "%s: %.1f ps, driver %s (%s) has no larger size, left" $net_name [expr {$slew * 1000}] \
-                 [$driver getName] $master]
-    incr left
+    set moved [split_leaf [[ord::get_db_block] findNet $net_name] $driver]
+    if {$moved} {
+      puts $log [format "%s: %.1f ps, driver %s (%s) copied for %d of its sinks" $net_name [expr {$slew * 1000}] \
+                   [$driver getName] $master $moved]
+      incr resized
+    } else {
+      puts $log [format "%s: %.1f ps, driver %s (%s) has no larger size and one sink, left" $net_name \
+                   [expr {$slew * 1000}] [$driver getName] $master]
+      incr left
+    }
     continue
   }
-  replace_cell [find_cell [$driver getName]] $bigger
+  replace_cell [get_cells [$driver getName]] $bigger
   puts $log [format "%s: %.1f ps, driver %s %s -> %s" $net_name [expr {$slew * 1000}] [$driver getName] $master $bigger]
   incr resized
 }

@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
 
-# The first round starts from the detailed route, each later one from the round before and its extraction
+# The first round starts from the detailed route, the second from the first round's extracted result
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "droute"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 
