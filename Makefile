@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -33,7 +33,6 @@ cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
-eco2: $(FLOW)/eco2.odb
 slew: $(FLOW)/slew.odb
 finish: $(FLOW)/final.gds
 
@@ -105,17 +104,9 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco_figures.txt
 
-# A second ECO round on the first round's extraction, where its buffers have real wires
-$(FLOW)/eco2.stamp: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
-$(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
-	rm -f $@
-	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
-	@cat $(FLOW)/eco2_figures.txt
-
 # Clock slew at the typical corner, leaf drivers upsized where it is over the target
-$(FLOW)/slew.stamp: $(FLOW)/eco2.odb FORCE
-	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
+$(FLOW)/slew.stamp: $(FLOW)/eco.odb FORCE
+	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/slew.odb: $(FLOW)/slew.stamp
 	rm -f $@
 	$(RUN) slew $(OPENROAD) flow/clock_slew.tcl
