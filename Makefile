@@ -104,7 +104,8 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco_figures.txt
 
-# Clock slew at the typical corner, leaf drivers upsized where it is over the target
+# Clock slew at the typical corner, leaf drivers upsized or copied where it is over the target. Outside the chain:
+# on run 39 its detailed route did not fit the time left, so finish reads the ECO round.
 $(FLOW)/slew.stamp: $(FLOW)/eco.odb FORCE
 	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/slew.odb: $(FLOW)/slew.stamp
@@ -112,8 +113,8 @@ $(FLOW)/slew.odb: $(FLOW)/slew.stamp
 	$(RUN) slew $(OPENROAD) flow/clock_slew.tcl
 	@cat $(FLOW)/slew_figures.txt
 
-$(FLOW)/final.stamp: $(FLOW)/slew.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/slew.stamp
+$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
@@ -537,7 +538,7 @@ mbist-sim-fails:
 POWER_SOURCE ?= .
 POWER_DB ?= $(FLOW)/final.odb
 POWER_NETLIST ?= $(FLOW)/final.v
-POWER_SPEF ?= $(FLOW)/slew.spef
+POWER_SPEF ?= $(FLOW)/eco.spef
 POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
 POWER_WORKLOAD_WINDOW ?= 2176 -1
 POWER_VIRUS_WINDOW ?= 576 3167
