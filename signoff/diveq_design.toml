@@ -90,7 +90,7 @@ reason = "the interface ignores bits 31:24 of reg_wdata: no register has a field
 # Crossings between the three asynchronous clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done", "bist_start", "u_jtag_tap.bist_done_low", "u_register_bridge.dsp_ack", "u_register_bridge.request"]
+from = ["bist_done", "bist_start", "bist_done_low", "u_register_bridge.dsp_ack", "u_register_bridge.request"]
 reason = "the register port and the BIST start and done are four-phase handshakes, and the TAP returns done seen low to the controller; each flag passes through sync_2ff reset by the destination domain"
 
 [[crossing]]
