@@ -407,3 +407,23 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - 
      - 1.882 (placed)
      - r34_carry_select_saturation.rst
+   * - 38
+     - 0facad4 (first three port mends)
+     - detailed route, stopped: the bench's new bist_reset test found a defect in the mend
+     - -0.627 (global route)
+     - -7.2
+     - +0.001 (fast)
+     - 0
+     - 
+     - 
+     - r38_port_defects.rst
+   * - 39
+     - 4663141 (every port mend), flow 03e9d74
+     - sign-off: FAIL on setup (one endpoint) and on a misnamed crossing entry
+     - -0.048
+     - -0.048
+     - passed
+     - 0
+     - clean
+     - 
+     - r38_port_defects.rst

@@ -18,13 +18,19 @@ blue, Metal3 green, Metal4 amber, Metal5 red, TopMetal1 grey, SRAM rows along th
 layout yet.** Release 1.3 removes the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells
 for metal-only ECOs, gives the slot sequencer and `bist_hold` a fan-out by region, moves every repair into its own
 stage, and commits the configuration of the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to
-J5). On main (commit 5d82f3d), the bench passes all twelve runs with the model matched bit for bit, 12 cycles per
-symbol and 22 cycles of latency, and synthesis gives 97,957 cells against sign-off's ceiling of 102,000. Its error
-saturations in the rotators and the radius error are carry selects (`runs/r34_carry_select_saturation.rst`). Run 36
-routed that commit to a finished layout without a skew stage, and `make signoff` on it gives `SIGNOFF FAIL`: 27
-checks pass, including LVS with the spares, DRC, gatesim and IR, but setup misses by 0.056 ns at one endpoint (the
-radius error's squared radius, slow corner) and two tck clock pins reach 152.79 ps of slew against 150 ps at the
-typical corner. Release 1.3 is therefore not released; its release run and the extra DRC rules have not run.
+J5). Main also mends five defects at the block's ports (`runs/r38_port_defects.rst`): a tap snapshot that kept
+writing through a BIST hold, a register access performed again after a DSP reset, BIST results that a short DSP reset
+could clear under a TAP capture, tap timing one symbol late at `LANES` = 4, and tap banks that BIST did not test at
+`LANES` = 3 and 4. Each has a test that failed before its mend. On main, the bench passes all twelve runs with the
+model matched bit for bit, 12 cycles per symbol and 22 cycles of latency, `make lanes-sim` matches the model at
+`LANES` = 2, 3 and 4 with the RTL's assertions on, and synthesis gives 97,632 cells. Run 39 laid out main's RTL
+(commit 4663141, flow 03e9d74) to a finished layout, and `make signoff` on it gives `SIGNOFF FAIL`: slack (setup -0.047686 ns at one of
+27,144 endpoints, a FIR lane's multiplier, func and mbist at the slow corner) and crossings (the sign-off
+configuration named the new TAP flop `u_jtag_tap.bist_done_low` instead of its flat name `bist_done_low`; with the name
+mended, crossings alone passes on the same layout). 25 checks passed, LVS with the spares, DRC, gatesim 24 of 24,
+clocks, hold, IR and mutants among them; routing, frozen, rebuilt, levels, goals, faults and record had not reported
+when this was written.
+Release 1.3 is therefore not released; its release run and the extra DRC rules have not run on it.
 
 To rebuild release 1.2 as signed off, check out commit 99fc126 and run `make signoff` there: its flow, RTL, bench
 and sign-off configuration are those of run 26, and every stage is rebuilt from its committed files.
@@ -70,26 +76,40 @@ Closed:
 - the memory BIST through the TAP on the routed netlist of runs 22 and 26 in Icarus with its SDF at the slow and fast
   corners: all ten banks pass four runs that cover every data pattern and address order.
 
-Closed on main towards release 1.3, and measured again on run 36's layout (commit 5d82f3d), which sign-off fails:
+Closed on main towards release 1.3, measured again on run 39's layout (RTL 4663141, flow 03e9d74), which sign-off
+fails:
 
-- 96 clusters of spare cells for metal-only ECOs (960 spares and 384 ties, 1.0% of the logic cells, 19,683 um2),
-  counted by `make check-floorplan`, listed as a hand-off view, and described with the ECO procedure in
-  `doc/plan.rst` (*Spare cells*, with the size figures with and without them) and `doc/integration.rst`;
-- `bist_hold` and the slot sequencer's outputs copied by region, with `make repeater-chains` (run 28: 7 in series at
-  most on the watched nets, 13 in release 1.2);
-- the power grid built on the drawing grid without covered TopVia1 arrays in its own stage (the same shapes as release
-  1.2's repaired grid), the ECO rounds' slew and capacitance repair and their setup judged below the +0.1 ns margin,
-  and the skew stage removed;
-- the extra DRC rules' configuration, `signoff/diveq_extra_drc.toml`, with `make drc-extra`.
+- the mends of the five port defects, each with a test that failed on main before it: `port_reset`, `bist_reset` and
+  `snap_bist` in one bench run, and the `adapt`, `restore` and `bist` runs of `make lanes-sim` at `LANES` = 2, 3 and 4;
+  the bench's SRAM model checks the A_BIST_EN quiet cycles of every SRAM in every bench and gatesim run, and the RTL's
+  assertions `bist_en_quiet` and `two_symbol_delay` run in sign-off's bench and in `make lanes-sim` (review rows R4,
+  R5 and R7);
+- at `LANES` = 3 and 4, every added tap bank tested by BIST and reported through the TAP (banks 10 to 13), with the
+  longer BIST_CONFIG and BIST_STATUS and the TAPBANK addresses in the interface;
+- six places in the interface and the specification where a testbench had to guess, closed in the RTL's terms (bits
+  outside the fields, the access time of 7 clk_reg cycles, WINDOW and LOCK during a window, the step size during an
+  update, the samples after a cadence restart, BIST_RESULT above the last bank);
+- 96 clusters of spare cells for metal-only ECOs (960 spares and 384 ties, 1.0% of the logic cells), counted by
+  `make check-floorplan`, listed as a hand-off view, and described with the ECO procedure in `doc/plan.rst`
+  (*Spare cells*) and `doc/integration.rst`;
+- `bist_hold` and the slot sequencer's outputs copied by region, with `make repeater-chains`;
+- the power grid built on the drawing grid without covered TopVia1 arrays in its own stage, the ECO round's slew and
+  capacitance repair and its setup judged below the +0.1 ns margin, and the skew stage removed;
+- the extra DRC rules' configuration, `signoff/diveq_extra_drc.toml`, with `make drc-extra`;
+- the memory BIST simulation's parser, which now counts Icarus's SDF errors on the spare cells' arcs at the fast
+  corner instead of stopping on them.
 
 Open:
 
-- release 1.3 on main: run 36 (commit 5d82f3d) misses setup by 0.056 ns at one endpoint against the target of
-  +0.100 ns, and sign-off's clock slew limit by 2.8 ps at two tck pins, so sign-off fails and nothing has been
-  released; hold (+0.0305 ns), clk_dsp spread and insertion (0.286 and 1.807 ns), IR (10.10 mV), LVS with the spares,
-  gatesim and scan shift meet their targets on that layout. The extra DRC rules and the release run have not run on a
-  1.3 GDS, and the memory BIST simulation fails at the fast corner on 674 SDF message lines that its parser does not read (every bank result passed there), with its failing case not run. These stand in `signoff/pending` as the
-  project's own rows `setup_1_3`, `clock_slew_1_3` and `mbist_sim_1_3`, with their figures and causes;
+- release 1.3 on main: run 39 misses setup by 0.048 ns at one endpoint, against sign-off's 0 and the target of +0.100 ns, after one ECO
+  round (the second round and the clock slew stage were left out for time), and its whole sign-off run failed
+  crossings on a mistaken name in the configuration, which passes alone once mended. The memory BIST simulation of
+  the final database and its failing case had not ended, and power by unit is below the workload in five units
+  (below).
+  Nothing has been released from main. The extra DRC rules and the release run have
+  not run on a 1.3 GDS. These stand in `signoff/pending` as the project's own rows, with their figures and causes;
+- the clock slew stage (`make slew`, `flow/clock_slew.tcl`) is outside the flow's chain: on run 39 its detailed
+  route did not fit the time left, and its version that copies a largest-size leaf driver has not finished a run;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
   and 10, and runs 3,450 symbols, so that its steady window (symbols 576 to 3167) holds three histogram swaps. On run
@@ -101,11 +121,6 @@ Open:
   `u_jtag_tap` by one tck edge of the window (0.99998) (`runs/r24_virus_three_swaps.rst`,
   `runs/r26_droute_fold_and_signoff.rst`). The virus of release 1.0 fell short in fourteen small units. This miss
   stands in `signoff/pending` as the project's own row `power_units`, which sign-off does not judge.
-- `make lanes-sim` (main at 60eef8b) fails four of its nine runs. At `LANES` = 4 the RTL applies every tap update
-  and every restore one symbol later than the specification's tap timing, so `adapt` differs from the model from
-  symbol 9 and `restore` from symbol 28. At `LANES` = 3 and 4 BIST_CONFIG keeps 46 bits and BIST_STATUS 12, so the
-  added tap banks can't be masked in, tested or reported as the interface gives them, and `bist` fails. `LANES` = 2
-  and `adapt` and `restore` at 3 pass.
 
 Not run: the kit's extra DRC rules in every sign-off (they take two and a half hours, and ran once, above), the DRC
 density rules, and a top-level IR drop with the chip's own grid.
@@ -132,30 +147,31 @@ density rules, and a top-level IR drop with the chip's own grid.
 | memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 26's scripts on run 22's netlist (flow a72cb0f, RTL bdd1e9b), the same layout |
 | virus power, typical corner | | 202.0 mW (runs 20 and 22, earlier virus cases: 200.9 and 201.8 mW) | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
 
-The table above is release 1.2's. Main's figures towards release 1.3 come from runs 27 to 37
-(`runs/r27_global_route_judgement.rst`, `runs/r34_carry_select_saturation.rst`); those of run 36 are on commit
-5d82f3d, whose finished layout is `runs/r36_layout.png`.
+The table above is release 1.2's. Main's figures towards release 1.3 come from run 39 (RTL 4663141, flow 03e9d74,
+`runs/r38_port_defects.rst`), whose finished layout is `runs/r39_layout.png`; runs 27 to 37 are recorded in
+`runs/r27_global_route_judgement.rst` and `runs/r34_carry_select_saturation.rst`.
 
 | target (release 1.3) | limit | main | from |
 |---|---|---|---|
-| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 36 (5d82f3d) |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, 30 of 30 and 18 of 20 (survivors 93 and 97) | sign-off, run 36 (5d82f3d) |
-| size | 102,000 logic cells | 97,957 | sign-off size, run 36 (5d82f3d) |
-| placed WNS, slow corner | no worse than -0.36 ns | +0.086 ns | placement, run 36 (5d82f3d) |
-| utilization after placement, spares in | 52% planned, 65% ceiling | 54.9% | `make check-floorplan`, run 36 (5d82f3d) |
-| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.653 ns, missed; detailed route ran anyway to measure the offsets (0.24 ns to detailed route, 0.60 ns to sign-off) | global route, run 36 (5d82f3d) |
-| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | -0.056 ns, missed (one endpoint, the squared radius); shift +1.214 ns | sign-off, run 36 (5d82f3d) |
-| hold, every mode and corner | at least +0.030 ns | +0.0305 ns (fast corner) | sign-off, run 36 (5d82f3d) |
-| clock slew | 150 ps (sign-off's limit) | 152.79 ps at two tck pins, typical corner, missed | sign-off clocks, run 36 (5d82f3d) |
-| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.286 and 1.807 ns | `make check-clock`, run 36 (5d82f3d) |
-| IR at 1.25 times the virus power | 22 mV | 9.09 mV VDD, 10.10 mV VSS | `make ir-check`, run 36 (5d82f3d) |
-| DRC (main decks), LVS with the spares, antennas, routing | clean | clean | sign-off, run 36 (5d82f3d) |
-| scan shift, all eight chains | exact | exact on all eight, 96 spare flops off the chains | `make scan-shift` (script of 5afb4a3), run 36 (5d82f3d) |
-| repeater chains on the watched control nets | at most 8 in series | 8 | `make repeater-chains`, run 36 (5d82f3d), placed and final |
-| spare cells | clusters on a grid of about 200 x 200 um, off every chain, in LVS | 96 clusters, 960 spares and 384 ties, all found, none on a chain, in LVS | `make check-floorplan` and sign-off lvs, run 36 (5d82f3d) |
-| views | read back at every corner | `VIEWS CHECK PASS`, bad cases rejected, spare list written | `make views`, `views-check`, `views-check-fails`, run 36 (5d82f3d) |
-| memory BIST of the routed netlist | every bank, slow and fast | FAIL: slow 40 of 40 bank results pass; fast 40 of 40 read PASS but the script stops on 674 unparsed SDF message lines; fails case not run | `make mbist-sim`, run 36 (5d82f3d) |
-| power by unit, virus against workload | every unit at or above | 1.46 in total; below in seven units, as in release 1.2 (pending row power_units) | `make power-units`, run 36 (5d82f3d) |
+| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 39 |
+| `LANES` = 2, 3 and 4 against the model, assertions on | every symbol, every bank | 9 of 9 runs pass | `make lanes-sim` on the RTL of run 39 |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, survivors 93 and 97 as before | sign-off, run 39 |
+| size | 102,000 logic cells | 97,632 cells in synthesis, 12,406 flops | synthesis and sign-off size, run 39 |
+| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan`, run 39 |
+| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.522 ns, missed; routed on (0.25 ns to detailed route, 0.47 ns to the ECO round) | global route, run 39 |
+| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | -0.047686 ns, missed (one of 27,144 endpoints, `g_lane_b[0].u_fir.re_part[2]` to `product_re[26]`); shift passed | sign-off, run 39 (the ECO round read -0.048 ns) |
+| hold, every mode and corner | at least +0.030 ns | passed at every mode and corner (the ECO round read +0.035 ns at the fast corner) | sign-off, run 39 |
+| clock slew | 150 ps (sign-off's limit) | passed (clocks 33 of 33), without the clock slew stage | sign-off clocks, run 39 |
+| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.287 and 1.803 ns (fast: 0.123 and 0.789 ns) | `make check-clock`, run 39 |
+| IR at 1.25 times the virus power | 22 mV | 9.33 mV VDD, 10.20 mV VSS, every layer within its current limit | `make ir-check`, run 39 |
+| DRC (main decks), LVS with the spares, antennas, routing | clean | clean | sign-off, run 39 |
+| crossings | every crossing listed | pass with `bist_done_low` listed by its flat name (failed in the whole run, which named it `u_jtag_tap.bist_done_low`) | sign-off crossings alone, run 39 |
+| scan shift, all eight chains | exact | exact on all eight, 12,406 flops, 96 spare flops off the chains | `make scan-shift`, run 39 |
+| four-state reset simulation | no unknown after reset | `RESET X PASS`, 8,215 checks | `make xcheck`, run 39 |
+| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 39 |
+| views | read back at every corner | `VIEWS CHECK PASS` | `make views`, `views-check`, run 39 |
+| memory BIST of the routed netlist | every bank, slow and fast | not ended when this was written (slow and fast started on the final database); on the detailed route the fast corner passed one run of all ten banks | `make mbist-sim`, run 39 |
+| power by unit, virus against workload | every unit at or above | FAIL: 1.46 in total (354.7 against 243.0 mW, an estimate from the RTL bench activity); below in five units: u_radius_error 0.98, g_hist[0] 0.94, g_hist[2] 0.97, u_combiner and u_slicer 0.99 | `make power-units`, run 39 |
 | extra DRC rules, release run | clean, pass | not run | |
 
 ## Known weaknesses
@@ -221,11 +237,35 @@ The table above is release 1.2's. Main's figures towards release 1.3 come from r
 - The views' SPEF files carry each corner's capacitance scale (1.12, 1.00, 0.88) in their `*C_UNIT` line, as sign-off
   scales the kit's nominal extraction (run 23). A reader that takes only `*C_UNIT 1 PF` would time every corner at
   nominal capacitance; only OpenROAD and OpenSTA have read them. Resistance is not scaled, as in sign-off.
+- The port-defect tests run in one bench run, `+test=port_reset,bist_reset,snap_bist`, since sign-off takes twelve
+  runs at most (`complement` and `cadence` share one run too). `snap_bist` starts BIST during snapshots forced by
+  `CONTROL.snap_force`. The case of a verdict's own snapshot with `snap_en` alone, which needs about 1,150 symbols
+  before the first verdict and a start aimed at its slot, is not run.
+- The A_BIST_EN quiet-cycle check of the bench's SRAM model runs in every bench and gatesim run but not in the scan
+  shift simulation, which leaves it off, nor in the memory BIST simulation of the routed netlist, which uses the
+  kit's SRAM model.
+- In the locked `fade` and `fade_a` cases a restore one symbol late, or none, changes no output symbol, so the bench
+  sees those restores only in the final taps. The `restore` run of `make lanes-sim` (step size 10, restore at symbol
+  2176) is the one that checks when a restore takes effect, at every `LANES`.
+- `two_symbol_delay` in `phase_tracker` infers which decisions are held from the tracker's `stage` register, assumes
+  that a decision arrives within C cycles of its symbol's coefficient load (it takes 5), and checks only loads that
+  follow the previous one at the full rate, so the first load after the stream starts or after a cadence restart is
+  not checked.
+- At `LANES` = 3 and 4, `make lanes-sim` runs adaptation, a restore and memory BIST of every bank, but no cadence
+  restart, reset in traffic, pause or register traffic, and sign-off's bench builds `LANES` = 2 only. At `LANES` = 4
+  the update lane writes the saturated tap sum in the cycle in which it is formed, so the adder and the write to the
+  taps share a cycle; no layout at 3 or 4 has been made.
+- With `CONTROL.snap_force` set, a register read of a tap bank that arrives just after a forced snapshot has started
+  can wait for that snapshot and a restore in the next slot, 2C + 4 = 28 clk_dsp cycles, which is longer than the
+  "about C + 4 cycles" that the interface and the specification's *Memories* give for an SRAM read.
+- Sign-off's bench runs take 45 to 54 s in all, over the 40 s after which sign-off notes that gatesim and mutants
+  slow down.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
   branches' instances; neither has been folded into shared code yet.
 - Repeated code that `duplicates` lists and that has not been folded yet: the two branches' instances at the top
   level, the sliced multipliers of the FIR and update lanes, the top level's port list in the bench and in the
-  four-state, scan-shift and memory BIST testbenches, the module's input list in each formal
+  four-state, scan-shift, memory BIST and `LANES` testbenches, the TAP and register-port tasks that
+  `tests/lanes_tb.sv` repeats from the bench, the module's input list in each formal
   miter (`formal/`), the figures files written by each stage, and the lines that open the spare list in `scripts/write_spares.tcl`,
   `scripts/views_spares.tcl` and `scripts/check_floorplan.tcl`.
 
@@ -264,7 +304,8 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 reference model*, *LANES simulation*).
 
 `make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`route`, `droute`, `eco`, `eco2`, `finish`, each redone only when the content of its inputs changes), runs `signoff run
+`route`, `droute`, `eco`, `eco2`, `eco3`, `slew`, `finish`, each redone only when the content of its inputs changes,
+the floorplan only when the synthesized netlist changes), runs `signoff run
 signoff/diveq.toml` whole with `--record`, and then the project's own checks of what sign-off does not measure:
 `make check-clock` (insertion and skew of every clock at every corner), `make scan-shift` (a pattern through every
 chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 times the virus power and the grid's
