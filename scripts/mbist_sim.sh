@@ -38,6 +38,8 @@ for file in "$db" scripts/write_sdf.tcl scripts/corner_spef.tcl flow/eco_round.t
   [ -s "$file" ] || fail "missing $file"
 done
 [[ $runs =~ ^[0-9A-Fa-f]$ ]] && [ "$runs" != 0 ] || fail "--runs $runs is no mask of the four runs"
+spare=$(awk '$1 == "set" && $2 == "spare_prefix" {print $3}' flow/settings.tcl)
+[ -n "$spare" ] || fail "no spare_prefix in flow/settings.tcl"
 mkdir -p "$out" || fail "cannot create $out"
 tag=${stuck:+_stuck}
 plusargs="+runs=$runs${stuck:+ +stuck_cell=$stuck}"
@@ -118,8 +120,6 @@ for corner in $corners; do
   # Icarus says "sorry" at every read of an SRAM, because the kit's path to A_DOUT is a vector path with one delay,
   # which is the delay we want on all 32 bits. At the fast corner it cannot match some arcs of the spare cells, whose
   # inputs are tied; those lines are counted, and any other SDF error fails.
-  spare=$(awk '$1 == "set" && $2 == "spare_prefix" {print $3}' flow/settings.tcl)
-  [ -n "$spare" ] || { echo "MBIST SIM FAIL: no spare_prefix in flow/settings.tcl"; verdict=1; continue; }
   unparsed=$(grep -v -E '^(sdf |delay |run |bank [0-9] |stuck cell: |fault: |MBIST GATE (PASS|FAIL)|tests/mbist_gate_tb\.sv:[0-9]+: \$finish called|sorry: multi-bit module path delays are currently not fully supported\.$|     : using the LSB delay for all bits\.$)' "$log" \
     | grep -v -E "^SDF ERROR: [^ ]+\.sdf:[0-9]+: Unable to match ModPath [A-Z0-9_]+ -> [A-Z0-9_]+ in mbist_gate_tb\.dut\.${spare}[A-Za-z0-9_]+\$")
   echo "$corner: $(grep -c "^SDF ERROR: .* in mbist_gate_tb\.dut\.${spare}" "$log") spare-cell arcs that Icarus could not match"
