@@ -128,11 +128,13 @@ Sign-off and own checks on run 39
 
 Crossings failed because the sign-off configuration named the TAP's new flop by its hierarchical name; the flat
 netlist calls it ``bist_done_low`` (commit 464bbbd). ``signoff run --only crossings`` then passed on the same layout.
-Routing, frozen, rebuilt, levels, goals, faults and record had not reported when this record was written.
+Routing, frozen, rebuilt, levels, goals, faults and record had not reported after 61 minutes, when the run was
+stopped with the session; it left no verdict line, and the verdict above is that of the two failed checks.
 
 Own checks: ``make check-clock`` 0 failed (clk_dsp skew 0.287 ns and insertion 1.803 ns at the slow corner),
 ``make scan-shift`` PASS on all 8 chains, ``make xcheck`` PASS (8,215 checks), ``make check-floorplan`` 0 failed
 (54.8%), ``make ir-check`` PASS (9.33 mV VDD, 10.20 mV VSS at 1.25 times the virus power), ``make repeater-chains``
 PASS (7 in series), ``make views`` and ``make views-check`` PASS, ``make power-units`` FAIL (1.46 in total, five
-units below, as in the pending row). ``make mbist-sim`` on the final database had not ended; ``make
+units below, as in the pending row). ``make mbist-sim`` on the final database was stopped with the session after 37 minutes of simulation at both
+corners, with nothing in its logs yet; ``make
 mbist-sim-fails``, ``make drc-extra`` and the release run were not run. The layout is ``runs/r39_layout.png``.

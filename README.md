@@ -29,7 +29,7 @@ model matched bit for bit, 12 cycles per symbol and 22 cycles of latency, `make 
 configuration named the new TAP flop `u_jtag_tap.bist_done_low` instead of its flat name `bist_done_low`; with the name
 mended, crossings alone passes on the same layout). 25 checks passed, LVS with the spares, DRC, gatesim 24 of 24,
 clocks, hold, IR and mutants among them; routing, frozen, rebuilt, levels, goals, faults and record had not reported
-when this was written.
+after 61 minutes, when the run was stopped with the session, so the run left no verdict line.
 Release 1.3 is therefore not released; its release run and the extra DRC rules have not run on it.
 
 To rebuild release 1.2 as signed off, check out commit 99fc126 and run `make signoff` there: its flow, RTL, bench
@@ -153,25 +153,25 @@ The table above is release 1.2's. Main's figures towards release 1.3 come from r
 
 | target (release 1.3) | limit | main | from |
 |---|---|---|---|
-| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 39 |
-| `LANES` = 2, 3 and 4 against the model, assertions on | every symbol, every bank | 9 of 9 runs pass | `make lanes-sim` on the RTL of run 39 |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, survivors 93 and 97 as before | sign-off, run 39 |
-| size | 102,000 logic cells | 97,632 cells in synthesis, 12,406 flops | synthesis and sign-off size, run 39 |
-| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan`, run 39 |
-| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.522 ns, missed; routed on (0.25 ns to detailed route, 0.47 ns to the ECO round) | global route, run 39 |
-| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | -0.047686 ns, missed (one of 27,144 endpoints, `g_lane_b[0].u_fir.re_part[2]` to `product_re[26]`); shift passed | sign-off, run 39 (the ECO round read -0.048 ns) |
-| hold, every mode and corner | at least +0.030 ns | passed at every mode and corner (the ECO round read +0.035 ns at the fast corner) | sign-off, run 39 |
-| clock slew | 150 ps (sign-off's limit) | passed (clocks 33 of 33), without the clock slew stage | sign-off clocks, run 39 |
-| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.287 and 1.803 ns (fast: 0.123 and 0.789 ns) | `make check-clock`, run 39 |
-| IR at 1.25 times the virus power | 22 mV | 9.33 mV VDD, 10.20 mV VSS, every layer within its current limit | `make ir-check`, run 39 |
-| DRC (main decks), LVS with the spares, antennas, routing | clean | clean | sign-off, run 39 |
-| crossings | every crossing listed | pass with `bist_done_low` listed by its flat name (failed in the whole run, which named it `u_jtag_tap.bist_done_low`) | sign-off crossings alone, run 39 |
-| scan shift, all eight chains | exact | exact on all eight, 12,406 flops, 96 spare flops off the chains | `make scan-shift`, run 39 |
-| four-state reset simulation | no unknown after reset | `RESET X PASS`, 8,215 checks | `make xcheck`, run 39 |
-| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 39 |
-| views | read back at every corner | `VIEWS CHECK PASS` | `make views`, `views-check`, run 39 |
-| memory BIST of the routed netlist | every bank, slow and fast | not ended when this was written (slow and fast started on the final database); on the detailed route the fast corner passed one run of all ten banks | `make mbist-sim`, run 39 |
-| power by unit, virus against workload | every unit at or above | FAIL: 1.46 in total (354.7 against 243.0 mW, an estimate from the RTL bench activity); below in five units: u_radius_error 0.98, g_hist[0] 0.94, g_hist[2] 0.97, u_combiner and u_slicer 0.99 | `make power-units`, run 39 |
+| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 39 (RTL 4663141, flow 03e9d74) |
+| `LANES` = 2, 3 and 4 against the model, assertions on | every symbol, every bank | 9 of 9 runs pass | `make lanes-sim` on the RTL of run 39 (4663141) |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | passed, survivors 93 and 97 as before | sign-off, run 39 (RTL 4663141, flow 03e9d74) |
+| size | 102,000 logic cells | 97,632 cells in synthesis, 12,406 flops | synthesis and sign-off size, run 39 (RTL 4663141, flow 03e9d74) |
+| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan`, run 39 (RTL 4663141, flow 03e9d74) |
+| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.522 ns, missed; routed on (0.25 ns to detailed route, 0.47 ns to the ECO round) | global route, run 39 (RTL 4663141, flow 03e9d74) |
+| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | -0.047686 ns, missed (one of 27,144 endpoints, `g_lane_b[0].u_fir.re_part[2]` to `product_re[26]`); shift passed | sign-off, run 39 (RTL 4663141, flow 03e9d74; the ECO round read -0.048 ns) |
+| hold, every mode and corner | at least +0.030 ns | passed at every mode and corner (the ECO round read +0.035 ns at the fast corner) | sign-off, run 39 (RTL 4663141, flow 03e9d74) |
+| clock slew | 150 ps (sign-off's limit) | passed (clocks 33 of 33), without the clock slew stage | sign-off clocks, run 39 (RTL 4663141, flow 03e9d74) |
+| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.287 and 1.803 ns (fast: 0.123 and 0.789 ns) | `make check-clock`, run 39 (RTL 4663141, flow 03e9d74) |
+| IR at 1.25 times the virus power | 22 mV | 9.33 mV VDD, 10.20 mV VSS, every layer within its current limit | `make ir-check`, run 39 (RTL 4663141, flow 03e9d74) |
+| DRC (main decks), LVS with the spares, antennas, routing | clean | clean | sign-off, run 39 (RTL 4663141, flow 03e9d74) |
+| crossings | every crossing listed | pass with `bist_done_low` listed by its flat name (failed in the whole run, which named it `u_jtag_tap.bist_done_low`) | sign-off crossings alone, run 39 (RTL 4663141, flow 03e9d74) |
+| scan shift, all eight chains | exact | exact on all eight, 12,406 flops, 96 spare flops off the chains | `make scan-shift`, run 39 (RTL 4663141, flow 03e9d74) |
+| four-state reset simulation | no unknown after reset | `RESET X PASS`, 8,215 checks | `make xcheck`, run 39 (RTL 4663141, flow 03e9d74) |
+| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 39 (RTL 4663141, flow 03e9d74) |
+| views | read back at every corner | `VIEWS CHECK PASS` | `make views`, `views-check`, run 39 (RTL 4663141, flow 03e9d74) |
+| memory BIST of the routed netlist | every bank, slow and fast | not ended: both corners had simulated for 37 minutes on the final database, with nothing written to their logs yet, when they were stopped with the session; on the detailed route the fast corner passed one run of all ten banks | `make mbist-sim`, run 39 (RTL 4663141, flow 03e9d74) |
+| power by unit, virus against workload | every unit at or above | FAIL: 1.46 in total (354.7 against 243.0 mW, an estimate from the RTL bench activity); below in five units: u_radius_error 0.98, g_hist[0] 0.94, g_hist[2] 0.97, u_combiner and u_slicer 0.99 | `make power-units`, run 39 (RTL 4663141, flow 03e9d74) |
 | extra DRC rules, release run | clean, pass | not run | |
 
 ## Known weaknesses
