@@ -4,7 +4,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
 
-# The first round starts from the detailed route, the second from the first round's extracted result
+# The chain's round starts from the detailed route; ECO_FROM and ECO_TO let a further round by hand start from an
+# earlier round's extracted result
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "droute"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 
@@ -31,6 +32,12 @@ global_route -start_incremental
 set electrical [repair_electrical $build/${eco_to}_electrical.txt]
 # Setup by upsizing on the extracted wires, then buffers at weak drivers of long nets (flow/eco_setup.tcl)
 source $::env(FLOW_DIR)/eco_setup.tcl
+# On the routed wires a buffer goes after a single-size gate of 0.5 ns or more from 20 fF up, where the global-route
+# stage's bound is 30 fF: run 39's one setup miss after its ECO round (-0.048 ns, g_lane_b[0].u_fir.re_part[2] ->
+# product_re[26]) runs through a nand4_1 of 0.671 ns into 30 fF (22 fF of it wire) with a slew of 0.597 ns, which the
+# bound of 30 fF left unbuffered, and a second round's upsizing gained nothing on that path. The bound is set here,
+# not in flow/eco_setup.tcl, so that the global route stage and the detailed route after it are not redone.
+set eco_buffer_cap 0.02
 lassign [eco_setup $build/${eco_to}_setup.txt $setup_margin(eco) $eco_setup_rounds] upsized buffered
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_ceiling}]
