@@ -7,7 +7,7 @@ out=build/mbist
 corners="slow fast"
 runs=F
 stuck=
-limit=7200
+limit=10800
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2; shift 2 ;;
@@ -42,7 +42,6 @@ spare=$(awk '$1 == "set" && $2 == "spare_prefix" {print $3}' flow/settings.tcl)
 [ -n "$spare" ] || fail "no spare_prefix in flow/settings.tcl"
 mkdir -p "$out" || fail "cannot create $out"
 tag=${stuck:+_stuck}
-plusargs="+runs=$runs${stuck:+ +stuck_cell=$stuck}"
 
 # Views of each corner
 # The SDF and netlist are written again only when the database or the scripts that make them change.
@@ -99,22 +98,37 @@ for corner in $corners; do
   echo "$corner compile $(( $(date +%s) - start )) s: $(grep -c 'Timing checks are not supported' "$out/compile_$corner.log") timing checks ignored, $(grep -c 'sorry: ifnone' "$out/compile_$corner.log") ifnone paths dropped"
 done
 
-# Simulations, the corners side by side (one thread and about 1.8 GB each)
+# Simulations, every corner and run side by side (one thread and about 1.8 GB each)
+# Each run starts from a power-on reset, so the runs of the mask go to processes of their own: one run of the
+# four took 82 minutes at the fast corner on run 39's detailed route. The simulator's own messages go to stderr
+# unbuffered and cut into the bench's lines on stdout, so the two streams are kept apart.
 start=$(date +%s)
 declare -A pids
 for corner in $corners; do
-  timeout $limit vvp -n "$out/$corner.vvp" +sdf="$out/$corner.plain.sdf" $plusargs > "$out/$corner$tag.log" 2>&1 &
-  pids[$corner]=$!
+  for run in 0 1 2 3; do
+    (( 0x$runs >> run & 1 )) || continue
+    timeout $limit vvp -n "$out/$corner.vvp" +sdf="$out/$corner.plain.sdf" +runs=$(( 1 << run ))${stuck:+ +stuck_cell=$stuck} \
+      > "$out/$corner${tag}_run$run.log" 2> "$out/$corner${tag}_run$run.err" &
+    pids[$corner.$run]=$!
+  done
 done
 verdict=0
 for corner in $corners; do
-  wait ${pids[$corner]}
-  status=$?
-  seconds=$(( $(date +%s) - start ))
+  failed=0
   log=$out/$corner$tag.log
+  : > "$log"
+  for run in 0 1 2 3; do
+    (( 0x$runs >> run & 1 )) || continue
+    wait ${pids[$corner.$run]}
+    status=$?
+    run_log=$out/$corner${tag}_run$run.log
+    cat "$run_log" "$out/$corner${tag}_run$run.err" >> "$log"
+    [ $status -eq 124 ] && { echo "MBIST SIM FAIL: $corner run $run time-out after $limit s"; failed=1; continue; }
+    [ $status -eq 0 ] || { tail -5 "$run_log"; echo "MBIST SIM FAIL: $corner run $run simulator status $status"; failed=1; }
+  done
+  seconds=$(( $(date +%s) - start ))
   echo "== $corner corner, $seconds s"
-  [ $status -eq 124 ] && { echo "MBIST SIM FAIL: $corner time-out after $limit s"; verdict=1; continue; }
-  [ $status -eq 0 ] || { tail -5 "$log"; echo "MBIST SIM FAIL: $corner simulator status $status"; verdict=1; continue; }
+  [ $failed -eq 0 ] || { verdict=1; continue; }
 
   # Every line known, every SDF message a failure
   # Icarus says "sorry" at every read of an SRAM, because the kit's path to A_DOUT is a vector path with one delay,
@@ -135,7 +149,7 @@ for corner in $corners; do
   banks=$(grep -c '^bank [0-9] ' "$log")
   passed=$(grep -c -E '^bank [0-9] .* PASS bank_fail 0' "$log")
   expected=$(( ( (0x$runs & 1) + (0x$runs >> 1 & 1) + (0x$runs >> 2 & 1) + (0x$runs >> 3 & 1) ) * 10 ))
-  if ! grep -q '^MBIST GATE PASS' "$log" || [ "$banks" -ne "$expected" ] || [ "$count" -ne "$expected" ] || [ "$passed" -ne "$expected" ]; then
+  if [ "$(grep -c '^MBIST GATE PASS' "$log")" -ne $(( expected / 10 )) ] || [ "$banks" -ne "$expected" ] || [ "$count" -ne "$expected" ] || [ "$passed" -ne "$expected" ]; then
     echo "MBIST SIM FAIL: $corner: $passed of $expected bank results pass ($banks bank lines)"
     verdict=1
   else
