@@ -507,7 +507,8 @@ views-check-fails:
 	@echo "views_check rejects every bad case, as it must"
 
 # Memory BIST at gate level: the routed database's netlist in Icarus with its SDF at the slow and fast corners, each
-# from its scaled extraction, through the TAP at 20 MHz with clk_dsp at 137.5 MHz. Outside CI; about an hour.
+# from its scaled extraction, through the TAP at 20 MHz with clk_dsp at 137.5 MHz. Outside CI; about two hours, with
+# the eight simulations (four runs at two corners) side by side in about 15 GB.
 MBIST_DB ?= $(FLOW)/final.odb
 MBIST_OUT ?= build/mbist
 MBIST_CORNERS ?= slow fast

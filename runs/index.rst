@@ -427,3 +427,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean
      - 
      - r38_port_defects.rst
+   * - 40
+     - 1a84e9c (RTL 4663141)
+     - run 39's detailed route with the ECO round's buffer bound at 20 fF, finish, ``make signoff``: SIGNOFF PASS, 29
+       passed; own checks as in the record
+     - +0.078
+     - 0
+     - +0.035
+     - 0
+     - clean (main decks)
+     - 2.222 (final)
+     - r40_eco_buffer_bound.rst

@@ -1,19 +1,19 @@
 name,figure,value
 diveq,bench_cycles_per_symbol,12
 diveq,bench_latency_cycles,22
-diveq,bench_virus_end_ns,279835
-diveq,bench_virus_start_ns,53734.1
-diveq,cell_area_um2,2.22097e+06
+diveq,bench_virus_end_ns,279755
+diveq,bench_virus_start_ns,53654.1
+diveq,cell_area_um2,2.22237e+06
 diveq,core_area_um2,4.33404e+06
 diveq,die_area_um2,4.53328e+06
-diveq,excepted_endpoints,24520
+diveq,excepted_endpoints,24548
 diveq,exceptions,17
-diveq,hold_slack_ns,0.030521
+diveq,hold_slack_ns,0.034664
 diveq,latency_margin_cycles,2
 diveq,max_delays_ns,7.2727
 diveq,period_ns,7.2727
-diveq,power_mw,203.819
-diveq,setup_slack_ns,-0.056141
-diveq,synth_cells,97957
-diveq,timed_endpoints,112727
-diveq,wire_length_um,6.797e+06
+diveq,power_mw,204.945
+diveq,setup_slack_ns,0.077997
+diveq,synth_cells,97622
+diveq,timed_endpoints,112762
+diveq,wire_length_um,6.83266e+06

@@ -132,8 +132,8 @@ for corner in $corners; do
 
   # Every line known, every SDF message a failure
   # Icarus says "sorry" at every read of an SRAM, because the kit's path to A_DOUT is a vector path with one delay,
-  # which is the delay we want on all 32 bits. At the fast corner it cannot match some arcs of the spare cells, whose
-  # inputs are tied; those lines are counted, and any other SDF error fails.
+  # which is the delay we want on all 32 bits. It cannot match some arcs of the spare cells, whose inputs are tied
+  # (672 a run at either corner on run 40); those lines are counted, and any other SDF error fails.
   unparsed=$(grep -v -E '^(sdf |delay |run |bank [0-9] |stuck cell: |fault: |MBIST GATE (PASS|FAIL)|tests/mbist_gate_tb\.sv:[0-9]+: \$finish called|sorry: multi-bit module path delays are currently not fully supported\.$|     : using the LSB delay for all bits\.$)' "$log" \
     | grep -v -E "^SDF ERROR: [^ ]+\.sdf:[0-9]+: Unable to match ModPath [A-Z0-9_]+ -> [A-Z0-9_]+ in mbist_gate_tb\.dut\.${spare}[A-Za-z0-9_]+\$")
   echo "$corner: $(grep -c "^SDF ERROR: .* in mbist_gate_tb\.dut\.${spare}" "$log") spare-cell arcs that Icarus could not match"
