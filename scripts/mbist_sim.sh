@@ -38,6 +38,10 @@ for file in "$db" scripts/write_sdf.tcl scripts/corner_spef.tcl flow/eco_round.t
   [ -s "$file" ] || fail "missing $file"
 done
 [[ $runs =~ ^[0-9A-Fa-f]$ ]] && [ "$runs" != 0 ] || fail "--runs $runs is no mask of the four runs"
+selected=
+for run in 0 1 2 3; do
+  (( 0x$runs >> run & 1 )) && selected+=" $run"
+done
 spare=$(awk '$1 == "set" && $2 == "spare_prefix" {print $3}' flow/settings.tcl)
 [ -n "$spare" ] || fail "no spare_prefix in flow/settings.tcl"
 mkdir -p "$out" || fail "cannot create $out"
@@ -105,8 +109,7 @@ done
 start=$(date +%s)
 declare -A pids
 for corner in $corners; do
-  for run in 0 1 2 3; do
-    (( 0x$runs >> run & 1 )) || continue
+  for run in $selected; do
     timeout $limit vvp -n "$out/$corner.vvp" +sdf="$out/$corner.plain.sdf" +runs=$(( 1 << run ))${stuck:+ +stuck_cell=$stuck} \
       > "$out/$corner${tag}_run$run.log" 2> "$out/$corner${tag}_run$run.err" &
     pids[$corner.$run]=$!
@@ -117,8 +120,7 @@ for corner in $corners; do
   failed=0
   log=$out/$corner$tag.log
   : > "$log"
-  for run in 0 1 2 3; do
-    (( 0x$runs >> run & 1 )) || continue
+  for run in $selected; do
     wait ${pids[$corner.$run]}
     status=$?
     run_log=$out/$corner${tag}_run$run.log
@@ -148,7 +150,7 @@ for corner in $corners; do
   count=$(( $(grep -c '^run .*: done seen' "$log") * 10 ))
   banks=$(grep -c '^bank [0-9] ' "$log")
   passed=$(grep -c -E '^bank [0-9] .* PASS bank_fail 0' "$log")
-  expected=$(( ( (0x$runs & 1) + (0x$runs >> 1 & 1) + (0x$runs >> 2 & 1) + (0x$runs >> 3 & 1) ) * 10 ))
+  expected=$(( $(echo $selected | wc -w) * 10 ))
   if [ "$(grep -c '^MBIST GATE PASS' "$log")" -ne $(( expected / 10 )) ] || [ "$banks" -ne "$expected" ] || [ "$count" -ne "$expected" ] || [ "$passed" -ne "$expected" ]; then
     echo "MBIST SIM FAIL: $corner: $passed of $expected bank results pass ($banks bank lines)"
     verdict=1

@@ -353,7 +353,7 @@ at commit 30a62c7, before their error saturation became a carry select (Yosys eq
 name, and induction), and prints one line for each module; `make equiv-saturation-fails` shows the proof failing on
 a copy with one wrong term in each. It needs the git history.
 
-`make mbist-sim` (outside `make signoff`, about an hour and a half) runs the memory BIST through the TAP on the finished netlist
+`make mbist-sim` (outside `make signoff`, about two hours) runs the memory BIST through the TAP on the finished netlist
 in Icarus with its SDF at the slow and fast corners (`MBIST_DB` names another database), and `make mbist-sim-fails`
 shows it failing on a stuck-at cell. `make layout-png` and `make ir-map` draw the pictures in `runs/`, `make bench`
 runs the bench alone and `make cases` regenerates `tests/cases` from the model. `make virus-checks-fails` builds the
