@@ -170,9 +170,10 @@ The register port is a four-phase handshake in the clk_reg domain:
 4. The master may raise ``reg_req`` again only once ``reg_ack`` is low.
 
 An access to a free target is acknowledged within 7 clk_reg cycles of the edge that takes ``reg_req``. A read of an
-SRAM waits at most about C + 4 clk_dsp cycles for its bank (see *Access ordering*). Writes to read-only or unused
-addresses and writes to SRAM-backed addresses are acknowledged and have no effect. Reads of unused addresses return
-zero. No register has a field above bit 23, so bits 31:24 of ``reg_wdata`` are ignored.
+SRAM waits at most C + 4 clk_dsp cycles for its bank, and a read of a tap bank at most 2C + 4 while
+``CONTROL.snap_force`` is set (see *Access ordering*). Writes to read-only or unused addresses and writes to
+SRAM-backed addresses are acknowledged and have no effect. Reads of unused addresses return zero. No register has a
+field above bit 23, so bits 31:24 of ``reg_wdata`` are ignored.
 
 Registers
 ---------
@@ -283,7 +284,7 @@ Where requests meet on one address or resource, the outcome is fixed as follows.
    * - register read and snapshot, on a tap bank
      - the read is served between snapshots; a read waiting at the boundary delays the snapshot by one symbol
    * - register read and restore, on a tap bank
-     - the restore goes first, and the read waits at most C + 4 cycles
+     - the restore goes first, and the read waits for it
    * - snapshot and restore of one branch at one verdict
      - cannot meet: a faded branch is restored and not stored
    * - pause and swap

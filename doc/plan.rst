@@ -232,7 +232,8 @@ Let E\ :sub:`w` = S\ :sub:`0` + (w + 1) 2\ :sup:`k` be the first symbol after wi
 w takes effect at symbol E\ :sub:`w` + V, V = 64, and holds until the next verdict. V covers the ring monitor's 256
 reads with room for register accesses, at every ``LANES``. A write of ``WINDOW.ring_bins``, ``WINDOW.ring_thr`` or
 ``LOCK`` made before a swap applies to the verdict of the window that the swap ends. One made between that swap and the
-verdict may or may not apply to it.
+verdict may or may not apply to it, and a write of ``LOCK.fade_shift`` there may apply to one branch's fade test and not
+to the other's.
 
 - Ring monitor of histogram h: with N = ``WINDOW.ring_bins`` (0 means 256), on = the sum of the even bins below N and
   total = the sum of all bins below N. The histogram is settled when total > 0 and 256 on ≥ ``WINDOW.ring_thr`` total.
@@ -302,7 +303,7 @@ Each SRAM has one port and one collar. Its users and their order of priority are
 A tap-bank word is one coefficient pair {Q[15:0], I[15:0]} at address {slot[3:0], tap[3:0]}, where tap is the index
 within the lane (0 to C - 1). A snapshot takes C cycles. A register read of a tap bank is served only between
 snapshots. If a read is waiting at a symbol boundary where a snapshot would start, the read is served and the snapshot
-starts at the next symbol boundary, so a read waits at most about C + 4 cycles. A read waiting on either bank of a
+starts at the next symbol boundary. A read waiting on either bank of a
 branch moves the snapshot of the whole branch, so both lanes always store the taps of one symbol. At such a boundary
 a snapshot of ``CONTROL.snap_force`` is skipped, and a snapshot of a verdict moves to the next boundary. A restore is never delayed, and a
 read waits for it. A register read of a frozen histogram bank is served before the next step of the monitor or the

@@ -263,9 +263,6 @@ runs 27 to 37 are recorded in `runs/r27_global_route_judgement.rst` and `runs/r3
   restart, reset in traffic, pause or register traffic, and sign-off's bench builds `LANES` = 2 only. At `LANES` = 4
   the update lane writes the saturated tap sum in the cycle in which it is formed, so the adder and the write to the
   taps share a cycle; no layout at 3 or 4 has been made.
-- With `CONTROL.snap_force` set, a register read of a tap bank that arrives just after a forced snapshot has started
-  can wait for that snapshot and a restore in the next slot, 2C + 4 = 28 clk_dsp cycles, which is longer than the
-  "about C + 4 cycles" that the interface and the specification's *Memories* give for an SRAM read.
 - Sign-off's bench runs take 45 to 54 s in all, over the 40 s after which sign-off notes that gatesim and mutants
   slow down.
 - The sliced multipliers repeat the same few lines in the FIR lane and update lane, and the top level writes out both
@@ -312,8 +309,8 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 reference model*, *LANES simulation*).
 
 `make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`route`, `droute`, `eco`, `eco2`, `eco3`, `slew`, `finish`, each redone only when the content of its inputs changes,
-the floorplan only when the synthesized netlist changes), runs `signoff run
+`route`, `droute`, `eco`, `finish`, each redone only when the content of its inputs changes, the floorplan only when
+the synthesized netlist changes; the clock slew stage, `make slew`, is not among them), runs `signoff run
 signoff/diveq.toml` whole with `--record`, and then the project's own checks of what sign-off does not measure:
 `make check-clock` (insertion and skew of every clock at every corner), `make scan-shift` (a pattern through every
 chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 times the virus power and the grid's
