@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route droute eco slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts route droute eco eco2 slew finish check-flow check-floorplan check-floorplan-fails check-clock check-clock-fails early clean-flow FORCE
 
 all: place
 
@@ -33,6 +33,7 @@ cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 droute: $(FLOW)/droute.odb
 eco: $(FLOW)/eco.odb
+eco2: $(FLOW)/eco2.odb
 slew: $(FLOW)/slew.odb
 finish: $(FLOW)/final.gds
 
@@ -104,17 +105,26 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco_figures.txt
 
+# A second ECO round on the first one's routed and extracted result: paths that the first round's edits and routing
+# made the worst are repaired on their own extracted wires
+$(FLOW)/eco2.stamp: $(FLOW)/eco.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
+$(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
+	rm -f $@
+	ECO_FROM=eco ECO_TO=eco2 $(RUN) eco2 $(OPENROAD) flow/eco.tcl
+	@cat $(FLOW)/eco2_figures.txt
+
 # Clock slew at the typical corner, leaf drivers upsized or copied where it is over the target. Outside the chain:
-# on run 39 its detailed route did not fit the time left, so finish reads the ECO round.
-$(FLOW)/slew.stamp: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
+# on run 39 its detailed route did not fit the time left, so finish reads the ECO rounds.
+$(FLOW)/slew.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/clock_slew.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco2.stamp
 $(FLOW)/slew.odb: $(FLOW)/slew.stamp
 	rm -f $@
 	$(RUN) slew $(OPENROAD) flow/clock_slew.tcl
 	@cat $(FLOW)/slew_figures.txt
 
-$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco.stamp
+$(FLOW)/final.stamp: $(FLOW)/eco2.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(FLOW)/eco2.stamp
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	rm -f $@ $(FLOW)/final.odb
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
@@ -539,7 +549,7 @@ mbist-sim-fails:
 POWER_SOURCE ?= .
 POWER_DB ?= $(FLOW)/final.odb
 POWER_NETLIST ?= $(FLOW)/final.v
-POWER_SPEF ?= $(FLOW)/eco.spef
+POWER_SPEF ?= $(FLOW)/eco2.spef
 POWER_SIGNOFF ?= build/signoff/full/power/instances.tsv
 POWER_WORKLOAD_WINDOW ?= 2176 -1
 POWER_VIRUS_WINDOW ?= 576 3167

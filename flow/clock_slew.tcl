@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
 
-set slew_from eco
+set slew_from eco2
 set slew_to slew
 set clock_slew_target 0.130
 

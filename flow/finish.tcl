@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_views
-read_db $build/eco.odb
+read_db $build/eco2.odb
 set ::clock_tree_built 1
 read_mode_sdc func
 

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 database=build/flow/final.odb
 netlist=build/flow/final.v
-spef=build/flow/eco.spef
+spef=build/flow/eco2.spef
 out=build/power_units
 source_dir=.
 signoff_table=""

@@ -309,8 +309,8 @@ The test command is `.ci/run`, which calls `make ci`. It runs, in order:
 reference model*, *LANES simulation*).
 
 `make signoff` rebuilds every stage from synthesis to GDS (`make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`route`, `droute`, `eco`, `finish`, each redone only when the content of its inputs changes, the floorplan only when
-the synthesized netlist changes; the clock slew stage, `make slew`, is not among them), runs `signoff run
+`route`, `droute`, `eco`, `eco2`, `finish`, each redone only when the content of its inputs changes, the floorplan
+only when the synthesized netlist changes; the clock slew stage, `make slew`, is not among them), runs `signoff run
 signoff/diveq.toml` whole with `--record`, and then the project's own checks of what sign-off does not measure:
 `make check-clock` (insertion and skew of every clock at every corner), `make scan-shift` (a pattern through every
 chain of the final netlist in Icarus), `make ir-check` (static IR drop at 1.25 times the virus power and the grid's
