@@ -168,7 +168,7 @@ last column; runs are listed in ``runs/index.rst``.
      - The squared radius, the ring lookup and distance, the error saturation and the error-to-rotator cone are
        shallower in the RTL, between the same registers and with no stage or multicycle path added. The skew stage
        is gone.
-     - runs 27 to 40 (``runs/r27_global_route_judgement.rst``, ``runs/r34_carry_select_saturation.rst``, ``runs/r40_eco_buffer_bound.rst``); run 36 routed without a skew stage, setup -0.056 ns at sign-off on the squared radius; run 40 signed off, clk_dsp skew 0.287 ns, setup +0.078 ns against the +0.100 ns margin: open
+     - runs 27 to 41 (``runs/r27_global_route_judgement.rst``, ``runs/r34_carry_select_saturation.rst``, ``runs/r40_eco_buffer_bound.rst``, ``runs/r41_second_eco_round.rst``); run 36 routed without a skew stage, setup -0.056 ns at sign-off on the squared radius; run 40 signed off at +0.078 ns; run 41, with a second ECO round, signed off with clk_dsp skew 0.287 ns and setup +0.105 ns, which meets the +0.100 ns margin
    * - F2
      - Placement repair strung up to 13 buf_1 and buf_4 in series on ``bist_hold`` and 10 on the shared slot counter
        (396 loads), and timing repair left them.
@@ -195,7 +195,7 @@ last column; runs are listed in ``runs/index.rst``.
      - The one run of the kit's extra DRC rules used a configuration outside the repository.
      - low
      - ``signoff/diveq_extra_drc.toml`` and ``make drc-extra``.
-     - not yet run on a release 1.3 GDS (run 40 is signed off; the extra rules take about two and a half hours)
+     - not yet run on a release 1.3 GDS (run 41 is signed off; the extra rules take about two and a half hours)
    * - J1
      - A spare flop with dont_touch stops the clock-tree builder, one with a tied clock is unclocked, and any flop
        off a chain fails the floorplan check's scan items.

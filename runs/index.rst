@@ -438,3 +438,14 @@ sign-off's own, on extracted parasitics, and area is that of the finished layout
      - clean (main decks)
      - 2.222 (final)
      - r40_eco_buffer_bound.rst
+   * - 41
+     - 32ad4c1 (RTL 4663141)
+     - run 40's first ECO round with a second round after it, finish, sign-off: SIGNOFF PASS, 29 passed (a first
+       sign-off beside other jobs ran out of memory); own checks as in the record
+     - +0.105
+     - 0
+     - +0.035
+     - 0
+     - clean (main decks)
+     - 2.222 (final)
+     - r41_second_eco_round.rst

@@ -7,16 +7,16 @@ one 1024-QAM symbol stream. It is one flat block, `diveq`, in IHP SG13G2 at 137.
 SRAMs for tap snapshots and ping-pong radius histograms, a four-phase register port (clk_reg, 50 MHz) and memory BIST
 driven from an IEEE 1149.1 TAP (tck, 20 MHz).
 
-![finished layout](runs/r40_layout.png)
+![finished layout](runs/r41_layout.png)
 
-*Finished layout of run 40, main's signed-off layout (RTL 4663141, flow 1a84e9c), die 3156 x 1436 um: Metal2 blue,
+*Finished layout of run 41, main's signed-off layout (RTL 4663141, flow 32ad4c1), die 3156 x 1436 um: Metal2 blue,
 Metal3 green, Metal4 amber, Metal5 red, TopMetal1 grey, SRAM rows along the north and south edges. Release 1.2's
 layout is `runs/r26_layout.png`.*
 
 ## Status
 
-**Release 1.2 (commit 99fc126) is the released hand-off. Main's layout, run 40, is signed off, but release 1.3 is
-not released, because two of its own targets stay open.** Release 1.3 removes the useful-skew stage and reaches
+**Release 1.2 (commit 99fc126) is the released hand-off. Main's layout, run 41, is signed off and meets release
+1.3's setup target, but release 1.3 is not released, because its own target of power by unit stays open.** Release 1.3 removes the useful-skew stage and reaches
 setup margin in the RTL instead, adds spare cells for metal-only ECOs, gives the slot sequencer and `bist_hold` a
 fan-out by region, moves every repair into its own stage, and commits the configuration of the kit's extra DRC rules
 (`doc/design_review.rst`, rows F1 to F5 and J1 to J5). Main also mends five defects at the block's ports
@@ -27,12 +27,13 @@ its mend. On main, the bench passes all twelve runs with the model matched bit f
 cycles of latency, `make lanes-sim` matches the model at `LANES` = 2, 3 and 4 with the RTL's assertions on, and
 synthesis gives 97,632 cells.
 
-Run 40 laid out main's RTL (commit 4663141) with flow 1a84e9c (`runs/r40_eco_buffer_bound.rst`), and `make signoff` on
-it gives `SIGNOFF PASS diveq: 29 passed` (frozen, rebuilt, levels, faults and record have nothing to judge), with
-setup +0.078 ns and hold +0.035 ns. The memory BIST simulation of the final netlist passes all ten banks in four runs
-at the slow and fast corners, and every other own check passes except power by unit. Release 1.3's own setup target of
-+0.100 ns is missed by 0.022 ns, and the power virus still draws less than the workload in five units, so both stay in
-`signoff/pending`. The kit's extra DRC rules and the release run have not run on a 1.3 GDS.
+Run 41 laid out main's RTL (commit 4663141) with flow 32ad4c1, which adds a second ECO round to run 40's layout
+(`runs/r41_second_eco_round.rst`), and sign-off on it gives `SIGNOFF PASS diveq: 29 passed` (frozen, rebuilt,
+levels, faults and record have nothing to judge), with setup +0.105 ns, which meets release 1.3's own target of
++0.100 ns, and hold +0.035 ns. The memory BIST simulation of the final netlist passes all ten banks in four runs at
+the slow and fast corners, and every other own check passes except power by unit: the power virus still draws less
+than the workload in five units, which stays in `signoff/pending`. The kit's extra DRC rules and the release run have
+not run on a 1.3 GDS.
 
 To rebuild release 1.2 as signed off, check out commit 99fc126 and run `make signoff` there: its flow, RTL, bench
 and sign-off configuration are those of run 26, and every stage is rebuilt from its committed files.
@@ -78,11 +79,13 @@ Closed:
 - the memory BIST through the TAP on the routed netlist of runs 22 and 26 in Icarus with its SDF at the slow and fast
   corners: all ten banks pass four runs that cover every data pattern and address order.
 
-Closed on main towards release 1.3, measured on run 40's layout (RTL 4663141, flow 1a84e9c), which sign-off
+Closed on main towards release 1.3, measured on run 41's layout (RTL 4663141, flow 32ad4c1), which sign-off
 passes:
 
 - `make signoff` on main's layout: every check of the signoff command and the project's own checks except power by
   unit (below);
+- release 1.3's setup target of +0.100 ns at the slow corner with no clock delayed: +0.105 ns in func and mbist
+  after the second ECO round, where run 40 read +0.078 ns after one round and runs 36 and 39 missed sign-off's bar;
 - the mends of the five port defects, each with a test that failed on main before it: `port_reset`, `bist_reset` and
   `snap_bist` in one bench run, and the `adapt`, `restore` and `bist` runs of `make lanes-sim` at `LANES` = 2, 3 and 4;
   the bench's SRAM model checks the A_BIST_EN quiet cycles of every SRAM in every bench and gatesim run, and the RTL's
@@ -99,7 +102,7 @@ passes:
 - `bist_hold` and the slot sequencer's outputs copied by region, with `make repeater-chains`;
 - the power grid built on the drawing grid without covered TopVia1 arrays in its own stage, the ECO round's slew and
   capacitance repair, its setup judged below the +0.1 ns margin and its buffers after single-size gates from 20 fF
-  on the routed wires, and the skew stage removed;
+  on the routed wires, a second ECO round on the first one's routed result, and the skew stage removed;
 - the extra DRC rules' configuration, `signoff/diveq_extra_drc.toml`, with `make drc-extra`;
 - the memory BIST simulation of the final netlist, whose parser counts Icarus's SDF errors on the spare cells' arcs
   instead of stopping on them, and whose four runs go side by side in processes of their own, since one run takes
@@ -107,14 +110,11 @@ passes:
 
 Open:
 
-- release 1.3's setup target: +0.078 ns at sign-off on run 40, against +0.100 ns (sign-off's own bar of 0 is met).
-  Runs 36 and 39 missed sign-off's bar too (-0.056 and -0.048 ns). Run 40's worst path runs from `e_q[7]` into
-  rotator a's partial products; the ECO round sizes, buffers and routes again but moves no placed cell. This
-  stands in `signoff/pending` as the project's own row `setup_1_3`. Nothing has been released from main, and the
-  extra DRC rules and the release run have not run on a 1.3 GDS;
+- release 1.3 itself: nothing has been released from main, since power by unit (below) is open and a release run
+  allows no open item, and the extra DRC rules and the release run have not run on a 1.3 GDS;
 - the clock slew stage (`make slew`, `flow/clock_slew.tcl`) is outside the flow's chain, and its version that copies
-  a largest-size leaf driver has not finished a run. Without it, run 40's clock slew passes sign-off's 150 ps with
-  0.6 ps to spare at a tck pin (`u_jtag_tap.state[3]`, the leaf that failed in run 36), so a layout change near the
+  a largest-size leaf driver has not finished a run. Without it, run 41's clock slew passes sign-off's 150 ps with
+  0.64 ps to spare at a tck pin (`u_jtag_tap.state[3]`, the leaf that failed in run 36), so a layout change near the
   TAP can break it;
 - the power virus is not the worst case in every unit, after three attempts (runs 18, 21 and 24). The virus case of
   release 1.2 (run 24, commit b87d117) toggles the sample ports between samples, runs the trackers at loop gains of 13
@@ -153,33 +153,34 @@ density rules, and a top-level IR drop with the chip's own grid.
 | memory BIST of the routed netlist, slow and fast SDF | every bank passes | 10 of 10 banks, four runs each, at both corners; a stuck-at cell fails its bank alone | `make mbist-sim`, run 26's scripts on run 22's netlist (flow a72cb0f, RTL bdd1e9b), the same layout |
 | virus power, typical corner | | 202.0 mW (runs 20 and 22, earlier virus cases: 200.9 and 201.8 mW) | sign-off, run 26 (flow b532604, RTL bdd1e9b) |
 
-The table above is release 1.2's. Main's figures towards release 1.3 come from run 40 (RTL 4663141, flow 1a84e9c,
-`runs/r40_eco_buffer_bound.rst`), which reused run 39's stages up to detailed route (`runs/r38_port_defects.rst`);
+The table above is release 1.2's. Main's figures towards release 1.3 come from run 41 (RTL 4663141, flow 32ad4c1,
+`runs/r41_second_eco_round.rst`), which reused run 40's stages up to the first ECO round
+(`runs/r40_eco_buffer_bound.rst`) and run 39's up to detailed route (`runs/r38_port_defects.rst`);
 runs 27 to 37 are recorded in `runs/r27_global_route_judgement.rst` and `runs/r34_carry_select_saturation.rst`.
 
 | target (release 1.3) | limit | main | from |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS diveq: 29 passed` | `make signoff`, run 40 (RTL 4663141, flow 1a84e9c) |
-| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 40 (RTL 4663141, flow 1a84e9c) |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS diveq: 29 passed` | `make signoff`, run 41 (RTL 4663141, flow 32ad4c1) |
+| model match, cycles per symbol, latency | every case, 12, 22 | all twelve bench runs pass, 12, 22; gatesim 24 of 24 | sign-off bench and gatesim, run 41 (RTL 4663141, flow 32ad4c1) |
 | `LANES` = 2, 3 and 4 against the model, assertions on | every symbol, every bank | 9 of 9 runs pass | `make lanes-sim` on RTL 4663141 |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% of lines and 98.8% of branches; 30 of 30 and 18 of 20, survivors 93 and 97 as before | sign-off, run 40 (RTL 4663141, flow 1a84e9c) |
-| size | 102,000 logic cells | 97,599 logic cells by sign-off's count (97,632 cells in synthesis), 12,406 flops | sign-off size, run 40 (RTL 4663141, flow 1a84e9c); synthesis of run 39 |
-| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan`, run 40 (RTL 4663141, flow 1a84e9c) |
-| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.522 ns, missed; routed on (0.25 ns to detailed route, 0.60 ns to the ECO round) | global route, runs 39 and 40 (RTL 4663141) |
-| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | +0.077997 ns, missed by 0.022 ns (`e_q[7]` to `u_rotator_a.re_part[129]`); sign-off's bar of 0 is met; shift +1.134 ns | sign-off, run 40 (RTL 4663141, flow 1a84e9c); the ECO round read +0.078 ns |
-| hold, every mode and corner | at least +0.030 ns | +0.034664 ns at the fast corner (`u_hist_s0.din_q[31]` to its SRAM's `A_DIN[31]`) | sign-off, run 40 (RTL 4663141, flow 1a84e9c) |
-| clock slew | 150 ps (sign-off's limit) | 149.38 ps at `u_jtag_tap.state[3]`, typical corner, without the clock slew stage | sign-off clocks, run 40 (RTL 4663141, flow 1a84e9c) |
-| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.287 and 1.803 ns (fast: 0.123 and 0.789 ns) | `make check-clock`, run 40 (RTL 4663141, flow 1a84e9c) |
-| IR at the virus power | 1.46% | 7.47 mV (0.62%) VDD, 8.13 mV (0.68%) VSS at 204.9 mW | sign-off ir and power, run 40 (RTL 4663141, flow 1a84e9c) |
-| IR at 1.25 times the virus power | 22 mV | 9.33 mV VDD, 10.20 mV VSS at 256.2 mW, every layer within its current limit (Metal1 0.84 of 1 mA/um on VSS at worst) | `make ir-check`, run 40 (RTL 4663141, flow 1a84e9c) |
-| DRC (main decks), LVS with the spares, antennas, routing | clean | clean (590 rules; 584,952 instances compared) | sign-off, run 40 (RTL 4663141, flow 1a84e9c) |
-| crossings | every crossing listed | 13 of 13 items pass | sign-off, run 40 (RTL 4663141, flow 1a84e9c) |
-| scan shift, all eight chains | exact | exact on all eight, 12,406 flops, 96 spare flops off the chains | `make scan-shift`, run 40 (RTL 4663141, flow 1a84e9c) |
-| four-state reset simulation | no unknown after reset | `RESET X PASS`, 8,215 checks | `make xcheck`, run 40 (RTL 4663141, flow 1a84e9c) |
-| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 40 (RTL 4663141, flow 1a84e9c) |
-| views | read back at every corner | `VIEWS CHECK PASS` | `make views`, `views-check`, run 40 (RTL 4663141, flow 1a84e9c) |
-| memory BIST of the routed netlist | every bank, slow and fast | 10 of 10 banks in each of four runs at both corners (40 of 40 bank results a corner, 5,221 and 5,232 s); a stuck-at cell fails its bank alone | `make mbist-sim`, `make mbist-sim-fails` (scripts of commit 943fc25), run 40 (RTL 4663141, flow 1a84e9c) |
-| power by unit, virus against workload | every unit at or above | FAIL: 1.46 in total (354.7 against 243.0 mW, an estimate from the RTL bench activity); below in five units: u_radius_error 0.98, g_hist[0] 0.94, g_hist[2] 0.97, u_combiner and u_slicer 0.99 | `make power-units`, run 40 (RTL 4663141, flow 1a84e9c) |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% of lines and 98.8% of branches; 30 of 30 and 18 of 20, survivors 93 and 97 as before | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
+| size | 102,000 logic cells | 97,599 logic cells by sign-off's count (97,632 cells in synthesis), 12,406 flops | sign-off size, run 41 (RTL 4663141, flow 32ad4c1); synthesis of run 39 |
+| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan`, run 41 (RTL 4663141, flow 32ad4c1) |
+| setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.522 ns, missed; routed on (0.25 ns to detailed route, 0.60 ns to the first ECO round) | global route, runs 39 to 41 (RTL 4663141) |
+| setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | +0.105236 ns (`u_update_a.im_part[7]` to `u_update_a.product_im[24]`); shift +1.133 ns | sign-off, run 41 (RTL 4663141, flow 32ad4c1); the second ECO round read +0.105 ns |
+| hold, every mode and corner | at least +0.030 ns | +0.034666 ns at the fast corner (`u_hist_s0.din_q[31]` to its SRAM's `A_DIN[31]`) | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
+| clock slew | 150 ps (sign-off's limit) | 149.36 ps at `u_jtag_tap.state[3]`, typical corner, without the clock slew stage | sign-off clocks, run 41 (RTL 4663141, flow 32ad4c1) |
+| clk_dsp spread and insertion, slow corner | at most 0.40 and 3.0 ns | 0.287 and 1.803 ns (fast: 0.123 and 0.789 ns) | `make check-clock`, run 41 (RTL 4663141, flow 32ad4c1) |
+| IR at the virus power | 1.46% | 7.47 mV (0.62%) VDD, 8.13 mV (0.68%) VSS at 204.9 mW | sign-off ir and power, run 41 (RTL 4663141, flow 32ad4c1) |
+| IR at 1.25 times the virus power | 22 mV | 9.33 mV VDD, 10.20 mV VSS at 256.2 mW, every layer within its current limit (Metal1 0.84 of 1 mA/um on VSS at worst) | `make ir-check`, run 41 (RTL 4663141, flow 32ad4c1) |
+| DRC (main decks), LVS with the spares, antennas, routing | clean | clean (590 rules; 584,947 instances compared) | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
+| crossings | every crossing listed | 13 of 13 items pass | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
+| scan shift, all eight chains | exact | exact on all eight, 12,406 flops, 96 spare flops off the chains | `make scan-shift`, run 41 (RTL 4663141, flow 32ad4c1) |
+| four-state reset simulation | no unknown after reset | `RESET X PASS`, 8,215 checks | `make xcheck`, run 41 (RTL 4663141, flow 32ad4c1) |
+| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 41 (RTL 4663141, flow 32ad4c1) |
+| views | read back at every corner | `VIEWS CHECK PASS` | `make views`, `views-check`, run 41 (RTL 4663141, flow 32ad4c1) |
+| memory BIST of the routed netlist | every bank, slow and fast | 10 of 10 banks in each of four runs at both corners (40 of 40 bank results a corner, 5,349 and 5,369 s); a stuck-at cell fails its bank alone (run 40) | `make mbist-sim` (scripts of commit 38b49bf), run 41 (RTL 4663141, flow 32ad4c1); `make mbist-sim-fails`, run 40 (flow 1a84e9c) |
+| power by unit, virus against workload | every unit at or above | FAIL: 1.46 in total (354.7 against 243.0 mW, an estimate from the RTL bench activity); below in five units: u_radius_error 0.98, g_hist[0] 0.94, g_hist[2] 0.97, u_combiner and u_slicer 0.99 | `make power-units`, run 41 (RTL 4663141, flow 32ad4c1) |
 | extra DRC rules, release run | clean, pass | not run | |
 
 ## Known weaknesses
@@ -230,7 +231,7 @@ runs 27 to 37 are recorded in `runs/r27_global_route_judgement.rst` and `runs/r3
 - The ECO rounds repair slew and capacitance from the extracted report, by a buffer beside each driver, and SRAM
   outputs within 10% of their limit. Nets near another limit are not buffered ahead. The rounds judge setup on the
   slack below their +0.1 ns margin by raising each clock's setup uncertainty by the margin while they run. On run 36
-  they took setup from -0.414 to -0.056 ns.
+  they took setup from -0.414 to -0.056 ns, and on run 41 the second round took it from +0.078 to +0.105 ns.
 - The scan shift simulation checks connections, order and clocks with no cell delays, so it says nothing of shift
   timing, which sign-off's shift mode covers. Capture is not simulated.
 - The own IR check leaves out the cells' own supply pins, the SRAMs' Metal4 stripes and AC currents, and reads the
@@ -318,7 +319,8 @@ current density), `make check-floorplan` (utilization, keep-outs, pin sides, ori
 xcheck` (the four-state reset simulation). Each own check is seen failing on a bad input, by its `-fails` target or, for the
 four-state simulation, by `scripts/reset_xcheck.sh --bad` in CI.
 It took about four and a half hours at 8 threads in release 1.2 (run 17: detailed route 72 minutes, the two ECO
-rounds and the skew stage 95, sign-off 29); main has no skew stage.
+rounds and the skew stage 95, sign-off 29); main has no skew stage, and at 8 threads its detailed route took 144
+minutes (run 39), the two ECO rounds 105 and 65 (runs 40 and 41), finish 6 and sign-off 68 (run 41).
 
 `make drc-extra` runs sign-off's drc check alone with the kit's extra rules (`signoff/diveq_extra_drc.toml`, which
 differs from the sign-off configuration only there), on three cores beside other work: 9,302 s on run 22's GDS.
