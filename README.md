@@ -16,10 +16,10 @@ layout is `runs/r26_layout.png`.*
 ## Status
 
 **Release 1.2 (commit 99fc126) is the released hand-off. Main's layout, run 41, is signed off and meets release
-1.3's setup target, but release 1.3 is not released, because its own target of power by unit stays open.** Release 1.3 removes the useful-skew stage and reaches
-setup margin in the RTL instead, adds spare cells for metal-only ECOs, gives the slot sequencer and `bist_hold` a
-fan-out by region, moves every repair into its own stage, and commits the configuration of the kit's extra DRC rules
-(`doc/design_review.rst`, rows F1 to F5 and J1 to J5). Main also mends five defects at the block's ports
+1.3's setup target, but release 1.3 is not released, because its own target of power by unit stays open.** Release
+1.3 removes the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells for metal-only ECOs,
+gives the slot sequencer and `bist_hold` a fan-out by region, moves every repair into its own stage, and commits the
+configuration of the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to J5). Main also mends five defects at the block's ports
 (`runs/r38_port_defects.rst`): a tap snapshot that kept writing through a BIST hold, a register access performed
 again after a DSP reset, BIST results that a short DSP reset could clear under a TAP capture, tap timing one symbol
 late at `LANES` = 4, and tap banks that BIST did not test at `LANES` = 3 and 4. Each has a test that failed before
