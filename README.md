@@ -129,7 +129,10 @@ Open:
   stands in `signoff/pending` as the project's own row `power_units`, which sign-off does not judge.
 
 Not run: the kit's extra DRC rules in every sign-off (they take two and a half hours, and ran once, above), the DRC
-density rules, and a top-level IR drop with the chip's own grid.
+density rules, and a top-level IR drop with the chip's own grid. A stricter form of the kit's antenna deck, which
+does not count a driver's diode, ran on run 41's GDS outside sign-off: its report, last written when its final rule
+(Ant.i, diodes in the wrong well) began, holds no marker for rules Ant.a to Ant.h, the ratio rules among them, but
+Ant.i did not end within an hour, twice, so the run has no verdict.
 
 | target | limit | result | from |
 |---|---|---|---|
