@@ -105,8 +105,8 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW)/eco_figures.txt
 
-# A second ECO round on the first one's routed and extracted result: paths that the first round's edits and routing
-# made the worst are repaired on their own extracted wires
+# A second ECO round on the first one's routed and extracted result, so that the endpoints still short of the
+# margin after the first round's buffers and routing are judged on their own extracted wires
 $(FLOW)/eco2.stamp: $(FLOW)/eco.odb FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_setup.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW)/eco.stamp
 $(FLOW)/eco2.odb: $(FLOW)/eco2.stamp

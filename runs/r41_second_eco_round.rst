@@ -8,11 +8,18 @@ because its inputs had not changed. Every stage used 8 threads.
 Cause and change
 ----------------
 
-Run 40's three endpoints below +0.100 ns were not on the worst paths when its ECO round chose what to repair: they
-became the worst after that round's upsizing and routing. The worst ran from ``e_q[7]`` into
-``u_rotator_a.re_part[129]`` through two buffers of the placer, the next two through an ``a21o_1`` and a ``nor4_1``
-of the rotators' partial products, and an ``inv_4`` that drives 67.5 fF into the histogram's squared radius. A round
-that starts from run 40's routed and extracted result sees them. ``make eco2`` runs ``flow/eco.tcl`` again with
+Run 40's ECO round judged its upsizing on the detailed route's extraction (three rounds, the last of which still
+kept one swap), then added eight buffers, which its timer cannot judge, and routed again. On the extraction of that
+result three endpoints stood below +0.100 ns (sign-off's setup report):
+
+- ``e_q[7]`` to ``u_rotator_a.re_part[129]``, +0.0780 ns, through two ``buf_1`` of the placer (``place33851``,
+  ``place33850``, the second on 71.4 fF);
+- ``u_rotator_b.back_go`` to ``u_rotator_b.re_part[36]``, +0.0900 ns, through an ``a21o_1`` (``_109697_``);
+- ``u_rotator_a.re_part[81]`` to ``g_hist[0].u_histogram.radius_sq[18]``, +0.0914 ns, through a ``nor4_1``
+  (``_145443_``) and an ``inv_4`` on 67.5 fF (``_146584_``).
+
+Why the first round left them was not traced. A round that starts from run 40's routed and extracted result judges
+them on their own wires. ``make eco2`` runs ``flow/eco.tcl`` again with
 ``ECO_FROM=eco`` and ``ECO_TO=eco2``, and finish, the clock slew stage and ``make power-units`` read its results.
 ``flow/eco.tcl`` itself is unchanged, so the first round was not redone.
 
@@ -112,6 +119,23 @@ Own checks
      - PASS, at most 7 repeaters in series on the watched nets (limit 8)
    * - ``make power-units``
      - FAIL as on run 40: 354.7 against 243.0 mW (1.46), five units below (pending row ``power_units``)
+
+Lines of the checks' own output:
+
+.. code-block:: text
+
+   clock_check slow: 0 failed
+   SCAN SHIFT PASS: 8 chains
+   PASS VDD/drop: 9.33 mV worst at 1.25 times the virus power, limit 22.0 mV, FILLER_111_510 at 265.4400, 442.2600
+   PASS VSS/drop: 10.20 mV worst at 1.25 times the virus power, limit 22.0 mV, FILLER_110_563 at 290.8800, 438.4800
+   check_floorplan: 0 failed
+   RESET X PASS: 8215 checks
+   MBIST SIM PASS: slow: 40 of 40 bank results pass
+   MBIST SIM PASS: fast: 40 of 40 bank results pass
+   VIEWS CHECK PASS
+   PASS repeater_chains/limit: at most 7 repeaters in series behind the watched drivers, limit 8
+   total                                   243.044    354.742    1.46                1.67            204.940
+   POWER UNITS FAIL
 
 ``make mbist-sim-fails`` was not run again: it rejected the stuck-at cell on run 40's netlist with the same scripts.
 

@@ -15,16 +15,16 @@ layout is `runs/r26_layout.png`.*
 
 ## Status
 
-**Release 1.2 (commit 99fc126) is the released hand-off. Main's layout, run 41, is signed off and meets release
-1.3's setup target, but release 1.3 is not released, because its own target of power by unit stays open.** Release
-1.3 removes the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells for metal-only ECOs,
-gives the slot sequencer and `bist_hold` a fan-out by region, moves every repair into its own stage, and commits the
-configuration of the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to J5). Main also mends five defects at the block's ports
-(`runs/r38_port_defects.rst`): a tap snapshot that kept writing through a BIST hold, a register access performed
-again after a DSP reset, BIST results that a short DSP reset could clear under a TAP capture, tap timing one symbol
-late at `LANES` = 4, and tap banks that BIST did not test at `LANES` = 3 and 4. Each has a test that failed before
-its mend. On main, the bench passes all twelve runs with the model matched bit for bit, 12 cycles per symbol and 22
-cycles of latency, `make lanes-sim` matches the model at `LANES` = 2, 3 and 4 with the RTL's assertions on, and
+**Release 1.2 (commit 99fc126) is the released hand-off. Main's layout, run 41, is signed off and meets release 1.3's
+setup target, but release 1.3 is not released, because its own target of power by unit stays open.** Release 1.3 removes
+the useful-skew stage and reaches setup margin in the RTL instead, adds spare cells for metal-only ECOs, gives the slot
+sequencer and `bist_hold` a fan-out by region, moves every repair into its own stage, and commits the configuration of
+the kit's extra DRC rules (`doc/design_review.rst`, rows F1 to F5 and J1 to J5). Main also mends five defects at the
+block's ports (`runs/r38_port_defects.rst`): a tap snapshot that kept writing through a BIST hold, a register access
+performed again after a DSP reset, BIST results that a short DSP reset could clear under a TAP capture, tap timing one
+symbol late at `LANES` = 4, and tap banks that BIST did not test at `LANES` = 3 and 4. Each has a test that failed
+before its mend. On main, the bench passes all twelve runs with the model matched bit for bit, 12 cycles per symbol and
+22 cycles of latency, `make lanes-sim` matches the model at `LANES` = 2, 3 and 4 with the RTL's assertions on, and
 synthesis gives 97,632 cells.
 
 Run 41 laid out main's RTL (commit 4663141) with flow 32ad4c1, which adds a second ECO round to run 40's layout
@@ -132,7 +132,7 @@ Not run: the kit's extra DRC rules in every sign-off (they take two and a half h
 density rules, and a top-level IR drop with the chip's own grid. A stricter form of the kit's antenna deck, which
 does not count a driver's diode, ran on run 41's GDS outside sign-off: its report, last written when its final rule
 (Ant.i, diodes in the wrong well) began, holds no marker for rules Ant.a to Ant.h, the ratio rules among them, but
-Ant.i did not end within an hour, twice, so the run has no verdict.
+Ant.i did not end within an hour there, nor on run 40's GDS, so the run has no verdict.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -168,7 +168,7 @@ runs 27 to 37 are recorded in `runs/r27_global_route_judgement.rst` and `runs/r3
 | `LANES` = 2, 3 and 4 against the model, assertions on | every symbol, every bank | 9 of 9 runs pass | `make lanes-sim` on RTL 4663141 |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% of lines and 98.8% of branches; 30 of 30 and 18 of 20, survivors 93 and 97 as before | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
 | size | 102,000 logic cells | 97,599 logic cells by sign-off's count (97,632 cells in synthesis), 12,406 flops | sign-off size, run 41 (RTL 4663141, flow 32ad4c1); synthesis of run 39 |
-| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan`, run 41 (RTL 4663141, flow 32ad4c1) |
+| utilization after placement, spares in | 52% planned, 65% ceiling | 54.8% | `make check-floorplan` in run 41 (RTL 4663141, flow 32ad4c1), on run 39's placement |
 | setup at global route, slow corner, nominal parasitics | -0.44 ns to start detailed route | -0.522 ns, missed; routed on (0.25 ns to detailed route, 0.60 ns to the first ECO round) | global route, runs 39 to 41 (RTL 4663141) |
 | setup, func and mbist, slow corner, no clock delayed | at least +0.100 ns | +0.105236 ns (`u_update_a.im_part[7]` to `u_update_a.product_im[24]`); shift +1.133 ns | sign-off, run 41 (RTL 4663141, flow 32ad4c1); the second ECO round read +0.105 ns |
 | hold, every mode and corner | at least +0.030 ns | +0.034666 ns at the fast corner (`u_hist_s0.din_q[31]` to its SRAM's `A_DIN[31]`) | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
@@ -180,7 +180,7 @@ runs 27 to 37 are recorded in `runs/r27_global_route_judgement.rst` and `runs/r3
 | crossings | every crossing listed | 13 of 13 items pass | sign-off, run 41 (RTL 4663141, flow 32ad4c1) |
 | scan shift, all eight chains | exact | exact on all eight, 12,406 flops, 96 spare flops off the chains | `make scan-shift`, run 41 (RTL 4663141, flow 32ad4c1) |
 | four-state reset simulation | no unknown after reset | `RESET X PASS`, 8,215 checks | `make xcheck`, run 41 (RTL 4663141, flow 32ad4c1) |
-| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains`, run 41 (RTL 4663141, flow 32ad4c1) |
+| repeater chains on the watched control nets | at most 8 in series | 7 | `make repeater-chains CHAIN_DB=build/flow/final.odb`, run 41 (RTL 4663141, flow 32ad4c1); 7 on run 39's placement in run 40 |
 | views | read back at every corner | `VIEWS CHECK PASS` | `make views`, `views-check`, run 41 (RTL 4663141, flow 32ad4c1) |
 | memory BIST of the routed netlist | every bank, slow and fast | 10 of 10 banks in each of four runs at both corners (40 of 40 bank results a corner, 5,349 and 5,369 s); a stuck-at cell fails its bank alone (run 40) | `make mbist-sim` (scripts of commit 38b49bf), run 41 (RTL 4663141, flow 32ad4c1); `make mbist-sim-fails`, run 40 (flow 1a84e9c) |
 | power by unit, virus against workload | every unit at or above | FAIL: 1.46 in total (354.7 against 243.0 mW, an estimate from the RTL bench activity); below in five units: u_radius_error 0.98, g_hist[0] 0.94, g_hist[2] 0.97, u_combiner and u_slicer 0.99 | `make power-units`, run 41 (RTL 4663141, flow 32ad4c1) |
